@@ -1,0 +1,472 @@
+..
+   =====================================================================
+   specification.rst  zaurak-ics datasheet and design specification
+   =====================================================================
+
+###################################
+zaurak-ics feedback-cancelling core
+###################################
+
+1 Design
+========
+
+zaurak-ics is the feedback-cancelling beamformer core of a band II
+on-channel repeater. Every 256 cycles of its 75 MHz core clock it takes one
+complex sample from each of four receive elements, subtracts the repeater's
+own transmit signal as sixteen 64-tap coupling filters estimate it, combines
+the four cancelled signals with constrained minimum-variance weights that
+keep unit gain toward the donor, and steers the result onto four transmit
+elements. Sign-regressor LMS updates every filter tap once per sample.
+
+The core is one level, ``zaurak_ics``, synthesised with its hierarchy kept
+and laid out flat in sky130_fd_sc_hd. It holds eight
+sky130_sram_1kbyte_1rw1r_32x256_8 macros, two per MAC lane. The number of
+lanes is the parameter ``LANES`` (3 or 4). This revision is built with
+``LANES = 4``, so each filter has ``TAPS = 16 * LANES = 64`` taps.
+
+The main figures are listed below.
+
+=============================== ============================================
+Item                            Value
+=============================== ============================================
+Core clock ``clk``              75 MHz (13.333 ns)
+Register clock ``reg_clk``      25 MHz (40 ns), asynchronous to ``clk``
+Scan shift                      20 MHz on both clocks
+Frame                           256 core cycles, one sample per element
+Sample rate                     292.97 kS/s complex per element
+Receive samples                 4 x 12-bit I/Q, two's complement
+Transmit samples                4 x 16-bit I/Q, two's complement
+Filters                         16 (receive r, transmit t), 64 taps each
+Latency                         267 cycles from receive to transmit strobe
+Macros                          8 x sky130_sram_1kbyte_1rw1r_32x256_8
+=============================== ============================================
+
+2 Number formats
+================
+
+All arithmetic is two's complement integer arithmetic. A value written as
+Q1.15 is a 16-bit integer ``v`` that stands for ``v / 2**15``. The
+following operators are used in this section and the next.
+
+=================== ===========================================================
+Operator            Meaning
+=================== ===========================================================
+``x >> k``          arithmetic shift right (floor division by ``2**k``)
+``rnd(x, k)``       ``(x + 2**(k-1)) >> k`` for ``k >= 1``, round half up
+``sat16(x)``        ``x`` limited to the range -32768 to 32767
+``csgn(x)``         ``+1`` where ``x >= 0``, else ``-1`` (the sign of zero is +)
+``a * b``           exact integer product; complex products are formed by the
+                    usual rule, real part ``aI bI - aQ bQ``, imaginary part
+                    ``aI bQ + aQ bI``
+``conj(a)``         ``aI - j aQ``
+=================== ===========================================================
+
+Every word in the core has one of the formats below. Complex words hold the
+real part I and the imaginary part Q with the same width.
+
+=================== ======= ======= ============================================
+Word                Width   Format  Notes
+=================== ======= ======= ============================================
+receive ``rx``      12      Q1.11   from the ports
+reference ``x``     16      Q1.15   the transmit samples, as stored
+coefficient ``h``   16      Q1.15   saturated on update
+product ``P``       33      Q3.30   ``h * x``, exact
+accumulator ``A``   41      Q11.30  exact, cannot overflow
+error ``e``         16      Q1.15   the cancelled signal
+scaled error ``u``  16      Q1.15   ``e >> step``
+weight ``w``        16      Q1.15   beamformer weight per receive element
+donor ``a``         16      Q1.15   host-set, unit modulus expected
+steering ``g``      16      Q1.15   host-set, per transmit element
+matrix ``M``        16      Q1.15   ``g_t conj(w_r)``
+transmit ``tx``     16      Q1.15   to the ports and the reference stores
+=================== ======= ======= ============================================
+
+The SRAM word of both stores is a complex 16-bit value with I in bits 31:16
+and Q in bits 15:0.
+
+3 Algorithm
+===========
+
+3.1 Frames and indices
+----------------------
+
+Frame ``n`` is the processing of the receive set ``rx_r[n]`` (``r`` = 0 to 3)
+that was accepted with the n-th accepted receive strobe since the last clear
+pass. Its transmit set ``tx_t[n]`` (``t`` = 0 to 3) leaves with one transmit
+strobe. The reference ``x_t[m]`` is ``tx_t[m]`` for ``m >= 0`` and zero for
+``m < 0``, that is, for any frame before the clear pass.
+
+3.2 Cancellation
+----------------
+
+For every filter ``(r, t)`` and tap ``k`` (0 to ``TAPS-1``), frame ``n``
+first updates the coefficient and then uses it:
+
+.. code-block:: text
+
+   d      = u_r[n-1] * conj(csgn(x_t[n-2-k]))
+   h'     = sat16(h_I + d_I) + j sat16(h_Q + d_Q)      when adapt is set
+   h'     = h                                            otherwise
+   P      = h' * x_t[n-1-k]
+
+Here ``csgn`` of a complex value is ``csgn(x_I) + j csgn(x_Q)``, so
+``d_I = s_I u_I + s_Q u_Q`` and ``d_Q = s_I u_Q - s_Q u_I`` with
+``s = csgn(x)``. The sums are formed at full width before saturation. The
+scaled error ``u_r[-1]`` of the first frame after a clear pass is zero.
+
+The accumulator of element ``r`` and the cancelled signal are
+
+.. code-block:: text
+
+   A_r[n] = rx_r[n] * 2**19 + 2**14 - sum over t and k of P(r, t, k)
+   e_r[n] = sat16(A_r[n] >> 15)
+   u_r[n] = e_r[n] >> step_c
+
+where ``2**14`` is the rounding constant, so that ``e_r[n]`` equals
+``sat16(rnd(rx_r[n] * 2**19 - sum P, 15))``, and ``step_c`` is the
+coefficient step shift (STEP bits 3:0) that frame ``n`` uses.
+
+3.3 Transmit set
+----------------
+
+The transmit set uses the matrix ``M`` left by the previous frame's weight
+update, or by the clear pass:
+
+.. code-block:: text
+
+   tx_t[n] = sat16(rnd(sum over r of M(t, r) * e_r[n], 15))
+
+3.4 Weight update
+-----------------
+
+After its transmit set, frame ``n`` updates the weights by Frost's
+constrained LMS. The update uses copies of ``a``, ``g``, the beamformer step
+shift ``step_b`` (STEP bits 7:4) and the steer_adapt bit taken when it
+starts (section 4.5). Steps 1 to 4 run only when steer_adapt is set. Step 5
+always runs.
+
+.. code-block:: text
+
+   1  z    = sat16(rnd(sum over r of conj(w_r) * e_r[n], 15))
+   2  v_r  = sat16(w_r - rnd(e_r[n] * conj(z), 15 + step_b))
+   3  c    = rnd(sum over r of conj(a_r) * v_r, 15)
+   4  w_r  = sat16(v_r - rnd(a_r * (c - 2**15), 17))
+   5  M(t, r) = sat16(rnd(g_t * conj(w_r), 15))
+
+Saturation and rounding apply to I and Q separately. In step 3 the value
+``c`` is kept unsaturated (at most 21 bits), and in step 4 the constant
+``2**15`` is 1.0 in Q1.15, so ``a_r (c - 1) / 4`` is formed with a shift of
+17. Step 2 rounds once, at the combined shift ``15 + step_b``.
+
+3.5 Clear pass
+--------------
+
+A clear pass zeroes every word of both stores of every lane, the scaled
+errors ``u``, the cancelled signals ``e`` and the transmit set, and sets the
+weights to ``w_r = (a_rI >> 2) + j (a_rQ >> 2)`` and the matrix to
+``M(t, r) = sat16(rnd(g_t * conj(w_r), 15))``, with ``a`` and ``g`` as they
+stand when the pass starts. After it, the core behaves as if no frame had
+run, so the next accepted frame is frame 0.
+
+4 Timing
+========
+
+4.1 Cycles
+----------
+
+Cycle ``c`` is the interval from one rising edge of ``clk`` to the next. A
+value "in cycle c" is the value that a register holds during that cycle, and
+a register "loaded in cycle c" holds the new value from cycle ``c+1``. An
+input is sampled at the rising edge that ends the cycle it is driven in.
+
+A frame's cycles are counted as ``f``, with ``f = 0`` the cycle in which
+slot 0 is in its update stage. The receive strobe that starts the frame is
+in cycle ``f = -3``.
+
+4.2 Slots
+---------
+
+A frame is 256 slots. Slot ``s`` serves receive element ``r = s mod 4``,
+transmit element ``t = (s div 4) div 16`` and local tap
+``kl = 15 - ((s div 4) mod 16)``. Lane ``l`` holds taps ``k = 16 l + kl``.
+Four slots with the same ``s div 4`` form a group, which reads one reference
+word.
+
+Each slot passes through the stages below. The cycle is counted from the
+slot's update stage, which is ``f = s``.
+
+===== ======== ================================================================
+Stage Cycle    Work
+===== ======== ================================================================
+A     s-2      coefficient read address to port 1; reference read address to
+               port 1 in the first slot of a group
+R     s-1      read data registered in the lane
+U     s        coefficient update, write-back issued
+M     s+1      ``h' * x`` as carry-save I and Q
+S     s+2      the lanes' products negated and compressed into element r's
+               accumulator, which is loaded with the receive preload in
+               element r's first slot
+E     s+3      in element r's last slot only: accumulator resolved, rounded,
+               saturated to ``e_r`` and shifted to ``u_r``
+===== ======== ================================================================
+
+Element ``r``'s last slot is ``252 + r``, so ``e_r[n]`` and ``u_r[n]`` are
+loaded in cycle ``f = 255 + r`` and used from ``f = 256 + r``, which is the
+update stage of the same element's first slot in a back-to-back frame.
+
+4.3 Stores
+----------
+
+The coefficient store of lane ``l`` holds tap ``16 l + kl`` of filter
+``(r, t)`` at the address of the slot that serves it. Port 1 reads one word
+in every slot. Port 0 writes the updated word ``h'`` back to the same
+address in cycle ``f = s + 1``.
+
+The reference store of every lane holds ``x_t[m]`` at address
+``64 t + (m mod 64)``. Port 1 reads ``x_t[n-1-k]`` in the A stage of each
+group's first slot. The transmit set of frame ``n`` is written through port
+0 in cycles ``f = 268 + t`` of frame ``n``, which are slots 12 to 15 of a
+back-to-back frame ``n+1``. The first read of a word written so is in cycle
+58 of frame ``n+1``.
+
+The update of tap ``k`` needs the sign of ``x_t[n-2-k]``. For every tap but
+a lane's top tap this is the word that the group before read. For the top
+tap (``kl = 15``) the lane keeps the sign read for that tap in the previous
+frame in a 2-bit register for each transmit element. The store therefore
+never needs ``x_t[n-65]``.
+
+The clear pass writes zero to address ``i`` of every store through port 0 in
+its cycle ``i``. Reads and writes never meet on one port, and port 0 of a
+reference store serves only the transmit-set writes and the clear pass.
+
+4.4 Frame events
+----------------
+
+The events of frame ``n`` are listed below by frame cycle.
+
+========== =====================================================================
+``f``      Event
+========== =====================================================================
+-3         receive strobe accepted, receive samples registered, FRAMES
+           incremented
+-2         pending configuration writes (other than CONTROL) applied
+-1         coefficient-path copy of adapt and the coefficient step taken
+-2 to 253  A stages of slots 0 to 255
+0 to 255   U stages of slots 0 to 255
+253        a receive strobe in this cycle starts a back-to-back frame
+255 to 258 E stages: ``e_r[n]`` and ``u_r[n]`` loaded, ``r`` = 0 to 3
+256 to 263 transmit set formed by the beamformer
+263        beamformer copy of donor, steering, step_b and steer_adapt taken
+264        ``tx_valid`` high, ``tx_i`` and ``tx_q`` take ``tx_t[n]``
+264 to 319 weight update
+268 to 271 transmit set written to the reference stores, ``t`` = 0 to 3
+299        new weights loaded (read back from WEIGHT from cycle 300)
+319        last cycle of the frame's tail
+========== =====================================================================
+
+The frame runs from ``f = -2`` to ``f = 255``. Its tail runs from ``f = 256``
+to ``f = 319``. The core is busy in a cycle when a frame or a tail runs in
+it, or the clear pass, or a core reset.
+
+4.5 Configuration copies
+------------------------
+
+The register file holds the configuration, and each consumer takes its own
+copy at the start of its share of a frame, so that every slot of a frame
+sees one configuration. The coefficient path (adapt bit and step_c) copies
+in cycle ``f = -1``, and holds its step until the frame's E stages are done.
+The beamformer copies in cycle ``f = 263``. A copy taken in cycle ``c`` sees
+every write applied before cycle ``c``.
+
+4.6 Latency and throughput
+--------------------------
+
+A receive strobe accepted in cycle ``c`` gives ``tx_valid`` in cycle
+``c + 267``, for every accepted strobe and for no other. Back-to-back frames
+start every 256 cycles, because a strobe is accepted in cycle 253 of the
+running frame.
+
+5 Control
+=========
+
+5.1 Receive strobe
+------------------
+
+A receive strobe in cycle ``c`` is accepted when all of the following hold in
+that cycle: the core is ready (no reset and no clear pass), the run bit is
+set, no CONTROL write is waiting (section 5.3), and either no frame runs or
+the running frame is in ``f = 253``. The receive samples on ``rx_i`` and
+``rx_q`` are taken in the same cycle. A strobe that is not accepted while the
+core is ready and the run bit is set is dropped and sets the sticky overrun
+status. Strobes during a reset or a clear pass, or with the run bit clear, are
+ignored.
+
+5.2 Clear pass
+--------------
+
+The clear pass lasts 256 cycles. It starts in the first cycle after a core
+reset ends, and in the cycle after a host clear is applied. During the pass
+the core is busy and not ready, and CONTROL reads with the clear bit set.
+Strobes are accepted from the cycle after its last cycle. A host clear waits
+until the running frame's tail has drained (section 5.3), so no frame is ever
+abandoned by a clear.
+
+5.3 Configuration writes
+------------------------
+
+Reads are answered in the first core cycle in which the request is seen
+(section 6.3). A write is applied, and only then acknowledged, as follows.
+
+* A write to CONTROL waits while the core is busy, and is applied in the
+  first cycle in which it is seen and the core is not busy. It counts as
+  waiting in every cycle in which it is seen, the cycle of its application
+  included, and no receive strobe is accepted in those cycles.
+* Any other write is applied in the first cycle in which it is seen and
+  either the core is not busy or a frame is in ``f = -2``.
+
+A write to a read-only or unused address is applied in the same way and has
+no effect. A write to STATUS with bit 2 set clears the overrun status; an
+overrun in the same cycle wins. A write to CONTROL with the clear bit set
+starts a clear pass in the next cycle; its other bits are applied with it.
+
+5.4 Resets
+----------
+
+Each clock domain has its own reset, asserted asynchronously and released
+through a two-stage reset synchronizer in that domain. Every other register
+resets synchronously from the synchronizer output, and datapath registers
+that the clear pass sets have no reset. Both resets must be held low for at
+least two cycles of their own clock.
+
+A core reset alone returns the configuration to its reset values, abandons
+any frame and tail, holds ``tx_valid`` low, resets FRAMES, and is followed by
+the clear pass. A request on the register port waits during a core reset and
+is served after it (section 6.3). A register-port reset alone returns the
+handshake to idle, holds ``reg_ack`` and ``reg_rdata`` at zero, and leaves
+the core's configuration and frames as they are.
+
+6 Register port
+===============
+
+6.1 Handshake
+-------------
+
+The host uses a four-phase handshake on ``reg_clk``. It raises ``reg_req``
+with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, waits for
+``reg_ack``, drops ``reg_req`` and waits for ``reg_ack`` to fall before the
+next request. ``reg_rdata`` is valid while ``reg_ack`` is high after a read.
+
+6.2 Crossing
+------------
+
+The request crosses to the core clock through a two-stage synchronizer, and
+address, data and direction cross as held, qualified data. The acknowledge
+crosses back through a two-stage synchronizer in the ``reg_clk`` domain. The
+register-port side is built as follows, with every register loaded at a
+rising edge of ``reg_clk``.
+
+=============== ===============================================================
+Register        Behaviour
+=============== ===============================================================
+``req_held``    set when ``reg_req`` is high, ``done`` and ``req_held`` are
+                low and the synchronized acknowledge is low; cleared when the
+                synchronized acknowledge is high
+fields          ``reg_we``, ``reg_addr`` and ``reg_wdata`` taken when
+                ``req_held`` is set
+``done``        set when ``req_held`` is high and the synchronized
+                acknowledge is high; cleared when ``reg_req`` is low
+``reg_ack``     the ``done`` register
+``reg_rdata``   loaded with the core's read-data register when ``done`` is
+                set after a read
+=============== ===============================================================
+
+The core side is built as follows, with every register loaded at a rising edge
+of ``clk``.
+
+=============== ===============================================================
+Register        Behaviour
+=============== ===============================================================
+``req_seen``    the second stage of the request synchronizer
+``ack_core``    set in the cycle in which a request is served (a read, or an
+                applied write); cleared in a cycle in which ``req_seen`` is
+                low
+read data       loaded with the addressed register when a read is served
+=============== ===============================================================
+
+A request is seen in a cycle in which ``req_seen`` is high and ``ack_core``
+is low. ``ack_core`` is in the core reset, and ``req_held``, ``done`` and
+``reg_rdata`` are in the register-port reset. The fields and the read data
+register have no reset, since they are loaded before they are used. The
+synchronizer stages have no reset, so a request that waited through a core
+reset is seen in the first cycle after the reset ends. A request that the core had served but whose acknowledge had not
+reached ``done`` when the core reset arrived is served again after the
+reset; a write is then applied twice, which leaves the same state, except
+that a second clear write starts a second clear pass. A register-port reset
+withdraws the request: a write that the core had not yet applied is dropped,
+and one already applied stays.
+
+7 Ports
+=======
+
+The ports are listed below by interface. Sample buses hold element ``e`` in
+bits ``12e+11:12e`` (receive) or ``16e+15:16e`` (transmit).
+
+=============== ===== ===== ========== =========================================
+Port            Dir   Width Clock      Function
+=============== ===== ===== ========== =========================================
+``clk``         in    1                core clock
+``rst_n``       in    1     async      core reset, active low
+``reg_clk``     in    1                register port clock
+``reg_rst_n``   in    1     async      register port reset, active low
+``reg_req``     in    1     reg_clk    request
+``reg_we``      in    1     reg_clk    write (1) or read (0)
+``reg_addr``    in    8     reg_clk    register address
+``reg_wdata``   in    16    reg_clk    write data
+``reg_ack``     out   1     reg_clk    acknowledge
+``reg_rdata``   out   16    reg_clk    read data
+``scan_en``     in    1                scan enable, 0 in functional mode
+``scan_in``     in    8     clk/reg    chain inputs, chain 7 on ``reg_clk``
+``scan_out``    out   8     clk/reg    chain outputs
+``rx_valid``    in    1     clk        receive strobe
+``rx_i``        in    48    clk        receive samples, I
+``rx_q``        in    48    clk        receive samples, Q
+``tx_valid``    out   1     clk        transmit strobe
+``tx_i``        out   64    clk        transmit samples, I
+``tx_q``        out   64    clk        transmit samples, Q
+=============== ===== ===== ========== =========================================
+
+``tx_i`` and ``tx_q`` hold the transmit set and change only in a cycle in
+which ``tx_valid`` is high, or when the clear pass zeroes the set in its
+first cycle. In the RTL, ``scan_out`` is driven low and ``scan_in`` is
+unused until the chains are stitched.
+
+8 Registers
+===========
+
+All registers are 16 bits wide; unused bits read 0. Reads of an unused
+address return 0. The register map is below.
+
+======= ========= ====== ========== ===========================================
+Address Name      Access Reset      Contents
+======= ========= ====== ========== ===========================================
+0x00    ID        RO     0x7A01     design identifier
+0x01    CONTROL   RW     0x0000     run (0), adapt (1), steer_adapt (2),
+                                    clear (3, reads 1 while the clear pass runs)
+0x02    STATUS    RO/W1C 0x0000     ready (0), busy (1), overrun (2, W1C)
+0x03    STEP      RW     0x0088     step_c (3:0), step_b (7:4)
+0x04    CLAMP     RW     0x0000     error limit (8:0); reads 0 and ignores
+                                    writes in the base revision
+0x08+2r DONOR I   RW     0x7FFF     ``a_r`` real part
+0x09+2r DONOR Q   RW     0x0000     ``a_r`` imaginary part
+0x10+2t STEER I   RW     0x7FFF     ``g_t`` real part
+0x11+2t STEER Q   RW     0x0000     ``g_t`` imaginary part
+0x18+2r WEIGHT I  RO     --         ``w_r`` real part
+0x19+2r WEIGHT Q  RO     --         ``w_r`` imaginary part
+0x20    FRAMES    RO     0x0000     accepted strobes, modulo 2**16
+======= ========= ====== ========== ===========================================
+
+STATUS reads ready and busy as they are in the cycle in which the read is
+served. The clear bit of CONTROL reads 1 in the cycles of a clear pass and
+is not stored. WEIGHT reads the weights as they are in that cycle; they are
+set by the clear pass in its first cycle and by each weight update in cycle
+``f = 299``.
