@@ -309,7 +309,10 @@ reset ends, and in the cycle after a host clear is applied. During the pass
 the core is busy and not ready, and CONTROL reads with the clear bit set.
 Strobes are accepted from the cycle after its last cycle. A host clear waits
 until the running frame's tail has drained (section 5.3), so no frame is ever
-abandoned by a clear.
+abandoned by a clear. The values that the pass sets outside the stores
+(section 3.5) are loaded in its first cycle, so they are seen at the ports
+and in WEIGHT reads from its second cycle. A host clear leaves FRAMES and the
+overrun status as they are.
 
 5.3 Configuration writes
 ------------------------
@@ -393,8 +396,8 @@ Register        Behaviour
 read data       loaded with the addressed register when a read is served
 =============== ===============================================================
 
-A request is seen in a cycle in which ``req_seen`` is high and ``ack_core``
-is low. ``ack_core`` is in the core reset, and ``req_held``, ``done`` and
+A request is seen in a cycle in which ``req_seen`` is high, ``ack_core``
+is low and the core is not in reset. ``ack_core`` is in the core reset, and ``req_held``, ``done`` and
 ``reg_rdata`` are in the register-port reset. The fields and the read data
 register have no reset, since they are loaded before they are used. The
 synchronizer stages have no reset, so a request that waited through a core
@@ -403,7 +406,8 @@ reached ``done`` when the core reset arrived is served again after the
 reset; a write is then applied twice, which leaves the same state, except
 that a second clear write starts a second clear pass. A register-port reset
 withdraws the request: a write that the core had not yet applied is dropped,
-and one already applied stays.
+and one already applied stays. A ``reg_req`` that is still high when the
+register-port reset ends is taken as a new request.
 
 7 Ports
 =======
@@ -452,7 +456,7 @@ Address Name      Access Reset      Contents
 0x00    ID        RO     0x7A01     design identifier
 0x01    CONTROL   RW     0x0000     run (0), adapt (1), steer_adapt (2),
                                     clear (3, reads 1 while the clear pass runs)
-0x02    STATUS    RO/W1C 0x0000     ready (0), busy (1), overrun (2, W1C)
+0x02    STATUS    RO/W1C --         ready (0), busy (1), overrun (2, W1C)
 0x03    STEP      RW     0x0088     step_c (3:0), step_b (7:4)
 0x04    CLAMP     RW     0x0000     error limit (8:0); reads 0 and ignores
                                     writes in the base revision
@@ -466,7 +470,503 @@ Address Name      Access Reset      Contents
 ======= ========= ====== ========== ===========================================
 
 STATUS reads ready and busy as they are in the cycle in which the read is
-served. The clear bit of CONTROL reads 1 in the cycles of a clear pass and
+served, and has no reset value of its own; overrun resets to 0. The clear bit of CONTROL reads 1 in the cycles of a clear pass and
 is not stored. WEIGHT reads the weights as they are in that cycle; they are
 set by the clear pass in its first cycle and by each weight update in cycle
 ``f = 299``.
+
+9 Clocks and clock gating
+=========================
+
+9.1 Clocks
+----------
+
+The core has two clocks, which are asynchronous to each other and enter on
+the west edge. Every register is clocked on the rising edge. The clocks of
+the two sign-off modes (section 10.2) are listed below.
+
+=========== ============== =========== ============================================
+Clock       ``func``       ``shift``   Serves
+=========== ============== =========== ============================================
+``clk``     13.333 ns      50 ns       sequencer, lanes, error unit, beamformer,
+                                       control registers, request synchronizer,
+                                       core reset synchronizer, the SRAMs' clock
+                                       pins, scan chains 0 to 6
+``reg_clk`` 40 ns          50 ns       register-port side of the handshake,
+                                       acknowledge synchronizer, port reset
+                                       synchronizer, scan chain 7
+=========== ============== =========== ============================================
+
+Setup is signed off at ss (1.60 V, 100 C) and hold at ss and ff (1.95 V,
+-40 C), with 0.4 ns of setup uncertainty and 50 ps of hold uncertainty in
+every mode. Cells and nets take 5% derates, early and late. The SRAMs take
+10%, because their only timing view is typical, so every SRAM timing figure
+in this document is an estimate.
+
+Both clock pins of every SRAM take the free-running ``clk``. The
+coefficient store is read and written in every slot, so a gate would save
+nothing there while frames run.
+
+9.2 Stage budget
+----------------
+
+Every stage of the adaptation loop (section 4.2) gets exactly one cycle,
+and the logic and wire of each is budgeted as below.
+
+================================ ==========
+Item                             ns at ss
+================================ ==========
+clock period                     13.333
+setup uncertainty                -0.4
+derate, 5% of the path           about -0.6
+clock skew                       -0.3
+register and local wire overhead -2.5
+logic and long wires             9.5
+================================ ==========
+
+The 9.5 ns covers the 1.4 mm runs from the error unit to lanes 0 and 3 on
+the U and S paths. E uses about 7 ns of it in the base revision and keeps
+2.5 ns for the clamp (section 13).
+
+9.3 Clock gates
+---------------
+
+Clock gates are sky130_fd_sc_hd__sdlclkp cells behind the ``clock_gate``
+wrapper. Their test enable is ``scan_en``, so every gated register shifts in
+``shift`` mode. The gates are listed below.
+
+================= ===== ============================== ==========================
+Gate              Count Registers                      Enabled for work
+================= ===== ============================== ==========================
+lane              4     the lane's pipeline and its    while the lane's slots
+                        top-tap sign registers         run
+accumulators      1     the four element accumulators  while S and E stages run
+beamformer unit   4     one complex MAC unit with its  in the transmit set and
+                        share of the weights, the      the weight update (``f``
+                        matrix and the transmit set    = 256 to 319)
+configuration     1     CONTROL, STEP, DONOR, STEER    when a write is applied
+                        (and CLAMP in the clamped
+                        revision)
+================= ===== ============================== ==========================
+
+A core reset and the clear pass are also part of the enable of every gate
+whose registers they set. Without that, a reset or a clear that meets no
+other work would leave those registers as they were (at power-up, unknown).
+Registers outside these gates, the synchronizers and the SRAMs run on the
+free-running clocks.
+
+9.4 Crossings
+-------------
+
+Only the register port and the two resets cross between the clocks. The
+crossings are listed below.
+
+=================== =========== =========== ====================================
+Signal              From        To          Crossing
+=================== =========== =========== ====================================
+``req_held``        ``reg_clk`` ``clk``     two-stage synchronizer, output
+                                            ``req_seen``
+held fields         ``reg_clk`` ``clk``     held while ``req_held`` is high and
+                                            used only while ``req_seen`` is high
+``ack_core``        ``clk``     ``reg_clk`` two-stage synchronizer
+read data register  ``clk``     ``reg_clk`` held while ``ack_core`` is high, taken
+                                            into ``reg_rdata`` when ``done``
+                                            sets
+``rst_n``           async       ``clk``     reset synchronizer
+``reg_rst_n``       async       ``reg_clk`` reset synchronizer
+=================== =========== =========== ====================================
+
+Held data are used no earlier than two cycles of the receiving clock after
+they were loaded, because the level that qualifies them passes a two-stage
+synchronizer first. Every crossing path, the levels into their first stages
+included, is therefore bounded to one core clock period (13.333 ns), with
+clock latency ignored and its hold check removed, which leaves margin in
+both directions. The reset inputs, which reach
+only the synchronizers' clear pins, are bounded to one period of their own
+clock in the same way.
+
+9.5 Port timing
+---------------
+
+Port budgets count from the mean clock arrival at the port registers, so
+the chip level balances its clocks to that mean. The budgets are listed
+below by interface.
+
+=============== ============ ============== ============== ========== =====================================
+Interface       Clock        Input delay    Output delay   Modes      Ports
+                             min / max      min / max
+=============== ============ ============== ============== ========== =====================================
+receive         ``clk``      0 / 5.3 ns                    ``func``   ``rx_valid``, ``rx_i``, ``rx_q``
+transmit        ``clk``                     0 / 6.0 ns     ``func``   ``tx_valid``, ``tx_i``, ``tx_q``
+register port   ``reg_clk``  0 / 18 ns      0 / 18 ns      ``func``   ``reg_*``
+scan            the chain's  0 / 40% of     0 / 40% of     both       ``scan_in``, ``scan_out``
+                clock        the period     the period
+shift           both         0 / 20 ns      0 / 20 ns      ``shift``  every other port
+=============== ============ ============== ============== ========== =====================================
+
+Every input is driven by a sky130_fd_sc_hd__buf_2 and every output is
+loaded with 20 fF, the clock inputs included. The receive path thus has
+13.333 - 5.3 - 0.4 = 7.6 ns from pin to register, the transmit path
+13.333 - 6.0 - 0.4 = 6.9 ns from register to pin, and the register port
+40 - 18 - 0.4 = 21.6 ns each way. The receive and transmit registers sit in
+the shared band over their pins (section 11). In ``func``, ``scan_en`` is
+held at 0, and ``rst_n`` and ``reg_rst_n`` are asynchronous (section 9.4).
+
+10 Resets and scan
+==================
+
+10.1 Resets
+-----------
+
+Each reset input drives only its own reset synchronizer, two flops with an
+asynchronous clear and the first stage's input tied high. Its output is
+released at the second rising edge of its clock after the input rises (the
+third when the first stage misses the release), and
+every other register that has a reset takes it synchronously from that
+output. The registers of each domain are listed below by reset.
+
+=================== ============================================================
+Reset               Registers
+=================== ============================================================
+core reset          configuration registers, overrun, FRAMES, the sequencer's
+                    state, ``tx_valid``, ``ack_core``, the control state of
+                    the lanes, error unit and beamformer
+register-port reset ``req_held``, ``done`` (``reg_ack``), ``reg_rdata``
+none                datapath registers that the clear pass sets, the held
+                    fields, the read data register, pipeline registers loaded
+                    before use, and every synchronizer stage
+=================== ============================================================
+
+Because the resets act synchronously, each clock must run while its reset
+is held low, for at least the two cycles that section 5.4 requires.
+
+10.2 Modes
+----------
+
+The sign-off modes are ``func`` and ``shift``. Each holds the inputs below.
+
+=========== =========== =============================== ============ ============
+Mode        ``scan_en`` ``rst_n``, ``reg_rst_n``        ``clk``      ``reg_clk``
+=========== =========== =============================== ============ ============
+``func``    0           driven                          13.333 ns    40 ns
+``shift``   1           held high (inactive)            50 ns        50 ns
+=========== =========== =============================== ============ ============
+
+10.3 Scan chains
+----------------
+
+Scan uses the kit's mux-D scan flops (sky130_fd_sc_hd__sdfxtp, and
+sky130_fd_sc_hd__sdfrtp for the reset synchronizers' flops, which have an
+asynchronous clear). The flops are swapped in after the floorplan and the
+chains are stitched by location after global placement. The eight chains
+are listed below.
+
+======= =========== ============================= ===============================
+Chain   Clock       Ports                         Contents
+======= =========== ============================= ===============================
+0 to 6  ``clk``     ``scan_in[c]``,               every flop of the core clock
+                    ``scan_out[c]``               domain, in chains of about
+                                                  equal length
+7       ``reg_clk`` ``scan_in[7]``,               the register-port side, that
+                    ``scan_out[7]``               is ``req_held``, the held
+                                                  fields, ``done``,
+                                                  ``reg_rdata`` and the
+                                                  ``reg_clk`` synchronizers
+                                                  (47 flops by section 6.2)
+======= =========== ============================= ===============================
+
+No chain mixes clocks, so no lockup latch is needed. No chain ends on the
+first stage of a synchronizer, because that flop can go metastable in
+functional mode and its scan output would carry the value straight to a
+port. The SRAMs are in no chain.
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The outline follows from a starting utilization of 45%, counted as
+standard cells plus macros over the core, at an aspect ratio of 1.6:1. The
+derivation is below. The cell area is an estimate until the first synthesis,
+and the outline is fixed at RTL freeze from the measured area.
+
+================================= ================ =============================
+Item                              Value            Derivation
+================================= ================ =============================
+SRAM area                         1,525,700 um2    8 x 479.78 x 397.5 um
+cell area at synthesis (estimate) 400,000 um2      about 36,500 cells at about
+                                                   11 um2 each
+core area at 45%                  4,279,300 um2    (1,525,700 + 400,000) / 0.45
+core at 1.6:1                     2,617 x 1,635 um square root of 1.6 times the
+                                                   area, then area over width
+core as drawn                     2,620 x 1,640 um rounded up, 44.8% utilization
+================================= ================ =============================
+
+The flow snaps the core to whole rows (2.72 um) and sites (0.46 um). Scan
+adds 11 to 13% to the cell area, and taps, the clock tree and repair about
+10% more, so the cells grow to about 490,000 um2. Utilization then stands
+near 47%, and the cells fill about 18% of the 2,771,000 um2 that the SRAMs
+leave free. The ECO's 400 cells (section 13) fit in that margin many times
+over.
+
+11.2 Columns and band
+---------------------
+
+Four lane columns stand on a shared band along the south edge. Their sizes
+are listed below, from south to north.
+
+======================== ============ ==========================================
+Region                   Height (um)  Contents
+======================== ============ ==========================================
+shared band              400          receive and transmit registers, error
+                                      unit, beamformer units, control registers,
+                                      register port, sequencer
+lane logic               345          the lane's update adder, multiplier and
+                                      pipeline
+coefficient store        397.5        one SRAM per column
+channel                  60           pins of both stores that face it
+reference store          397.5        one SRAM per column
+north channel            40           pins of the reference store that face it
+======================== ============ ==========================================
+
+The heights add up to 1,640 um. Each column is 2,620 / 4 = 655 um wide, and
+the strip of 655 - 479.78 = 175 um beside its two SRAMs holds lane logic
+and the routes between the SRAMs' pins and the lane. Both long edges of the
+macro carry pins (port 0's data, mask, clock and ``addr0[0]`` on one, port
+1's data, clock and ``addr1[0]`` on the other, and ``addr1[7:4]`` beside
+port 0's pins), so every store needs routing room on both. The north
+channel gives the reference store that room, since otherwise its far edge
+would lie on the core edge.
+
+Both stores are mirrored about their x axis, so that port 1 faces south.
+Port 1 returns read data after the falling edge, leaving half a cycle to
+reach the lane's read register, so the coefficient store's read port faces
+the lane logic and the reference store's faces the channel. Port 0 of the
+coefficient store faces the channel, and port 0 of the reference store,
+which takes four writes a frame, faces the north channel.
+
+In the band, the receive registers sit over the receive pins west of the
+middle, the transmit registers over the transmit pins east of it, and the
+error unit at the middle. The beamformer units sit on both sides of the
+error unit, and the control registers, register port and sequencer at the
+west end beside the west-edge pins. From the error unit to lane 0's or
+lane 3's update adder the product and error buses run about 1.4 mm. Each
+lane's logic is held in its column by a placement region, and soft
+blockages keep logic out of the channel mouths between SRAMs. The sketch
+below shows the floorplan, north at the top.
+
+.. code-block:: text
+
+   +--------------------------------------------------------------------+
+   |  north channel, 40 um                                              |
+   | [ref 0]          [ref 1]          [ref 2]          [ref 3]         |
+   |  channel, 60 um                                                    |
+   | [coef 0]         [coef 1]         [coef 2]         [coef 3]        |
+   |  lane 0 logic     lane 1 logic     lane 2 logic     lane 3 logic   |
+   |--------------------------------------------------------------------|
+   | registers   beamformer units  error unit  beamformer units         |
+   | (west pins)  rx input registers  |  tx output registers            |
+   +--------------------------------------------------------------------+
+                    rx pins (interleaved) | tx pins (interleaved)
+
+11.3 Pins
+---------
+
+The pins are placed on two edges, as listed below. The north and east
+edges have none.
+
+======== ======= =============================================================
+Edge     Pins    Ports
+======== ======= =============================================================
+west     64      ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, the register
+                 port (43), ``scan_en``, ``scan_in``, ``scan_out``
+south    226     the sample buses, in the front-end block's order
+======== ======= =============================================================
+
+The front-end block's outline is frozen, so the south pins follow its order
+exactly, evenly spaced and centred on the south edge. Pin ``j`` counts from
+the west, as below, for bit ``b`` and element ``e``.
+
+=================== ==================================== =====================
+Pin ``j``           Port                                 Range
+=================== ==================================== =====================
+0                   ``rx_valid``
+1 + 8b + 2e         ``rx_i[12e+b]``                      b = 0 to 11
+2 + 8b + 2e         ``rx_q[12e+b]``                      b = 0 to 11
+97 + 8b + 2e        ``tx_i[16e+b]``                      b = 0 to 15
+98 + 8b + 2e        ``tx_q[16e+b]``                      b = 0 to 15
+225                 ``tx_valid``
+=================== ==================================== =====================
+
+The order on the west edge is fixed by no neighbour and is given by the
+LEF.
+
+11.4 Layers
+-----------
+
+Signals, the clock tree included, are routed on met1 to met4. Met5 carries
+only the power grid, and met4 carries the grid's north-south straps
+beside signals.
+
+12 Power grid
+=============
+
+12.1 Structure
+--------------
+
+The grid has the layers below. The cells' VPWR and VGND and the SRAMs'
+vccd1 and vssd1 join the same two supply nets.
+
+===== =========== ======= ================= ===================================
+Layer Direction   Width   Pitch per net     Role
+===== =========== ======= ================= ===================================
+met1  east-west   0.48 um 5.44 um           rails along the cell rows
+met4  north-south 1.6 um  27.14 um          straps over the logic, stopping at
+                                            the SRAMs' halos
+met5  east-west   1.6 um  27.2 um           straps over the whole core, SRAMs
+                                            included, to the west and east
+                                            edges
+===== =========== ======= ================= ===================================
+
+The rails join the met4 straps through via stacks, and the met4 straps join
+met5 at every crossing. Over each SRAM a macro grid joins the met5 straps
+to the macro's met4 supply pins, which run along its west and east edges,
+so about 14 straps of each net feed every SRAM at each of its two edges.
+The supplies enter at the ends of the met5 straps on the west and east
+edges, where the chip's grid abuts, and these 60 points of each net at each
+edge are the sources of the drop analysis.
+
+12.2 Power at the check
+-----------------------
+
+The static drop is limited to 3% of the supply on each net, and is checked
+at the power of the sustained workload, at the typical corner (1.80 V,
+25 C). The power budget takes 8 mW for each coefficient store and 2 mW for
+each reference store, 40 mW in all. Sign-off takes one figure per macro
+master, and both stores share one, so every SRAM counts at 8 mW, and that
+figure is added to its Liberty power. The derivation is below. The SRAM
+figures rest on the typical-only model and are estimates.
+
+================================ ============ =================================
+Item                             Value        Derivation
+================================ ============ =================================
+Liberty power of one clock pin   1.44 mW      9.59 pJ per edge, two edges a
+                                              cycle, 75 MHz
+Liberty power of one SRAM        2.88 mW      both clock pins on the
+                                              free-running ``clk``
+one SRAM as counted              10.9 mW      8 mW + 2.88 mW
+eight SRAMs                      87 mW        8 x 10.9 mW
+logic                            about 25 mW  estimate
+total                            about 112 mW
+current per net                  62 mA        112 mW / 1.80 V
+limit                            54 mV        3% of 1.80 V
+================================ ============ =================================
+
+The Liberty charges each clock edge whether or not the port is selected,
+so a reference store counts as much as a coefficient store. Because
+sign-off takes one figure for both stores, the coefficient store's 8 mW is
+the smallest setting that undercounts no store, and the overcount of the
+reference stores is accepted.
+
+12.3 Static drop
+----------------
+
+With sources at both ends, a strap that draws its current evenly along its
+length drops I R / 8 at its middle. The estimate is below.
+
+================================== ========== =================================
+Part                               Drop       Derivation
+================================== ========== =================================
+met5 strap, core average           6.0 mV     62 mA over 60 straps, each
+                                              0.0285 ohm/sq x 2,620 / 1.6 =
+                                              46.7 ohm
+met5 over the coefficient stores   9.7 mV     4 x 10.9 mW / 1.80 V = 24.2 mA
+                                              on the 14.6 straps over the row
+met4 straps, rails and vias        under      micro-amperes per rail between
+                                   1 mV       straps, 0.2 mA per via4 at the
+                                              SRAM pins
+worst net, estimate                about      0.6% of 1.80 V
+                                   10 mV
+================================== ========== =================================
+
+The margin to the 54 mV limit is about 44 mV. At ss (1.60 V) the logic
+draws less but the SRAMs' figures stay, so the same grid would drop about
+0.7%. The largest current in one strap, 0.83 mA at a feed point, is far
+below met5's limit of 10.17 mA/um, and a via4 at an SRAM pin carries about
+a tenth of its 2.49 mA limit.
+
+The 3% limit applies to the core's own drop, measured from the strap ends.
+The chip's drop up to those ends comes on top of it, so the chip level
+budgets its own share against the core's measured figure.
+
+13 ECO readiness
+================
+
+13.1 The clamp
+--------------
+
+The clamped revision limits the error that adapts the filters. With ``L``
+the limit (CLAMP bits 8:0) in units of the least significant bit of ``e``,
+the scaled error of section 3.2 becomes the following.
+
+.. code-block:: text
+
+   clampL(x) = -L where x < -L, L where x > L, else x      (I and Q apart)
+   u_r[n]    = clampL(e_r[n]) >> step_c                      when L > 0
+   u_r[n]    = e_r[n] >> step_c                              when L = 0
+
+The cancelled signal ``e_r[n]`` that the beamformer uses (sections 3.3 and
+3.4) is not clamped. CLAMP resets to 0, so after a reset the clamped
+revision behaves as the base revision.
+
+13.2 The CLAMP register
+-----------------------
+
+In the base revision, CLAMP (0x04) reads 0 and ignores writes, and its
+address is reserved. In the clamped revision it is a 9-bit register on the
+configuration clock gate, in the scan chain that passes the control
+registers, written as any register other than CONTROL (section 5.3) and
+read back in bits 8:0. E uses a copy of ``L`` taken with ``step_c`` in cycle
+``f = -1`` and held with it until the frame's E stages are done
+(section 4.5). Without that copy, a CLAMP write applied at the boundary
+between back-to-back frames ``n`` and ``n+1`` would clamp the errors of
+frame ``n``, whose E stages run in cycles 255 to 258, while the new step
+applies from frame ``n+1``.
+
+13.3 E's structure
+------------------
+
+E resolves the accumulator in a 41-bit carry-propagate adder (about 3.1 ns
+at ss), then computes the saturation test and the step shift side by side
+and ends in one select, about 7 ns in all against the 9.5 ns budget of
+section 9.2. The base revision keeps the remaining 2.5 ns.
+
+The clamp adds a comparison of the resolved error with ``L`` and ``-L``,
+in parallel with the shift, and two inputs to the final select, which hold
+``L >> step_c`` and ``(-L) >> step_c`` formed from the copies before E.
+An arithmetic shift keeps order, so selecting the shifted limit equals
+clamping before the shift. Because ``L`` is at most 511, the clamp wins over
+saturation whenever it is enabled.
+
+13.4 What the ECO changes
+-------------------------
+
+The ECO is made on the routed base. Its limits and estimate are below.
+
+================================== =============================================
+Item                               Clamped revision
+================================== =============================================
+SRAMs, pins, grid and clock tree   unchanged
+cells added or moved               at most 400; estimate about 240
+new flops                          9 for CLAMP, 9 for E's copy, each on an
+                                   existing clock-gate leaf and in an existing
+                                   chain
+logic                              decode and read-back of CLAMP, the
+                                   comparators and the shifted limits, two
+                                   inputs on E's select
+================================== =============================================
+
+The base revision leaves room for these cells near the error unit and the
+control registers. The clamped revision is signed off with the same limits
+as the base, with the frozen items above held by its own configuration.
