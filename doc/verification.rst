@@ -1,0 +1,358 @@
+..
+   =====================================================================
+   verification.rst  zaurak-ics testbench, case files and runs
+   =====================================================================
+
+#######################
+zaurak-ics verification
+#######################
+
+1 Testbench
+===========
+
+The top-level testbench ``zaurak_ics_tb`` (``tb/zaurak_ics_tb.sv``) holds
+one instance ``dut`` of ``zaurak_ics`` with its default parameters and
+drives every input port from a pair of case files. The case files are
+written by the reference model (``model/``), which is bit-exact and
+cycle-exact at the ports, from the scenarios in ``tests/scenarios.py``
+(``make cases``). In every cycle the bench compares each output that the
+model can predict with the model's value, and it runs checks of its own
+that do not depend on the model. It was written from the specification
+alone, without reference to the RTL.
+
+A run is chosen with ``+test=NAME``, and the bench then reads
+``tests/cases/NAME.core`` and ``tests/cases/NAME.host`` from the project's
+root (``+cases=DIR`` reads another folder). It writes no file, uses no DPI,
+reaches into no part of ``dut`` and overrides no parameter. Its last line
+is ``BENCH PASS`` when every comparison matched and every check held, and
+``BENCH FAIL`` otherwise, after the first twelve errors with their cycle,
+field, expected and seen values. A run stops at the twelfth error.
+
+The scenarios use the model's own clocking, so that a reactive driver can
+be written against it: the host driver waits for ``reg_ack`` as a real host
+does, and the workload's channel computes each receive set from the
+transmit sets already seen at the ports. Each scenario also asserts on the
+model that it does what it is meant to (a strobe accepted or refused, a
+request seen in a given cycle, a value read back), and a scenario that
+fails its own assertions leaves no case files.
+
+2 Clocking
+==========
+
+The two clocks are asynchronous in the product. The bench locks them 3:1
+with a fixed phase, so that every run repeats exactly and the model can
+predict every cycle of both domains. The timing is listed below
+(``timescale 1ns/1ps``).
+
+============================== ==============================================
+Item                           Value
+============================== ==============================================
+``clk`` rising edge ``k``      10.000 + 13.334 k ns, high for 6.667 ns
+``reg_clk`` rising edge ``m``  15.000 + 40.002 m ns, high for 20.001 ns
+Core inputs of cycle ``k``     driven 1 ns after ``clk`` edge ``k``
+Core outputs of cycle ``k``    compared 1 ns before ``clk`` edge ``k+1``
+Host inputs of cycle ``m``     driven 1 ns after ``reg_clk`` edge ``m``
+Host outputs of cycle ``m``    compared 1 ns before ``reg_clk`` edge ``m+1``
+``scan_en``, ``scan_in``       0 throughout
+============================== ==============================================
+
+Register edge ``m`` falls 5 ns after core edge ``3m``. Both periods lie
+within 1% of 13.333 ns and 40 ns. The ``+period_ns`` plusarg that the
+sign-off command appends is accepted and does not change these times.
+
+Because of the lock, a request raised in register cycle ``m`` is seen by
+the core in cycle ``3m+5`` when the handshake is idle, and requests are
+only ever seen in core cycles ``3j+2``. The scenarios place a request on
+a chosen core cycle with this rule and check on the model that it landed
+there.
+
+3 Case files
+============
+
+3.1 Format
+----------
+
+Both files begin with one header line that starts with ``#`` and names
+the generator. Every further line holds one cycle, from cycle 0, in fixed
+width hexadecimal fields separated by single spaces. A line that cannot be
+read, a missing header or a missing file fails the run. The core file has
+one line per core cycle, and the run ends after its last line. The host
+file must hold at least a third as many lines. The fields of the core file
+are listed below.
+
+============ ====== ============================================================
+Field        Digits Meaning
+============ ====== ============================================================
+rst_n        1      driven
+rx_valid     1      driven
+accept       1      the model accepts this strobe (pairing and counts only)
+rx_i         12     driven, element ``e`` in bits ``12e+11:12e``
+rx_q         12     driven
+check        1      bit 0 compares ``tx_valid``, bit 1 ``tx_i`` and ``tx_q``
+tx_valid     1      expected
+tx_i         16     expected
+tx_q         16     expected
+============ ====== ============================================================
+
+The fields of the host file are listed below.
+
+============ ====== ============================================================
+Field        Digits Meaning
+============ ====== ============================================================
+reg_rst_n    1      driven
+reg_req      1      driven
+reg_we       1      driven
+reg_addr     2      driven
+reg_wdata    4      driven
+check        1      bit 0 compares ``reg_ack``, bit 1 ``reg_rdata``
+reg_ack      1      expected
+reg_rdata    4      expected
+============ ====== ============================================================
+
+3.2 Unknown values
+------------------
+
+Where the model cannot know an output, its check bit is 0. This applies
+to the first core cycle (before the reset has acted), to the transmit
+samples before the first clear pass zeroes them, and to the register
+outputs of register cycle 0. Every other output of every run is compared
+in every cycle: the transmit port in about 99.9% of core cycles and both
+register outputs in every register cycle from cycle 1.
+
+4 Runs
+======
+
+Every run starts with the power-up resets (``rst_n`` low in core cycles 0
+to 3, ``reg_rst_n`` low in register cycles 0 and 1), which are followed by
+the clear pass in core cycles 6 to 261. Receive samples between strobes
+change in every cycle, except in the workload, so that a capture outside
+the strobe cycle shows. The runs and the review findings (the design
+review, section 1) that they cover are listed below. Frame cycles ``f``
+are those of the specification, section 4.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 12 10
+
+   * - Run
+     - What it exercises
+     - Review
+     - Core cycles
+   * - workload
+     - 80 back-to-back frames with adapt and steer_adapt set (step_c 10,
+       step_b 2), in a closed loop: each receive set is the donor signal
+       through the donor vector, plus the core's own transmit sets two to
+       four frames old through 16 coupling filters, plus noise. WEIGHT,
+       FRAMES and STATUS read every ten frames. Gives ``frame_cycles`` and
+       the activity for power.
+     - DR-1, DR-7, DR-14
+     - 21,351
+   * - idle_start
+     - Single frames from idle, strobes in the first and last cycles of a
+       tail and in the first cycle after it, STATUS, FRAMES and CONTROL
+       read while idle and busy, WEIGHT read in the cycle of its load
+       (``f = 299``) and in the cycles after it, non-default donor and
+       steering.
+     - DR-7
+     - 3,096
+   * - strobe_timing
+     - Strobes dropped at ``f = -2, -1, 100, 252, 254, 255``, accepted at
+       253 and in the tail, ignored during a clear pass (including its
+       first and last cycles) and with the run bit clear, the first strobe
+       after the pass, overrun read and cleared by W1C, and a W1C applied
+       in the same cycle as an overrun, which wins.
+     - DR-7
+     - 4,246
+   * - host_clear
+     - A clear written in mid-frame under back-to-back strobes: strobes
+       refused at ``f = 253``, in the tail and in the cycle the write is
+       applied, ignored in the pass, frames from frame 0 after it. The run
+       bit cleared in mid-frame in the same way, then set again.
+     - DR-4, DR-14
+     - 5,003
+   * - config_boundary
+     - STEP writes seen from idle in the strobe cycle, at ``f = -2`` and
+       at ``f = -1``. Under back-to-back frames, writes seen in the first
+       E stage, exactly at a boundary, one cycle after it, at the
+       beamformer copy (``f = 263``) and in the weight update. DONOR writes
+       in an isolated frame's weight update and in the last cycle of a
+       tail. CLAMP written at a boundary.
+     - DR-3, DR-11 (base)
+     - 7,918
+   * - clear_after_adapt
+     - Eight frames with step_c 0 and large receive samples, which leave
+       saturated errors and coefficients, then a host clear in mid-frame
+       and six frames that must start from a cleared state.
+     - DR-2, DR-4
+     - 4,602
+   * - core_reset
+     - Core resets alone with non-default configuration (STEP 0x5A, donor,
+       steering): in mid-frame with a read raised during the reset and
+       seen in the first cycle after it; after a waiting write was applied
+       but before its acknowledge crossed (applied again after the pass);
+       while a read's acknowledge crosses; after a clear write was applied
+       (a second clear pass follows).
+     - DR-2, DR-5
+     - 5,861
+   * - port_reset
+     - Register-port resets alone under back-to-back frames: with no
+       transfer, withdrawing a waiting CONTROL write (strobes go on),
+       after a STEP write was applied (the write stays), with a read in
+       flight, and accesses raised in the cycle the reset input rises and
+       in the first cycle out of reset.
+     - none
+     - 4,235
+   * - saturation
+     - Full-scale receive samples, donor and steering with step_c and
+       step_b 0, so that coefficients, errors, weights and transmit
+       samples saturate at both ends.
+     - none
+     - 4,728
+   * - registers
+     - Reset values of addresses 0x00 to 0x27, aliases on address bits 3
+       to 7, all-ones and pattern writes read back on every writable
+       register, CONTROL bit by bit, writes to read-only and unused
+       addresses and CLAMP ignored, CONTROL and STATUS during a clear pass,
+       FRAMES and WEIGHT after three frames.
+     - none
+     - 6,512
+
+The ten runs take about 67,500 core cycles together. On the RTL they
+finish in about 2 s of Verilator on one core, well inside the 40 s that
+the sign-off command allows for all runs.
+
+5 Checks of the bench
+=====================
+
+Besides the comparison with the model, the bench makes the checks below in
+every run. They rest on the specification and on the ports alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - One transmit strobe per strobe
+     - Every strobe that the case file marks as accepted is paired, in
+       order, with the next ``tx_valid``. A ``tx_valid`` with no strobe to
+       pair, or a strobe still unpaired 270 cycles later, fails. A core
+       reset (``rst_n`` low) abandons the strobes not yet paired at the
+       end of that cycle.
+   * - Latency
+     - Each paired latency is at most 270 cycles (the specification gives
+       267).
+   * - Known strobes
+     - ``tx_valid`` from two core cycles after ``rst_n`` was first low, and
+       ``reg_ack`` from two register cycles after ``reg_rst_n`` was first
+       low, are never X or Z (``$isunknown``). This matters in four-state
+       and gate simulation.
+   * - Handshake
+     - ``reg_ack`` rises only after a cycle with ``reg_req`` high, stays
+       high while ``reg_req`` stays high (except after a register-port
+       reset), falls in the register cycle after ``reg_req`` falls, and
+       ``reg_rdata`` holds while ``reg_ack`` is high. A request with no
+       ``reg_ack`` for 1,000 register cycles fails.
+   * - Host stimulus
+     - The case file never raises ``reg_req`` while ``reg_ack`` is high and
+       never changes the fields of a held request, outside register-port
+       resets.
+   * - Watchdog
+     - A run that has not ended 16 core cycles after its last line fails.
+
+6 Figures
+=========
+
+The bench prints the figures below, which the sign-off command holds to
+the specification's limits.
+
+=========================== ================================ ======= =======
+Figure                      Taken from                       Limit   Result
+=========================== ================================ ======= =======
+``frame_cycles``            workload: mean spacing of the    256     256
+                            transmit strobes
+``latency_cycles``          every run: longest accepted      270     267
+                            strobe to ``tx_valid``
+``traffic_start_ns``        workload: first accepted strobe  none    10,677
+``traffic_end_ns``          workload: end of the cycle of    none    283,918
+                            the last transmit strobe
+=========================== ================================ ======= =======
+
+The last two bound the window of sustained frames, which the power
+analysis can use so that the reset and the first clear pass do not dilute
+the activity.
+
+The workload shows the loop settling. Its coupling channel has gains of
+1, 0.5 and 0.25 at two, three and four frames of delay, spread over the
+four receive elements in random directions, and the donor signal is white
+with components between 0.15 and 0.3 of full scale. The power of the
+transmit error (the transmit sample less the donor signal that it should
+carry) falls as the beamformer weights move away from their cleared value
+``a/4`` to null the coupled signal, as listed below by blocks of ten
+frames.
+
+======== ================ =====================
+Frames   Transmit error   Cancelled-signal
+         (dB full scale)  residual (dB)
+======== ================ =====================
+0-9      -14.2            -9.1
+10-19    -15.6            -8.0
+20-29    -21.7            -8.4
+30-39    -19.2            -8.5
+40-49    -22.3            -8.2
+50-59    -22.5            -9.5
+60-69    -21.3            -9.3
+70-79    -21.2            -8.3
+======== ================ =====================
+
+The residual coupled signal left in the cancelled signals hardly changes
+in 80 frames. Each tap of the sign-regressor update moves by at most one
+scaled error a frame, and a step small enough to keep an element's 256
+taps stable together gives the filters a time constant of some hundreds
+of frames, longer than a bench run can be. The filters' arithmetic is
+still compared with the model in every cycle of every run.
+
+7 What is not checked
+=====================
+
+The items below are outside the bench, for the reasons given.
+
+* The clock phases are fixed, so requests are seen only in every third
+  core cycle and the crossing of the acknowledge always meets the same
+  edge. Other phases are left to the sign-off crossing checks, since the
+  model can only predict a locked pair of clocks.
+* A read cannot be served again after a core reset, because its
+  acknowledge always crosses at once under the lock. The repeat is shown
+  for an applied write instead.
+* ``scan_out`` is not compared and scan stays off. Scan shift is simulated
+  by its own script through every chain.
+* FRAMES is not taken past 2**16 strobes, which would need about 17
+  million cycles.
+* Only ``LANES = 4`` is simulated, because the bench may not override the
+  parameter and this revision is built with four lanes.
+* The clamped revision's CLAMP behaviour. The base revision ignores the
+  write that config_boundary makes, and the clamped revision regenerates
+  the cases with its own model.
+* X propagation inside the design. Verilator is two-state, so the
+  ``$isunknown`` checks act only in four-state and gate simulation.
+* Port conflicts inside the SRAMs (DR-1) are caught by the assertion in
+  the lane, and seen here only through their effect on the outputs.
+* The filters' convergence to the coupling channel, for the reason given
+  in section 6.
+
+8 Running
+=========
+
+``make cases`` writes the case files, and ``signoff run
+signoff/zaurak_ics.toml --only lock,design,bench`` runs every run on the
+RTL. One run can be built and run by hand from the project's root as
+below, with run-time copies under ``build/`` of the kit's SRAM model (its
+``VERBOSE`` parameter set to 0) and of the clock-gate cell
+``sky130_fd_sc_hd__sdlclkp_1`` with its latch primitive.
+
+.. code-block:: text
+
+   verilator --binary --timing --top-module zaurak_ics_tb -Mdir build/verif/obj \
+       tb/zaurak_ics_tb.sv rtl/*.sv build/verif/cells.v \
+       build/verif/sky130_sram_1kbyte_1rw1r_32x256_8.v
+   build/verif/obj/Vzaurak_ics_tb +test=workload

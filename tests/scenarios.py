@@ -1,0 +1,986 @@
+#!/usr/bin/env python3
+# =============================================================================
+# scenarios.py  testbench runs of zaurak-ics on the reference model
+# =============================================================================
+"""Runs of the top-level testbench, played on the reference model to write
+their case files into tests/cases."""
+
+from __future__ import annotations
+
+import argparse
+import cmath
+import math
+import random
+import sys
+from collections import deque
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+
+from model import CoreIn, HostIn, Transfer, pack_rx, signed, unpack_tx  # noqa: E402
+from model.cases import CASES, write_case  # noqa: E402
+
+# -----------------------------------------------------------------------------
+# Register map
+# -----------------------------------------------------------------------------
+ID = 0x00
+CONTROL = 0x01
+STATUS = 0x02
+STEP = 0x03
+CLAMP = 0x04
+DONOR = 0x08
+STEER = 0x10
+WEIGHT = 0x18
+FRAMES = 0x20
+
+RUN = 0x1
+ADAPT = 0x2
+STEER_ADAPT = 0x4
+CLEAR = 0x8
+
+READY = 0x1
+BUSY = 0x2
+OVERRUN = 0x4
+
+# -----------------------------------------------------------------------------
+# Timing
+# -----------------------------------------------------------------------------
+FRAME = 256
+LATENCY = 267
+
+# A request raised in register cycle m is held at reg_clk edge m+1 and seen
+# by the core in cycle 3m+5, when the handshake was idle.
+SEEN_DELAY = 5
+
+# The power-up reset: rst_n low in core cycles 0 to 3, reg_rst_n low in
+# register cycles 0 and 1. The clear pass then runs in cycles 6 to 261.
+POWER_UP_CORE = 4
+POWER_UP_HOST = 2
+
+
+def raise_for(seen: int) -> int:
+    """Core cycle from which a request must be raised to be seen in cycle seen."""
+    if seen % 3 != 2:
+        raise ValueError(f"a request cannot be seen in core cycle {seen}")
+    return seen - SEEN_DELAY
+
+
+def next_seen(cycle: int) -> int:
+    """First core cycle from cycle on in which a request can be seen."""
+    return cycle + (2 - cycle % 3) % 3
+
+
+def frame_cycle(strobe: int, f: int) -> int:
+    """Core cycle of frame cycle f of the frame whose strobe is in cycle strobe."""
+    return strobe + 3 + f
+
+
+def aligned(cycle: int, f: int, residue: int = 2) -> int:
+    """First strobe cycle from cycle on whose frame cycle f falls on residue mod 3."""
+    while frame_cycle(cycle, f) % 3 != residue:
+        cycle += 1
+    return cycle
+
+
+def q15(value: complex) -> tuple[int, int]:
+    def limit(x):
+        return max(-32768, min(32767, round(32767 * x)))
+    return limit(value.real), limit(value.imag)
+
+
+def q11(value: complex) -> tuple[int, int]:
+    def limit(x):
+        return max(-2048, min(2047, round(2048 * x)))
+    return limit(value.real), limit(value.imag)
+
+
+# -----------------------------------------------------------------------------
+# Core driver
+# -----------------------------------------------------------------------------
+class Traffic:
+    """Core reset windows and receive strobes, called once per core cycle."""
+
+    def __init__(self, seed: int, amplitude: int = 600, hold: bool = False):
+        self.random = random.Random(seed)
+        self.amplitude = amplitude
+        self.hold = hold
+        self.resets = [(0, POWER_UP_CORE)]
+        self.strobes: dict[int, object] = {}
+        self.transmits: list[tuple[int, list]] = []
+        self.last = [(0, 0)] * 4
+
+    def reset(self, at: int, cycles: int):
+        self.resets.append((at, cycles))
+
+    def strobe(self, cycle: int, samples=None):
+        self.strobes[cycle] = samples if samples is not None else self.random_samples
+
+    def frames(self, start: int, count: int, spacing: int = FRAME, samples=None) -> list[int]:
+        cycles = [start + n * spacing for n in range(count)]
+        for cycle in cycles:
+            self.strobe(cycle, samples)
+        return cycles
+
+    def random_samples(self, cycle):
+        a = self.amplitude
+        return [(self.random.randint(-a, a), self.random.randint(-a, a)) for _ in range(4)]
+
+    def __call__(self, model) -> CoreIn:
+        cycle = model.cycle
+        if model.tx_valid == 1:
+            self.transmits.append((cycle, unpack_tx(model.tx_i, model.tx_q)))
+
+        rst_n = 0 if any(start <= cycle < start + length for start, length in self.resets) else 1
+        source = self.strobes.get(cycle)
+        if source is None:
+            # Between strobes the samples are held, or changed so that a
+            # capture outside the strobe cycle shows.
+            samples = self.last if self.hold else self.random_samples(cycle)
+            bus_i, bus_q = pack_rx(samples)
+            return CoreIn(rst_n, 0, bus_i, bus_q)
+
+        samples = source(cycle) if callable(source) else source
+        self.last = samples
+        bus_i, bus_q = pack_rx(samples)
+        return CoreIn(rst_n, 1, bus_i, bus_q)
+
+
+# -----------------------------------------------------------------------------
+# Host driver
+# -----------------------------------------------------------------------------
+class Host:
+    """Four-phase host running queued steps, called once per register cycle.
+
+    A step starts no earlier than its core cycle ``at``. The host raises reg_req,
+    holds it until it sees reg_ack, drops it in that cycle and starts the
+    next step once reg_ack is low. ``cut_in`` asserts reg_rst_n at a core
+    cycle whatever the host is doing, abandoning the transfer in progress.
+    """
+
+    def __init__(self):
+        self.steps = deque()
+        self.transfers: list[Transfer] = []
+        self.abandoned: list[Transfer] = []
+        self.cut_ins: list[tuple[int, int]] = []
+        self.phase = "reset"
+        self.remaining = POWER_UP_HOST
+        self.current: Transfer | None = None
+
+    def write(self, address: int, data: int, at=0) -> Transfer:
+        transfer = Transfer(True, address & 0xFF, data & 0xFFFF)
+        self.steps.append((at, transfer))
+        return transfer
+
+    def read(self, address: int, at=0) -> Transfer:
+        transfer = Transfer(False, address & 0xFF)
+        self.steps.append((at, transfer))
+        return transfer
+
+    def reset(self, cycles: int, at=0):
+        self.steps.append((at, ("reset", cycles)))
+
+    def cut_in(self, at: int, cycles: int):
+        self.cut_ins.append((at, cycles))
+        self.cut_ins.sort()
+
+    def __call__(self, model) -> HostIn:
+        register_cycle = model.cycle // 3
+        ack = model.reg_ack
+
+        if self.cut_ins and model.cycle >= self.cut_ins[0][0]:
+            _, cycles = self.cut_ins.pop(0)
+            if self.current is not None:
+                self.abandoned.append(self.current)
+            self.current = None
+            self.phase = "reset"
+            self.remaining = cycles
+
+        while True:
+            if self.phase == "reset":
+                if self.remaining > 0:
+                    self.remaining -= 1
+                    return HostIn(reg_rst_n=0)
+                self.phase = "idle"
+
+            if self.phase == "request":
+                transfer = self.current
+                if ack == 1:
+                    transfer.acknowledged = register_cycle
+                    if not transfer.write:
+                        transfer.value = model.reg_rdata
+                    self.phase = "release"
+                    return HostIn()
+                return HostIn(1, 1, int(transfer.write), transfer.address, transfer.data)
+
+            if self.phase == "release":
+                if ack != 0:
+                    return HostIn()
+                self.current.released = register_cycle
+                self.current = None
+                self.phase = "idle"
+
+            if not self.steps:
+                return HostIn()
+            at, step = self.steps[0]
+            if model.cycle < at:
+                return HostIn()
+            self.steps.popleft()
+
+            if isinstance(step, Transfer):
+                step.raised = register_cycle
+                self.transfers.append(step)
+                self.current = step
+                self.phase = "request"
+            else:
+                self.phase = "reset"
+                self.remaining = step[1]
+
+
+def configure(host: Host, control=None, step=None, donor=None, steer=None, at=0):
+    """Queue the usual writes of a run, CONTROL last."""
+    if donor is not None:
+        for r, (i, q) in enumerate(donor):
+            host.write(DONOR + 2 * r, i, at)
+            host.write(DONOR + 2 * r + 1, q, at)
+    if steer is not None:
+        for t, (i, q) in enumerate(steer):
+            host.write(STEER + 2 * t, i, at)
+            host.write(STEER + 2 * t + 1, q, at)
+    if step is not None:
+        host.write(STEP, step, at)
+    if control is not None:
+        return host.write(CONTROL, control, at)
+    return None
+
+
+# -----------------------------------------------------------------------------
+# Scenario checks
+# -----------------------------------------------------------------------------
+class ScenarioError(Exception):
+    pass
+
+
+def expect(condition: bool, text: str):
+    if not condition:
+        raise ScenarioError(text)
+
+
+def accepted(records) -> list[int]:
+    return [record.cycle for record in records if record.accept == 1]
+
+
+def transmitted(records) -> list[int]:
+    return [record.cycle for record in records if record.tx_valid == 1]
+
+
+def expect_strobes(records, wanted, refused=()):
+    taken = set(accepted(records))
+    for cycle in wanted:
+        expect(cycle in taken, f"the strobe in cycle {cycle} was not accepted")
+    for cycle in refused:
+        expect(cycle not in taken, f"the strobe in cycle {cycle} was accepted")
+
+
+def expect_done(host: Host, cycles: int):
+    expect(not host.steps, f"{len(host.steps)} host steps never started")
+    for transfer in host.transfers:
+        if transfer not in host.abandoned:
+            expect(transfer.released is not None and 3 * transfer.released < cycles,
+                   f"transfer to 0x{transfer.address:02x} did not finish")
+
+
+def expect_value(transfer: Transfer, value: int, mask: int = 0xFFFF):
+    expect(transfer.value is not None and transfer.value & mask == value & mask,
+           f"read of 0x{transfer.address:02x} gave {transfer.value!r}, wanted 0x{value:04x}")
+
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+SCENARIOS = {}
+
+
+def scenario(function):
+    SCENARIOS[function.__name__] = function
+    return function
+
+
+@scenario
+def workload(notes):
+    """Back-to-back frames in a closed loop through a coupling channel."""
+    rng = random.Random(1)
+    frames = 80
+    amplitude = 0.3
+    delays = (2, 3, 4)
+    strength = (1.0, 0.5, 0.25)
+
+    # donor direction and coupling channel, per receive and transmit element
+    donor = [cmath.exp(0.9j * r) for r in range(4)]
+    coupling = {}
+    for delay, gain in zip(delays, strength):
+        vector = [complex(rng.gauss(0, 1), rng.gauss(0, 1)) for _ in range(4)]
+        norm = math.sqrt(sum(abs(v) ** 2 for v in vector) / 4)
+        for r in range(4):
+            for t in range(4):
+                coupling[r, t, delay] = vector[r] / norm * gain / 4 * cmath.exp(0.2j * t)
+
+    host = Host()
+    control = configure(host, RUN | ADAPT | STEER_ADAPT | CLEAR, step=0x2A,
+                        donor=[q15(a) for a in donor])
+    start = 800
+
+    traffic = Traffic(seed=2, hold=True)
+    donor_samples = []
+    couplings = []
+
+    def channel(cycle):
+        n = len(donor_samples)
+        s = complex(rng.choice((-1, 1)) * rng.uniform(0.5, 1), rng.choice((-1, 1)) * rng.uniform(0.5, 1))
+        s *= amplitude
+        donor_samples.append(s)
+        sent = [[complex(i, q) / 32768 for i, q in samples] for _, samples in traffic.transmits]
+        samples = []
+        coupled = []
+        for r in range(4):
+            c = sum(coupling[r, t, d] * sent[n - d][t]
+                    for t in range(4) for d in delays if 0 <= n - d < len(sent))
+            coupled.append(c)
+            noise = complex(rng.gauss(0, 0.002), rng.gauss(0, 0.002))
+            samples.append(q11(donor[r] * s + c + noise))
+        couplings.append(coupled)
+        return samples
+
+    strobes = traffic.frames(start, frames, samples=channel)
+
+    # weight and status reads while the frames run
+    readings = []
+    for block in range(1, frames // 10 + 1):
+        at = frame_cycle(start + (10 * block - 1) * FRAME, 120)
+        readings.append([host.read(WEIGHT + n, at) for n in range(8)])
+        host.read(FRAMES, at)
+        host.read(STATUS, at)
+
+    cycles = strobes[-1] + LATENCY + 60
+    model, records = yield cycles, traffic, host
+
+    expect(3 * control.released < start, "configuration not done before the first strobe")
+    expect_strobes(records, strobes)
+    expect_done(host, cycles)
+
+    # transmit error against the donor's own signal, in blocks of ten frames
+    def decibels(values):
+        return 10 * math.log10(sum(values) / len(values) + 1e-15)
+
+    error = []
+    residual = []
+    for frame in model.frame_log:
+        s = donor_samples[frame.index]
+        error.append(sum(abs(complex(i, q) / 32768 - s) ** 2 for i, q in frame.transmit) / 4)
+        residual.append(sum(abs(complex(*frame.error[r]) / 32768 - donor[r] * s) ** 2 for r in range(4)) / 4)
+    expect(len(error) == frames, "frames missing from the model's log")
+    notes.append("transmit error power (dB re full scale), frames in tens: "
+                 + " ".join(f"{decibels(error[b:b + 10]):.1f}" for b in range(0, frames, 10)))
+    notes.append("residual power in the cancelled signals (dB):             "
+                 + " ".join(f"{decibels(residual[b:b + 10]):.1f}" for b in range(0, frames, 10)))
+    notes.append("coupled power before cancellation (dB):                  "
+                 + " ".join(f"{decibels([sum(abs(c) ** 2 for c in couplings[n]) / 4 for n in range(b, b + 10)]):.1f}"
+                            for b in range(0, frames, 10)))
+    for block, reading in enumerate(readings, 1):
+        values = [transfer.value for transfer in reading]
+        weights = [complex(signed(values[2 * r], 16), signed(values[2 * r + 1], 16)) / 32768 for r in range(4)]
+        notes.append(f"WEIGHT after frame {10 * block - 1}: "
+                     + " ".join(f"{w.real:+.3f}{w.imag:+.3f}j" for w in weights))
+    first = decibels(error[:10])
+    last = decibels(error[-10:])
+    expect(last < first - 3.0, f"transmit error power did not fall ({first:.1f} to {last:.1f} dB)")
+
+
+@scenario
+def idle_start(notes):
+    """Single frames from idle with gaps, and reads around each frame."""
+    host = Host()
+    steer = [q15(0.9 * cmath.exp(0.5j * t)) for t in range(4)]
+    donor = [q15(cmath.exp(-0.4j * r)) for r in range(4)]
+    control = configure(host, RUN | ADAPT | STEER_ADAPT, step=0x36, donor=donor, steer=steer)
+    traffic = Traffic(seed=3)
+
+    # spacings: a strobe in the first cycle of the tail, one in its last
+    # cycle, one in the first cycle after it, and long gaps
+    first = aligned(700, 299)
+    strobes = [first]
+    for gap in (259, 322, 323, 600, 410):
+        strobes.append(strobes[-1] + gap)
+    for cycle in strobes:
+        traffic.strobe(cycle)
+
+    # reads of STATUS, FRAMES and CONTROL while idle and while busy
+    host.read(STATUS, at=first - 60)
+    host.read(FRAMES, at=first - 40)
+    host.read(STATUS, at=frame_cycle(first, 40))
+    host.read(CONTROL, at=frame_cycle(first, 80))
+
+    # WEIGHT in the cycle of its load and the cycles after it
+    weight_reads = []
+    for strobe in strobes:
+        for f in (299, 300, 301):
+            seen = frame_cycle(strobe, f)
+            if seen % 3 == 2:
+                weight_reads.append((f, host.read(WEIGHT + 1, at=raise_for(seen))))
+                break
+    host.read(STATUS, at=strobes[-1] + 400)
+    host.read(FRAMES, at=strobes[-1] + 420)
+
+    cycles = strobes[-1] + 480
+    model, records = yield cycles, traffic, host
+
+    expect(3 * control.released < first, "configuration not done before the first strobe")
+    expect_strobes(records, strobes)
+    expect_done(host, cycles)
+    notes.append("WEIGHT reads at frame cycles " + ", ".join(str(f) for f, _ in weight_reads))
+    expect({f for f, _ in weight_reads} >= {299, 300}, "no WEIGHT read in the cycle of the load")
+
+
+@scenario
+def strobe_timing(notes):
+    """Strobes before, at and after the back-to-back slot, during the clear
+    pass and with the run bit clear, with the overrun status read and
+    cleared."""
+    host = Host()
+    control = configure(host, RUN | ADAPT, step=0x77)
+    traffic = Traffic(seed=4)
+
+    # frame A from idle, dropped strobes inside it, B back to back at 253
+    a = 700
+    dropped = [frame_cycle(a, f) for f in (-2, -1, 100, 252)]
+    b = frame_cycle(a, 253)
+    dropped += [frame_cycle(b, f) for f in (254, 255)]
+    # C in the first tail cycle of B, D in the last tail cycle of C
+    c = frame_cycle(b, 256)
+    d = frame_cycle(c, 319)
+    for cycle in [a, b, c, d] + dropped:
+        traffic.strobe(cycle)
+
+    status_after_drop = host.read(STATUS, at=frame_cycle(a, 20))
+    host.write(STATUS, OVERRUN, at=frame_cycle(a, 60))
+    status_cleared = host.read(STATUS, at=frame_cycle(a, 120))
+    # the overrun comes back at the end of B
+    status_again = host.read(STATUS, at=frame_cycle(c, 40))
+
+    # A W1C applied at the boundary of E, where a dropped strobe sets the
+    # overrun in the same cycle, which wins.
+    e = aligned(d + 700, -2)
+    clash = frame_cycle(e, -2)
+    traffic.strobe(e)
+    traffic.strobe(clash)
+    host.write(STATUS, OVERRUN, at=raise_for(clash))
+    status_clash = host.read(STATUS, at=frame_cycle(e, 30))
+    host.write(STATUS, OVERRUN, at=frame_cycle(e, 60))
+    status_quiet = host.read(STATUS, at=frame_cycle(e, 100))
+
+    # clear pass from idle, strobes in it and at both of its ends
+    clear_seen = next_seen(e + 700)
+    host.write(CONTROL, RUN | ADAPT | CLEAR, at=raise_for(clear_seen))
+    pass_start = clear_seen + 1
+    ignored = [pass_start, pass_start + 100, pass_start + 255]
+    after = pass_start + 256
+    for cycle in ignored + [after]:
+        traffic.strobe(cycle)
+    control_during = host.read(CONTROL, at=pass_start + 30)
+    status_during = host.read(STATUS, at=pass_start + 60)
+    status_after_pass = host.read(STATUS, at=after + 30)
+
+    # run bit clear: strobes ignored, FRAMES unchanged
+    stop = host.write(CONTROL, ADAPT, at=after + 500)
+    quiet = [after + 700, after + 701, after + 900]
+    for cycle in quiet:
+        traffic.strobe(cycle)
+    frames_stopped = host.read(FRAMES, at=after + 950)
+    status_stopped = host.read(STATUS, at=after + 980)
+
+    cycles = after + 1050
+    model, records = yield cycles, traffic, host
+
+    expect(3 * control.released < a, "configuration not done before the first strobe")
+    expect(3 * stop.released < quiet[0], "run bit not cleared before the late strobes")
+    expect_strobes(records, [a, b, c, d, e, after], dropped + [clash] + ignored + quiet)
+    expect_done(host, cycles)
+    expect_value(status_after_drop, OVERRUN, OVERRUN)
+    expect_value(status_cleared, 0, OVERRUN)
+    expect_value(status_again, OVERRUN, OVERRUN)
+    expect_value(status_clash, OVERRUN, OVERRUN)
+    expect_value(status_quiet, 0, OVERRUN)
+    expect_value(control_during, RUN | ADAPT | CLEAR)
+    expect_value(status_during, BUSY)
+    expect_value(status_after_pass, BUSY | READY)
+    expect_value(frames_stopped, 6)
+    expect_value(status_stopped, READY)
+
+
+@scenario
+def host_clear(notes):
+    """A host clear in mid-frame under back-to-back strobes, and the run bit
+    cleared while frames run."""
+    host = Host()
+    control = configure(host, RUN | ADAPT | STEER_ADAPT, step=0x46)
+    traffic = Traffic(seed=5)
+
+    start = 600
+    strobes = traffic.frames(start, 17)
+
+    # The clear waits for frame 3's tail. Strobes meet it at f = 253, in the
+    # tail, in the cycle it is applied (f = 320) and in its pass.
+    clear = host.write(CONTROL, RUN | ADAPT | STEER_ADAPT | CLEAR, at=frame_cycle(strobes[3], 100))
+    refused = [strobes[4]] + [frame_cycle(strobes[3], f) for f in (256, 300, 319, 320)]
+    ignored = [frame_cycle(strobes[3], f) for f in (321, 500)] + [strobes[5]]
+    for cycle in refused + ignored:
+        traffic.strobe(cycle)
+    restarted = strobes[6:11]
+
+    status_after_clear = host.read(STATUS, at=strobes[6] + 100)
+    frames_after_clear = host.read(FRAMES, at=strobes[6] + 120)
+    weight_after_clear = host.read(WEIGHT, at=strobes[6] + 140)
+
+    # run bit cleared in mid-frame, then set again
+    stop = host.write(CONTROL, ADAPT | STEER_ADAPT, at=frame_cycle(strobes[10], 30))
+    stopped = [strobes[11]] + [frame_cycle(strobes[10], f) for f in (260, 320)]
+    quiet = [frame_cycle(strobes[10], 321)] + strobes[12:14]
+    for cycle in stopped + quiet:
+        traffic.strobe(cycle)
+    control_stopped = host.read(CONTROL, at=strobes[12] + 30)
+    status_stopped = host.read(STATUS, at=strobes[12] + 60)
+    host.write(STATUS, OVERRUN, at=strobes[12] + 90)
+    host.write(CONTROL, RUN | ADAPT | STEER_ADAPT, at=strobes[13] + 60)
+    resumed = strobes[14:]
+
+    cycles = strobes[-1] + LATENCY + 40
+    model, records = yield cycles, traffic, host
+
+    expect(3 * control.released < start, "configuration not done before the first strobe")
+    expect_strobes(records, strobes[:4] + restarted + resumed, refused + ignored + stopped + quiet)
+    expect_done(host, cycles)
+    expect(3 * clear.acknowledged > frame_cycle(strobes[3], 320), "the clear did not wait for the tail")
+    expect(3 * stop.acknowledged > frame_cycle(strobes[10], 320), "the run-bit write did not wait")
+    expect_value(status_after_clear, OVERRUN | BUSY | READY)
+    expect_value(frames_after_clear, 5)
+    expect_value(control_stopped, ADAPT | STEER_ADAPT)
+    expect_value(status_stopped, OVERRUN | READY)
+    expect(weight_after_clear.value is not None, "WEIGHT unknown after the clear")
+
+
+@scenario
+def config_boundary(notes):
+    """STEP, DONOR, STEER and CLAMP writes at the frame boundary and in the
+    weight update."""
+    host = Host()
+    donor = [q15(cmath.exp(0.3j * r)) for r in range(4)]
+    control = configure(host, RUN | ADAPT | STEER_ADAPT, step=0x35, donor=donor)
+    traffic = Traffic(seed=6, amplitude=900)
+    timed = []
+
+    def timed_write(address, data, seen):
+        seen = next_seen(seen)
+        timed.append((host.write(address, data, at=raise_for(seen)), seen))
+        return seen
+
+    # from idle: STEP writes seen in the strobe cycle, at f = -2 and at f = -1
+    idle = []
+    cycle = 700
+    for f, step in ((-3, 0x24), (-2, 0x43), (-1, 0x52)):
+        strobe = aligned(cycle, f)
+        idle.append(strobe)
+        traffic.strobe(strobe)
+        timed_write(STEP, step, frame_cycle(strobe, f))
+        cycle = strobe + 420
+
+    # back to back: writes seen in the first E stage, exactly at a boundary,
+    # one cycle after a boundary, at the beamformer copy and in the weight
+    # update
+    run = traffic.frames(aligned(cycle, 255), 13)
+
+    def frame_for(first, f):
+        return next(k for k in range(first, len(run)) if frame_cycle(run[k], f) % 3 == 2)
+
+    timed_write(STEP, 0x16, frame_cycle(run[0], 255))
+    boundary = frame_for(3, -2)
+    timed_write(DONOR + 2, q15(cmath.exp(0.6j))[0], frame_cycle(run[boundary], -2))
+    late = frame_for(boundary + 1, -1)
+    timed_write(STEP, 0x25, frame_cycle(run[late], -1))
+    timed_write(DONOR + 3, q15(cmath.exp(0.6j))[1], frame_cycle(run[late + 1], 263))
+    timed_write(STEER + 1, 0x2000, frame_cycle(run[late + 3], 299))
+    expect(late + 5 < len(run), "too few back-to-back frames for the writes")
+
+    # an isolated frame: a DONOR write seen in its weight update, then one
+    # in the last cycle of a tail, and a STEP write after it
+    single = run[-1] + 800
+    traffic.strobe(single)
+    timed_write(DONOR + 6, 0x6000, frame_cycle(single, 270))
+    after = [aligned(single + 700, 319)]
+    traffic.strobe(after[0])
+    timed_write(DONOR + 7, 0x1000, frame_cycle(after[0], 319))
+    timed_write(STEP, 0x61, frame_cycle(after[0], 345))
+
+    # CLAMP written at a boundary; the base revision ignores it
+    last = traffic.frames(aligned(after[-1] + 700, 254), 2)
+    timed_write(CLAMP, 64, frame_cycle(last[1], -2))
+    readback = [host.read(STEP, at=last[-1] + 300), host.read(DONOR + 6), host.read(DONOR + 7),
+                host.read(CLAMP)]
+
+    cycles = last[-1] + 420
+    model, records = yield cycles, traffic, host
+
+    expect(3 * control.released < idle[0], "configuration not done before the first strobe")
+    expect_strobes(records, idle + run + [single] + after + last)
+    expect_done(host, cycles)
+    for transfer, seen in timed:
+        expect(3 * transfer.raised == raise_for(seen), f"write to 0x{transfer.address:02x} raised late")
+    expect_value(readback[0], 0x61)
+    expect_value(readback[1], 0x6000)
+    expect_value(readback[2], 0x1000)
+    expect_value(readback[3], 0)
+    copies = [(frame.index, frame.step_c, frame.step_b) for frame in model.frame_log]
+    notes.append("copies (frame, step_c, step_b): " + " ".join(f"{n}:{c},{b}" for n, c, b in copies))
+    expect(copies[0][1:] == (4, 2), "the write seen in the strobe cycle missed frame 0")
+    expect(copies[1][1:] == (3, 4), "the write seen at f = -2 missed frame 1")
+    expect(copies[2][1:] == (3, 4), "the write seen at f = -1 reached frame 2")
+
+
+@scenario
+def clear_after_adapt(notes):
+    """A host clear after adaptation has built large coefficients and errors."""
+    host = Host()
+    control = configure(host, RUN | ADAPT | STEER_ADAPT, step=0x20)
+    traffic = Traffic(seed=7, amplitude=1800)
+
+    start = 600
+    before = traffic.frames(start, 8)
+    clear = host.write(CONTROL, RUN | ADAPT | STEER_ADAPT | CLEAR, at=frame_cycle(before[-1], 150))
+
+    # the clear starts after the tail, so the next frames follow its pass
+    after = traffic.frames(frame_cycle(before[-1], 320) + 300, 6)
+    weight_read = host.read(WEIGHT + 2, at=after[0] - 100)
+
+    cycles = after[-1] + LATENCY + 40
+    model, records = yield cycles, traffic, host
+
+    expect(3 * control.released < start, "configuration not done before the first strobe")
+    expect_strobes(records, before + after)
+    expect_done(host, cycles)
+    expect(3 * clear.released > frame_cycle(before[-1], 319), "the clear did not wait for the tail")
+    largest = max(max(abs(e) for pair in frame.scaled for e in pair) for frame in model.frame_log[:8])
+    notes.append(f"largest scaled error before the clear: {largest}")
+    expect(largest > 4000, "the scaled errors before the clear are small")
+    expect(weight_read.value is not None, "WEIGHT unknown after the clear")
+
+
+@scenario
+def core_reset(notes):
+    """Core resets alone in mid-traffic and in mid-transfer, with accesses
+    in the first cycle after each."""
+    host = Host()
+    donor = [q15(cmath.exp(-0.7j * r)) for r in range(4)]
+    steer = [q15(0.8 * cmath.exp(1.1j * t)) for t in range(4)]
+    setup = RUN | ADAPT | STEER_ADAPT
+    control = configure(host, setup, step=0x5A, donor=donor, steer=steer)
+    traffic = Traffic(seed=8)
+
+    # Reset 1 in mid-frame. A read raised during the reset is seen in the
+    # first cycle after it, and the configuration reads its reset values.
+    first = traffic.frames(700, 3)
+    out_one = next_seen(frame_cycle(first[2], 150))
+    reset_one = out_one - 5
+    traffic.reset(reset_one, 3)
+    step_one = host.read(STEP, at=raise_for(out_one))
+    control_one = host.read(CONTROL)
+    donor_one = host.read(DONOR + 3)
+    frames_one = host.read(FRAMES)
+    configure(host, setup, step=0x5A, donor=donor, steer=steer)
+
+    # Reset 2 right after a waiting STEP write has been applied at a
+    # boundary. A reg_clk edge samples the acknowledge 5 ns after clk edges
+    # 3m only, so the boundary is placed off those edges and the reset
+    # clears the acknowledge before it crosses. The write is then applied
+    # again once the clear pass has ended.
+    start = out_one + 900
+    if frame_cycle(start + 2 * FRAME, -2) % 3 == 2:
+        start += 1
+    second = traffic.frames(start, 3)
+    boundary = frame_cycle(second[2], -2)
+    step_write = host.write(STEP, 0x3C, at=frame_cycle(second[1], 100))
+    reset_two = boundary + 1
+    traffic.reset(reset_two, 4)
+    out_two = reset_two + 6
+    step_two = host.read(STEP, at=out_two + 300)
+    configure(host, setup)
+
+    # Reset 3 while the acknowledge of a served FRAMES read crosses: the
+    # read completes with the count from before the reset.
+    third = traffic.frames(out_two + 700, 2)
+    served = next_seen(frame_cycle(third[1], 100))
+    frames_read = host.read(FRAMES, at=raise_for(served))
+    reset_three = served + 3
+    traffic.reset(reset_three, 2)
+    out_three = reset_three + 4
+    configure(host, setup)
+
+    # Reset 4 right after a clear write, waiting for a tail, has been
+    # applied: it is applied again after the reset's clear pass and starts
+    # a second pass.
+    fourth = out_three + 600
+    while frame_cycle(fourth, 320) % 3 == 2:
+        fourth += 1
+    traffic.strobe(fourth)
+    clear_write = host.write(CONTROL, setup | CLEAR, at=frame_cycle(fourth, 150))
+    applied = frame_cycle(fourth, 320)
+    reset_four = applied + 1
+    traffic.reset(reset_four, 3)
+    out_four = reset_four + 5
+    ignored = [out_four + 256 + 10, out_four + 2 * 256]
+    for cycle in ignored:
+        traffic.strobe(cycle)
+    control_four = host.read(CONTROL, at=out_four + 300)
+    last = traffic.frames(out_four + 2 * 256 + 1, 2)
+
+    cycles = last[-1] + LATENCY + 40
+    model, records = yield cycles, traffic, host
+
+    expect(3 * control.released < first[0], "configuration not done before the first strobe")
+    expect_strobes(records, first + second + third + last)
+    expect_done(host, cycles)
+    expect(3 * step_one.raised == raise_for(out_one), "the read after reset 1 was raised late")
+    expect_value(step_one, 0x88)
+    expect_value(control_one, CLEAR)
+    expect_value(donor_one, 0)
+    expect_value(frames_one, 0)
+    expect(3 * step_write.acknowledged > out_two + 256, "the STEP write was not applied again")
+    expect_value(step_two, 0x3C)
+    expect(3 * frames_read.acknowledged < out_three + 30, "the FRAMES read was not completed")
+    expect_value(frames_read, len(third))
+    expect(3 * clear_write.acknowledged > out_four + 256, "the clear write was not applied again")
+    expect_value(control_four, setup | CLEAR)
+    expect_strobes(records, [fourth], ignored)
+
+
+@scenario
+def port_reset(notes):
+    """Register-port resets alone in mid-traffic and in mid-transfer, with
+    accesses in the first cycle after each."""
+    host = Host()
+    control = configure(host, RUN | ADAPT, step=0x57)
+    traffic = Traffic(seed=9)
+
+    start = 600
+    strobes = traffic.frames(start, 14)
+
+    # a port reset with no transfer; frames go on
+    host.cut_in(frame_cycle(strobes[1], 100), 3)
+    host.read(STEP, at=frame_cycle(strobes[1], 100) + 9)
+
+    # a waiting CONTROL write withdrawn by the reset; strobes go on
+    host.write(CONTROL, ADAPT, at=frame_cycle(strobes[3], 40))
+    host.cut_in(frame_cycle(strobes[3], 120), 2)
+    control_kept = host.read(CONTROL, at=frame_cycle(strobes[3], 180))
+
+    # a STEP write applied at the boundary, reset before its acknowledge
+    boundary = frame_cycle(strobes[6], -2)
+    host.write(STEP, 0x31, at=raise_for(boundary) if boundary % 3 == 2 else boundary - 30)
+    host.cut_in(boundary + 4, 2)
+    step_kept = host.read(STEP, at=boundary + 60)
+
+    # a read in flight, reset before it is seen, then an access in the
+    # first cycle after the reset
+    host.read(FRAMES, at=frame_cycle(strobes[9], 50))
+    host.cut_in(frame_cycle(strobes[9], 50) + 3, 2)
+    first_after = host.read(ID, at=frame_cycle(strobes[9], 50) + 3)
+    # a port reset from the host's own queue and a read raised in the
+    # first register cycle out of reset
+    quiet = 3 * (frame_cycle(strobes[10], 10) // 3 + 1)
+    host.reset(3, at=quiet)
+    out = quiet + 3 * (3 + 2)
+    first_out = host.read(STEP, at=out)
+    host.read(STATUS)
+
+    cycles = strobes[-1] + LATENCY + 40
+    model, records = yield cycles, traffic, host
+
+    expect(3 * control.released < start, "configuration not done before the first strobe")
+    expect_strobes(records, strobes)
+    expect_done(host, cycles)
+    expect(len(host.abandoned) >= 2, "no transfer was cut by a port reset")
+    expect_value(control_kept, RUN | ADAPT)
+    expect_value(step_kept, 0x31)
+    expect_value(first_after, 0x7A01)
+    expect(3 * first_out.raised == out, "the read after the last port reset was raised late")
+    expect_value(first_out, 0x31)
+
+
+@scenario
+def saturation(notes):
+    """Full-scale inputs that saturate coefficients, errors, weights and
+    transmit samples."""
+    host = Host()
+    donor = [(0x7FFF, 0x7FFF), (-32768, 0x7FFF), (-32768, -32768), (0x7FFF, -32768)]
+    steer = [(0x7FFF, 0x7FFF), (-32768, 0x7FFF), (0x7FFF, -32768), (-32768, -32768)]
+    control = configure(host, RUN | ADAPT | STEER_ADAPT | CLEAR, step=0x00, donor=donor, steer=steer)
+    traffic = Traffic(seed=10, amplitude=2047)
+
+    full = [(2047, 2047)] * 4
+    low = [(-2048, -2048)] * 4
+    mixed = [(2047, -2048), (-2048, 2047), (2047, 2047), (-2048, -2048)]
+    patterns = [full, full, low, mixed, full, low, low, mixed, full, None, None, low, full, mixed]
+    start = 900
+    strobes = []
+    for n, pattern in enumerate(patterns):
+        cycle = start + n * FRAME
+        traffic.strobe(cycle, pattern)
+        strobes.append(cycle)
+    reads = [host.read(WEIGHT + n, at=strobes[-1] + 330) for n in range(8)]
+
+    cycles = strobes[-1] + 500
+    model, records = yield cycles, traffic, host
+
+    expect(3 * control.released < start - 260, "configuration not done before the first strobe")
+    expect_strobes(records, strobes)
+    expect_done(host, cycles)
+    extremes = {32767, -32768}
+    coefficients = {v for pair in model.coefficients for v in pair}
+    errors = {v for frame in model.frame_log for pair in frame.error for v in pair}
+    transmits = {v for frame in model.frame_log for pair in frame.transmit for v in pair}
+    weights = {signed(transfer.value, 16) for transfer in reads}
+    expect(coefficients & extremes == extremes, "coefficients did not saturate both ways")
+    expect(errors & extremes == extremes, "errors did not saturate both ways")
+    expect(transmits & extremes == extremes, "transmit samples did not saturate both ways")
+    expect(bool(weights & extremes), "no weight saturated")
+
+
+@scenario
+def registers(notes):
+    """Reads of every register, writes to read-only and unused addresses,
+    and read-back of every writable register."""
+    host = Host()
+    traffic = Traffic(seed=11)
+    known = [ID, CONTROL, STATUS, STEP, CLAMP, DONOR, STEER, WEIGHT, FRAMES]
+
+    # reset values
+    resets = {address: host.read(address) for address in range(0x28)}
+
+    # aliases on the upper address bits
+    for address in known + [DONOR + 7, STEER + 7, WEIGHT + 7]:
+        for bit in (3, 4, 5, 6, 7):
+            host.read(address ^ (1 << bit))
+
+    # every writable register, all ones, then a pattern
+    writable = [STEP] + list(range(DONOR, DONOR + 8)) + list(range(STEER, STEER + 8))
+    patterns = {}
+    for address in writable:
+        host.write(address, 0xFFFF)
+        patterns[address, 0xFFFF] = host.read(address)
+        value = (0x1234 * (address + 1)) & 0xFFFF
+        host.write(address, value)
+        patterns[address, value] = host.read(address)
+
+    # CONTROL bits one by one, the clear bit last
+    for value in (RUN, ADAPT, STEER_ADAPT, 0xFFF7 & 0xFFF0, 0):
+        host.write(CONTROL, value)
+        patterns[CONTROL, value] = host.read(CONTROL)
+
+    # CLAMP, read-only and unused addresses ignore writes
+    for address in (ID, STATUS, CLAMP, 0x05, 0x07, WEIGHT, WEIGHT + 5, FRAMES, 0x21, 0xFF):
+        host.write(address, 0xFFFF & ~OVERRUN if address == STATUS else 0xFFFF)
+    after_writes = {address: host.read(address) for address in (ID, STATUS, CLAMP, 0x05, 0x07, WEIGHT,
+                                                                  WEIGHT + 5, FRAMES, 0x21, 0xFF)}
+
+    # a clear pass seen through CONTROL and STATUS, then frames for FRAMES
+    # and WEIGHT
+    clear = host.write(CONTROL, RUN | STEER_ADAPT | CLEAR)
+    during = [host.read(CONTROL), host.read(STATUS)]
+    start = 5400
+    strobes = traffic.frames(start, 3)
+    final_frames = host.read(FRAMES, at=strobes[-1] + 100)
+    final_weights = [host.read(address, at=strobes[-1] + 400) for address in range(WEIGHT, WEIGHT + 8)]
+    host.read(STATUS)
+
+    cycles = strobes[-1] + 600
+    model, records = yield cycles, traffic, host
+
+    expect(3 * clear.released + 256 < start, "the clear pass had not ended before the first strobe")
+    expect_done(host, cycles)
+    expect(len(accepted(records)) == 3, "the frames after the clear were not accepted")
+    expected_resets = {ID: 0x7A01, CONTROL: CLEAR, STATUS: READY | BUSY, STEP: 0x88, CLAMP: 0, FRAMES: 0}
+    for address in range(DONOR, DONOR + 8):
+        expected_resets[address] = 0x7FFF if address % 2 == 0 else 0
+    for address in range(STEER, STEER + 8):
+        expected_resets[address] = 0x7FFF if address % 2 == 0 else 0
+    notes.append("reset reads: " + " ".join(f"{a:02x}={t.value:04x}" if t.value is not None else f"{a:02x}=?"
+                                            for a, t in resets.items()))
+    for address, value in ((ID, 0x7A01), (STEP, 0x88), (CLAMP, 0), (FRAMES, 0)):
+        expect_value(resets[address], value)
+    for (address, value), transfer in patterns.items():
+        if address == STEP:
+            expect_value(transfer, value & 0xFF)
+        elif address == CONTROL:
+            expect_value(transfer, value & 0x7)
+        else:
+            expect_value(transfer, value)
+    expect_value(after_writes[ID], 0x7A01)
+    expect_value(after_writes[CLAMP], 0)
+    expect_value(after_writes[0x05], 0)
+    expect_value(after_writes[0xFF], 0)
+    expect_value(during[0], RUN | STEER_ADAPT | CLEAR)
+    expect_value(final_frames, 3)
+    expect(all(transfer.value is not None for transfer in final_weights), "WEIGHT unknown after the frames")
+
+
+# -----------------------------------------------------------------------------
+# Case files
+# -----------------------------------------------------------------------------
+def build(name: str, directory=None) -> list[str]:
+    """Run one scenario on the model, write its case files, return notes."""
+    notes: list[str] = []
+    plan = SCENARIOS[name](notes)
+    cycles, core, host = next(plan)
+    model, records = write_case(name, cycles, core, host, directory)
+
+    # A run that does not do what it is meant to leaves no case files
+    try:
+        plan.send((model, records))
+    except StopIteration:
+        pass
+    except ScenarioError:
+        for suffix in (".core", ".host"):
+            (Path(directory) if directory else CASES).joinpath(name + suffix).unlink(missing_ok=True)
+        raise
+    strobes = accepted(records)
+    sent = transmitted(records)
+    notes.insert(0, f"{cycles} core cycles, {len(strobes)} accepted strobes, {len(sent)} transmit strobes, "
+                    f"{len(host.transfers)} transfers")
+    return notes
+
+
+def main() -> int:
+    parser = argparse.ArgumentParser(description="write the testbench case files")
+    parser.add_argument("names", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("-o", "--out", "-d", "--directory", dest="directory",
+                        help="output directory (default: tests/cases)")
+    arguments = parser.parse_args()
+
+    names = arguments.names or list(SCENARIOS)
+    unknown = [name for name in names if name not in SCENARIOS]
+    if unknown:
+        parser.error("unknown runs: " + ", ".join(unknown))
+
+    failed = False
+    for name in names:
+        try:
+            notes = build(name, arguments.directory)
+        except ScenarioError as error:
+            print(f"{name}: FAILED: {error}")
+            failed = True
+            continue
+        print(f"{name}: {notes[0]}")
+        for note in notes[1:]:
+            print(f"    {note}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
