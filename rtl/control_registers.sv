@@ -1,0 +1,208 @@
+// ============================================================================
+// control_registers.sv  Register file in the core clock domain
+// ============================================================================
+
+module control_registers (
+  input  logic        clk,
+  input  logic        core_rst_n,
+  input  logic        scan_en,
+  input  logic        core_req,
+  input  logic        core_we,
+  input  logic [7:0]  core_addr,
+  input  logic [15:0] core_wdata,
+  output logic        core_ack,
+  output logic [15:0] core_rdata,
+  input  logic        busy,
+  input  logic        boundary,
+  input  logic        ready,
+  input  logic        clear_active,
+  input  logic        frame_accept,
+  input  logic        overrun_set,
+  input  logic [63:0] weight_i,
+  input  logic [63:0] weight_q,
+  output logic        run,
+  output logic        adapt,
+  output logic        steer_adapt,
+  output logic [7:0]  step,
+  output logic [63:0] donor_i,
+  output logic [63:0] donor_q,
+  output logic [63:0] steer_i,
+  output logic [63:0] steer_q,
+  output logic        control_waiting,
+  output logic        clear_request
+);
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [7:0]  ADDRESS_ID      = 8'h00;
+  localparam logic [7:0]  ADDRESS_CONTROL = 8'h01;
+  localparam logic [7:0]  ADDRESS_STATUS  = 8'h02;
+  localparam logic [7:0]  ADDRESS_STEP    = 8'h03;
+  localparam logic [7:0]  ADDRESS_FRAMES  = 8'h20;
+
+  // Tables of four complex words, selected by address bits 7:3
+  localparam logic [4:0]  TABLE_DONOR     = 5'h01;
+  localparam logic [4:0]  TABLE_STEER     = 5'h02;
+  localparam logic [4:0]  TABLE_WEIGHT    = 5'h03;
+
+  localparam logic [15:0] DESIGN_ID       = 16'h7A01;
+  localparam logic [7:0]  STEP_RESET      = 8'h88;
+  localparam logic [63:0] UNIT_REAL       = {4{16'h7FFF}};
+
+  logic       select_control;
+  logic       select_status;
+  logic       select_step;
+  logic       select_donor;
+  logic       select_steer;
+  logic [1:0] element;
+
+  assign select_control = core_addr == ADDRESS_CONTROL;
+  assign select_status = core_addr == ADDRESS_STATUS;
+  assign select_step = core_addr == ADDRESS_STEP;
+  assign select_donor = core_addr[7:3] == TABLE_DONOR;
+  assign select_steer = core_addr[7:3] == TABLE_STEER;
+  assign element = core_addr[2:1];
+
+  // ==========================================================================
+  // Core side of the handshake
+  // ==========================================================================
+
+  logic ack_core;
+  logic request_seen;
+  logic write_allowed;
+  logic write_applied;
+  logic read_served;
+
+  // A request waits through a core reset and is seen in the first cycle after it
+  assign request_seen = core_req && !ack_core && core_rst_n;
+
+  // CONTROL waits for an idle core, other writes also take the frame boundary
+  assign write_allowed = select_control ? !busy : !busy || boundary;
+  assign write_applied = request_seen && core_we && write_allowed;
+  assign read_served = request_seen && !core_we;
+
+  assign control_waiting = request_seen && core_we && select_control;
+  assign clear_request = write_applied && select_control && core_wdata[3];
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      ack_core <= 1'b0;
+    else if (!core_req)
+      ack_core <= 1'b0;
+    else if (read_served || write_applied)
+      ack_core <= 1'b1;
+  end
+
+  assign core_ack = ack_core;
+
+  // ==========================================================================
+  // Configuration registers
+  // ==========================================================================
+
+  logic configuration_enable;
+  logic configuration_clk;
+
+  assign configuration_enable = write_applied || !core_rst_n;
+
+  clock_gate u_configuration_gate (
+    .clk         (clk),
+    .enable      (configuration_enable),
+    .test_enable (scan_en),
+    .gated_clk   (configuration_clk)
+  );
+
+  // The gate opens only for an applied write or in reset, so the address
+  // alone selects the register here
+  always_ff @(posedge configuration_clk) begin
+    if (!core_rst_n) begin
+      run <= 1'b0;
+      adapt <= 1'b0;
+      steer_adapt <= 1'b0;
+      step <= STEP_RESET;
+      donor_i <= UNIT_REAL;
+      donor_q <= '0;
+      steer_i <= UNIT_REAL;
+      steer_q <= '0;
+    end
+    else begin
+      if (select_control) begin
+        run <= core_wdata[0];
+        adapt <= core_wdata[1];
+        steer_adapt <= core_wdata[2];
+      end
+
+      if (select_step)
+        step <= core_wdata[7:0];
+
+      if (select_donor && !core_addr[0])
+        donor_i[16*element +: 16] <= core_wdata;
+      if (select_donor && core_addr[0])
+        donor_q[16*element +: 16] <= core_wdata;
+
+      if (select_steer && !core_addr[0])
+        steer_i[16*element +: 16] <= core_wdata;
+      if (select_steer && core_addr[0])
+        steer_q[16*element +: 16] <= core_wdata;
+    end
+  end
+
+  // ==========================================================================
+  // Status and frame count
+  // ==========================================================================
+
+  logic        overrun;
+  logic [15:0] frames;
+
+  // A dropped strobe in the same cycle wins over the clearing write
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      overrun <= 1'b0;
+    else if (overrun_set)
+      overrun <= 1'b1;
+    else if (write_applied && select_status && core_wdata[2])
+      overrun <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      frames <= 16'h0000;
+    else if (frame_accept)
+      frames <= frames + 16'h0001;
+  end
+
+  // ==========================================================================
+  // Read data
+  // ==========================================================================
+
+  logic [15:0] table_value;
+  logic [15:0] read_value;
+
+  always_comb begin
+    case (core_addr[7:3])
+      TABLE_DONOR:  table_value = core_addr[0] ? donor_q[16*element +: 16] : donor_i[16*element +: 16];
+      TABLE_STEER:  table_value = core_addr[0] ? steer_q[16*element +: 16] : steer_i[16*element +: 16];
+      TABLE_WEIGHT: table_value = core_addr[0] ? weight_q[16*element +: 16] : weight_i[16*element +: 16];
+      default:      table_value = 16'h0000;
+    endcase
+  end
+
+  // CLAMP and every unused address fall through to the table's zero
+  always_comb begin
+    case (core_addr)
+      ADDRESS_ID:      read_value = DESIGN_ID;
+      ADDRESS_CONTROL: read_value = {12'h000, clear_active, steer_adapt, adapt, run};
+      ADDRESS_STATUS:  read_value = {13'h0000, overrun, busy, ready};
+      ADDRESS_STEP:    read_value = {8'h00, step};
+      ADDRESS_FRAMES:  read_value = frames;
+      default:         read_value = table_value;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_served)
+      core_rdata <= read_value;
+  end
+
+endmodule
