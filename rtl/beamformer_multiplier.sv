@@ -51,16 +51,16 @@ module beamformer_multiplier #(
     logic [WIDTH-1:0]  multiplicand
   );
     logic [DIGITS-1:0][PRODUCT_WIDTH-1:0] rows;
+    logic [DIGITS-1:0]                    carry_in;
     logic [WIDTH:0]                       magnitude;
     logic [WIDTH:0]                       selected;
+    carry_in = {negative[DIGITS-2:0], 1'b0};
     for (int digit = 0; digit < DIGITS; digit++) begin
       magnitude = ({(WIDTH+1){single[digit]}} & {multiplicand[WIDTH-1], multiplicand})
                 | ({(WIDTH+1){double[digit]}} & {multiplicand, 1'b0});
       selected = magnitude ^ {(WIDTH+1){negative[digit]}};
-      rows[digit] = PRODUCT_WIDTH'({!selected[WIDTH], selected[WIDTH-1:0]}) << (2 * digit);
-      if (digit > 0) begin
-        rows[digit][2*digit-2] = negative[digit-1];
-      end
+      rows[digit] = (PRODUCT_WIDTH'({!selected[WIDTH], selected[WIDTH-1:0]}) << (2 * digit))
+                  | ((PRODUCT_WIDTH'(carry_in[digit]) << (2 * digit)) >> 2);
     end
     return rows;
   endfunction

@@ -135,29 +135,30 @@ module beamformer_unit (
                              | ({WIDTH{load_steer}} & steer_copy_q);
 
   // Booth radix-4 recoding
-  logic [7:0] real_single_next;
-  logic [7:0] real_double_next;
-  logic [7:0] real_negative_next;
-  logic [7:0] imaginary_single_next;
-  logic [7:0] imaginary_double_next;
-  logic [7:0] imaginary_negative_next;
+  logic [16:0] real_extended;
+  logic [16:0] imaginary_extended;
+  logic [7:0]  real_single_next;
+  logic [7:0]  real_double_next;
+  logic [7:0]  real_negative_next;
+  logic [7:0]  imaginary_single_next;
+  logic [7:0]  imaginary_double_next;
+  logic [7:0]  imaginary_negative_next;
 
-  always_comb begin
-    logic [16:0] real_extended;
-    logic [16:0] imaginary_extended;
-    logic [2:0]  triple;
-    real_extended = {recoded_i, 1'b0};
-    imaginary_extended = {recoded_q, 1'b0};
-    for (int digit = 0; digit < 8; digit++) begin
-      triple = real_extended[2*digit+:3];
-      real_single_next[digit] = triple[1] ^ triple[0];
-      real_double_next[digit] = (triple == 3'b100) || (triple == 3'b011);
-      real_negative_next[digit] = triple[2];
-      triple = imaginary_extended[2*digit+:3];
-      imaginary_single_next[digit] = triple[1] ^ triple[0];
-      imaginary_double_next[digit] = (triple == 3'b100) || (triple == 3'b011);
-      imaginary_negative_next[digit] = triple[2];
-    end
+  assign real_extended = {recoded_i, 1'b0};
+  assign imaginary_extended = {recoded_q, 1'b0};
+
+  for (genvar digit = 0; digit < 8; digit++) begin : g_digit
+    logic [2:0] real_triple;
+    logic [2:0] imaginary_triple;
+
+    assign real_triple = real_extended[2*digit+:3];
+    assign real_single_next[digit] = real_triple[1] ^ real_triple[0];
+    assign real_double_next[digit] = real_triple == 3'b100 || real_triple == 3'b011;
+    assign real_negative_next[digit] = real_triple[2];
+    assign imaginary_triple = imaginary_extended[2*digit+:3];
+    assign imaginary_single_next[digit] = imaginary_triple[1] ^ imaginary_triple[0];
+    assign imaginary_double_next[digit] = imaginary_triple == 3'b100 || imaginary_triple == 3'b011;
+    assign imaginary_negative_next[digit] = imaginary_triple[2];
   end
 
   // The conjugate is taken by negating the x_Q digits, so conj(-32768) needs

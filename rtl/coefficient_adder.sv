@@ -39,13 +39,9 @@ module coefficient_adder (
     .sum      (total)
   );
 
-  always_comb begin
-    if (total[17:15] == 3'b000 || total[17:15] == 3'b111)
-      result = total[15:0];
-    else if (total[17])
-      result = 16'h8000;
-    else
-      result = 16'h7FFF;
-  end
+  logic in_range;
+
+  assign in_range = total[17:15] == 3'b000 || total[17:15] == 3'b111;
+  assign result = in_range ? total[15:0] : {total[17], {15{!total[17]}}};
 
 endmodule

@@ -6,20 +6,28 @@ module control_registers (
   input  logic        clk,
   input  logic        core_rst_n,
   input  logic        scan_en,
+
+  // Handshake
   input  logic        core_req,
   input  logic        core_we,
   input  logic [7:0]  core_addr,
   input  logic [15:0] core_wdata,
   output logic        core_ack,
   output logic [15:0] core_rdata,
+
+  // Frame sequencer
   input  logic        busy,
   input  logic        boundary,
   input  logic        ready,
   input  logic        clear_active,
   input  logic        frame_accept,
   input  logic        overrun_set,
+
+  // Weights for read-back
   input  logic [63:0] weight_i,
   input  logic [63:0] weight_q,
+
+  // Configuration
   output logic        run,
   output logic        adapt,
   output logic        steer_adapt,
@@ -84,7 +92,6 @@ module control_registers (
   assign read_served = request_seen && !core_we;
 
   assign control_waiting = request_seen && core_we && select_control;
-  assign clear_request = write_applied && select_control && core_wdata[3];
 
   always_ff @(posedge clk) begin
     if (!core_rst_n)
@@ -101,9 +108,22 @@ module control_registers (
   // Configuration registers
   // ==========================================================================
 
+  logic write_control;
+  logic write_status;
+  logic write_step;
+  logic write_donor;
+  logic write_steer;
   logic configuration_enable;
   logic configuration_clk;
 
+  assign write_control = write_applied && select_control;
+  assign write_status = write_applied && select_status;
+  assign write_step = write_applied && select_step;
+  assign write_donor = write_applied && select_donor;
+  assign write_steer = write_applied && select_steer;
+  assign clear_request = write_control && core_wdata[3];
+
+  // Open in reset as well, or the registers would keep their old values
   assign configuration_enable = write_applied || !core_rst_n;
 
   clock_gate u_configuration_gate (
@@ -113,8 +133,6 @@ module control_registers (
     .gated_clk   (configuration_clk)
   );
 
-  // The gate opens only for an applied write or in reset, so the address
-  // alone selects the register here
   always_ff @(posedge configuration_clk) begin
     if (!core_rst_n) begin
       run <= 1'b0;
@@ -127,24 +145,25 @@ module control_registers (
       steer_q <= '0;
     end
     else begin
-      if (select_control) begin
+      if (write_control) begin
         run <= core_wdata[0];
         adapt <= core_wdata[1];
         steer_adapt <= core_wdata[2];
       end
 
-      if (select_step)
+      if (write_step)
         step <= core_wdata[7:0];
 
-      if (select_donor && !core_addr[0])
-        donor_i[16*element +: 16] <= core_wdata;
-      if (select_donor && core_addr[0])
-        donor_q[16*element +: 16] <= core_wdata;
-
-      if (select_steer && !core_addr[0])
-        steer_i[16*element +: 16] <= core_wdata;
-      if (select_steer && core_addr[0])
-        steer_q[16*element +: 16] <= core_wdata;
+      for (int index = 0; index < 4; index++) begin
+        if (write_donor && !core_addr[0] && element == 2'(index))
+          donor_i[16*index +: 16] <= core_wdata;
+        if (write_donor && core_addr[0] && element == 2'(index))
+          donor_q[16*index +: 16] <= core_wdata;
+        if (write_steer && !core_addr[0] && element == 2'(index))
+          steer_i[16*index +: 16] <= core_wdata;
+        if (write_steer && core_addr[0] && element == 2'(index))
+          steer_q[16*index +: 16] <= core_wdata;
+      end
     end
   end
 
@@ -161,7 +180,7 @@ module control_registers (
       overrun <= 1'b0;
     else if (overrun_set)
       overrun <= 1'b1;
-    else if (write_applied && select_status && core_wdata[2])
+    else if (write_status && core_wdata[2])
       overrun <= 1'b0;
   end
 

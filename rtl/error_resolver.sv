@@ -31,13 +31,6 @@ module error_resolver (
   assign negative = resolved[25];
   assign shifted = $signed(resolved[15:0]) >>> step;
 
-  always_comb begin
-    if (in_range)
-      error = resolved[15:0];
-    else if (negative)
-      error = 16'h8000;
-    else
-      error = 16'h7FFF;
-  end
+  assign error = in_range ? resolved[15:0] : {negative, {15{!negative}}};
 
 endmodule

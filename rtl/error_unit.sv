@@ -277,28 +277,29 @@ module error_unit #(
   logic [15:0] tail_i;
   logic [15:0] tail_q;
 
-  always_comb begin
-    head_i = ({16{hold}} & scaled_i[0])
-           | ({16{rotate && !load_head}} & scaled_i[1])
-           | ({16{load_head && in_range_i}} & shifted_i)
-           | ({16{load_head && !in_range_i && !negative_i}} & limit_high)
-           | ({16{load_head && !in_range_i && negative_i}} & limit_low);
-    head_q = ({16{hold}} & scaled_q[0])
-           | ({16{rotate && !load_head}} & scaled_q[1])
-           | ({16{load_head && in_range_q}} & shifted_q)
-           | ({16{load_head && !in_range_q && !negative_q}} & limit_high)
-           | ({16{load_head && !in_range_q && negative_q}} & limit_low);
-    tail_i = ({16{hold}} & scaled_i[3])
-           | ({16{rotate && !load_tail}} & scaled_i[0])
-           | ({16{load_tail && in_range_i}} & shifted_i)
-           | ({16{load_tail && !in_range_i && !negative_i}} & limit_high)
-           | ({16{load_tail && !in_range_i && negative_i}} & limit_low);
-    tail_q = ({16{hold}} & scaled_q[3])
-           | ({16{rotate && !load_tail}} & scaled_q[0])
-           | ({16{load_tail && in_range_q}} & shifted_q)
-           | ({16{load_tail && !in_range_q && !negative_q}} & limit_high)
-           | ({16{load_tail && !in_range_q && negative_q}} & limit_low);
-  end
+  assign head_i = ({16{hold}} & scaled_i[0])
+                | ({16{rotate && !load_head}} & scaled_i[1])
+                | ({16{load_head && in_range_i}} & shifted_i)
+                | ({16{load_head && !in_range_i && !negative_i}} & limit_high)
+                | ({16{load_head && !in_range_i && negative_i}} & limit_low);
+
+  assign head_q = ({16{hold}} & scaled_q[0])
+                | ({16{rotate && !load_head}} & scaled_q[1])
+                | ({16{load_head && in_range_q}} & shifted_q)
+                | ({16{load_head && !in_range_q && !negative_q}} & limit_high)
+                | ({16{load_head && !in_range_q && negative_q}} & limit_low);
+
+  assign tail_i = ({16{hold}} & scaled_i[3])
+                | ({16{rotate && !load_tail}} & scaled_i[0])
+                | ({16{load_tail && in_range_i}} & shifted_i)
+                | ({16{load_tail && !in_range_i && !negative_i}} & limit_high)
+                | ({16{load_tail && !in_range_i && negative_i}} & limit_low);
+
+  assign tail_q = ({16{hold}} & scaled_q[3])
+                | ({16{rotate && !load_tail}} & scaled_q[0])
+                | ({16{load_tail && in_range_q}} & shifted_q)
+                | ({16{load_tail && !in_range_q && !negative_q}} & limit_high)
+                | ({16{load_tail && !in_range_q && negative_q}} & limit_low);
 
   always_ff @(posedge error_clk) begin
     scaled_i[0] <= head_i;

@@ -112,18 +112,20 @@ module frame_sequencer (
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n)
       read_valid <= 1'b0;
-      read_slot <= 8'd0;
-      read_reference <= 6'd0;
-    end
-    else if (accept) begin
+    else if (accept)
       read_valid <= 1'b1;
+    else if (last_read)
+      read_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
       read_slot <= 8'd0;
       read_reference <= frame_count - 6'd16;
     end
     else if (read_valid) begin
-      read_valid <= !last_read;
       read_slot <= next_slot;
       read_reference <= read_base + {2'b00, next_slot[5:2]};
     end
@@ -204,18 +206,19 @@ module frame_sequencer (
   logic [5:0] tail_count;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n)
       tail_valid <= 1'b0;
-      tail_count <= 6'd0;
-    end
-    else if (update_valid && update_slot == 8'd255) begin
+    else if (update_valid && update_slot == 8'd255)
       tail_valid <= 1'b1;
+    else if (tail_valid && tail_count == 6'd63)
+      tail_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_valid && update_slot == 8'd255)
       tail_count <= 6'd0;
-    end
-    else if (tail_valid) begin
-      tail_valid <= tail_count != 6'd63;
+    else if (tail_valid)
       tail_count <= tail_count + 6'd1;
-    end
   end
 
   // Weight update starts in f = 263

@@ -1,0 +1,59 @@
+# ======================================================================
+# Makefile  zaurak-ics build, test and sign-off
+# ======================================================================
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+CONFIG  := signoff/zaurak_ics.toml
+
+.PHONY: all test cases check-cases model-test bench mutants coverage \
+        signoff-ci early check-floorplan signoff clean
+
+all: test
+
+# ----------------------------------------------------------------------
+# Reference model and test cases
+# ----------------------------------------------------------------------
+
+cases:
+	$(PYTHON) tests/scenarios.py --out tests/cases
+
+# The committed cases must be what the model and scenarios give today
+check-cases:
+	rm -rf build/cases && mkdir -p build/cases
+	$(PYTHON) tests/scenarios.py --out build/cases
+	diff -r -q tests/cases build/cases
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+# ----------------------------------------------------------------------
+# Sign-off groups used while working
+# ----------------------------------------------------------------------
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_mutants
+
+coverage:
+	signoff run $(CONFIG) --only coverage --out build/signoff_coverage
+
+signoff-ci:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_ci
+
+# ----------------------------------------------------------------------
+# Physical flow
+# ----------------------------------------------------------------------
+
+include flow/flow.mk
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+test: model-test check-cases signoff-ci flow-ci
+
+clean:
+	rm -rf build/*
