@@ -376,8 +376,8 @@ Register        Behaviour
                 synchronized acknowledge is high
 fields          ``reg_we``, ``reg_addr`` and ``reg_wdata`` taken when
                 ``req_held`` is set
-``done``        set when ``req_held`` is high and the synchronized
-                acknowledge is high; cleared when ``reg_req`` is low
+``done``        set when ``req_held``, the synchronized acknowledge and
+                ``reg_req`` are high; cleared when ``reg_req`` is low
 ``reg_ack``     the ``done`` register
 ``reg_rdata``   loaded with the core's read-data register when ``done`` is
                 set after a read

@@ -139,14 +139,15 @@ are those of the specification, section 4.4.
      - Review
      - Core cycles
    * - workload
-     - 80 back-to-back frames with adapt and steer_adapt set (step_c 10,
+     - 130 back-to-back frames with adapt and steer_adapt set (step_c 10,
        step_b 2), in a closed loop: each receive set is the donor signal
        through the donor vector, plus the core's own transmit sets two to
-       four frames old through 16 coupling filters, plus noise. WEIGHT,
-       FRAMES and STATUS read every ten frames. Gives ``frame_cycles`` and
-       the activity for power.
+       four frames old through 16 coupling filters, plus noise. FRAMES,
+       WEIGHT and STATUS read every ten frames, FRAMES last at 130 so that
+       bit 7 of the count is set. Gives ``frame_cycles`` and the activity
+       for power.
      - DR-1, DR-7, DR-14
-     - 21,351
+     - 34,151
    * - idle_start
      - Single frames from idle, strobes in the first and last cycles of a
        tail and in the first cycle after it, STATUS, FRAMES and CONTROL
@@ -176,9 +177,12 @@ are those of the specification, section 4.4.
        E stage, exactly at a boundary, one cycle after it, at the
        beamformer copy (``f = 263``) and in the weight update. DONOR writes
        in an isolated frame's weight update and in the last cycle of a
-       tail. CLAMP written at a boundary.
+       tail. A chain of ten frames, each started in the tail of the one
+       before, whose ``f = -2`` applies a waiting STEER or DONOR write at
+       ``f = 257, 263, 264, 271, 285, 298, 299, 306`` or 319 of the older
+       frame, inside its weight update. CLAMP written at a boundary.
      - DR-3, DR-11 (base)
-     - 7,918
+     - 11,197
    * - clear_after_adapt
      - Eight frames with step_c 0 and large receive samples, which leave
        saturated errors and coefficients, then a host clear in mid-frame
@@ -203,11 +207,17 @@ are those of the specification, section 4.4.
      - none
      - 4,235
    * - saturation
-     - Full-scale receive samples, donor and steering with step_c and
-       step_b 0, so that coefficients, errors, weights and transmit
-       samples saturate at both ends.
+     - Two read-outs of the steering matrix after a clear with adapt off:
+       four frames, each with one receive element at full scale, so that
+       ``tx_t`` shows ``M(t, s)`` to its last bit. The first read-out uses
+       steering that places a product of every beamformer unit just above
+       a rounding boundary, the second full-scale corner values. Then
+       random full-range donor and steering adapting with full-scale
+       errors, and full-scale receive samples, donor and steering with
+       step_c and step_b 0, so that coefficients, errors, weights and
+       transmit samples saturate at both ends.
      - none
-     - 4,728
+     - 12,546
    * - registers
      - Reset values of addresses 0x00 to 0x27, aliases on address bits 3
        to 7, all-ones and pattern writes read back on every writable
@@ -217,7 +227,7 @@ are those of the specification, section 4.4.
      - none
      - 6,512
 
-The ten runs take about 67,500 core cycles together. On the RTL they
+The ten runs take about 91,400 core cycles together. On the RTL they
 finish in about 2 s of Verilator on one core, well inside the 40 s that
 the sign-off command allows for all runs.
 
@@ -256,7 +266,9 @@ every run. They rest on the specification and on the ports alone.
    * - Host stimulus
      - The case file never raises ``reg_req`` while ``reg_ack`` is high and
        never changes the fields of a held request, outside register-port
-       resets.
+       resets. A request raised in the first register cycle in which
+       ``reg_ack`` is low is allowed, as the specification, section 6.1,
+       allows it.
    * - Watchdog
      - A run that has not ended 16 core cycles after its last line fails.
 
@@ -274,7 +286,7 @@ Figure                      Taken from                       Limit   Result
 ``latency_cycles``          every run: longest accepted      270     267
                             strobe to ``tx_valid``
 ``traffic_start_ns``        workload: first accepted strobe  none    10,677
-``traffic_end_ns``          workload: end of the cycle of    none    283,918
+``traffic_end_ns``          workload: end of the cycle of    none    454,593
                             the last transmit strobe
 =========================== ================================ ======= =======
 
@@ -303,10 +315,15 @@ Frames   Transmit error   Cancelled-signal
 50-59    -22.5            -9.5
 60-69    -21.3            -9.3
 70-79    -21.2            -8.3
+80-89    -21.5            -10.2
+90-99    -24.8            -9.7
+100-109  -19.5            -9.0
+110-119  -19.7            -9.0
+120-129  -22.1            -10.4
 ======== ================ =====================
 
 The residual coupled signal left in the cancelled signals hardly changes
-in 80 frames. Each tap of the sign-regressor update moves by at most one
+in 130 frames. Each tap of the sign-regressor update moves by at most one
 scaled error a frame, and a step small enough to keep an element's 256
 taps stable together gives the filters a time constant of some hundreds
 of frames, longer than a bench run can be. The filters' arithmetic is
@@ -326,8 +343,8 @@ The items below are outside the bench, for the reasons given.
   for an applied write instead.
 * ``scan_out`` is not compared and scan stays off. Scan shift is simulated
   by its own script through every chain.
-* FRAMES is not taken past 2**16 strobes, which would need about 17
-  million cycles.
+* FRAMES counts to 130 at most, so bits 8 to 15 of the count never
+  rise. Taking it past 2**16 strobes would need about 17 million cycles.
 * Only ``LANES = 4`` is simulated, because the bench may not override the
   parameter and this revision is built with four lanes.
 * The clamped revision's CLAMP behaviour. The base revision ignores the
@@ -340,7 +357,104 @@ The items below are outside the bench, for the reasons given.
 * The filters' convergence to the coupling channel, for the reason given
   in section 6.
 
-8 Running
+8 Mutants
+=========
+
+8.1 Survivors answered by stimulus
+----------------------------------
+
+The mutants below survived a mutation check and are now caught by the run
+named. Each was applied by hand to a copy of the RTL, and that run then
+failed with the mismatch given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - Mutant
+     - Run
+     - Failure
+   * - ``control_registers.sv``: bit 7 of ``frames + 1`` stuck at 0
+     - workload
+     - FRAMES reads 0x0002 instead of 0x0082 after frame 129
+   * - ``beamformer_multiplier.sv``: bit 4 of ``first & third`` stuck at
+       0 in unit 2, real part, level 1, group 3
+     - saturation
+     - ``M(2, 3)`` one LSB low in the first read-out, so ``tx_2`` of its
+       fourth frame is one LSB off in I and Q
+   * - ``beamformer_unit.sv``: unit 0's ``steer_copy_i`` loaded at every
+       edge of the unit's clock
+     - config_boundary
+     - the STEER write applied at ``f = 263`` of the older frame reaches
+       its step 5, and ``tx_0`` of the next frame differs
+
+8.2 Unanswered mutants
+----------------------
+
+The four survivors below change no output under any input, so no
+stimulus can answer them. Each was also applied by hand and passed every
+run. The reasoning follows, with ``f`` the frame cycle of the frame in
+question. A register behind a clock gate loads only at edges where the
+gate's enable was high in the cycle before.
+
+**Lane 2's multiply_valid resets to 1** (``mac_lane.sv``). The register
+only feeds the lane's gate enable. With the fault it is 1 in reset cycles,
+where ``!core_rst_n`` already opens the gate, and in the first cycle out
+of reset, since the first edge out of reset loads ``update_valid``, which
+is 0. In that first cycle ``clear_running`` is 1, because every reset edge
+sets it, so ``store_clear`` opens the gate anyway. The enable is the same
+in every cycle.
+
+**configuration_copy inverted** (``frame_sequencer.sv``). The strobe loads
+the lanes' ``adapt_frame`` and the error unit's ``step_frame``, and is a
+term of the error unit's gate enable. With the fault the copies load at
+every open edge except the one in ``f = -1``, and the error unit's gate
+opens in almost every cycle.
+
+* ``adapt_frame`` is used only in the U stages, ``f = 0`` to 255. The
+  adapt bit changes only by a CONTROL write or a reset. A CONTROL write is
+  applied only while the core is not busy, and no strobe is accepted in a
+  cycle in which one waits, so the bit is constant from ``f = -3`` to 319,
+  and a reset abandons the frame. Both copies are equal in every U stage.
+* ``step_frame`` is used only when ``step_error`` takes it in ``f = 254``.
+  With the fault it then holds the step of ``f = 253``, and as built the
+  step of ``f = -1``. A STEP write is applied only while the core is not
+  busy or in a frame's ``f = -2``, and no other frame's ``f = -2`` falls
+  in ``f = -1`` to 252, because the next strobe is accepted at ``f = 253``
+  at the earliest. The two values are equal.
+* The extra edges of the error unit come in cycles in which
+  ``sum_active``, ``update_rotate``, ``error_load``, ``error_valid`` and
+  ``clear_start`` are all 0. The scaled-error ring then holds,
+  ``error_valid`` reloads 0, ``error_i``, ``error_q`` and ``step_error``
+  keep their values, and ``error_element`` is read only with
+  ``error_valid``. The accumulator ring turns, but each element restarts
+  from the preload in its first slot, so its contents outside the S
+  window are never used.
+
+**sum_active dropped from the error unit's gate enable**
+(``error_unit.sv``). ``sum_active`` is ``update_valid`` two cycles late.
+In a cycle with ``sum_active`` high, either ``update_valid`` is high, or
+the slot in U two cycles before was 254 or 255 and ``error_load`` is high
+for the E stage of slot 253 or 254. Both are terms of ``update_rotate``,
+which stays in the enable, so the enable is unchanged.
+
+**update_start dropped from the clear of transmit_window**
+(``beamformer.sv``). The window then stays set from a frame's first error
+until a core reset. It only feeds the gate enable of the four beamformer
+units, whose clocks then run in every cycle. The units' registers with an
+enable (``error_own``, the donor and steering copies, ``result``,
+``candidate``, ``matrix``, ``transmit``, ``weight``) load only when it is
+high, which is only in ``f = 256`` to 306 of a frame, in the first eight
+cycles of a clear pass or in reset, where the gate as built is open too.
+The other registers (Booth digits, multiplicands, the carry-save product
+and the beamformer's shared total) load at every open edge, but are read
+only by the result register two edges after the operands are taken, and
+by steps 2 and 4 one edge after the total. Those edges fall inside the
+same unbroken window (``f = 256`` to 306, or the clear's eight cycles), in
+which the gate as built is open, so the extra loads outside it are
+overwritten before they are used.
+
+9 Running
 =========
 
 ``make cases`` writes the case files, and ``signoff run

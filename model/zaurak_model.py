@@ -501,7 +501,8 @@ class ZaurakModel:
         start = logic_and(request, logic_not(self.done), logic_not(self.req_held), logic_not(ack))
         held = logic_mux(ack, 0, logic_mux(start, 1, self.req_held))
         fields = logic_mux(start, (host_in.reg_we, host_in.reg_addr & 0xFF, host_in.reg_wdata & 0xFFFF), self.fields)
-        finish = logic_and(self.req_held, ack)
+        # A request dropped before its acknowledge clears done; the clear wins
+        finish = logic_and(self.req_held, ack, request)
         done = logic_mux(finish, 1, logic_mux(logic_not(request), 0, self.done))
         was_read = None if self.fields is None else logic_not(self.fields[0])
         rdata = logic_mux(logic_and(finish, was_read), self.read_data, self.rdata_reg)

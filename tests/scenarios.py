@@ -309,7 +309,7 @@ def scenario(function):
 def workload(notes):
     """Back-to-back frames in a closed loop through a coupling channel."""
     rng = random.Random(1)
-    frames = 80
+    frames = 130
     amplitude = 0.3
     delays = (2, 3, 4)
     strength = (1.0, 0.5, 0.25)
@@ -354,10 +354,11 @@ def workload(notes):
 
     # weight and status reads while the frames run
     readings = []
+    counts = []
     for block in range(1, frames // 10 + 1):
         at = frame_cycle(start + (10 * block - 1) * FRAME, 120)
+        counts.append(host.read(FRAMES, at))
         readings.append([host.read(WEIGHT + n, at) for n in range(8)])
-        host.read(FRAMES, at)
         host.read(STATUS, at)
 
     cycles = strobes[-1] + LATENCY + 60
@@ -366,6 +367,8 @@ def workload(notes):
     expect(3 * control.released < start, "configuration not done before the first strobe")
     expect_strobes(records, strobes)
     expect_done(host, cycles)
+    for block, count in enumerate(counts, 1):
+        expect_value(count, 10 * block)
 
     # transmit error against the donor's own signal, in blocks of ten frames
     def decibels(values):
@@ -619,8 +622,23 @@ def config_boundary(notes):
     timed_write(DONOR + 7, 0x1000, frame_cycle(after[0], 319))
     timed_write(STEP, 0x61, frame_cycle(after[0], 345))
 
+    # A frame started in the tail of the one before applies the write that
+    # waits for it at its own f = -2, which falls in the older frame's weight
+    # update. The older frame keeps the copies it took at f = 263, so a copy
+    # that follows the registers shows one frame early at the transmit port.
+    links = [(257, STEER, 0x4000), (263, STEER, 0x5A82), (264, DONOR + 3, 0x2000),
+             (271, STEER + 3, 0xD000), (285, STEER, 0xA000), (298, STEER + 4, 0x1800),
+             (299, STEER + 7, 0x4000), (306, DONOR, 0x7000), (319, STEER + 1, 0xE000)]
+    chain = [after[0] + 700]
+    chained = []
+    for f, address, data in links:
+        chained.append((host.write(address, data, at=frame_cycle(chain[-1], 100)), f))
+        chain.append(frame_cycle(chain[-1], f - 1))
+    for strobe in chain:
+        traffic.strobe(strobe)
+
     # CLAMP written at a boundary; the base revision ignores it
-    last = traffic.frames(aligned(after[-1] + 700, 254), 2)
+    last = traffic.frames(aligned(chain[-1] + 700, 254), 2)
     timed_write(CLAMP, 64, frame_cycle(last[1], -2))
     readback = [host.read(STEP, at=last[-1] + 300), host.read(DONOR + 6), host.read(DONOR + 7),
                 host.read(CLAMP)]
@@ -629,10 +647,23 @@ def config_boundary(notes):
     model, records = yield cycles, traffic, host
 
     expect(3 * control.released < idle[0], "configuration not done before the first strobe")
-    expect_strobes(records, idle + run + [single] + after + last)
+    expect_strobes(records, idle + run + [single] + after + chain + last)
     expect_done(host, cycles)
     for transfer, seen in timed:
         expect(3 * transfer.raised == raise_for(seen), f"write to 0x{transfer.address:02x} raised late")
+    def copied(frame, address):
+        table = frame.steer if address >= STEER else frame.donor
+        return table[(address & 7) >> 1][address & 1] & 0xFFFF
+
+    by_start = {frame.start: frame for frame in model.frame_log}
+    for (transfer, f), older, newer in zip(chained, chain, chain[1:]):
+        boundary = frame_cycle(older, f)
+        expect(boundary < 3 * transfer.acknowledged < boundary + 15,
+               f"write to 0x{transfer.address:02x} not applied at f = {f} of the frame before")
+        expect(copied(by_start[newer], transfer.address) == transfer.data,
+               f"the frame after f = {f} missed the write")
+        expect((copied(by_start[older], transfer.address) == transfer.data) == (f < 263),
+               f"the write applied at f = {f} reached the wrong copy")
     expect_value(readback[0], 0x61)
     expect_value(readback[1], 0x6000)
     expect_value(readback[2], 0x1000)
@@ -815,36 +846,95 @@ def port_reset(notes):
 
 @scenario
 def saturation(notes):
-    """Full-scale inputs that saturate coefficients, errors, weights and
+    """Full-range donor and steering in every beamformer unit, then
+    full-scale inputs that saturate coefficients, errors, weights and
     transmit samples."""
     host = Host()
-    donor = [(0x7FFF, 0x7FFF), (-32768, 0x7FFF), (-32768, -32768), (0x7FFF, -32768)]
-    steer = [(0x7FFF, 0x7FFF), (-32768, 0x7FFF), (0x7FFF, -32768), (-32768, -32768)]
-    control = configure(host, RUN | ADAPT | STEER_ADAPT | CLEAR, step=0x00, donor=donor, steer=steer)
     traffic = Traffic(seed=10, amplitude=2047)
 
+    # With adapt clear the filters stay zero, so e_r = 16 rx_r exactly. A frame
+    # with one element at full scale then sends tx_t = rnd(M(t, s) e_s, 15),
+    # which shows every unit's M(t, s) to within its last bit.
+    def column(s):
+        return [(2047, -2048) if r == s else (0, 0) for r in range(4)]
+
+    # Steering that puts, in every unit, one product g_t conj(w_s) of the
+    # matrix within 32 LSBs above a rounding boundary, so that a small error
+    # in a unit's multiplier moves M. Unit 2's product also holds a Booth
+    # digit of -1 over an odd multiplicand, which random data seldom meets.
+    boundary_donor = [q15(cmath.exp(1j * (0.35 + 1.1 * r))) for r in range(4)]
+    boundary_steer = [(-23499, 733), (28593, 26076), (5474, 21939), (26497, 28630)]
+
+    # Full-scale corners, where the Booth digits and the sign rows are extreme
+    corner_donor = [(-32768, -32768), (32767, -32768), (-32768, 32767), (32767, 32767)]
+    corner_steer = [(-32768, -32768), (-32768, 32767), (32767, -32768), (-32768, 0)]
+
+    sections = []
+    cycle = 0
+    for donor, steer in ((boundary_donor, boundary_steer), (corner_donor, corner_steer)):
+        control = configure(host, RUN | CLEAR, donor=donor, steer=steer, at=cycle)
+        start = cycle + 1100
+        strobes = [start + s * FRAME for s in range(4)]
+        for s, strobe in enumerate(strobes):
+            traffic.strobe(strobe, column(s))
+        sections.append((control, start, strobes))
+        cycle = strobes[-1] + 330
+    readout = [strobe for _, _, strobes in sections for strobe in strobes]
+
+    # Random full-range donor and steering, adapting with full-scale errors
+    rng = random.Random(13)
+
+    def full_range():
+        return rng.randint(-32768, 32767), rng.randint(-32768, 32767)
+
+    control = configure(host, RUN | ADAPT | STEER_ADAPT | CLEAR, step=0x31,
+                        donor=[full_range() for _ in range(4)], steer=[full_range() for _ in range(4)], at=cycle)
+    start = cycle + 1100
+    adapting = traffic.frames(start, 8)
+    sections.append((control, start, adapting))
+    cycle = adapting[-1] + 330
+
+    # Saturation at both ends with step_c and step_b 0
+    donor = [(0x7FFF, 0x7FFF), (-32768, 0x7FFF), (-32768, -32768), (0x7FFF, -32768)]
+    steer = [(0x7FFF, 0x7FFF), (-32768, 0x7FFF), (0x7FFF, -32768), (-32768, -32768)]
+    control = configure(host, RUN | ADAPT | STEER_ADAPT | CLEAR, step=0x00, donor=donor, steer=steer, at=cycle)
     full = [(2047, 2047)] * 4
     low = [(-2048, -2048)] * 4
     mixed = [(2047, -2048), (-2048, 2047), (2047, 2047), (-2048, -2048)]
     patterns = [full, full, low, mixed, full, low, low, mixed, full, None, None, low, full, mixed]
-    start = 900
+    start = cycle + 1100
     strobes = []
     for n, pattern in enumerate(patterns):
-        cycle = start + n * FRAME
-        traffic.strobe(cycle, pattern)
-        strobes.append(cycle)
+        strobe = start + n * FRAME
+        traffic.strobe(strobe, pattern)
+        strobes.append(strobe)
+    sections.append((control, start, strobes))
     reads = [host.read(WEIGHT + n, at=strobes[-1] + 330) for n in range(8)]
 
     cycles = strobes[-1] + 500
     model, records = yield cycles, traffic, host
 
-    expect(3 * control.released < start - 260, "configuration not done before the first strobe")
-    expect_strobes(records, strobes)
     expect_done(host, cycles)
+    for control, start, section in sections:
+        expect(3 * control.released + 256 < start, "the clear pass had not ended before the first strobe")
+        expect_strobes(records, section)
+
+    weights = [(a_i >> 2, a_q >> 2) for a_i, a_q in boundary_donor]
+    for t, (g_i, g_q) in enumerate(boundary_steer):
+        parts = [g_i * w_i + g_q * w_q for w_i, w_q in weights] + [g_q * w_i - g_i * w_q for w_i, w_q in weights]
+        expect(any((part + (1 << 14)) % (1 << 15) < 32 for part in parts),
+               f"no product of unit {t} lies on a rounding boundary")
+    frames = {frame.start: frame for frame in model.frame_log}
+    for strobe in readout:
+        values = [v for pair in frames[strobe].transmit for v in pair]
+        expect(all(-32768 < v < 32767 for v in values), "a read-out transmit sample saturated")
+
     extremes = {32767, -32768}
+    errors = {v for strobe in adapting for pair in frames[strobe].error for v in pair}
+    expect(errors & extremes == extremes, "the adapting frames' errors did not reach full scale both ways")
     coefficients = {v for pair in model.coefficients for v in pair}
-    errors = {v for frame in model.frame_log for pair in frame.error for v in pair}
-    transmits = {v for frame in model.frame_log for pair in frame.transmit for v in pair}
+    errors = {v for strobe in strobes if strobe in frames for pair in frames[strobe].error for v in pair}
+    transmits = {v for strobe in strobes if strobe in frames for pair in frames[strobe].transmit for v in pair}
     weights = {signed(transfer.value, 16) for transfer in reads}
     expect(coefficients & extremes == extremes, "coefficients did not saturate both ways")
     expect(errors & extremes == extremes, "errors did not saturate both ways")
