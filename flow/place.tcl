@@ -1,0 +1,47 @@
+# ============================================================================
+# place.tcl  Repair and detailed placement
+# ============================================================================
+
+source flow/open.tcl
+read_db $flow_dir/3_1_global_place.odb
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_repair_dont_use
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The scan enable's buffers go first, so that repair rebuilds them as one
+# tree under the fanout limit instead of the chains of load buffers that
+# timing-driven placement leaves on it
+set scan_buffers [port_buffer_tree $scan_enable_port]
+if {[llength $scan_buffers]} {
+  remove_buffers {*}$scan_buffers
+}
+puts "place: [llength $scan_buffers] buffers taken off $scan_enable_port"
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_util
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_util
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+release_fences
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks and database
+# ----------------------------------------------------------------------------
+connect_supplies
+check_supplies place
+check_power_grid -net $power_net -error_file $flow_dir/reports/place_$power_net.rpt
+check_power_grid -net $ground_net -error_file $flow_dir/reports/place_$ground_net.rpt
+check_constraints place
+
+estimate_parasitics -placement
+report_stage 3_2_place
+write_db $flow_dir/3_2_place.odb
