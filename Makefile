@@ -41,7 +41,7 @@ coverage:
 	signoff run $(CONFIG) --only coverage --out build/signoff_coverage
 
 signoff-ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_ci
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff_ci
 
 # ----------------------------------------------------------------------
 # Physical flow

@@ -80,7 +80,6 @@ $(FLOW_DIR)/3_2_place.odb: $(FLOW_DIR)/3_1_global_place.odb $(FLOW_DIR)/stamps/p
 # Checks and pictures
 # ----------------------------------------------------------------------------
 
-# The placed database by default; CI points these at global placement
 FLOW_CHECK_DB ?= $(FLOW_DIR)/3_2_place.odb
 
 check-floorplan: $(FLOW_CHECK_DB)
@@ -98,8 +97,10 @@ flow-image: $(FLOW_DIR)/3_2_place.odb
 	QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/image.tcl > $(FLOW_DIR)/logs/3_3_image.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/3_3_image.log; exit 1; }
 	convert $(FLOW_DIR)/reports/placed.png -colors 96 PNG8:runs/placed.png
 
-# CI: the flow through global placement, then the floorplan targets and the
-# early sign-off on that database
+# CI: the flow through placement, whose stages stop on an unconstrained
+# endpoint, a constraint that names nothing, an illegal store or an open
+# supply, then the floorplan targets and the early sign-off on the placed
+# database
 flow-ci:
-	$(MAKE) global_place
-	$(MAKE) check-floorplan early FLOW_CHECK_DB=$(FLOW_DIR)/3_1_global_place.odb
+	$(MAKE) place
+	$(MAKE) check-floorplan early

@@ -31,6 +31,12 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_ut
 release_fences
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
+
+# Legalizing costs the paths it stretches a few tens of picoseconds, which
+# one more round of repair wins back before the cells are legalized again
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_util
+detailed_placement
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

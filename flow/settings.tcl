@@ -152,6 +152,7 @@ set repair_dont_use {
 # Global routing
 # ----------------------------------------------------------------------------
 
-# Capacity kept back on each layer; lower than the kit's 0.2 on the upper
-# layers, which the SRAM channels lean on
+# Capacity kept back on each layer: more than the kit's 0.2 on met1 and met2,
+# which the cells' pins crowd, less on met3 and met4, which carry the long
+# buses between the lanes and the band
 set route_adjustments  {met1 0.45 met2 0.35 met3 0.1 met4 0.1}

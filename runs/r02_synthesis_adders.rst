@@ -1,11 +1,11 @@
 ..
    =====================================================================
-   synthesis_adders.rst  First synthesis of the full RTL
+   r02_synthesis_adders.rst  First synthesis of the full RTL
    =====================================================================
 
-########################################
-Run record: first synthesis, adder cells
-########################################
+############################################
+Run 02: first synthesis maps the full adders
+############################################
 
 1 Run
 =====
@@ -33,6 +33,8 @@ Stock ABC script (reference)            56,106   21,557   27,495     4,230  not 
 ======================================= ======== ======== ========== ====== ==========
 
 The plan estimates 36,500 cells (4,500 a lane, 12,500 for the beamformer).
+Synthesis of the RTL as it stood at the placement run below gives 63,721
+cells with the adders mapped, 519,300 um2 of cells besides the SRAMs.
 
 3 Diagnosis
 ===========
