@@ -1,0 +1,69 @@
+# ============================================================================
+# finish.tcl  Fillers, metal fill, final database and netlist
+# ============================================================================
+
+source flow/open.tcl
+source flow/backend_settings.tcl
+read_db $flow_dir/5_2_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+filler_placement $filler_cells
+check_placement -verbose
+
+if {$metal_fill} {
+  density_fill -rules $fill_rules
+}
+
+connect_supplies
+check_supplies finish
+
+# ----------------------------------------------------------------------------
+# Database, layout and netlist
+# ----------------------------------------------------------------------------
+write_db $flow_dir/6_final.odb
+
+# The layout is streamed from a DEF without the routing obstructions
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+write_def $flow_dir/6_final.def
+
+# Masters without a signal pin (taps, fillers) stay out of the netlist
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {$signals == 0 && ![$master isBlock]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog $flow_dir/6_final.v -remove_cells $physical_only
+write_sdc -no_timestamp $flow_dir/6_final.sdc
+
+# ----------------------------------------------------------------------------
+# Extracted timing, slow and fast
+# ----------------------------------------------------------------------------
+set summary {}
+foreach corner {slow fast} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [dict get $rcx_rules $corner]
+  write_spef $flow_dir/6_final_$corner.spef
+  read_spef -corner $corner $flow_dir/6_final_$corner.spef
+}
+puts "finish: extracted, slow with max RC and fast with min RC"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_stage 6_final

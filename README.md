@@ -16,7 +16,14 @@ The RTL is complete at full size (four lanes, eight SRAMs) and passes the
 testbench against the reference model in every cycle. The flow runs through
 detailed placement on a designed floorplan. The clock tree, routing, GDS and
 the full sign-off run are not done yet, so the design is **not signed off**.
-No run of `signoff run` without `--only` or `--early` has been made.
+No run of `signoff run` without `--only` or `--early` has been made. The
+back-end scripts (`flow/cts.tcl`, `flow/global_route.tcl`,
+`flow/route_repair.tcl`, `flow/detail_route.tcl`, `flow/finish.tcl`,
+`flow/gds.py`, `flow/views.tcl`, with their rules in `flow/backend.mk`) are
+under development: they have run through clock tree and global routing on a
+copy of the placed database (runs/cts_clock_balance.rst,
+runs/global_route_repair.rst), are not yet included from the Makefile, and
+have not produced a routed GDS.
 
 `LANES` is set to 4. The first synthesis gave 63,946 cells with four lanes
 (runs/r02_synthesis_adders.rst), against the planned 37,000. Three lanes
