@@ -20,8 +20,9 @@ FILL_LAYERS = {
     "met5.FILL": "59/28",
 }
 
-# Signal metals shown in the picture, met1 to met4
-PICTURE_LAYERS = (68, 69, 70, 71)
+# Metals shown in the picture, met2 and met3, which carry few supply
+# shapes, so that the signal wiring shows
+PICTURE_LAYERS = (69, 70)
 
 
 def write_technology(template, lefs, def_dir, path):
@@ -110,8 +111,8 @@ def main():
     output.write(args.out)
     print("gds: {} cells written to {}".format(output.cells(), args.out))
 
-    # Picture of the routed layout with the signal metals and cell outlines,
-    # without the met5 straps, the fill and the cells' insides
+    # Picture of the routed layout with the cell outlines, without the
+    # straps, the fill and the cells' insides
     if args.image:
         view = lay.LayoutView()
         view.load_layout(args.out, True)

@@ -55,50 +55,60 @@ the wire length, against 1.5 um and 3% with the fences released.
   short of the column edges and the band.
 * The SDC sets a fanout limit of 20, so repair builds the scan enable a
   tree. The placement stage also takes the buffers of the scan enable off
-  before repair, which left the chain above as a tree of depth seven.
+  before repair, and repair rebuilds it as a tree six buffers deep.
 * The fences steer global placement only and are released before detailed
   placement.
+* One more round of setup repair follows legalizing, and the cells it
+  touches are legalized again.
 
 4 Results
 =========
 
-The table below gives both runs at the end of the placement stage.
-Overflow is from a trial global route of the placed design (``make
-congestion``) on met1 to met4.
+The table below gives the first run and the run with every fix, at the end
+of the placement stage. Overflow is from a trial global route of the placed
+design (``make congestion``) on met1 to met4.
 
 ============================== ================ ================
 Figure                         Before           After
 ============================== ================ ================
-WNS, ss (ns)                   -6.232           -0.042
-TNS, ss (ns)                   -198.7           -0.267
+WNS, ss (ns)                   -6.232           +0.029
+TNS, ss (ns)                   -198.7           0.000
 Worst hold, ideal clocks (ns)  not read         +0.166
 Global placement WNS (ns)      -13.108          -1.327
 Legalizing, mean move (um)     14.2             2.1
 Legalizing, wire length        +16%             +4%
 Utilization                    48.3%            48.3%
-Global route overflow          not run          0 (35.9% used)
+Global route overflow          not run          0 (35.3% used)
+Global route wire length (m)   not run          5.99
 ============================== ================ ================
 
-The worst paths after the fix, by unit, are listed below.
+Without the last round of repair the run ended at -0.042 ns (TNS -0.267 ns,
+13 endpoints); the round resized one cell. The worst endpoints by unit are
+listed below.
 
 ================= ================================================ ==========
 Unit              Worst endpoint                                   Slack (ns)
 ================= ================================================ ==========
-beamformer        g_unit[1].u_unit/candidate_q[10]                 -0.042
+beamformer        g_unit[1].u_unit/transmit_q[12]                  +0.029
 lane 3            product_q_sum[16] (stage M)                      +0.406
 lane 0            product_i_sum[13] (stage M)                      +0.584
 frame sequencer   receive_q[12]                                    +2.054
 error unit        scaled_i[56] (stage E)                           +2.500
 ================= ================================================ ==========
 
-Thirteen endpoints miss, all in beamformer unit 1. Their path starts at the
-beamformer's shared ``finish_shift`` register (fanout 19, then a buffer to
-15 loads across the four units), passes an operand select, a carry-propagate
-adder of about 16 bits built from full adders and and-or gates, a second full
-adder, and the rounding and saturation select, whose output fans out to 12
-loads before ``candidate_q``. That is about 11.4 ns of logic in one cycle.
-Registering the selected operand ahead of the adder, or giving each unit its
-own copy of ``finish_shift``, would recover the 0.04 ns with margin.
+The beamformer's worst path starts at its shared ``finish_shift`` register,
+which reaches all four units: a buffer tree of four stages takes 2.9 ns
+before the first gate. The path then passes an operand select, a
+carry-propagate adder of about 16 bits, a full adder, and the rounding and
+saturation select, whose output fans out to 14 loads before
+``transmit_q[12]`` (12.6 ns in all). A copy of ``finish_shift`` in each unit,
+or the shift decoded one cycle early, would recover about 2 ns.
+
+The lanes' worst path is stage M: the registered reference
+``reference_i_double`` drives the Booth selects of every partial product
+row through three buffers (3.1 ns), and six full adders of the carry-save
+tree follow at 1.2 to 1.5 ns each. A copy of the reference register for
+each half of the rows would recover about 1 ns.
 
 5 Not checked
 =============

@@ -42,7 +42,7 @@ measured so far. Each figure names the run and the commit it came from.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 13.333 ns, slack >= 0 at sign-off | -0.042 ns WNS after placement (flow, ideal clock, placement parasitics; the bar after placement is -0.67 ns, 5% of the period) | runs/r03_placement_fences.rst, commit ab10805 |
+| core clock, setup at ss_100C_1v60 | 13.333 ns, slack >= 0 at sign-off | +0.029 ns WNS, TNS 0, after placement (flow, ideal clock, placement parasitics; the bar after placement is -0.67 ns, 5% of the period) | runs/r03_placement_fences.rst, flow of commit 942a9fe |
 | hold at ff | slack >= 0 | +0.166 ns after placement (flow estimate) | r03, ab10805 |
 | throughput | one transmit set per 256 cycles | 256 (bench `frame_cycles`, workload) | `make bench`, commit 1fccd9e |
 | receive to transmit latency | at most 270 cycles | 267 in every run (bench `latency_cycles`) | `make bench`, 1fccd9e |
