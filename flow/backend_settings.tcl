@@ -46,15 +46,15 @@ set antenna_route_rounds 3
 # ----------------------------------------------------------------------------
 set filler_cells       {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set fill_rules         $platform_dir/fill.json
-set metal_fill         1
+
+# Metal fill is implemented but left to the chip level: the sign-off decks
+# read no fill, and on this die it adds about 1.5 million shapes to every
+# layout check
+set metal_fill         0
 set rcx_dir            $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set rcx_rules          [dict create slow $rcx_dir/rules.openrcx.sky130A.max.calibre \
                                     typical $rcx_dir/rules.openrcx.sky130A.nom.calibre \
                                     fast $rcx_dir/rules.openrcx.sky130A.min.calibre]
-set kit_gds            $platform_dir/gds/sky130_fd_sc_hd.gds
-set sram_gds           $sram_dir/gds/$sram_master.gds
-set klayout_tech       $platform_dir/sky130hd.lyt
-set klayout_layers     $platform_dir/sky130hd.lyp
 
 # ----------------------------------------------------------------------------
 # Hand-off views, one corner a session

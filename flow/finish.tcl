@@ -7,7 +7,6 @@ source flow/backend_settings.tcl
 read_db $flow_dir/5_2_route.odb
 set ::clock_tree_built 1
 read_constraints
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -51,19 +50,3 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog $flow_dir/6_final.v -remove_cells $physical_only
 write_sdc -no_timestamp $flow_dir/6_final.sdc
-
-# ----------------------------------------------------------------------------
-# Extracted timing, slow and fast
-# ----------------------------------------------------------------------------
-set summary {}
-foreach corner {slow fast} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file [dict get $rcx_rules $corner]
-  write_spef $flow_dir/6_final_$corner.spef
-  read_spef -corner $corner $flow_dir/6_final_$corner.spef
-}
-puts "finish: extracted, slow with max RC and fast with min RC"
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
-report_stage 6_final

@@ -33,17 +33,6 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 
 # ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-# Diodes go in ahead of repair, so that the slew repair sees their load.
-# The SRAM views carry a gate area on every input, so nets that end on a
-# store are repaired too.
-repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
-check_placement -verbose
-estimate_parasitics -global_routing
-
-# ----------------------------------------------------------------------------
 # Slew, capacitance and timing
 # ----------------------------------------------------------------------------
 
@@ -55,8 +44,16 @@ repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_ma
   -max_utilization $repair_max_util -verbose
 legalize_routed 5_1_congestion_repair
 
-# Nets that repair split or moved are checked again; detailed routing
-# repairs what is left
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The SRAM views carry a gate area on every input, so nets that end on a
+# store are repaired too. Diodes come after the slew repair, because the
+# parasitics of the saved routes cannot be estimated again once the diodes
+# have changed them (EST-0104).
+repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_placement -verbose
 check_antennas -report_file $flow_dir/reports/5_1_antennas.rpt
 
 # ----------------------------------------------------------------------------

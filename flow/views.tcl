@@ -47,7 +47,9 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
   $handoff_dir/${design_name}_$corner.lib
 report_worst_slack -max -digits 3
+report_tns -digits 3
 report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout
 
 # ----------------------------------------------------------------------------
 # Abstract, once

@@ -48,8 +48,8 @@ The stock tree is kept, and each clock gate and each SRAM clock pin is then
 delayed with clkbuf_2 cells in front of its pin until its sinks reach the
 mean latency of the ungated flops at the slow corner, to within half a
 step. The stores stay on the free-running clock, as the specification
-requires, and they are balanced to the flops they talk to. On the placement
-of 01:45 this took 43 cells.
+requires, and they are balanced to the flops they talk to. On the placed
+database in the flow folder this took 43 cells.
 
 The group means before and after, at the slow corner, in ns:
 
@@ -67,8 +67,8 @@ SRAM clock pins             4.52 to 5.84 5.03 to 5.84
 At the fast corner, the same groups came to 1.99 to 2.06 ns. Pins that were
 already late (lane 2's coefficient store clk0 at 5.84 ns) cannot be made
 earlier by this step and were left as they were. The timing repair after
-the tree then closed setup with 0.086 ns to spare and hold at 0.100 ns,
-with 299 hold buffers, from -0.686 ns and -0.065 ns before it.
+the tree then closed setup with 0.130 ns to spare and hold at 0.100 ns,
+with 299 hold buffers, from -0.668 ns and -0.065 ns before it.
 
 4 Not checked
 =============

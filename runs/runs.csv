@@ -5,4 +5,7 @@ r03_placement_fences,2026-12-20,place,-6.232,-198.691,,,,,lane fences over the s
 r03_placement_fences,2026-12-20,place,-0.042,-0.267,0.166,0,,,fences to the halo; scan enable tree; trial global route 35.9% used
 r03_placement_fences,2026-12-20,place,0.029,0.000,0.166,0,,2193228,repair after legalizing; trial global route 35.3% used 5.99 m
 r04_flow_checks,2026-12-20,checks,,,,,,,planted faults each stop their stage
-cts_clock_balance,2026-12-20,cts,0.086,0.000,0.100,,,2216228,placement of 01:45; gates and SRAM pins balanced by hand; 43 delay cells and 299 hold buffers
+cts_clock_balance,2026-12-20,cts,0.086,0.000,0.100,,,2216228,trial copy of the placement; gates and SRAM pins balanced by hand; 43 delay cells and 299 hold buffers
+cts_clock_balance,2026-12-20,cts,0.130,0.000,0.100,,,2216228,placement of 03:51 in the flow folder; 43 delay cells; 299 hold buffers
+global_route_repair,2026-12-20,global_route,-2.713,-927.651,-0.192,0,,2216228,before repair; finish_shift fan-out in the beamformer and the read-data crossing
+global_route_repair,2026-12-20,global_route,-0.168,-2.972,0.047,0,,2244885,after repair in its own session; 5219 diodes; 149 slew and fanout violators left
