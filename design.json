@@ -16,6 +16,7 @@
     "rtl/error_unit.sv",
     "rtl/beamformer_multiplier.sv",
     "rtl/beamformer_unit.sv",
+    "rtl/beamformer_control.sv",
     "rtl/beamformer.sv",
     "rtl/frame_sequencer.sv",
     "rtl/zaurak_ics.sv"
@@ -62,6 +63,7 @@
       "+test=host_clear",
       "+test=config_boundary",
       "+test=clear_after_adapt",
+      "+test=zero_reference",
       "+test=core_reset",
       "+test=port_reset",
       "+test=saturation",

@@ -15,8 +15,9 @@ it: ordinary operation, limits, errors and mode changes, area and pins
 against the floorplan, timing budgets across boundaries and corners, and
 the clock and power plans. Only faults with a failing case are kept. A
 serious finding gives wrong outputs or misses a target, and a minor one
-gives a wrong figure or a hazard that a stated rule avoids. Section numbers
-refer to the specification. The findings are listed below.
+gives a wrong figure or a hazard that a stated rule avoids. Rows DR-15 to
+DR-19 come from a later review of the plan. Section numbers refer to the
+specification. The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +48,7 @@ refer to the specification. The findings are listed below.
        has 0.
      - The clear pass, which follows every reset, zeroes the scaled errors,
        the cancelled signals and the transmit set and sets the top-tap signs
-       positive (sections 3.5 and 5.2).
+       positive, zero since DR-15 (sections 3.5, 4.3 and 5.2).
      - clear_after_adapt, and gate simulation from random starts (signoff
        gatesim)
    * - DR-3
@@ -181,9 +182,84 @@ refer to the specification. The findings are listed below.
        gives the front-end block 512 cycles between transmit strobes. A
        throughput run that writes CONTROL mid-run measures more than 256
        cycles a frame.
-     - None in this revision. Run and clear must hold off strobes while
-       they wait (DR-4), and adapt and steer_adapt share their register.
-       The interface datasheet states the lost frame, and a run that
-       measures throughput sets CONTROL before its first strobe.
+     - None at first. Run and clear must hold off strobes while they wait
+       (DR-4), and adapt and steer_adapt share their register. DR-19 later
+       limits the lost frame to writes that clear run or start a clear.
      - host_clear (refused strobe, overrun) and workload (FIGURE
        frame_cycles)
+   * - DR-15
+     - serious
+     - With STEER zero and run and adapt set, every reference is zero, and
+       ``csgn(0)`` was taken as 1 + j. Errors whose I and Q alternate
+       between small positive and negative values shift to 0 and -1, so
+       every tap drifted by about -1 LSB a frame while the filter output
+       stayed zero and nothing pulled it back. Once STEER was restored the
+       filters subtracted a leakage that was not there.
+     - ``csgn(0) = 0``, so a zero part of the reference leaves its share of
+       the update at zero. The top-tap register holds a sign and a nonzero
+       flag for I and Q of each transmit element, and the clear pass sets
+       it to zero (sections 2, 3.2 and 4.3).
+     - zero_reference (16 muted frames, then the restored steering must
+       meet untouched taps), every run that adapts after a clear, and the
+       model's tests of taps held by a zero reference
+   * - DR-16
+     - minor
+     - A register-port reset while a write waits for the boundary, such as
+       a STEER write under traffic. Had the held fields been reset with the
+       request, the core, whose synchronizer still shows the request for
+       two or three cycles, could have applied the write with the fields
+       half changed, for example to ID instead of STEER.
+     - None, already so. The fields have no reset and load only when a new
+       request starts, which needs ``req_held`` and the synchronized
+       acknowledge low. After a port reset ``req_held`` stays low for at
+       least four ``reg_clk`` edges, while the withdrawal reaches the core
+       within three ``clk`` cycles. Section 6.2 now states this.
+     - port_reset (STEER writes cut by port resets with ``reg_req`` held
+       high, one dropped and one applied in the last cycle the core sees
+       it, each followed at once by a different request). A copy of the
+       RTL with reset fields fails it.
+   * - DR-17
+     - minor
+     - A short core reset in the acknowledge phase of a transfer. The core
+       cleared ``ack_core`` but still saw ``req_seen`` high, so it served
+       the request again in the first cycle after the reset. A run write
+       was not applied again, because every write waits for the clear pass
+       that follows the reset and ``req_seen`` had fallen by then. A read
+       served one or two cycles before the reset was served again, and the
+       port took the new read data, so the host read FRAMES as 0 rather
+       than the count it had asked for.
+     - The core sees no request in the first 15 cycles after a core reset
+       ends, counted by a 4-bit settle count that the reset clears. A
+       transfer whose acknowledge the port has sampled then completes once,
+       and one whose acknowledge the reset cleared first is served after
+       the reset (sections 5.4 and 6.2).
+     - core_reset (reads 1 and 2 cycles before a reset, a run write reset
+       1 to 9 cycles after it is applied, a run write whose acknowledge
+       never crosses, and a read held through a reset and served in its
+       16th cycle) and the model's tests
+   * - DR-18
+     - minor
+     - A host clear under back-to-back strobes was thought to wait for the
+       reference writes of a frame that it keeps from starting, and a write
+       made after the strobes stop to wait for a boundary that never comes.
+     - None, already so. A frame's tail (``f = 256`` to 319) needs no later
+       frame and holds the frame's own reference writes in ``f = 268`` to
+       271. A waiting clear refuses the strobe in ``f = 253``, the tail
+       drains and the clear is applied in ``f = 320``, which is also the
+       latest cycle for a write after the strobes stop (sections 5.2 and
+       5.3).
+     - host_clear, whose clear in slot 100 of a frame under back-to-back
+       strobes is this case, and its STEP write and reads after the last
+       frame
+   * - DR-19
+     - minor
+     - Every CONTROL write carries the run bit and waited for an idle core,
+       blocking strobes. Clearing adapt with run set refused the next
+       strobe, set overrun and lost one transmit set (DR-14).
+     - Only a stopping CONTROL write, one that sets clear or takes run from
+       1 to 0, waits for an idle core and holds off strobes. Every other
+       CONTROL write is applied like any other write, at the next
+       ``f = -2`` under traffic (sections 4.4, 5.1 and 5.3).
+     - host_clear (adapt and steer_adapt cleared in mid-frame with no
+       strobe lost, the run and clear writes still refusing one) and the
+       model's tests

@@ -111,7 +111,7 @@ and registers show are listed below.
 ``f``      Event
 ========== ===================================================================
 -3         strobe accepted, receive samples taken, FRAMES incremented
--2         waiting writes other than CONTROL applied
+-2         waiting writes applied, except a stopping CONTROL write
 -1         coefficient path copies adapt and step_c
 253        a strobe here starts the next frame back to back
 263        beamformer copies DONOR, STEER, step_b and steer_adapt
@@ -139,7 +139,7 @@ State in the strobe's cycle                            Outcome     Overrun
 ====================================================== =========== ===========
 core reset or clear pass                               ignored     unchanged
 run bit clear                                          ignored     unchanged
-a CONTROL write is seen (4.4 Writes)                   dropped     set
+a stopping CONTROL write is seen (4.4 Writes)          dropped     set
 a frame runs and is not in ``f = 253``                 dropped     set
 no frame runs (idle, or a tail), or one in ``f = 253`` accepted    unchanged
 ====================================================== =========== ===========
@@ -218,7 +218,9 @@ a change adds one cycle of its clock to the step that follows it.
 A read, or a write applied at once, is therefore acknowledged at the third
 or fourth rising edge of ``reg_clk`` after step 1, depending on the phase
 of the two clocks. ``reg_rdata`` keeps the last read's value after a
-write.
+write. In the first 15 core cycles after a core reset ends the core sees
+no request, so step 3 comes no earlier than the 16th cycle (6.2 Core reset
+alone).
 
 4.3 Reads
 ---------
@@ -234,30 +236,35 @@ unused addresses read 0 (the specification, section 8).
 
 A write is applied, and only then acknowledged, by the rules below (the
 specification, section 5.3). A request is seen in a cycle in which
-``req_seen`` is high and ``ack_core`` is low. The core is busy while a
-frame, a tail, a clear pass or a core reset runs.
+``req_seen`` is high, ``ack_core`` is low and the core has settled after
+its last reset. The core is busy while a frame, a tail, a clear pass or a
+core reset runs. A CONTROL write is stopping when it sets the clear bit, or
+when it writes run = 0 while run is 1, as judged in the cycle in which it
+is seen.
 
 =================== ========================================= =================
 Write               Applied in                                Strobes
 =================== ========================================= =================
-CONTROL             the first cycle in which it is seen and   refused in every
+stopping CONTROL    the first cycle in which it is seen and   refused in every
                     the core is not busy                      cycle in which it
                                                               is seen, the
                                                               applying cycle
                                                               included
-any other address   the first cycle in which it is seen and   not affected
-                    the core is not busy or a frame is in
-                    ``f = -2``
+any other write,    the first cycle in which it is seen and   not affected
+other CONTROL       the core is not busy or a frame is in
+writes included     ``f = -2``
 =================== ========================================= =================
 
 A write to CONTROL with the clear bit set starts a clear pass in the next
 cycle, and its other bits are applied with it. A write to STATUS with bit 2
 set clears overrun. A write to a read-only or unused address, or to CLAMP
 in the base revision, is applied by the same rule and has no effect. Under
-back-to-back frames, a write other than CONTROL waits at most until the
-next ``f = -2``. A CONTROL write waits at most until the running frame's
-tail or the clear pass ends, since no frame can start while it waits, and
-a core reset adds its own length and the clear pass that follows it.
+back-to-back frames, a write that does not stop the core waits at most
+until the next ``f = -2``, and when the strobes stop it is applied in
+``f = 320`` of the last frame at the latest. A stopping CONTROL write waits
+at most until the running frame's tail or the clear pass ends, since no
+frame can start while it waits. A core reset adds its own length, the 15
+cycles after it and the clear pass that follows it.
 
 4.5 Configuration copies
 ------------------------
@@ -281,8 +288,10 @@ run                                 strobe acceptance none, the register itself
 Under back-to-back frames, ``f = -2`` of frame ``n+1`` is ``f = 254`` of
 frame ``n``. A write applied there is used by frame ``n+1``'s coefficient
 path and by frame ``n``'s weight update, which copies in its ``f = 263``.
-A write applied while the core is idle is used by both copies of the next
-frame.
+A CONTROL write that changes only adapt or steer_adapt in traffic is
+applied there too, so adapt changes from frame ``n+1`` and steer_adapt from
+frame ``n``'s weight update, and no strobe is lost. A write applied while
+the core is idle is used by both copies of the next frame.
 
 5 Registers
 ===========
@@ -385,13 +394,31 @@ A core reset returns the configuration registers to their reset values,
 resets FRAMES and overrun, abandons any frame and tail and holds
 ``tx_valid`` low. No strobe is accepted in it. The clear pass follows in
 the first cycle after the reset ends and lasts 256 cycles (the
-specification, sections 5.2 and 5.4). A register request waits during the
-reset and is served after it. A request that the core had served but whose
-acknowledge had not reached ``done`` is served again after the reset. A
-write served so is applied twice, which leaves the same state, except that
-a second clear write starts a second clear pass (the specification,
-section 6.2). The register-port side, ``reg_ack`` and ``reg_rdata`` are not
-reset.
+specification, sections 5.2 and 5.4). The core sees no register request in
+the first 15 cycles after the reset ends. A request in flight then ends as
+listed below (the specification, section 6.2). The host sees exactly one
+``reg_ack`` in every case. The register-port side, ``reg_ack`` and
+``reg_rdata`` are not reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Request when the core reset arrives
+     - Outcome
+   * - not yet served
+     - served from the 16th cycle after the reset. A write waits for the
+       end of the clear pass.
+   * - served, and the acknowledge sampled by the register port's
+       synchronizer before the reset cleared it
+     - acknowledged and not served again. A read returns the value from
+       before the reset. A write is undone with the rest of the
+       configuration (run reads 0 after a run write).
+   * - served, and the acknowledge cleared by the reset before the register
+       port sampled it
+     - still held, served again from the 16th cycle after the reset, and
+       acknowledged then. A write is applied after the clear pass, and a
+       clear write starts a second pass.
 
 6.3 Register-port reset alone
 -----------------------------
@@ -401,8 +428,12 @@ A register-port reset returns the handshake to idle, holds ``reg_ack`` and
 core's outputs as they are. It withdraws the request in flight. A write
 that the core had not yet applied is dropped, and one already applied
 stays (the specification, sections 5.4 and 6.2). The core keeps seeing the
-request until ``req_seen`` falls, two core edges after ``req_held``
-clears, and may apply it in that time.
+request until ``req_seen`` falls, two or three core edges after
+``req_held`` clears, and may apply it in that time. The held fields have no
+reset, and ``req_held`` stays low for at least four ``reg_clk`` edges from
+the reset, so a request that the host holds through the reset, or raises
+right after it, is taken only after the core has seen the old one
+withdrawn.
 
 6.4 First cycle after each reset
 --------------------------------
@@ -417,12 +448,12 @@ listed below.
    * - Access
      - Outcome
    * - read held through a core reset
-     - served in the first cycle after the reset, which is the clear pass's
-       first cycle, with the values of that cycle (CONTROL 0x0008, STATUS
-       0x0002, FRAMES 0, configuration at its reset values)
+     - served in the 16th cycle after the reset, inside the clear pass, with
+       the values of that cycle (CONTROL 0x0008, STATUS 0x0002, FRAMES 0,
+       configuration at its reset values, WEIGHT as the pass set it)
    * - write held through a core reset
-     - seen in the same cycle, but the clear pass keeps the core busy, so
-       it is applied in the cycle after the pass ends, 256 cycles later
+     - seen from the 16th cycle, but the clear pass keeps the core busy, so
+       it is applied in the first cycle after the pass
    * - strobe in the first cycle after a core reset
      - ignored (clear pass), and after the pass ignored until the host sets
        run, which the reset cleared
@@ -473,10 +504,19 @@ specification.
      - waits until the pass ends. With the clear bit set it starts a second
        pass.
      - 5.3
-   * - CONTROL write during a tail
+   * - stopping CONTROL write during a tail
      - waits until the tail has drained, and strobes are refused meanwhile,
        so no new frame starts
      - 5.1, 5.3
+   * - CONTROL write that changes only adapt or steer_adapt under
+       back-to-back frames
+     - applied in the next ``f = -2``, with no strobe refused. adapt changes
+       from the next frame, steer_adapt from the running frame's weight
+       update.
+     - 4.5, 5.3
+   * - write that waits for a boundary when the strobes stop
+     - applied when the last tail has drained, in ``f = 320``
+     - 5.3
    * - strobe while busy
      - as in 3.2 Strobe outcomes: ignored in a reset or clear pass, dropped with
        overrun in a running frame outside ``f = 253``, accepted in a tail
@@ -496,9 +536,15 @@ specification.
        clear pass after the reset
      - 5.4
    * - core reset in mid-transfer
-     - the request waits and is served after the reset, or served again if
-       its acknowledge had not reached ``done``
+     - the request waits and is served from the 16th cycle after the reset,
+       or served again if the reset cleared its acknowledge before the
+       register port sampled it (6.2 Core reset alone)
      - 5.4, 6.2
+   * - core reset while an acknowledge crosses
+     - a request whose acknowledge the register port sampled completes and
+       is not served again. A run write so completed is undone by the
+       reset.
+     - 6.2
    * - core reset while a CONTROL write waits
      - the write waits through the reset and the clear pass and is applied
        after the pass
@@ -507,9 +553,11 @@ specification.
      - the request is withdrawn. An unapplied write is dropped and an
        applied one stays. ``reg_ack`` and ``reg_rdata`` read 0.
      - 5.4, 6.2
-   * - register-port reset while a CONTROL write waits
-     - dropped unless applied before ``req_seen`` falls. Strobes are
-       refused only while the request is still seen.
+   * - register-port reset while a write waits
+     - dropped unless applied before ``req_seen`` falls. A stopping CONTROL
+       write refuses strobes only while the request is still seen. A
+       ``reg_req`` held high through the reset is taken as a new request
+       with the fields it then has.
      - 5.3, 6.2
    * - the stores' ports
      - reads use port 1, and writes and the clear pass port 0, so no port
@@ -580,8 +628,9 @@ The chip level provides the items below.
 * The front-end block drives one strobe cycle per sample set. Back-to-back
   sets follow every 256 cycles, with the strobe in ``f = 253``.
 * The host keeps to the four-phase handshake on ``reg_clk``, with 18 ns of
-  budget each way. A CONTROL write under traffic refuses the strobe in
-  ``f = 253``, so it costs one frame and sets overrun.
+  budget each way. A clear, or a CONTROL write that clears run, under
+  traffic refuses the strobe in ``f = 253``, so it costs one frame and sets
+  overrun. Other CONTROL writes cost no frame.
 * ``scan_en`` is held at 0 in functional operation.
 * Both supply nets are fed at the ends of the met5 straps on the west and
   east edges, 60 points per net on each edge. The chip's own drop up to

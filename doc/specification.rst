@@ -54,7 +54,8 @@ Operator            Meaning
 ``x >> k``          arithmetic shift right (floor division by ``2**k``)
 ``rnd(x, k)``       ``(x + 2**(k-1)) >> k`` for ``k >= 1``, round half up
 ``sat16(x)``        ``x`` limited to the range -32768 to 32767
-``csgn(x)``         ``+1`` where ``x >= 0``, else ``-1`` (the sign of zero is +)
+``csgn(x)``         ``+1`` where ``x > 0``, ``-1`` where ``x < 0``, and ``0``
+                    where ``x = 0``
 ``a * b``           exact integer product; complex products are formed by the
                     usual rule, real part ``aI bI - aQ bQ``, imaginary part
                     ``aI bQ + aQ bI``
@@ -113,6 +114,13 @@ Here ``csgn`` of a complex value is ``csgn(x_I) + j csgn(x_Q)``, so
 ``d_I = s_I u_I + s_Q u_Q`` and ``d_Q = s_I u_Q - s_Q u_I`` with
 ``s = csgn(x)``. The sums are formed at full width before saturation. The
 scaled error ``u_r[-1]`` of the first frame after a clear pass is zero.
+
+Because the sign of zero is zero, a part of the reference that is zero adds
+nothing to the update, and a tap whose reference is zero in both parts
+keeps its value. This holds the filters still while the transmit signal is
+muted (STEER zero). With a sign of +1 for zero, the small errors of a muted
+repeater, which shift to 0 and -1, would move every tap by about one LSB a
+frame, and nothing would pull it back while the filter output stays zero.
 
 The accumulator of element ``r`` and the cancelled signal are
 
@@ -231,9 +239,11 @@ back-to-back frame ``n+1``. The first read of a word written so is in cycle
 
 The update of tap ``k`` needs the sign of ``x_t[n-2-k]``. For every tap but
 a lane's top tap this is the word that the group before read. For the top
-tap (``kl = 15``) the lane keeps the sign read for that tap in the previous
-frame in a 2-bit register for each transmit element. The store therefore
-never needs ``x_t[n-65]``.
+tap (``kl = 15``) the lane keeps the signs read for that tap in the previous
+frame in a 4-bit register for each transmit element, which holds the sign
+and a nonzero flag of I and of Q. The store therefore never needs
+``x_t[n-65]``. The clear pass sets these registers to zero, which stands for
+``csgn = 0`` and matches the zero references that precede frame 0.
 
 The clear pass writes zero to address ``i`` of every store through port 0 in
 its cycle ``i``. Reads and writes never meet on one port, and port 0 of a
@@ -249,7 +259,8 @@ The events of frame ``n`` are listed below by frame cycle.
 ========== =====================================================================
 -3         receive strobe accepted, receive samples registered, FRAMES
            incremented
--2         pending configuration writes (other than CONTROL) applied
+-2         pending configuration writes applied, except a stopping
+           CONTROL write (section 5.3)
 -1         coefficient-path copy of adapt and the coefficient step taken
 -2 to 253  A stages of slots 0 to 255
 0 to 255   U stages of slots 0 to 255
@@ -294,12 +305,12 @@ running frame.
 
 A receive strobe in cycle ``c`` is accepted when all of the following hold in
 that cycle: the core is ready (no reset and no clear pass), the run bit is
-set, no CONTROL write is waiting (section 5.3), and either no frame runs or
-the running frame is in ``f = 253``. The receive samples on ``rx_i`` and
-``rx_q`` are taken in the same cycle. A strobe that is not accepted while the
-core is ready and the run bit is set is dropped and sets the sticky overrun
-status. Strobes during a reset or a clear pass, or with the run bit clear, are
-ignored.
+set, no stopping CONTROL write is waiting (section 5.3), and either no frame
+runs or the running frame is in ``f = 253``. The receive samples on ``rx_i``
+and ``rx_q`` are taken in the same cycle. A strobe that is not accepted
+while the core is ready and the run bit is set is dropped and sets the
+sticky overrun status. Strobes during a reset or a clear pass, or with the
+run bit clear, are ignored.
 
 5.2 Clear pass
 --------------
@@ -309,7 +320,11 @@ reset ends, and in the cycle after a host clear is applied. During the pass
 the core is busy and not ready, and CONTROL reads with the clear bit set.
 Strobes are accepted from the cycle after its last cycle. A host clear waits
 until the running frame's tail has drained (section 5.3), so no frame is ever
-abandoned by a clear. The values that the pass sets outside the stores
+abandoned by a clear. The tail needs no later frame, since it holds the
+frame's own transmit-set writes to the reference stores (``f = 268`` to 271).
+Under back-to-back frames a waiting clear therefore refuses the strobe in
+``f = 253``, the running frame and its tail complete, and the clear is
+applied in ``f = 320``. The values that the pass sets outside the stores
 (section 3.5) are loaded in its first cycle, so they are seen at the ports
 and in WEIGHT reads from its second cycle. A host clear leaves FRAMES and the
 overrun status as they are.
@@ -318,19 +333,30 @@ overrun status as they are.
 ------------------------
 
 Reads are answered in the first core cycle in which the request is seen
-(section 6.3). A write is applied, and only then acknowledged, as follows.
+(section 6.2). A write to CONTROL is stopping when its clear bit (3) is set,
+or when its run bit (0) is 0 while the run register is 1, both judged in the
+cycle in which the request is seen. A write is applied, and only then
+acknowledged, as follows.
 
-* A write to CONTROL waits while the core is busy, and is applied in the
-  first cycle in which it is seen and the core is not busy. It counts as
+* A stopping CONTROL write waits while the core is busy, and is applied in
+  the first cycle in which it is seen and the core is not busy. It counts as
   waiting in every cycle in which it is seen, the cycle of its application
   included, and no receive strobe is accepted in those cycles.
-* Any other write is applied in the first cycle in which it is seen and
-  either the core is not busy or a frame is in ``f = -2``.
+* Any other write, a CONTROL write that is not stopping included, is applied
+  in the first cycle in which it is seen and either the core is not busy or
+  a frame is in ``f = -2``. It never causes a strobe to be refused.
+
+A CONTROL write that changes only adapt or steer_adapt while frames run back
+to back is therefore applied in the next ``f = -2``, and each copy of
+section 4.5 takes the new bit from then on. A write that waits while the
+strobes stop is applied when the last tail has drained, in ``f = 320`` of
+the last frame at the latest.
 
 A write to a read-only or unused address is applied in the same way and has
-no effect. A write to STATUS with bit 2 set clears the overrun status; an
-overrun in the same cycle wins. A write to CONTROL with the clear bit set
-starts a clear pass in the next cycle; its other bits are applied with it.
+no effect. A write to STATUS with bit 2 set clears the overrun status, but
+an overrun in the same cycle wins. A write to CONTROL with the clear bit set
+starts a clear pass in the next cycle, and its other bits are applied with
+it.
 
 5.4 Resets
 ----------
@@ -344,9 +370,10 @@ least two cycles of their own clock.
 A core reset alone returns the configuration to its reset values, abandons
 any frame and tail, holds ``tx_valid`` low, resets FRAMES, and is followed by
 the clear pass. A request on the register port waits during a core reset and
-is served after it (section 6.3). A register-port reset alone returns the
-handshake to idle, holds ``reg_ack`` and ``reg_rdata`` at zero, and leaves
-the core's configuration and frames as they are.
+the 15 cycles after it, and is then served (section 6.2). A register-port
+reset alone returns the handshake to idle, holds ``reg_ack`` and
+``reg_rdata`` at zero, and leaves the core's configuration and frames as
+they are.
 
 6 Register port
 ===============
@@ -393,20 +420,55 @@ Register        Behaviour
 ``ack_core``    set in the cycle in which a request is served (a read, or an
                 applied write); cleared in a cycle in which ``req_seen`` is
                 low
+settle count    4 bits, cleared by the core reset; incremented in every cycle
+                out of reset until it reaches 15, where it holds
 read data       loaded with the addressed register when a read is served
 =============== ===============================================================
 
-A request is seen in a cycle in which ``req_seen`` is high, ``ack_core``
-is low and the core is not in reset. ``ack_core`` is in the core reset, and ``req_held``, ``done`` and
-``reg_rdata`` are in the register-port reset. The fields and the read data
-register have no reset, since they are loaded before they are used. The
-synchronizer stages have no reset, so a request that waited through a core
-reset is seen in the first cycle after the reset ends. A request that the core had served but whose acknowledge had not
-reached ``done`` when the core reset arrived is served again after the
-reset; a write is then applied twice, which leaves the same state, except
-that a second clear write starts a second clear pass. A register-port reset
-withdraws the request: a write that the core had not yet applied is dropped,
-and one already applied stays. A ``reg_req`` that is still high when the
+A request is seen in a cycle in which ``req_seen`` is high, ``ack_core`` is
+low, the core is not in reset and the settle count is 15. The core
+therefore sees no request in the first 15 cycles after a core reset ends,
+and can see one from the 16th. ``ack_core`` and the settle count are in the
+core reset, and ``req_held``, ``done`` and ``reg_rdata`` are in the
+register-port reset. The read data register has no reset, since it is
+loaded before it is used. The synchronizer stages have no reset, so a
+request that waited through a core reset is seen in the 16th cycle after
+the reset ends.
+
+The fields have no reset. They are loaded only when a new request starts,
+which needs ``req_held`` and the synchronized acknowledge to be low, so
+they never change while the core sees a request. In a normal handshake the
+next request cannot start before ``ack_core`` has fallen, which follows
+``req_seen``. A register-port reset clears ``req_held`` at its first rising
+edge of ``reg_clk`` and holds it low to at least the fourth (two cycles of
+reset, then the two stages of the reset synchronizer). The core's
+synchronizer shows the withdrawal within three cycles of ``clk``, one
+period of ``reg_clk``, so the fields of the next request are loaded only
+after the core has stopped seeing the old one. A reset of the fields would
+change them while the core could still serve the withdrawn request.
+
+A core reset meets a transfer in one of the ways below. The host sees
+exactly one acknowledge in each.
+
+* A request that the core had not served waits through the reset and is
+  served once the core has settled.
+* A request that the core served, and whose acknowledge the first stage of
+  the acknowledge synchronizer sampled before the reset cleared ``ack_core``,
+  completes with that acknowledge. It is not served again, because
+  ``req_held`` falls and ``req_seen`` follows it well within the 15 cycles.
+  A read so completed returns the value read before the reset. A write so
+  completed is undone by the reset with the rest of the configuration, so
+  run reads 0 after a run write, and the host must write it again.
+* A request that the core served, but whose acknowledge the reset cleared
+  before the register port sampled it, is still held and is served again
+  once the core has settled. A write so served is applied after the clear
+  pass, since writes wait while the core is busy, and a clear write then
+  starts a second clear pass.
+
+A register-port reset withdraws the request. A write that the core had not
+yet applied is dropped, and one already applied stays. The core can still
+apply a withdrawn write in the two or three cycles of ``clk`` that the
+withdrawal takes to cross. A ``reg_req`` that is still high when the
 register-port reset ends is taken as a new request.
 
 7 Ports
@@ -629,8 +691,8 @@ output. The registers of each domain are listed below by reset.
 Reset               Registers
 =================== ============================================================
 core reset          configuration registers, overrun, FRAMES, the sequencer's
-                    state, ``tx_valid``, ``ack_core``, the control state of
-                    the lanes, error unit and beamformer
+                    state, ``tx_valid``, ``ack_core``, the settle count, the
+                    control state of the lanes, error unit and beamformer
 register-port reset ``req_held``, ``done`` (``reg_ack``), ``reg_rdata``
 none                datapath registers that the clear pass sets, the held
                     fields, the read data register, pipeline registers loaded
@@ -926,10 +988,10 @@ revision behaves as the base revision.
 In the base revision, CLAMP (0x04) reads 0 and ignores writes, and its
 address is reserved. In the clamped revision it is a 9-bit register on the
 configuration clock gate, in the scan chain that passes the control
-registers, written as any register other than CONTROL (section 5.3) and
-read back in bits 8:0. E uses a copy of ``L`` taken with ``step_c`` in cycle
-``f = -1`` and held with it until the frame's E stages are done
-(section 4.5). Without that copy, a CLAMP write applied at the boundary
+registers, written by the rule for writes that do not stop the core
+(section 5.3) and read back in bits 8:0. E uses a copy of ``L`` taken with
+``step_c`` in cycle ``f = -1`` and held with it until the frame's E stages
+are done (section 4.5). Without that copy, a CLAMP write applied at the boundary
 between back-to-back frames ``n`` and ``n+1`` would clamp the errors of
 frame ``n``, whose E stages run in cycles 255 to 258, while the new step
 applies from frame ``n+1``.

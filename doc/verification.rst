@@ -61,8 +61,9 @@ within 1% of 13.333 ns and 40 ns. The ``+period_ns`` plusarg that the
 sign-off command appends is accepted and does not change these times.
 
 Because of the lock, a request raised in register cycle ``m`` is seen by
-the core in cycle ``3m+5`` when the handshake is idle, and requests are
-only ever seen in core cycles ``3j+2``. The scenarios place a request on
+the core in cycle ``3m+5`` when the handshake is idle and the core has
+settled after its last reset, and a request that the core has not seen
+before first reaches it in a core cycle ``3j+2``. The scenarios place a request on
 a chosen core cycle with this rule and check on the model that it landed
 there.
 
@@ -165,12 +166,17 @@ are those of the specification, section 4.4.
      - DR-7
      - 4,246
    * - host_clear
-     - A clear written in mid-frame under back-to-back strobes: strobes
+     - A clear written in ``f = 100`` under back-to-back strobes: strobes
        refused at ``f = 253``, in the tail and in the cycle the write is
-       applied, ignored in the pass, frames from frame 0 after it. The run
-       bit cleared in mid-frame in the same way, then set again.
-     - DR-4, DR-14
-     - 5,003
+       applied (``f = 320``), ignored in the pass, frames from frame 0
+       after it. The run bit cleared in mid-frame in the same way, then set
+       again. CONTROL writes that clear adapt and then steer_adapt in
+       mid-frame under back-to-back strobes, applied at the next boundary
+       with no strobe refused and no overrun. A STEP write after the last
+       frame, applied in its ``f = 320``, with STATUS, FRAMES and STEP read
+       around it.
+     - DR-4, DR-14, DR-18, DR-19
+     - 6,938
    * - config_boundary
      - STEP writes seen from idle in the strobe cycle, at ``f = -2`` and
        at ``f = -1``. Under back-to-back frames, writes seen in the first
@@ -189,23 +195,43 @@ are those of the specification, section 4.4.
        and six frames that must start from a cleared state.
      - DR-2, DR-4
      - 4,602
+   * - zero_reference
+     - A clear with STEER zero, then 16 back-to-back frames with run and
+       adapt set and receive samples of ``+1 - 1j`` and ``-1 + 1j``, whose
+       errors scale to 0 and -1. The references stay zero, so no tap may
+       move. STEER is restored while idle, and in the third of ten
+       full-scale frames that follow, tap 0 meets the first nonzero
+       reference, and the errors must still be exactly 16 times the
+       receive samples.
+     - DR-15
+     - 8,351
    * - core_reset
      - Core resets alone with non-default configuration (STEP 0x5A, donor,
-       steering): in mid-frame with a read raised during the reset and
-       seen in the first cycle after it; after a waiting write was applied
-       but before its acknowledge crossed (applied again after the pass);
-       while a read's acknowledge crosses; after a clear write was applied
-       (a second clear pass follows).
-     - DR-2, DR-5
-     - 5,861
+       steering): in mid-frame with a read raised so that it reaches the
+       core in the first cycle after the reset, served in the 16th; after a
+       waiting write was applied but before its acknowledge crossed
+       (applied after the pass); while a read's acknowledge crosses, one,
+       two and three cycles after the read was served (the count from
+       before the reset is returned); after a clear write was applied (a
+       second clear pass follows). Seven resets 1 to 9 cycles after a run
+       write was applied, across the acknowledge's round trip (run reads 0
+       and a strobe is ignored after each pass), and one a cycle after a
+       run write that waited through a clear pass, whose acknowledge never
+       crosses (run is set after the reset's pass).
+     - DR-2, DR-5, DR-17
+     - 11,937
    * - port_reset
      - Register-port resets alone under back-to-back frames: with no
        transfer, withdrawing a waiting CONTROL write (strobes go on),
        after a STEP write was applied (the write stays), with a read in
        flight, and accesses raised in the cycle the reset input rises and
-       in the first cycle out of reset.
-     - none
-     - 4,235
+       in the first cycle out of reset. Two STEER writes waiting for the
+       boundary with ``reg_req`` held high through the reset and a
+       different request at once after it: one withdrawn long before the
+       boundary (dropped), one whose boundary falls in the last cycle in
+       which the core still sees it (applied, never acknowledged).
+     - DR-16
+     - 5,771
    * - saturation
      - Two read-outs of the steering matrix after a clear with adapt off:
        four frames, each with one receive element at full scale, so that
@@ -227,9 +253,9 @@ are those of the specification, section 4.4.
      - none
      - 6,512
 
-The ten runs take about 91,400 core cycles together. On the RTL they
-finish in about 2 s of Verilator on one core, well inside the 40 s that
-the sign-off command allows for all runs.
+The eleven runs take about 109,300 core cycles together. On the RTL they
+finish in about 3 s of Verilator, well inside the 40 s that the sign-off
+command allows for all runs.
 
 5 Checks of the bench
 =====================
@@ -307,19 +333,19 @@ frames.
 Frames   Transmit error   Cancelled-signal
          (dB full scale)  residual (dB)
 ======== ================ =====================
-0-9      -14.2            -9.1
-10-19    -15.6            -8.0
-20-29    -21.7            -8.4
-30-39    -19.2            -8.5
-40-49    -22.3            -8.2
-50-59    -22.5            -9.5
-60-69    -21.3            -9.3
-70-79    -21.2            -8.3
-80-89    -21.5            -10.2
-90-99    -24.8            -9.7
-100-109  -19.5            -9.0
-110-119  -19.7            -9.0
-120-129  -22.1            -10.4
+0-9      -14.3            -9.2
+10-19    -15.6            -8.2
+20-29    -21.2            -8.0
+30-39    -19.1            -8.7
+40-49    -22.8            -8.2
+50-59    -23.3            -9.4
+60-69    -21.5            -9.4
+70-79    -22.1            -8.8
+80-89    -22.3            -10.4
+90-99    -25.1            -9.5
+100-109  -20.6            -10.0
+110-119  -19.3            -9.4
+120-129  -22.1            -10.2
 ======== ================ =====================
 
 The residual coupled signal left in the cancelled signals hardly changes
@@ -334,13 +360,27 @@ still compared with the model in every cycle of every run.
 
 The items below are outside the bench, for the reasons given.
 
-* The clock phases are fixed, so requests are seen only in every third
-  core cycle and the crossing of the acknowledge always meets the same
-  edge. Other phases are left to the sign-off crossing checks, since the
+* The clock phases are fixed, so a new request first reaches the core only
+  in every third core cycle and the crossing of the acknowledge always
+  meets the same edge. Other phases are left to the sign-off crossing checks, since the
   model can only predict a locked pair of clocks.
-* A read cannot be served again after a core reset, because its
-  acknowledge always crosses at once under the lock. The repeat is shown
-  for an applied write instead.
+* Under the lock, a request that first reaches the core in a cycle
+  ``3j+2`` and is served there always has its acknowledge sampled by the
+  port at the next ``reg_clk`` edge. A transfer served again after a core
+  reset is therefore shown only for writes that waited and were applied
+  off that phase (resets 2, 4 and 14 of core_reset).
+* The bench looks at no signal inside ``dut``, as the sign-off command
+  requires, so the rule that the held request fields never change while
+  the core sees the request is checked at the ports and by an assertion
+  in the register port, which is checked in every run on RTL. port_reset's
+  STEER write applied at the boundary in the last cycle in which the core
+  sees it lands at the wrong address if the fields change in that window.
+  A copy of the RTL whose fields were reset with ``req_held``
+  (``rtl/register_port.sv`` edited outside the repository) was run through
+  the sign-off bench. port_reset failed with ``MISMATCH host cycle 1658
+  reg_rdata expected 5678 seen 0``, and with the assertion in place it
+  also stopped with ``held fields changed while the core saw the
+  request``.
 * ``scan_out`` is not compared and scan stays off. Scan shift is simulated
   by its own script through every chain.
 * FRAMES counts to 130 at most, so bits 8 to 15 of the count never
@@ -411,11 +451,15 @@ term of the error unit's gate enable. With the fault the copies load at
 every open edge except the one in ``f = -1``, and the error unit's gate
 opens in almost every cycle.
 
-* ``adapt_frame`` is used only in the U stages, ``f = 0`` to 255. The
-  adapt bit changes only by a CONTROL write or a reset. A CONTROL write is
-  applied only while the core is not busy, and no strobe is accepted in a
-  cycle in which one waits, so the bit is constant from ``f = -3`` to 319,
-  and a reset abandons the frame. Both copies are equal in every U stage.
+* ``adapt_frame`` is used only in the U stages, ``f = 0`` to 255. When
+  this survivor was found, every CONTROL write waited for an idle core, so
+  the adapt bit was constant through a frame and both copies were equal in
+  every U stage. Since DR-19, a CONTROL write that changes only adapt is
+  applied in ``f = -2`` of the next frame, which is ``f = 254`` of the
+  running one under back-to-back frames, so the copies can differ in that
+  frame's last U stages, and host_clear makes such a write. Whether the
+  mutant is now caught is not known, because the mutation check has not
+  been run on the RTL with DR-19.
 * ``step_frame`` is used only when ``step_error`` takes it in ``f = 254``.
   With the fault it then holds the step of ``f = 253``, and as built the
   step of ``f = -1``. A STEP write is applied only while the core is not

@@ -41,7 +41,8 @@ which ``reg_req`` rose (``raised``), ``reg_ack`` was first seen high
 (``acknowledged``) and low again (``released``), and the read data
 (``value``). With the handshake idle, a request raised in register cycle
 ``m`` is first seen by the core in cycle ``3m + 5``, and a read or an
-applied write is acknowledged in register cycle ``m + 4``.
+applied write is acknowledged in register cycle ``m + 4``. In the first 15
+cycles after a core reset ends the core sees no request.
 
 ``model.cases.write_case`` runs a scenario and writes its case files.
 
@@ -64,6 +65,7 @@ from dataclasses import dataclass, field
 ELEMENTS = 4
 CLEAR_CYCLES = 256
 LATENCY = 267
+SETTLE_CYCLES = 15
 
 ID_VALUE = 0x7A01
 STEP_RESET = 0x88
@@ -106,7 +108,7 @@ def rnd(x: int, k: int) -> int:
 
 
 def csgn(x: int) -> int:
-    return 1 if x >= 0 else -1
+    return (x > 0) - (x < 0)
 
 
 def signed(value: int, bits: int) -> int:
@@ -348,6 +350,7 @@ class ZaurakModel:
     def _poison(self):
         self.known = False
         self.ack_core = None
+        self.settle = None
         self.read_data = None
         self.tx_valid_reg = None
         self.tx_set = None
@@ -383,6 +386,7 @@ class ZaurakModel:
         self.overrun = 0
         self.frames_count = 0
         self.ack_core = 0
+        self.settle = 0
         self.tx_valid_reg = 0
         self.frames = []
         self.clear_index = 0
@@ -409,8 +413,9 @@ class ZaurakModel:
         busy = running or tail or clearing
         ready = not clearing
 
-        # register request
-        seen = logic_and(request_seen, logic_not(self.ack_core))
+        # register request, held off while the core settles after a reset
+        settled = int(self.settle == SETTLE_CYCLES)
+        seen = logic_and(request_seen, logic_not(self.ack_core), settled)
         if seen is None or (seen and self.fields is None):
             self._poison()
             return None
@@ -422,7 +427,8 @@ class ZaurakModel:
             if not write_enable:
                 served = True
                 self.read_data = self._read(address, busy, ready, clearing)
-            elif address == ADDRESS_CONTROL:
+            elif address == ADDRESS_CONTROL and (data & 8 or (not data & 1 and self.run)):
+                # A stopping CONTROL write holds off strobes while it waits
                 control_waiting = True
                 if not busy:
                     served = True
@@ -485,6 +491,7 @@ class ZaurakModel:
             self.ack_core = 0
         elif request_seen is None and self.ack_core != 0:
             self.ack_core = None
+        self.settle = min(self.settle + 1, SETTLE_CYCLES)
         return accept
 
     # register clock edge ------------------------------------------------------

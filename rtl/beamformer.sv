@@ -101,115 +101,12 @@ module beamformer (
   // Unit controls
   // ==========================================================================
 
-  // Decoded one cycle ahead from the next phase, so that every control
-  // leaves a register on its way to the four units
-  logic       steering_next;
-  logic       steering_resolve_next;
-  logic       transmit_resolve;
-
-  assign steering_next = phase_next >= STEP5_LOAD && phase_next <= STEP5_LOAD + 6'd3;
-  assign steering_resolve_next = phase_next >= STEP5_LOAD + 6'd2 && phase_next <= STEP5_LOAD + 6'd5;
-  assign transmit_resolve = error_valid_delayed;
-
-  logic       load_weight;
-  logic       load_z;
-  logic       load_donor;
-  logic       load_shared_weight;
-  logic       load_conjugate;
+  // Each unit decodes its own controls from the next phase, so that no
+  // control register drives all four units across the band
   logic [1:0] shared_index;
-  logic       load_error;
-  logic       load_candidate;
-  logic       load_gain_high;
-  logic       load_gain_low;
-  logic       load_steer;
-  logic       result_enable;
-  logic       result_accumulate;
-  logic       result_shift;
-  logic       round_enable;
-  logic [4:0] round_position;
-  logic       finish_weight;
-  logic       finish_candidate;
-  logic [3:0] finish_shift;
-  logic       candidate_enable;
-  logic       matrix_enable;
-  logic [1:0] matrix_write_index;
-  logic       weight_enable;
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      load_weight <= 1'b0;
-      load_z <= 1'b0;
-      load_donor <= 1'b0;
-      load_shared_weight <= 1'b0;
-      load_conjugate <= 1'b0;
-      load_error <= 1'b0;
-      load_candidate <= 1'b0;
-      load_gain_high <= 1'b0;
-      load_gain_low <= 1'b0;
-      load_steer <= 1'b0;
-      result_enable <= 1'b0;
-      result_accumulate <= 1'b0;
-      result_shift <= 1'b0;
-      round_enable <= 1'b0;
-      finish_weight <= 1'b0;
-      finish_candidate <= 1'b0;
-      candidate_enable <= 1'b0;
-      matrix_enable <= 1'b0;
-      weight_enable <= 1'b0;
-    end else begin
-      // load stage
-      load_weight <= phase_next == STEP1_LOAD;
-      load_z <= phase_next == STEP2_LOAD;
-      load_donor <= phase_next == STEP3_LOAD || phase_next == STEP4_LOAD
-                    || phase_next == STEP4_LOAD + 6'd1;
-      load_shared_weight <= steering_next;
-      load_conjugate <= phase_next == STEP1_LOAD || phase_next == STEP2_LOAD || phase_next == STEP3_LOAD
-                        || steering_next;
-      load_error <= phase_next == STEP1_LOAD || phase_next == STEP2_LOAD;
-      load_candidate <= phase_next == STEP3_LOAD;
-      load_gain_high <= phase_next == STEP4_LOAD;
-      load_gain_low <= phase_next == STEP4_LOAD + 6'd1;
-      load_steer <= steering_next;
-
-      // resolve stage
-      result_enable <= transmit_resolve || steering_resolve_next
-                       || phase_next == STEP1_LOAD + 6'd2 || phase_next == STEP2_LOAD + 6'd2
-                       || phase_next == STEP3_LOAD + 6'd2 || phase_next == STEP4_LOAD + 6'd2
-                       || phase_next == STEP4_LOAD + 6'd3;
-      result_accumulate <= (transmit_resolve && error_element_delayed != 2'd0)
-                           || phase_next == STEP4_LOAD + 6'd3;
-      result_shift <= phase_next == STEP4_LOAD + 6'd3;
-      round_enable <= (transmit_resolve && error_element_delayed == 2'd0) || steering_resolve_next
-                      || phase_next == STEP2_LOAD + 6'd2 || phase_next == STEP4_LOAD + 6'd2;
-
-      // finish stage
-      finish_weight <= phase_next == STEP2_LOAD + 6'd3;
-      finish_candidate <= phase_next == STEP4_FINISH;
-      candidate_enable <= phase_next == STEP2_LOAD + 6'd3 || phase_next == STEP4_FINISH;
-      matrix_enable <= phase_next >= STEP5_LOAD + 6'd3 && phase_next <= LAST_PHASE;
-      weight_enable <= phase_next == WEIGHT_LOAD && steer_adapt_copy;
-    end
-  end
-
-  // Indices and shifts need no reset
   always_ff @(posedge clk) begin
     shared_index <= 2'(phase_next - STEP5_LOAD);
-    matrix_write_index <= 2'(phase_next - (STEP5_LOAD + 6'd3));
-    if (phase_next == STEP2_LOAD + 6'd2) begin
-      round_position <= 5'd14 + 5'(step_b_copy);
-    end else if (phase_next == STEP4_LOAD + 6'd2) begin
-      // 2 ahead of the shift by 15 is the 2**16 of rnd(..., 17)
-      round_position <= 5'd1;
-    end else begin
-      round_position <= 5'd14;
-    end
-    if (phase_next == STEP2_LOAD + 6'd3) begin
-      finish_shift <= step_b_copy;
-    end else if (phase_next == STEP4_FINISH) begin
-      finish_shift <= 4'd2;
-    end else begin
-      finish_shift <= 4'd0;
-    end
   end
 
   // ==========================================================================
@@ -229,18 +126,81 @@ module beamformer (
   logic [15:0] shared_weight_i;
   logic [15:0] shared_weight_q;
 
-  // The units have no reset, so a core reset that meets the load in f = 299
-  // must block it here to abandon the update
-  logic weight_load;
-
-  assign weight_load = weight_enable && core_rst_n;
-
   assign unit_enable = error_valid || transmit_window || update_start || clear_start || phase != '0
                        || !core_rst_n;
   assign shared_weight_i = unit_weight_i[shared_index];
   assign shared_weight_q = unit_weight_q[shared_index];
 
   for (genvar unit = 0; unit < 4; unit++) begin : g_unit
+    logic       load_weight;
+    logic       load_z;
+    logic       load_donor;
+    logic       load_shared_weight;
+    logic       load_conjugate;
+    logic       load_error;
+    logic       load_candidate;
+    logic       load_gain_high;
+    logic       load_gain_low;
+    logic       load_steer;
+    logic       result_enable;
+    logic       result_accumulate;
+    logic       result_shift;
+    logic       round_enable;
+    logic [4:0] round_position;
+    logic       finish_weight;
+    logic       finish_candidate;
+    logic [3:0] finish_shift;
+    logic       candidate_enable;
+    logic       matrix_enable;
+    logic [1:0] matrix_write_index;
+    logic       weight_enable;
+    logic       weight_load;
+
+    beamformer_control #(
+      .STEP1_LOAD   (STEP1_LOAD),
+      .STEP2_LOAD   (STEP2_LOAD),
+      .STEP3_LOAD   (STEP3_LOAD),
+      .STEP4_LOAD   (STEP4_LOAD),
+      .STEP4_FINISH (STEP4_FINISH),
+      .WEIGHT_LOAD  (WEIGHT_LOAD),
+      .STEP5_LOAD   (STEP5_LOAD),
+      .LAST_PHASE   (LAST_PHASE)
+    ) u_control (
+      .clk                (clk),
+      .core_rst_n         (core_rst_n),
+      .phase_next         (phase_next),
+      .transmit_resolve   (error_valid_delayed),
+      .error_element      (error_element_delayed),
+      .step_b             (step_b_copy),
+      .steer_adapt        (steer_adapt_copy),
+      .load_weight        (load_weight),
+      .load_z             (load_z),
+      .load_donor         (load_donor),
+      .load_shared_weight (load_shared_weight),
+      .load_conjugate     (load_conjugate),
+      .load_error         (load_error),
+      .load_candidate     (load_candidate),
+      .load_gain_high     (load_gain_high),
+      .load_gain_low      (load_gain_low),
+      .load_steer         (load_steer),
+      .result_enable      (result_enable),
+      .result_accumulate  (result_accumulate),
+      .result_shift       (result_shift),
+      .round_enable       (round_enable),
+      .round_position     (round_position),
+      .finish_weight      (finish_weight),
+      .finish_candidate   (finish_candidate),
+      .finish_shift       (finish_shift),
+      .candidate_enable   (candidate_enable),
+      .matrix_enable      (matrix_enable),
+      .matrix_write_index (matrix_write_index),
+      .weight_enable      (weight_enable)
+    );
+
+    // The units have no reset, so a core reset that meets the load in
+    // f = 299 must block it here to abandon the update
+    assign weight_load = weight_enable && core_rst_n;
+
     clock_gate u_clock_gate (
       .clk         (clk),
       .enable      (unit_enable),

@@ -77,21 +77,39 @@ module control_registers (
   // Core side of the handshake
   // ==========================================================================
 
-  logic ack_core;
-  logic request_seen;
-  logic write_allowed;
-  logic write_applied;
-  logic read_served;
+  logic       ack_core;
+  logic [3:0] settle_count;
+  logic       settled;
+  logic       request_seen;
+  logic       stopping;
+  logic       write_allowed;
+  logic       write_applied;
+  logic       read_served;
 
-  // A request waits through a core reset and is seen in the first cycle after it
-  assign request_seen = core_req && !ack_core && core_rst_n;
+  // After a core reset the core may still see a request that it served
+  // before the reset and whose withdrawal has not crossed back yet. It
+  // serves nothing for 15 cycles, longer than that round trip, so a read is
+  // never answered twice. Writes also wait for the clear pass.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      settle_count <= 4'd0;
+    else if (!settled)
+      settle_count <= settle_count + 4'd1;
+  end
 
-  // CONTROL waits for an idle core, other writes also take the frame boundary
-  assign write_allowed = select_control ? !busy : !busy || boundary;
+  assign settled = settle_count == 4'd15;
+
+  // A request waits through a core reset and is seen once the core has settled
+  assign request_seen = core_req && !ack_core && core_rst_n && settled;
+
+  // A clear, or run going from 1 to 0, waits for an idle core and holds off
+  // the strobes meanwhile. Every other write also takes the frame boundary.
+  assign stopping = select_control && (core_wdata[3] || (run && !core_wdata[0]));
+  assign write_allowed = stopping ? !busy : !busy || boundary;
   assign write_applied = request_seen && core_we && write_allowed;
   assign read_served = request_seen && !core_we;
 
-  assign control_waiting = request_seen && core_we && select_control;
+  assign control_waiting = request_seen && core_we && stopping;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n)

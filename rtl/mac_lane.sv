@@ -139,9 +139,10 @@ module mac_lane #(
   logic [7:0]  update_slot;
   logic [31:0] coefficient;
   logic [31:0] reference_word;
-  logic [1:0]  sign_previous;
-  logic [1:0]  reference_negative;
-  logic [3:0][1:0] sign_top;
+  logic [3:0]  sign_previous;
+  logic [3:0]  reference_sign;
+  logic [3:0]  word_sign;
+  logic [3:0][3:0] sign_top;
   logic        adapt_frame;
 
   always_ff @(posedge lane_clk) begin
@@ -171,7 +172,7 @@ module mac_lane #(
       if (top_group_read)
         sign_previous <= sign_top[read_stage_slot[7:6]];
       else
-        sign_previous <= reference_negative;
+        sign_previous <= reference_sign;
     end
   end
 
@@ -180,23 +181,25 @@ module mac_lane #(
       adapt_frame <= adapt;
   end
 
-  // Update terms with the signs applied, inverted for a minus. The matching
-  // +1 of each term enters as the carry's free LSB and the adder's carry-in.
+  // Update terms with the signs applied, inverted for a minus and zero for
+  // a zero reference. The matching +1 of each inverted term enters as the
+  // carry's free LSB and the adder's carry-in.
   //   dI = sI uI + sQ uQ
   //   dQ = sI uQ - sQ uI
   logic negative_i;
+  logic nonzero_i;
   logic negative_q;
+  logic nonzero_q;
   logic [15:0] term_i_first;
   logic [15:0] term_i_second;
   logic [15:0] term_q_first;
   logic [15:0] term_q_second;
 
-  assign negative_i = sign_previous[1];
-  assign negative_q = sign_previous[0];
-  assign term_i_first = scaled_error_i ^ {16{negative_i}};
-  assign term_i_second = scaled_error_q ^ {16{negative_q}};
-  assign term_q_first = scaled_error_q ^ {16{negative_i}};
-  assign term_q_second = scaled_error_i ^ {16{!negative_q}};
+  assign {negative_i, nonzero_i, negative_q, nonzero_q} = sign_previous;
+  assign term_i_first = (scaled_error_i ^ {16{negative_i}}) & {16{nonzero_i}};
+  assign term_i_second = (scaled_error_q ^ {16{negative_q}}) & {16{nonzero_q}};
+  assign term_q_first = (scaled_error_q ^ {16{negative_i}}) & {16{nonzero_i}};
+  assign term_q_second = (scaled_error_i ^ {16{!negative_q}}) & {16{nonzero_q}};
 
   logic [15:0] updated_i;
   logic [15:0] updated_q;
@@ -204,18 +207,18 @@ module mac_lane #(
   coefficient_adder u_adder_i (
     .coefficient (coefficient[31:16]),
     .first       (term_i_first),
-    .first_one   (negative_i),
+    .first_one   (negative_i && nonzero_i),
     .second      (term_i_second),
-    .second_one  (negative_q),
+    .second_one  (negative_q && nonzero_q),
     .result      (updated_i)
   );
 
   coefficient_adder u_adder_q (
     .coefficient (coefficient[15:0]),
     .first       (term_q_first),
-    .first_one   (negative_i),
+    .first_one   (negative_i && nonzero_i),
     .second      (term_q_second),
-    .second_one  (!negative_q),
+    .second_one  (!negative_q && nonzero_q),
     .result      (updated_q)
   );
 
@@ -291,16 +294,20 @@ module mac_lane #(
       reference_q_single <= digit_q_single;
       reference_q_double <= digit_q_double;
       reference_q_negative <= digit_q_negative;
-      reference_negative <= {reference_word[31], reference_word[15]};
+      reference_sign <= word_sign;
     end
   end
 
-  // Top-tap signs for the next frame, positive after a clear
+  // Sign and nonzero flag of each part of the group's reference
+  assign word_sign = {reference_word[31], reference_word[31:16] != 16'h0000,
+                      reference_word[15], reference_word[15:0] != 16'h0000};
+
+  // Top-tap signs for the next frame, zero after a clear
   always_ff @(posedge lane_clk) begin
     if (store_clear)
       sign_top <= '0;
     else if (group_start_update && top_group_update)
-      sign_top[update_slot[7:6]] <= {reference_word[31], reference_word[15]};
+      sign_top[update_slot[7:6]] <= word_sign;
   end
 
   logic [32:0] multiply_i_sum;

@@ -60,6 +60,14 @@ module register_port (
     end
   end
 
+  // The core may read the held fields at any clk edge at which its
+  // synchronized request is high, so they must not change there
+  always_ff @(posedge clk) begin
+    if (core_req)
+      assert ($stable({core_we, core_addr, core_wdata}))
+        else $error("register_port: held fields changed while the core saw the request");
+  end
+
   // Acknowledge
   assign done_set = req_held && ack_seen && reg_req;
 

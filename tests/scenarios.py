@@ -49,8 +49,10 @@ FRAME = 256
 LATENCY = 267
 
 # A request raised in register cycle m is held at reg_clk edge m+1 and seen
-# by the core in cycle 3m+5, when the handshake was idle.
+# by the core in cycle 3m+5, when the handshake was idle. The core sees no
+# request in the first SETTLE cycles after a core reset.
 SEEN_DELAY = 5
+SETTLE = 15
 
 # The power-up reset: rst_n low in core cycles 0 to 3, reg_rst_n low in
 # register cycles 0 and 1. The clear pass then runs in cycles 6 to 261.
@@ -155,16 +157,19 @@ class Host:
     holds it until it sees reg_ack, drops it in that cycle and starts the
     next step once reg_ack is low. ``cut_in`` asserts reg_rst_n at a core
     cycle whatever the host is doing, abandoning the transfer in progress.
+    With ``hold``, reg_req and the fields of a request in progress stay up
+    through the reset.
     """
 
     def __init__(self):
         self.steps = deque()
         self.transfers: list[Transfer] = []
         self.abandoned: list[Transfer] = []
-        self.cut_ins: list[tuple[int, int]] = []
+        self.cut_ins: list[tuple[int, int, bool]] = []
         self.phase = "reset"
         self.remaining = POWER_UP_HOST
         self.current: Transfer | None = None
+        self.held: Transfer | None = None
 
     def write(self, address: int, data: int, at=0) -> Transfer:
         transfer = Transfer(True, address & 0xFF, data & 0xFFFF)
@@ -179,8 +184,8 @@ class Host:
     def reset(self, cycles: int, at=0):
         self.steps.append((at, ("reset", cycles)))
 
-    def cut_in(self, at: int, cycles: int):
-        self.cut_ins.append((at, cycles))
+    def cut_in(self, at: int, cycles: int, hold: bool = False):
+        self.cut_ins.append((at, cycles, hold))
         self.cut_ins.sort()
 
     def __call__(self, model) -> HostIn:
@@ -188,9 +193,10 @@ class Host:
         ack = model.reg_ack
 
         if self.cut_ins and model.cycle >= self.cut_ins[0][0]:
-            _, cycles = self.cut_ins.pop(0)
+            _, cycles, hold = self.cut_ins.pop(0)
             if self.current is not None:
                 self.abandoned.append(self.current)
+            self.held = self.current if hold and self.phase == "request" else None
             self.current = None
             self.phase = "reset"
             self.remaining = cycles
@@ -199,8 +205,12 @@ class Host:
             if self.phase == "reset":
                 if self.remaining > 0:
                     self.remaining -= 1
+                    if self.held is not None:
+                        held = self.held
+                        return HostIn(0, 1, int(held.write), held.address, held.data)
                     return HostIn(reg_rst_n=0)
                 self.phase = "idle"
+                self.held = None
 
             if self.phase == "request":
                 transfer = self.current
@@ -521,14 +531,15 @@ def strobe_timing(notes):
 
 @scenario
 def host_clear(notes):
-    """A host clear in mid-frame under back-to-back strobes, and the run bit
-    cleared while frames run."""
+    """A host clear in mid-frame under back-to-back strobes, the run bit
+    cleared while frames run, adapt and steer_adapt changed while frames
+    run, and writes and reads after the strobes stop."""
     host = Host()
     control = configure(host, RUN | ADAPT | STEER_ADAPT, step=0x46)
     traffic = Traffic(seed=5)
 
     start = 600
-    strobes = traffic.frames(start, 17)
+    strobes = traffic.frames(start, 24)
 
     # The clear waits for frame 3's tail. Strobes meet it at f = 253, in the
     # tail, in the cycle it is applied (f = 320) and in its pass.
@@ -555,7 +566,21 @@ def host_clear(notes):
     host.write(CONTROL, RUN | ADAPT | STEER_ADAPT, at=strobes[13] + 60)
     resumed = strobes[14:]
 
-    cycles = strobes[-1] + LATENCY + 40
+    # adapt, then steer_adapt, cleared in mid-frame: neither write stops the
+    # core, so each is applied at the next boundary and no strobe is lost
+    adapt_off = host.write(CONTROL, RUN | STEER_ADAPT, at=frame_cycle(strobes[16], 100))
+    steer_off = host.write(CONTROL, RUN, at=frame_cycle(strobes[18], 100))
+    status_running = host.read(STATUS, at=frame_cycle(strobes[20], 100))
+
+    # The strobes stop after the last frame. A STEP write waits for a
+    # boundary that never comes and is applied when the tail has drained.
+    status_late = host.read(STATUS, at=frame_cycle(strobes[-1], 100))
+    step_late = host.write(STEP, 0x35)
+    frames_late = host.read(FRAMES)
+    step_read = host.read(STEP)
+    status_idle = host.read(STATUS)
+
+    cycles = strobes[-1] + 450
     model, records = yield cycles, traffic, host
 
     expect(3 * control.released < start, "configuration not done before the first strobe")
@@ -568,6 +593,23 @@ def host_clear(notes):
     expect_value(control_stopped, ADAPT | STEER_ADAPT)
     expect_value(status_stopped, OVERRUN | READY)
     expect(weight_after_clear.value is not None, "WEIGHT unknown after the clear")
+
+    by_start = {frame.start: frame for frame in model.frame_log}
+    boundary = frame_cycle(strobes[17], -2)
+    expect(boundary < 3 * adapt_off.acknowledged < boundary + 15, "the adapt write was not applied at the boundary")
+    expect([by_start[strobe].adapt for strobe in strobes[15:19]] == [1, 1, 0, 0], "adapt changed in the wrong frame")
+    boundary = frame_cycle(strobes[19], -2)
+    expect(boundary < 3 * steer_off.acknowledged < boundary + 15, "the steer_adapt write was not applied at the boundary")
+    expect([by_start[strobe].steer_adapt for strobe in strobes[16:20]] == [1, 1, 0, 0],
+           "steer_adapt changed in the wrong weight update")
+    expect_value(status_running, BUSY | READY)
+
+    tail_end = frame_cycle(strobes[-1], 320)
+    expect(tail_end < 3 * step_late.acknowledged < tail_end + 15, "the STEP write was not applied as the tail ended")
+    expect_value(status_late, BUSY | READY)
+    expect_value(frames_late, 4 + len(restarted) + len(resumed))
+    expect_value(step_read, 0x35)
+    expect_value(status_idle, READY)
 
 
 @scenario
@@ -704,9 +746,62 @@ def clear_after_adapt(notes):
 
 
 @scenario
+def zero_reference(notes):
+    """Adaptation while the transmit signal is muted, then the steering
+    restored and full traffic."""
+    host = Host()
+    control = configure(host, RUN | ADAPT | CLEAR, step=0x45, steer=[(0, 0)] * 4)
+    traffic = Traffic(seed=12)
+
+    # STEER zero makes every transmit set and reference zero. Receive
+    # samples of +1 - 1j and -1 + 1j give errors of +-16, which step_c 5
+    # shifts to 0 and -1, the small alternating errors of the muted case.
+    start = 1000
+
+    def alternating(cycle):
+        sign = 1 if (cycle - start) // FRAME % 2 else -1
+        return [(sign, -sign)] * 4
+
+    muted = traffic.frames(start, 16, samples=alternating)
+
+    # Steering restored while idle, then full traffic
+    restore = muted[-1] + 400
+    for t in range(4):
+        host.write(STEER + 2 * t, 0x7FFF, at=restore)
+    readback = [host.read(STEER + 2 * t) for t in range(4)]
+    loud = traffic.frames(restore + 500, 10)
+
+    cycles = loud[-1] + LATENCY + 40
+    model, records = yield cycles, traffic, host
+
+    expect(3 * control.released + 256 < start, "the clear pass had not ended before the first strobe")
+    expect(3 * readback[-1].released < loud[0], "the steering was not restored before the traffic")
+    expect_strobes(records, muted + loud)
+    expect_done(host, cycles)
+    for transfer in readback:
+        expect_value(transfer, 0x7FFF)
+
+    frames = model.frame_log
+    scaled = {pair for frame in frames[:16] for pair in frame.scaled}
+    expect(scaled == {(0, -1), (-1, 0)}, f"the muted frames' scaled errors were {sorted(scaled)}")
+
+    # The first loud frame still transmits through the cleared matrix, the
+    # second does not. The third multiplies that set by tap 0 alone, and no
+    # update has touched a tap, so its errors stay 16 rx exactly.
+    expect(all(frame.transmit == [(0, 0)] * 4 for frame in frames[:17]), "a muted frame transmitted")
+    expect(any(frame.transmit != [(0, 0)] * 4 for frame in frames[17:18]), "the restored steering sent nothing")
+    largest = max(abs(part) for sample in frames[17].transmit for part in sample)
+    notes.append(f"largest part of the first restored transmit set: {largest}")
+    expect(largest > 4000, "the first restored transmit set is too small to show the taps")
+    expect(frames[18].error == [(16 * i, 16 * q) for i, q in frames[18].rx], "a tap drifted while the reference was zero")
+    expect(frames[19].error != [(16 * i, 16 * q) for i, q in frames[19].rx], "the taps never acted on the restored signal")
+
+
+@scenario
 def core_reset(notes):
     """Core resets alone in mid-traffic and in mid-transfer, with accesses
-    in the first cycle after each."""
+    in the first cycle after each, and resets across the round trip of an
+    acknowledge."""
     host = Host()
     donor = [q15(cmath.exp(-0.7j * r)) for r in range(4)]
     steer = [q15(0.8 * cmath.exp(1.1j * t)) for t in range(4)]
@@ -714,8 +809,9 @@ def core_reset(notes):
     control = configure(host, setup, step=0x5A, donor=donor, steer=steer)
     traffic = Traffic(seed=8)
 
-    # Reset 1 in mid-frame. A read raised during the reset is seen in the
-    # first cycle after it, and the configuration reads its reset values.
+    # Reset 1 in mid-frame. A read raised during the reset reaches the core
+    # in the first cycle after it, is served once the core has settled, and
+    # the configuration reads its reset values.
     first = traffic.frames(700, 3)
     out_one = next_seen(frame_cycle(first[2], 150))
     reset_one = out_one - 5
@@ -730,7 +826,7 @@ def core_reset(notes):
     # boundary. A reg_clk edge samples the acknowledge 5 ns after clk edges
     # 3m only, so the boundary is placed off those edges and the reset
     # clears the acknowledge before it crosses. The write is then applied
-    # again once the clear pass has ended.
+    # after the reset, once the clear pass has ended.
     start = out_one + 900
     if frame_cycle(start + 2 * FRAME, -2) % 3 == 2:
         start += 1
@@ -754,8 +850,8 @@ def core_reset(notes):
     configure(host, setup)
 
     # Reset 4 right after a clear write, waiting for a tail, has been
-    # applied: it is applied again after the reset's clear pass and starts
-    # a second pass.
+    # applied and before its acknowledge crossed: it is applied after the
+    # reset's clear pass and starts a second pass.
     fourth = out_three + 600
     while frame_cycle(fourth, 320) % 3 == 2:
         fourth += 1
@@ -771,13 +867,67 @@ def core_reset(notes):
     control_four = host.read(CONTROL, at=out_four + 300)
     last = traffic.frames(out_four + 2 * 256 + 1, 2)
 
-    cycles = last[-1] + LATENCY + 40
-    model, records = yield cycles, traffic, host
+    # Resets 5 and 6 one and two cycles after a FRAMES read was served. The
+    # port takes the acknowledge, and the read is not served again after
+    # the reset, so the host gets the count from before it.
+    crossing_reads = []
+    cycle = last[-1] + 400
+    for offset in (1, 2):
+        frames_before = traffic.frames(cycle, 2)
+        served = next_seen(frame_cycle(frames_before[-1], 330))
+        crossing_reads.append(host.read(FRAMES, at=raise_for(served)))
+        traffic.reset(served + offset, 2)
+        out = served + offset + 4
+        configure(host, setup, at=out + 20)
+        cycle = out + 400
+
+    # Resets 7 to 13 across the round trip of a run write's acknowledge,
+    # from the cycle after the write is applied to the cycle in which the
+    # core drops its acknowledge. Each reset leaves run at 0, so the next
+    # write finds the core stopped and applies at once. The port has taken
+    # every one of these acknowledges, so the write is not applied again,
+    # and the strobe after the pass is ignored.
+    round_trip = []
+    traffic.reset(cycle, 2)
+    cycle += 4 + 256 + 30
+    for offset in (1, 2, 3, 4, 5, 7, 9):
+        seen = next_seen(cycle)
+        write = host.write(CONTROL, setup, at=raise_for(seen))
+        traffic.reset(seen + offset, 2)
+        out = seen + offset + 4
+        check = host.read(CONTROL, at=out + 256 + 10)
+        traffic.strobe(out + 256 + 40)
+        round_trip.append((offset, seen, write, check, out + 256 + 40))
+        cycle = out + 256 + 100
+
+    # Reset 14 one cycle after a run write, waiting through a host clear, is
+    # applied off the port's sampling phase: the acknowledge never crosses,
+    # and the write is applied after the reset's clear pass.
+    clear_seen = next_seen(cycle)
+    host.write(CONTROL, CLEAR, at=raise_for(clear_seen))
+    run_write = host.write(CONTROL, setup)
+    applied = clear_seen + 1 + 256
+    traffic.reset(applied + 1, 2)
+    out_run = applied + 5
+    run_read = host.read(CONTROL, at=out_run + 256 + 30)
+    resumed = traffic.frames(out_run + 256 + 60, 2)
+
+    # the run bit in every cycle, to place each write's application
+    run_bits = {}
+
+    def core(model):
+        run_bits[model.cycle] = model.run
+        return traffic(model)
+
+    cycles = resumed[-1] + LATENCY + 40
+    model, records = yield cycles, core, host
 
     expect(3 * control.released < first[0], "configuration not done before the first strobe")
     expect_strobes(records, first + second + third + last)
     expect_done(host, cycles)
     expect(3 * step_one.raised == raise_for(out_one), "the read after reset 1 was raised late")
+    expect(3 * step_one.acknowledged > out_one + SETTLE + 6, "the read after reset 1 was served before the core settled")
+    expect(3 * step_one.acknowledged < out_one + SETTLE + 15, "the read after reset 1 was not served once the core settled")
     expect_value(step_one, 0x88)
     expect_value(control_one, CLEAR)
     expect_value(donor_one, 0)
@@ -786,21 +936,35 @@ def core_reset(notes):
     expect_value(step_two, 0x3C)
     expect(3 * frames_read.acknowledged < out_three + 30, "the FRAMES read was not completed")
     expect_value(frames_read, len(third))
-    expect(3 * clear_write.acknowledged > out_four + 256, "the clear write was not applied again")
+    expect(3 * clear_write.acknowledged > out_four + 256, "the clear write was not applied after the reset")
     expect_value(control_four, setup | CLEAR)
+    expect_value(crossing_reads[0], len(last) + 2)
+    expect_value(crossing_reads[1], 2)
+    for offset, seen, write, check, strobe in round_trip:
+        expect(3 * write.raised == raise_for(seen), f"the run write before the reset at +{offset} was raised late")
+        expect(run_bits[seen] == 0 and run_bits[seen + 1] == 1, f"the run write was not applied {offset} cycles before the reset")
+        expect(write.acknowledged is not None and 3 * write.acknowledged < seen + 30,
+               f"the run write before the reset at +{offset} was not acknowledged at once")
+        expect_value(check, 0)
+        expect_strobes(records, [], [strobe])
+    expect(run_bits[applied] == 0 and run_bits[applied + 1] == 1, "the run write was not applied before reset 14")
+    expect(3 * run_write.acknowledged > out_run + 256, "the run write was not applied after the reset")
+    expect_value(run_read, setup)
+    expect_strobes(records, resumed)
     expect_strobes(records, [fourth], ignored)
 
 
 @scenario
 def port_reset(notes):
     """Register-port resets alone in mid-traffic and in mid-transfer, with
-    accesses in the first cycle after each."""
+    accesses in the first cycle after each, and resets with reg_req held
+    high while a write waits for the boundary."""
     host = Host()
     control = configure(host, RUN | ADAPT, step=0x57)
     traffic = Traffic(seed=9)
 
     start = 600
-    strobes = traffic.frames(start, 14)
+    strobes = traffic.frames(start, 20)
 
     # a port reset with no transfer; frames go on
     host.cut_in(frame_cycle(strobes[1], 100), 3)
@@ -830,6 +994,26 @@ def port_reset(notes):
     first_out = host.read(STEP, at=out)
     host.read(STATUS)
 
+    # A STEER write waits for the boundary and a port reset withdraws it
+    # long before, with reg_req held high through the reset. A different
+    # request follows at once, so the held fields change as soon as the
+    # port leaves its reset.
+    dropped = host.write(STEER + 1, 0x1234, at=frame_cycle(strobes[12], 60))
+    host.cut_in(frame_cycle(strobes[12], 150), 2, hold=True)
+    dropped_read = host.read(STEER + 1, at=frame_cycle(strobes[12], 150))
+    host.write(STEP, 0x46)
+    dropped_later = host.read(STEER + 1, at=frame_cycle(strobes[13], 100))
+
+    # The same, with the reset landing while the core still sees the request
+    # at the boundary, so the write is applied but never acknowledged.
+    late = next(k for k in (16, 17) if frame_cycle(strobes[k], -2) % 3 != 2)
+    boundary = frame_cycle(strobes[late], -2)
+    reset_edge = boundary - 3 - boundary % 3
+    kept = host.write(STEER + 3, 0x5678, at=frame_cycle(strobes[late - 1], 60))
+    host.cut_in(reset_edge, 2, hold=True)
+    kept_read = host.read(STEER + 3, at=reset_edge)
+    step_read = host.read(STEP)
+
     cycles = strobes[-1] + LATENCY + 40
     model, records = yield cycles, traffic, host
 
@@ -842,6 +1026,13 @@ def port_reset(notes):
     expect_value(first_after, 0x7A01)
     expect(3 * first_out.raised == out, "the read after the last port reset was raised late")
     expect_value(first_out, 0x31)
+    expect(dropped in host.abandoned and kept in host.abandoned, "a held write was not cut by its port reset")
+    expect(dropped_read.raised == -(-frame_cycle(strobes[12], 150) // 3) + 2,
+           "the request after the held reset was late")
+    expect_value(dropped_read, 0)
+    expect_value(dropped_later, 0)
+    expect_value(kept_read, 0x5678)
+    expect_value(step_read, 0x46)
 
 
 @scenario

@@ -25,6 +25,7 @@ FRAMES = 0x20
 RESET_LOW = 4
 CLEAR_START = RESET_LOW + 2
 READY = CLEAR_START + 256
+SETTLE = 15
 
 
 # -----------------------------------------------------------------------------
@@ -123,9 +124,10 @@ def test_rnd_rounds_half_up():
     assert rnd(-(1 << 14) - 1, 15) == -1
 
 
-def test_csgn_of_zero_is_positive():
-    assert csgn(0) == 1
+def test_csgn_of_zero_is_zero():
+    assert csgn(0) == 0
     assert csgn(1) == 1
+    assert csgn(32767) == 1
     assert csgn(-1) == -1
     assert csgn(-32768) == -1
 
@@ -150,7 +152,7 @@ def slow_frame(coefficients, reference, scaled, rx, matrix, n, taps, adapt, step
         total = (0, 0)
         for t in range(4):
             for k in range(taps):
-                sign = tuple(1 if part >= 0 else -1 for part in x(t, n - 2 - k))
+                sign = tuple((part > 0) - (part < 0) for part in x(t, n - 2 - k))
                 h = coefficients[(r, t, k)]
                 if adapt:
                     d = cmul(scaled[r], conj(sign))
@@ -249,9 +251,60 @@ def test_coefficient_update_saturates():
     index = 0
     assert model.coefficients_i[index] == sat16(32700 + 300 - 200)
     assert model.coefficients_q[index] == sat16(-32700 + 200 + 300)
-    # tap 1 uses the sign of x[-1] = 0, taken as positive
-    assert model.coefficients_i[1] == 32767
-    assert model.coefficients_q[1] == sat16(-32700 + 200 - 300)
+    # tap 1 uses the sign of x[-1] = 0, which is zero, so it keeps its value
+    assert model.coefficients_i[1] == 32700
+    assert model.coefficients_q[1] == -32700
+
+
+def test_taps_hold_while_the_reference_is_zero():
+    rng = random.Random(3)
+    bench = Harness()
+    bench.boot(control=0b011, step=0x84)
+    for t in range(4):
+        bench.host.write(STEER + 2 * t, 0)
+    bench.run_until(lambda: bench.host.idle)
+    model = bench.model
+    taps = model.taps
+    model.matrix = [[(0, 0)] * 4 for _ in range(4)]
+    model.frame_index = 70
+    model.reference = [[(0, 0)] * 70 for _ in range(4)]
+    model.scaled = [(rng.randint(-900, 900), rng.randint(-900, 900)) for _ in range(4)]
+    coefficients_i = [rng.randint(-3000, 3000) for _ in range(16 * taps)]
+    coefficients_q = [rng.randint(-3000, 3000) for _ in range(16 * taps)]
+    model.coefficients_i = list(coefficients_i)
+    model.coefficients_q = list(coefficients_q)
+
+    # the small alternating errors that made the taps drift by -1 LSB a frame
+    start = model.cycle + 1
+    for n in range(6):
+        bench.strobe(start + 256 * n, [(1, 1) if n % 2 else (-1, -1)] * 4)
+    bench.run_to(start + 256 * 5 + 330)
+    assert [frame.adapt for frame in model.frame_log] == [1] * 6
+    assert [frame.scaled[0] for frame in model.frame_log] == [(-1, -1), (1, 1)] * 3
+    assert all(frame.transmit == [(0, 0)] * 4 for frame in model.frame_log)
+    assert model.coefficients_i == coefficients_i
+    assert model.coefficients_q == coefficients_q
+
+
+def test_zero_part_of_the_reference_holds_its_share():
+    bench = Harness()
+    bench.boot(control=0b011, step=0x80)
+    model = bench.model
+    taps = model.taps
+    model.frame_index = 2
+    model.reference = [[(0, 900), (-5, 0)] for _ in range(4)]
+    model.scaled = [(300, 200)] * 4
+    model.coefficients_i = [1000] * (16 * taps)
+    model.coefficients_q = [-1000] * (16 * taps)
+
+    start = model.cycle + 1
+    bench.strobe(start)
+    bench.run_to(start + 330)
+
+    # tap 0 takes csgn(x[0]) = 0 + j: d = u conj(j) = 200 - 300j
+    assert (model.coefficients_i[0], model.coefficients_q[0]) == (1000 + 200, -1000 - 300)
+    # tap 1 takes csgn(x[-1]) = 0 and holds
+    assert (model.coefficients_i[1], model.coefficients_q[1]) == (1000, -1000)
 
 
 def slow_frost(weights, errors, donor, step_b):
@@ -402,26 +455,26 @@ def test_strobes_ignored_while_stopped_or_clearing():
 # Configuration writes
 # -----------------------------------------------------------------------------
 def step_write_run(strobe_offset, early_write=False, write=True):
-    """Two frames with a STEP write raised so that it is first seen at f = strobe_offset."""
+    """Three back-to-back frames with a STEP write raised so that it is first
+    seen at f = strobe_offset of the second."""
     rng = random.Random(7)
     bench = Harness()
     bench.boot(control=0b011, step=0x88)
     if early_write:
         bench.host.write(STEP, 0x82)
         bench.run_until(lambda: bench.host.idle)
-    bench.host.pause(3)
-    transfer = bench.host.write(STEP, 0x82) if write else bench.host.read(IDENTIFIER)
-    bench.run_until(lambda: transfer.raised is not None)
-    seen = 3 * transfer.raised + 5
-    first = seen - 3 - strobe_offset
-    bench.strobe(first, random_samples(rng, 10))
-    bench.strobe(first + 256, random_samples(rng, 10))
+    first = bench.model.cycle + 20
+    while (first + 256 + 3 + strobe_offset) % 3 != 2:
+        first += 1
+    for n in range(3):
+        bench.strobe(first + 256 * n, random_samples(rng, 10))
+    seen = first + 256 + 3 + strobe_offset
+    bench.transfer_seen_at(seen, STEP if write else IDENTIFIER, 0x82 if write else None)
     steps = {}
-    while bench.model.cycle < first + 256 + 330:
+    while bench.model.cycle < first + 512 + 330:
         bench.step()
         steps[bench.model.cycle] = bench.model.step_register
     return bench, seen, steps
-
 
 
 def test_write_at_boundary_reaches_the_frame():
@@ -432,17 +485,19 @@ def test_write_at_boundary_reaches_the_frame():
     before, _, _ = step_write_run(-2, early_write=True)
     none, _, _ = step_write_run(-2, write=False)
 
-    assert [frame.step_c for frame in on_time.model.frame_log] == [2, 2]
-    assert [frame.step_c for frame in late.model.frame_log] == [8, 2]
-    assert [frame.step_c for frame in before.model.frame_log] == [2, 2]
-    assert [frame.step_c for frame in none.model.frame_log] == [8, 8]
+    assert [frame.step_c for frame in on_time.model.frame_log] == [8, 2, 2]
+    assert [frame.step_c for frame in late.model.frame_log] == [8, 8, 2]
+    assert [frame.step_c for frame in before.model.frame_log] == [2, 2, 2]
+    assert [frame.step_c for frame in none.model.frame_log] == [8, 8, 8]
 
-    def second_tx(bench):
-        return [(record.tx_i, record.tx_q) for record in bench.records if record.tx_valid][1]
+    # Frame 1's step scales the error that adapts frame 2. Frame 0's step is
+    # never seen, since frame 1 adapts against the zero references before it.
+    def third_tx(bench):
+        return [(record.tx_i, record.tx_q) for record in bench.records if record.tx_valid][2]
 
-    assert second_tx(on_time) == second_tx(before)
-    assert second_tx(late) == second_tx(none)
-    assert second_tx(on_time) != second_tx(none)
+    assert third_tx(on_time) == third_tx(before)
+    assert third_tx(late) == third_tx(none)
+    assert third_tx(on_time) != third_tx(none)
 
 
 @pytest.mark.parametrize("back_to_back", [True, False])
@@ -471,6 +526,58 @@ def test_beamformer_copy_takes_writes_before_263(back_to_back):
     weights = [(0x7FFF >> 2, 0)] * 4
     assert frame.weights == slow_frost(weights, frame.error, [(0x7FFF, 0)] * 4, step_b)
     assert model.step_register == 0x58
+
+
+def test_control_write_in_traffic_keeps_every_strobe():
+    rng = random.Random(9)
+    bench = Harness()
+    bench.boot(control=0b011, step=0x44)
+    model = bench.model
+    first = model.cycle + 30
+    while (first + 3 + 100 + 256) % 3 != 2:
+        first += 1
+    strobes = [first + 256 * n for n in range(6)]
+    for cycle in strobes:
+        bench.strobe(cycle, random_samples(rng, 9))
+
+    # adapt cleared, then steer_adapt set, seen at f = 100 and 101
+    adapt_off = bench.transfer_seen_at(first + 256 + 103, CONTROL, 0b001)
+    bench.finish(adapt_off)
+    steer_on = bench.transfer_seen_at(first + 3 * 256 + 104, CONTROL, 0b101)
+    bench.finish(steer_on)
+    bench.run_to(strobes[-1] + 330)
+
+    assert bench.accepted() == strobes
+    assert bench.tx_valid_cycles() == [cycle + 267 for cycle in strobes]
+    assert bench.read(STATUS) == 0b001
+    # each is applied at the next f = -2, so adapt changes from the next
+    # frame and steer_adapt from the running frame's weight update
+    assert 3 * adapt_off.acknowledged > first + 2 * 256 + 1
+    assert [frame.adapt for frame in model.frame_log] == [1, 1, 0, 0, 0, 0]
+    assert [frame.steer_adapt for frame in model.frame_log] == [0, 0, 0, 1, 1, 1]
+
+
+@pytest.mark.parametrize("control, stopping", [(0b0000, True), (0b1001, True), (0b0011, False), (0b0111, False)])
+def test_only_a_stopping_control_write_refuses_strobes(control, stopping):
+    bench = Harness()
+    bench.boot(control=0b001)
+    first = bench.model.cycle + 30
+    while (first + 3 + 100) % 3 != 2:
+        first += 1
+    bench.strobe(first)
+    bench.strobe(first + 256)
+    transfer = bench.transfer_seen_at(first + 3 + 100, CONTROL, control)
+    bench.finish(transfer)
+    bench.run_to(first + 256 + 600)
+
+    # a run 1 to 0 write or a clear waits for the tail and refuses the strobe at f = 253
+    if stopping:
+        assert bench.accepted() == [first]
+        assert 3 * transfer.acknowledged > first + 3 + 320
+    else:
+        assert bench.accepted() == [first, first + 256]
+        assert first + 256 < 3 * transfer.acknowledged < first + 256 + 20
+    assert bench.read(STATUS) & 0b100 == (0b100 if stopping else 0)
 
 
 def test_control_write_waits_and_blocks_strobes():
@@ -528,9 +635,9 @@ def test_reset_release_and_clear_pass():
     bench.finish(control, status, weight)
     out_of_reset = 32
 
-    # the first request waited through the reset and is served in its first cycle
+    # the first request waited through the reset and the 15 cycles after it
     assert 3 * control.raised + 5 < out_of_reset
-    assert control.acknowledged == -(-(out_of_reset + 1) // 3) + 2
+    assert control.acknowledged == -(-(out_of_reset + SETTLE + 1) // 3) + 2
     assert control.value == 0b1000
     assert status.value == 0b010
     assert weight.value == 0x1FFF
@@ -542,18 +649,21 @@ def test_reset_release_and_clear_pass():
     assert bench.records[out_of_reset + 1].tx_q == 0
 
 
-def test_weight_read_before_clear_is_unknown():
+def test_weight_read_after_power_up_sees_the_clear():
     model = ZaurakModel()
     host = RegisterHost()
     host.reset(2)
-    weight = host.read(WEIGHT + 1)
+    weight = host.read(WEIGHT)
     for cycle in range(90):
         core_in = CoreIn(rst_n=int(cycle >= 30))
         record = model.step(core_in, host(model) if model.host_cycle else None)
         if cycle == 0:
             assert record.reg_ack is None and record.reg_rdata is None and record.tx_valid is None
+        if cycle == 31:
+            assert model.weights is None
+    # the read waits out the settle window, by which the pass has set the weights
     assert weight.complete
-    assert weight.value is None
+    assert weight.value == 0x1FFF
 
 
 def test_read_served_in_the_first_cycle_seen():
@@ -683,11 +793,104 @@ def test_reset_in_weight_load_cycle_leaves_weights_unknown():
     bench.core_reset.update(range(reset_at, reset_at + 2))
     bench.run_to(reset_at - 4)
     weight = bench.host.read(WEIGHT)
+    bench.run_to(reset_at + 4)
+    assert bench.model.weights is None
+
+    # seen during the reset and served once the core has settled, after the
+    # clear pass's first cycle has set the weights again
     bench.finish(weight)
-    # seen during the reset, so served in the clear pass's first cycle
     assert reset_at <= 3 * weight.raised + 5 < reset_at + 4
-    assert weight.value is None
-    assert bench.read(WEIGHT) == 0x1FFF
+    assert 3 * weight.acknowledged > reset_at + 4 + SETTLE
+    assert weight.value == 0x1FFF
+
+
+def test_request_waits_out_the_settle_window():
+    bench = Harness()
+    bench.boot()
+    reset_at = bench.model.cycle + 30
+    reset_at += (2 - reset_at) % 3
+    bench.core_reset.update(range(reset_at, reset_at + 2))
+    out_of_reset = reset_at + 4
+    transfer = bench.transfer_seen_at(reset_at, IDENTIFIER)
+    acks_core = {}
+    while not transfer.complete:
+        bench.step()
+        acks_core[bench.model.cycle] = bench.model.ack_core
+
+    # raised in the reset, served in the sixteenth cycle after it
+    assert 3 * transfer.raised + 5 < out_of_reset
+    assert min(cycle for cycle, ack in acks_core.items() if ack) == out_of_reset + SETTLE + 1
+    assert transfer.value == 0x7A01
+
+
+def acknowledge_phase_reset(offset, address, data=None, frames=0, length=2):
+    """A transfer seen in an idle core, and a core reset starting offset cycles later."""
+    bench = Harness()
+    bench.boot(control=0b001)
+    first = bench.model.cycle + 5
+    for n in range(frames):
+        bench.strobe(first + 400 * n)
+    seen = first + 400 * frames + 20
+    seen += (2 - seen) % 3
+    transfer = bench.transfer_seen_at(seen, address, data)
+    reset_at = seen + offset
+    bench.core_reset.update(range(reset_at, reset_at + length))
+    bench.finish(transfer)
+    bench.run_to(reset_at + length + 2 + 256 + 30)
+    return bench, transfer, reset_at
+
+
+def acknowledges(bench, transfer):
+    """Rising edges of reg_ack from the register cycle in which transfer was raised."""
+    acks = [record.reg_ack for record in bench.records if record.host_in is not None][transfer.raised:]
+    return sum(1 for before, after in zip(acks, acks[1:]) if after == 1 and before == 0)
+
+
+@pytest.mark.parametrize("offset", range(1, 11))
+def test_core_reset_after_an_acknowledged_write(offset):
+    bench, transfer, reset_at = acknowledge_phase_reset(offset, CONTROL, 0b011)
+
+    # the port has taken the acknowledge, so the write stands acknowledged
+    # once and is not applied again after the reset
+    assert transfer.acknowledged is not None
+    assert acknowledges(bench, transfer) == 1
+    assert bench.model.run == 0
+    assert bench.read(CONTROL) == 0
+
+
+@pytest.mark.parametrize("offset", range(1, 11))
+def test_core_reset_after_a_served_read(offset):
+    bench, transfer, reset_at = acknowledge_phase_reset(offset, FRAMES, frames=3)
+
+    # the read is not served again, so the host gets the count before the reset
+    assert transfer.value == 3
+    assert acknowledges(bench, transfer) == 1
+    assert bench.read(FRAMES) == 0
+
+
+@pytest.mark.parametrize("length", [2, 3])
+def test_core_reset_before_the_acknowledge_crosses(length):
+    bench = Harness()
+    bench.boot(control=0b000)
+
+    # a run write waits through a host clear and is applied in the first
+    # cycle after the pass, off the phase in which the port samples it
+    clear = bench.host.write(CONTROL, 0b1000)
+    bench.finish(clear)
+    run = bench.host.write(CONTROL, 0b001)
+    bench.run_until(lambda: bench.model.clear_index is None)
+    applied = bench.model.cycle
+    assert applied % 3 == 1 and bench.model.run == 0
+    bench.core_reset.update(range(applied + 1, applied + 1 + length))
+    bench.finish(run)
+
+    # the acknowledge never reached the port, so the write is applied once
+    # the clear pass after the reset has ended, with one acknowledge
+    out_of_reset = applied + 1 + length + 2
+    assert 3 * run.acknowledged > out_of_reset + 256
+    assert bench.model.run == 1
+    assert acknowledges(bench, run) == 1
+    assert bench.read(CONTROL) == 0b001
 
 
 def test_port_reset_withdraws_waiting_write():
@@ -720,10 +923,9 @@ def test_port_reset_withdraws_waiting_write():
 # -----------------------------------------------------------------------------
 # Closed loop
 # -----------------------------------------------------------------------------
-def test_cancellation_converges():
-    """A coupling of 0.95 at two frames' delay is cancelled, and the residual power falls tenfold."""
+def closed_loop(control, frames=700):
+    """Residual power per frame of a loop with a coupling of 0.95 at two frames' delay."""
     rng = random.Random(1)
-    frames = 700
     amplitude = 0.04
     coupling = 0.95 / 4
     donor = [complex(rng.choice((-amplitude, amplitude)), rng.choice((-amplitude, amplitude)))
@@ -740,7 +942,7 @@ def test_cancellation_converges():
         return samples
 
     bench = Harness()
-    bench.boot(control=0b011, step=0x87)
+    bench.boot(control=control, step=0x87)
     model = bench.model
     start = model.cycle + 5
     n = 0
@@ -752,12 +954,16 @@ def test_cancellation_converges():
             n += 1
         bench.step()
     assert bench.accepted() == [start + 256 * i for i in range(frames)]
+    return [sum(abs(complex(*error) / 32768 - donor[frame.index]) ** 2 for error in frame.error)
+            for frame in model.frame_log]
 
-    residual = [sum(abs(complex(*error) / 32768 - donor[frame.index]) ** 2 for error in frame.error)
-                for frame in model.frame_log]
-    early = sum(residual[25:175])
-    late = sum(residual[-150:])
-    assert early > 10 * late
+
+def test_cancellation_converges():
+    """Adapting filters leave a tenth of the residual power of fixed ones, and the residual falls."""
+    adapting = closed_loop(0b011)
+    fixed = closed_loop(0b001)
+    assert sum(fixed[-150:]) > 10 * sum(adapting[-150:])
+    assert sum(adapting[25:175]) > 5 * sum(adapting[-150:])
 
 
 # -----------------------------------------------------------------------------
