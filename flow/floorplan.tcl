@@ -29,11 +29,7 @@ proc snap_top_edge {y} {
 # Outline
 # ----------------------------------------------------------------------------
 
-# Cells and macros together fill the core to the starting utilization
-initialize_floorplan -utilization $core_utilization \
-  -aspect_ratio [expr {1.0 / $core_aspect}] \
-  -core_space $core_margin \
-  -site $place_site
+initialize_floorplan -die_area $die_area -core_area $core_area -site $place_site
 source $platform_dir/make_tracks.tcl
 
 set core   [$block getCoreArea]
@@ -43,6 +39,13 @@ set core_w [microns [$core dx]]
 set core_h [microns [$core dy]]
 set core_top [expr {$core_y + $core_h}]
 puts "floorplan: core [format %.2f $core_w] x [format %.2f $core_h] um"
+
+set start_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set start_area [expr {$start_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+puts "floorplan: starting utilization [format %.2f [expr {100.0 * $start_area / ($core_w * $core_h)}]]%"
 
 # ----------------------------------------------------------------------------
 # Stores

@@ -55,8 +55,13 @@ set dont_use_cells {
 # ----------------------------------------------------------------------------
 set core_utilization   45
 set core_aspect        1.6
-set core_margin        10.0
 set place_site         unithd
+
+# Outline fixed at RTL freeze: the flow's 45% at 1.6:1 on the frozen
+# netlist's 2,048,413 um2 of cells and SRAMs, with a 10 um margin snapped
+# to the rows and sites
+set die_area           {0.0 0.0 2718.75 1706.72}
+set core_area          {10.12 10.88 2708.48 1694.56}
 
 # Shared band along the south edge, lane columns above it
 set band_height        400.0

@@ -28,6 +28,14 @@ proc microns {value} {
 # ----------------------------------------------------------------------------
 result [expr {$core_utilization == 45}] "starting utilization set to 45% ($core_utilization)"
 result [expr {$core_aspect == 1.6}] "aspect ratio set to 1.6:1 ($core_aspect)"
+
+set outline_error 0.0
+foreach value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] \
+                    [$core xMin] [$core yMin] [$core xMax] [$core yMax]] \
+        frozen [concat $die_area $core_area] {
+  set outline_error [expr {max($outline_error, abs([microns $value] - $frozen))}]
+}
+result [expr {$outline_error < 0.005}] "die and core as frozen ($die_area, $core_area)"
 result [expr {$signal_layers eq "met1-met4" && $clock_layers in {met3-met4 met2-met4 met1-met4}}] \
   "signals and clocks routed on met1 to met4 ($signal_layers, $clock_layers)"
 result [expr {$store_gap >= 60.0 && $top_channel >= 40.0}] "store gap at least 60 um, top channel at least 40 um"
