@@ -62,11 +62,16 @@ module register_port (
 
   // The core may read the held fields at any clk edge at which its
   // synchronized request is high, so they must not change there
+`ifndef SYNTHESIS
+  logic [24:0] fields_seen;
+
   always_ff @(posedge clk) begin
+    fields_seen <= {core_we, core_addr, core_wdata};
     if (core_req)
-      assert ($stable({core_we, core_addr, core_wdata}))
+      assert ({core_we, core_addr, core_wdata} == fields_seen)
         else $error("register_port: held fields changed while the core saw the request");
   end
+`endif
 
   // Acknowledge
   assign done_set = req_held && ack_seen && reg_req;
