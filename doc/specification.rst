@@ -749,34 +749,43 @@ port. The SRAMs are in no chain.
 ------------
 
 The outline follows from a starting utilization of 45%, counted as
-standard cells plus macros over the core, at an aspect ratio of 1.6:1. The
-derivation is below. The cell area is an estimate until the first synthesis,
-and the outline is fixed at RTL freeze from the measured area.
+standard cells plus macros over the core, at an aspect ratio of 1.6:1. It
+was fixed at RTL freeze from the area of the frozen netlist, as the table
+below derives it. The floorplan step takes the die and core from the flow's
+settings from then on.
 
-================================= ================ =============================
-Item                              Value            Derivation
-================================= ================ =============================
-SRAM area                         1,525,700 um2    8 x 479.78 x 397.5 um
-cell area at synthesis (estimate) 400,000 um2      about 36,500 cells at about
-                                                   11 um2 each
-core area at 45%                  4,279,300 um2    (1,525,700 + 400,000) / 0.45
-core at 1.6:1                     2,617 x 1,635 um square root of 1.6 times the
-                                                   area, then area over width
-core as drawn                     2,620 x 1,640 um rounded up, 44.8% utilization
-================================= ================ =============================
+=================================== ================ =============================
+Item                                Value            Derivation
+=================================== ================ =============================
+SRAM area                           1,525,820 um2    8 x 190,727.6 um2 (the
+                                                     macro's Liberty area)
+cell area at synthesis              522,593 um2      64,730 cells of the frozen
+                                                     netlist
+cells and SRAMs                     2,048,413 um2    sum of the above
+core area at 45%                    4,552,029 um2    2,048,413 / 0.45
+core at 1.6:1                       2,698.8 x 1,686.7 square root of 1.6 times the
+                                    um               area, then area over width
+core as drawn                       2,698.36 x       snapped to sites (0.46 um)
+                                    1,683.68 um      and rows (2.72 um), lower
+                                                     left at (10.12, 10.88) um
+die                                 2,718.75 x       core plus a 10 um margin,
+                                    1,706.72 um      snapped
+starting utilization                45.09%           2,048,413 / 4,543,175 um2,
+                                                     printed by the floorplan
+=================================== ================ =============================
 
-The flow snaps the core to whole rows (2.72 um) and sites (0.46 um). Scan
-adds 11 to 13% to the cell area, and taps, the clock tree and repair about
-10% more, so the cells grow to about 490,000 um2. Utilization then stands
-near 47%, and the cells fill about 18% of the 2,771,000 um2 that the SRAMs
-leave free. The ECO's 400 cells (section 13) fit in that margin many times
-over.
+Scan adds 11 to 13% to the cell area, and taps, the clock tree and repair
+about 10% more, so utilization stands near 49% after placement. The cells
+fill about 20% of the 3,017,000 um2 that the SRAMs leave free. The ECO's 400
+cells (section 13) fit in that margin many times over.
 
 11.2 Columns and band
 ---------------------
 
 Four lane columns stand on a shared band along the south edge. Their sizes
-are listed below, from south to north.
+on the frozen outline are listed below, from south to north. The stores'
+top edges are snapped to the routing grid, so the channels come out a few
+um wider than their minimums of 60 and 40 um.
 
 ======================== ============ ==========================================
 Region                   Height (um)  Contents
@@ -784,17 +793,17 @@ Region                   Height (um)  Contents
 shared band              400          receive and transmit registers, error
                                       unit, beamformer units, control registers,
                                       register port, sequencer
-lane logic               345          the lane's update adder, multiplier and
+lane logic               379.2        the lane's update adder, multiplier and
                                       pipeline
 coefficient store        397.5        one SRAM per column
-channel                  60           pins of both stores that face it
+channel                  64.8         pins of both stores that face it
 reference store          397.5        one SRAM per column
-north channel            40           pins of the reference store that face it
+north channel            44.7         pins of the reference store that face it
 ======================== ============ ==========================================
 
-The heights add up to 1,640 um. Each column is 2,620 / 4 = 655 um wide, and
-the strip of 655 - 479.78 = 175 um beside its two SRAMs holds lane logic
-and the routes between the SRAMs' pins and the lane. Both long edges of the
+The heights add up to the core's 1,683.7 um. Each column is 2,698.36 / 4 =
+674.6 um wide, and the strip of 674.6 - 479.78 = 194.8 um beside its two
+SRAMs holds lane logic and the routes between the SRAMs' pins and the lane. Both long edges of the
 macro carry pins (port 0's data, mask, clock and ``addr0[0]`` on one, port
 1's data, clock and ``addr1[0]`` on the other, and ``addr1[7:4]`` beside
 port 0's pins), so every store needs routing room on both. The north
@@ -940,9 +949,9 @@ length drops I R / 8 at its middle. The estimate is below.
 ================================== ========== =================================
 Part                               Drop       Derivation
 ================================== ========== =================================
-met5 strap, core average           6.0 mV     62 mA over 60 straps, each
-                                              0.0285 ohm/sq x 2,620 / 1.6 =
-                                              46.7 ohm
+met5 strap, core average           6.2 mV     62 mA over 60 straps, each
+                                              0.0285 ohm/sq x 2,698 / 1.6 =
+                                              48.1 ohm
 met5 over the coefficient stores   9.7 mV     4 x 10.9 mW / 1.80 V = 24.2 mA
                                               on the 14.6 straps over the row
 met4 straps, rails and vias        under      micro-amperes per rail between

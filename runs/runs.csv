@@ -9,3 +9,4 @@ cts_clock_balance,2026-12-20,cts,0.086,0.000,0.100,,,2216228,trial copy of the p
 cts_clock_balance,2026-12-20,cts,0.130,0.000,0.100,,,2216228,placement of 03:51 in the flow folder; 43 delay cells; 299 hold buffers
 global_route_repair,2026-12-20,global_route,-2.713,-927.651,-0.192,0,,2216228,before repair; finish_shift fan-out in the beamformer and the read-data crossing
 global_route_repair,2026-12-20,global_route,-0.168,-2.972,0.047,0,,2244885,after repair in its own session; 5219 diodes; 149 slew and fanout violators left
+r05_rtl_freeze_outline,2026-12-20,floorplan,,,,,,2048413,outline fixed at RTL freeze; die 2718.75 x 1706.72 um; starting utilization 45.09%
