@@ -33,13 +33,15 @@ follows the netlist.
 =========
 
 The outline before and after the last RTL changes is compared below. The
-earlier figures come from the synthesis of the placement record r03.
+earlier figures come from the synthesis and floorplan of the placement
+record r03, where the area before the SRAMs was not kept and is given as
+45% of that core.
 
 ============================ ===================== =====================
 Figure                       Before                Frozen
 ============================ ===================== =====================
 cells at synthesis           63,946                64,730 and 8 SRAMs
-cells and SRAMs (um2)        2,045,000 (about)     2,048,413
+cells and SRAMs (um2)        about 2,043,000       2,048,413
 die (um)                     2,716.5 x 1,705.3     2,718.75 x 1,706.72
 core (um)                    2,696 x 1,684         2,698.36 x 1,683.68
 core aspect                  1.601:1               1.603:1
