@@ -174,9 +174,11 @@ are those of the specification, section 4.4.
        mid-frame under back-to-back strobes, applied at the next boundary
        with no strobe refused and no overrun. A STEP write after the last
        frame, applied in its ``f = 320``, with STATUS, FRAMES and STEP read
-       around it.
+       around it. The adapt bit set again at the boundary of frame 19
+       after the clear, late enough for slot 0 to meet a nonzero reference
+       sign (section 8.4).
      - DR-4, DR-14, DR-18, DR-19
-     - 6,938
+     - 8,986
    * - config_boundary
      - STEP writes seen from idle in the strobe cycle, at ``f = -2`` and
        at ``f = -1``. Under back-to-back frames, writes seen in the first
@@ -253,7 +255,7 @@ are those of the specification, section 4.4.
      - none
      - 6,512
 
-The eleven runs take about 109,300 core cycles together. On the RTL they
+The eleven runs take about 111,400 core cycles together. On the RTL they
 finish in about 3 s of Verilator, well inside the 40 s that the sign-off
 command allows for all runs.
 
@@ -400,12 +402,163 @@ The items below are outside the bench, for the reasons given.
 8 Mutants
 =========
 
-8.1 Survivors answered by stimulus
-----------------------------------
+8.1 Result
+----------
 
-The mutants below survived a mutation check and are now caught by the run
-named. Each was applied by hand to a copy of the RTL, and that run then
-failed with the mismatch given.
+The sign-off command's mutant check draws 30 mutants over all modules and
+20 more in control logic, and counts a mutant as caught when a run fails or
+hangs. Its result on this revision, with the default draw, is listed below.
+
+=============== ========== ====== =============
+Draw            Caught     Bar    Survivors
+=============== ========== ====== =============
+all modules     29 of 30   85%    20
+control logic   17 of 20   70%    96, 100, 102
+=============== ========== ====== =============
+
+In each draw the command set one mutant aside by its own rule (13 and 107,
+which change only a RAM's idle pins or reads that no output uses) and drew
+another in its place.
+
+8.2 Survivors
+-------------
+
+No port sequence that begins with the reset the specification requires
+can tell the four survivors below from the RTL as built, so no run can catch
+them. Each is argued in full after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Number
+     - Place
+     - Mutant
+   * - 20
+     - ``mac_lane.sv``, line 237
+     - lane 2's ``multiply_valid`` resets to 1
+   * - 96
+     - ``beamformer_control.sv``, line 60
+     - unit 0's ``matrix_enable`` is 1 in every cycle that follows a cycle
+       out of reset
+   * - 100
+     - ``error_unit.sv``, line 53
+     - ``sum_active`` dropped from the error unit's gate enable
+   * - 102
+     - ``beamformer.sv``, line 90
+     - ``update_start`` dropped from the clear of ``transmit_window``
+
+The arguments count frame cycles ``f`` as the specification, section
+4.4, does, and rest on three facts. A register behind a clock gate loads at
+a rising edge only when the gate's enable was high in the cycle that the
+edge ends. ``scan_en`` is 0, as the specification requires in ``func``.
+Every core reset, however short, sets ``clear_running`` and
+``clear_first``, so the first cycle out of reset is the first cycle of a
+clear pass.
+
+**20, lane 2's multiply_valid resets to 1.** The register feeds only the
+lane's gate enable ``lane_enable``. The gate is open in every reset cycle,
+and the edge that ends the first cycle out of reset loads the register from
+``update_valid``, which the reset cleared, so the mutant differs only in
+the first cycle out of reset. In that cycle ``store_clear`` is 1, because
+the clear pass starts there, and the gate is open in both designs.
+``lane_enable`` is therefore the same in every cycle, and so is every
+register of the lane. Only a reset without a clear pass after it could
+expose the mutant, and there is none.
+
+**96, unit 0's matrix_enable stuck at 1.** As built, step 5 writes entry
+``phase mod 4`` of each unit's matrix at phases 40 to 43 of a weight update
+or a clear. With the fault, unit 0 also writes entry ``phase mod 4``, with
+the finish stage's value of that cycle, at every other edge at which its
+gate is open: in the first cycle of a reset, in a clear's first cycle and
+its phases 37 to 39, in a frame's transmit set (``f = 256`` to 263, at
+phase 0, so entry 0) and at phases 1 to 39 of the weight update. The matrix
+is read only by the transmit set, entry ``r`` at the edge that ends ``f =
+256 + r``. WEIGHT returns the weights, and step 5 forms the matrix from the
+weights and the steering copy alone. Entry 0 is read at the same edge as
+the transmit set's first extra write, so the read takes the old value, and
+entries 1 to 3 are not written before they are read. Every extra write in
+an update or a clear is followed by phases 40 to 43, which write all four
+entries with the values as built, since the finish stage does not depend on
+the matrix. From phase 43 to the next frame's ``f = 256`` the gate is
+closed. A reset in any of these windows is followed by a clear pass, which
+runs phases 37 to 43 before a strobe can be accepted. Every read of the
+matrix therefore returns the value as built. To expose the mutant, an error
+would have to reach the beamformer while an update runs, which the frame
+spacing rules out (the last phase is at ``f = 306``, which is ``f = 50`` of
+a back-to-back frame) and the beamformer asserts, or a frame would have to
+follow a reset without a clear pass. With ``scan_en`` high the gates open
+at every edge and the mutant would show, but the specification allows that
+only in ``shift``, where every flop shifts.
+
+**100, sum_active dropped from the error unit's gate enable.** In the
+sequencer ``sum_active`` is ``update_valid`` two cycles late, and a reset
+clears both. A frame's U stages run from slot 0 to slot 255 without a break
+unless a reset abandons them. In a cycle out of reset with ``sum_active``
+high, either ``update_valid`` is high, or the slot in U two cycles earlier
+was 254 or 255 and no frame follows back to back, so the cycle is ``f =
+256`` or 257. ``error_load`` is high in ``f = 255`` to 258 for the E stages
+of slots 252 to 255. ``update_valid`` and ``error_load`` are both terms of
+``update_rotate``, which stays in the enable, and ``!core_rst_n`` holds the
+gate open in reset cycles. The enable is therefore the same in every cycle.
+
+**102, update_start dropped from the clear of transmit_window.**
+``transmit_window`` feeds only ``unit_enable``, the gate enable of the four
+beamformer units. With the fault it is set by the first error after a reset
+and stays set until the next reset, so the unit clocks run in every cycle
+from then on. As built, ``unit_enable`` is high in three kinds of unbroken
+window: ``f = 256`` to the update's last phase at ``f = 306``, a clear's
+first cycle and its phases 37 to 43, and reset cycles. The mutant adds edges
+only outside these windows.
+
+The units' registers and the shared total fall in two groups. The first
+group has an enable (``error_own``, the donor and steering copies,
+``result``, ``candidate``, ``matrix``, ``transmit`` and ``weight``), and
+each enable is high only inside a window: ``error_valid``, ``update_start``
+and ``clear_start`` are terms of ``unit_enable``, ``result_enable`` follows
+an error by two cycles of the same window, and the other enables decode a
+nonzero phase. These registers load at the same edges in both designs. The
+second group (the Booth digits and multiplicands, the carry-save products
+and the shared total) loads at every open edge. Each of its values is used
+only along a chain that starts and ends inside one window: operands, then
+product, then ``result``, with the total ahead of the operands in steps 2
+and 4. No first-group register loads from the second group at the first two
+edges of a window. ``result`` first loads at the edge that ends ``f =
+258``, after the operands and the product were loaded at the two edges
+before it, and a clear's first edges load only the copies, the weights and
+the transmit set, from the configuration and zero. An extra edge therefore
+only overwrites a value that is loaded again before it is used, and every
+first-group register and output is the same in both designs.
+
+8.3 Checks of the arguments
+---------------------------
+
+Each survivor was applied by hand to a copy of the RTL outside the
+repository, and each copy was run through the sign-off bench (``--only
+design,bench`` with its own ``--out``). All eleven runs passed on every
+copy.
+
+The four copies were also simulated beside the RTL as built, in one
+Verilator model outside the repository, from a state of zeros and with
+random stimulus at the ports. Four seeds of 2,000,000 core cycles each gave
+``reg_clk`` periods between 38 and 42 ns at random phases, 262 core resets
+and 348 register-port resets at random times, about 51,000 receive strobes,
+of which 20,786 gave a transmit strobe, and 79,380 register transfers
+(CONTROL writes with random run, adapt, steer_adapt and clear bits, STEP,
+DONOR, STEER and other writes, and reads of every address). No port output
+differed in any cycle. Inside, the gate enables of mutants 20 and 100 never
+differed, as the arguments state, while unit 0's matrix differed in 13% of
+cycles under mutant 96 and the unit gate enable in 84% under mutant 102.
+The same model saw a difference at the ports within the first 40,000
+cycles of every seed for the inverted configuration copy of section 8.4,
+and within the first frame for one inverted bit of the receive register.
+
+8.4 Earlier draws
+-----------------
+
+Earlier mutant checks left the survivors below, which the run named now
+catches. Each was applied by hand to a copy of this revision's RTL, and
+that run failed with the first mismatch given.
 
 .. list-table::
    :header-rows: 1
@@ -413,90 +566,36 @@ failed with the mismatch given.
 
    * - Mutant
      - Run
-     - Failure
+     - First mismatch
    * - ``control_registers.sv``: bit 7 of ``frames + 1`` stuck at 0
      - workload
      - FRAMES reads 0x0002 instead of 0x0082 after frame 129
    * - ``beamformer_multiplier.sv``: bit 4 of ``first & third`` stuck at
        0 in unit 2, real part, level 1, group 3
      - saturation
-     - ``M(2, 3)`` one LSB low in the first read-out, so ``tx_2`` of its
-       fourth frame is one LSB off in I and Q
+     - ``tx_2`` one LSB off in I and Q in the fourth frame of the first
+       read-out, from ``M(2, 3)``
    * - ``beamformer_unit.sv``: unit 0's ``steer_copy_i`` loaded at every
        edge of the unit's clock
      - config_boundary
      - the STEER write applied at ``f = 263`` of the older frame reaches
        its step 5, and ``tx_0`` of the next frame differs
+   * - ``frame_sequencer.sv``: ``configuration_copy`` inverted
+     - host_clear
+     - every ``tx_t`` off in I and Q in the frame in which adapt is set
+       again
 
-8.2 Unanswered mutants
-----------------------
-
-The four survivors below change no output under any input, so no
-stimulus can answer them. Each was also applied by hand and passed every
-run. The reasoning follows, with ``f`` the frame cycle of the frame in
-question. A register behind a clock gate loads only at edges where the
-gate's enable was high in the cycle before.
-
-**Lane 2's multiply_valid resets to 1** (``mac_lane.sv``). The register
-only feeds the lane's gate enable. With the fault it is 1 in reset cycles,
-where ``!core_rst_n`` already opens the gate, and in the first cycle out
-of reset, since the first edge out of reset loads ``update_valid``, which
-is 0. In that first cycle ``clear_running`` is 1, because every reset edge
-sets it, so ``store_clear`` opens the gate anyway. The enable is the same
-in every cycle.
-
-**configuration_copy inverted** (``frame_sequencer.sv``). The strobe loads
-the lanes' ``adapt_frame`` and the error unit's ``step_frame``, and is a
-term of the error unit's gate enable. With the fault the copies load at
-every open edge except the one in ``f = -1``, and the error unit's gate
-opens in almost every cycle.
-
-* ``adapt_frame`` is used only in the U stages, ``f = 0`` to 255. When
-  this survivor was found, every CONTROL write waited for an idle core, so
-  the adapt bit was constant through a frame and both copies were equal in
-  every U stage. Since DR-19, a CONTROL write that changes only adapt is
-  applied in ``f = -2`` of the next frame, which is ``f = 254`` of the
-  running one under back-to-back frames, so the copies can differ in that
-  frame's last U stages, and host_clear makes such a write. Whether the
-  mutant is now caught is not known, because the mutation check has not
-  been run on the RTL with DR-19.
-* ``step_frame`` is used only when ``step_error`` takes it in ``f = 254``.
-  With the fault it then holds the step of ``f = 253``, and as built the
-  step of ``f = -1``. A STEP write is applied only while the core is not
-  busy or in a frame's ``f = -2``, and no other frame's ``f = -2`` falls
-  in ``f = -1`` to 252, because the next strobe is accepted at ``f = 253``
-  at the earliest. The two values are equal.
-* The extra edges of the error unit come in cycles in which
-  ``sum_active``, ``update_rotate``, ``error_load``, ``error_valid`` and
-  ``clear_start`` are all 0. The scaled-error ring then holds,
-  ``error_valid`` reloads 0, ``error_i``, ``error_q`` and ``step_error``
-  keep their values, and ``error_element`` is read only with
-  ``error_valid``. The accumulator ring turns, but each element restarts
-  from the preload in its first slot, so its contents outside the S
-  window are never used.
-
-**sum_active dropped from the error unit's gate enable**
-(``error_unit.sv``). ``sum_active`` is ``update_valid`` two cycles late.
-In a cycle with ``sum_active`` high, either ``update_valid`` is high, or
-the slot in U two cycles before was 254 or 255 and ``error_load`` is high
-for the E stage of slot 253 or 254. Both are terms of ``update_rotate``,
-which stays in the enable, so the enable is unchanged.
-
-**update_start dropped from the clear of transmit_window**
-(``beamformer.sv``). The window then stays set from a frame's first error
-until a core reset. It only feeds the gate enable of the four beamformer
-units, whose clocks then run in every cycle. The units' registers with an
-enable (``error_own``, the donor and steering copies, ``result``,
-``candidate``, ``matrix``, ``transmit``, ``weight``) load only when it is
-high, which is only in ``f = 256`` to 306 of a frame, in the first eight
-cycles of a clear pass or in reset, where the gate as built is open too.
-The other registers (Booth digits, multiplicands, the carry-save product
-and the beamformer's shared total) load at every open edge, but are read
-only by the result register two edges after the operands are taken, and
-by steps 2 and 4 one edge after the total. Those edges fall inside the
-same unbroken window (``f = 256`` to 306, or the clear's eight cycles), in
-which the gate as built is open, so the extra loads outside it are
-overwritten before they are used.
+The inverted ``configuration_copy`` loads the lanes' copy of adapt in every
+cycle but ``f = -1``, so when a CONTROL write that changes only adapt is
+applied in ``f = -2``, the frame's slot 0 still uses the old bit. In lane
+0, slot 0 updates tap 15 of filter (0, 0) with the sign of ``x_0[n-17]``,
+which is zero in the first 17 frames after a clear. host_clear therefore
+sets adapt again at the boundary of its 20th frame after the clear (frame
+19), and asserts on the model that the reference and the scaled error of
+that update are nonzero. The step copy that the same strobe loads is handed
+to E in ``f = 254`` and, with the fault, holds the step of ``f = 253``,
+which equals the copy of ``f = -1``, because a STEP write is applied only
+while the core is idle or in some frame's ``f = -2``.
 
 9 Running
 =========

@@ -539,7 +539,7 @@ def host_clear(notes):
     traffic = Traffic(seed=5)
 
     start = 600
-    strobes = traffic.frames(start, 24)
+    strobes = traffic.frames(start, 32)
 
     # The clear waits for frame 3's tail. Strobes meet it at f = 253, in the
     # tail, in the cycle it is applied (f = 320) and in its pass.
@@ -572,6 +572,12 @@ def host_clear(notes):
     steer_off = host.write(CONTROL, RUN, at=frame_cycle(strobes[18], 100))
     status_running = host.read(STATUS, at=frame_cycle(strobes[20], 100))
 
+    # adapt set again at a boundary. Slot 0 of the new frame updates tap 15
+    # of filter (0, 0) with the sign of the transmit sample 17 frames back,
+    # so only a frame at least 17 frames after the clear shows whether the
+    # copy of adapt is taken in f = -1.
+    adapt_on = host.write(CONTROL, RUN | ADAPT, at=frame_cycle(strobes[27], 100))
+
     # The strobes stop after the last frame. A STEP write waits for a
     # boundary that never comes and is applied when the tail has drained.
     status_late = host.read(STATUS, at=frame_cycle(strobes[-1], 100))
@@ -603,6 +609,15 @@ def host_clear(notes):
     expect([by_start[strobe].steer_adapt for strobe in strobes[16:20]] == [1, 1, 0, 0],
            "steer_adapt changed in the wrong weight update")
     expect_value(status_running, BUSY | READY)
+
+    boundary = frame_cycle(strobes[28], -2)
+    expect(boundary < 3 * adapt_on.acknowledged < boundary + 15, "the adapt write was not applied at the boundary")
+    expect([by_start[strobe].adapt for strobe in strobes[26:30]] == [0, 0, 1, 1], "adapt set in the wrong frame")
+    frame = by_start[strobes[28]]
+    since_clear = {older.index: older for older in model.frame_log if older.start > strobes[5]}
+    sign_frame = since_clear.get(frame.index - 17)
+    expect(sign_frame is not None and all(sign_frame.transmit[0]), "no reference sign for tap 15 of filter (0, 0)")
+    expect(all(since_clear[frame.index - 1].scaled[0]), "no scaled error for filter (0, 0)")
 
     tail_end = frame_cycle(strobes[-1], 320)
     expect(tail_end < 3 * step_late.acknowledged < tail_end + 15, "the STEP write was not applied as the tail ended")
