@@ -13,27 +13,28 @@ four MAC lanes and eight sky130_sram_1kbyte_1rw1r_32x256_8 macros.
 ## Status
 
 The RTL is complete at full size (four lanes, eight SRAMs) and passes the
-testbench against the reference model in every cycle. The flow runs through
-detailed placement on a designed floorplan. The clock tree, routing, GDS and
-the full sign-off run are not done yet, so the design is **not signed off**.
-No run of `signoff run` without `--only` or `--early` has been made. The
-back-end scripts (`flow/cts.tcl`, `flow/global_route.tcl`,
-`flow/route_repair.tcl`, `flow/detail_route.tcl`, `flow/finish.tcl`,
-`flow/gds.py`, `flow/views.tcl`, with their rules in `flow/backend.mk`) are
-under development: they have run through clock tree and global routing on a
-copy of the placed database (runs/cts_clock_balance.rst,
-runs/global_route_repair.rst), are not yet included from the Makefile, and
-have not produced a routed GDS.
+testbench against the reference model in every cycle of all eleven runs.
+**The RTL is frozen at commit 2829112.** After freeze, an RTL change needs a
+reason from a report, a design review row or a failing test, written in its
+commit. The outline was fixed at freeze from the frozen netlist: die
+2,718.75 x 1,706.72 um, core 2,698.36 x 1,683.68 um at (10.12, 10.88) um,
+from a measured starting utilization of 45.09% (runs/r05_rtl_freeze_outline.rst,
+specification section 11.1).
 
-`LANES` is set to 4. The first synthesis gave 63,946 cells with four lanes
-(runs/r02_synthesis_adders.rst), against the planned 37,000. Three lanes
-would remove about 5,900 cells, which comes nearer to the estimate, but it
-would also cut the filters from 64 to 48 taps and the macros from eight to
-six, which the statement of work fixes. The cell count is an estimate, so
-the function was kept and the miss is recorded here. The beamformer, at
-about 25,000 cells at synthesis against the plan's 12,500, is most of the
-difference: the transmit deadline of the plan's section 5 needs four full
-complex multiply-accumulate units.
+The flow runs through detailed placement in CI. The back-end stages (clock
+tree, global and detailed routing, GDS and hand-off views) are being brought
+up on the frozen netlist, and no full `signoff run` has completed yet, so
+the design is **not signed off**.
+
+`LANES` is set to 4. Synthesis gives 64,730 cells and eight SRAMs with four
+lanes (runs/r05), against the planned 37,000. Three lanes would remove about
+5,900 cells, which comes nearer to the estimate, but it would also cut the
+filters from 64 to 48 taps and the macros from eight to six, which the
+statement of work fixes. The cell count is an estimate, so the function was
+kept and the miss is recorded here. The beamformer, at about 25,000 cells at
+synthesis against the plan's 12,500, is most of the difference: the transmit
+deadline of the plan's section 5 needs four full complex multiply-accumulate
+units.
 
 ## Targets and results
 
@@ -42,25 +43,24 @@ measured so far. Each figure names the run and the commit it came from.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 13.333 ns, slack >= 0 at sign-off | +0.029 ns WNS, TNS 0, after placement (flow, ideal clock, placement parasitics; the bar after placement is -0.67 ns, 5% of the period) | runs/r03_placement_fences.rst, flow of commit 942a9fe |
-| hold at ff | slack >= 0 | +0.166 ns after placement (flow estimate) | r03, ab10805 |
-| throughput | one transmit set per 256 cycles | 256 (bench `frame_cycles`, workload) | `make bench`, commit 1fccd9e |
-| receive to transmit latency | at most 270 cycles | 267 in every run (bench `latency_cycles`) | `make bench`, 1fccd9e |
-| bench against the model | every transmit and register sample | 10 of 10 runs pass | `make bench`, 1fccd9e |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `make mutants`, 1fccd9e |
-| coverage | 90% lines and branches | 474 of 474 lines, 195 of 195 branches | `signoff --only coverage`, 1fccd9e |
-| cells | about 37,000 | 63,946 at synthesis | r02, ab10805 |
-| outline | about 1.6:1, 45% starting utilization | core 1.601:1, 45% set at floorplan, 48.3% after placement | `make check-floorplan`, ab10805 |
-| pins | samples south in the front-end order, others west | 226 sample pins in order at 9.2 um pitch; all others west | `make check-floorplan`, ab10805 |
-| scan | full scan, 8 chains, chain 7 on reg_clk | 5,238 scan flops, chains of 741 or 742 flops on clk and 47 on reg_clk; shift simulation passes | `make scan-shift`, `make check-floorplan`, ab10805 |
-| four-state | no control output unknown after reset | none unknown | `make four-state`, 9777761 |
+| core clock, setup at ss_100C_1v60 | 13.333 ns, slack >= 0 at sign-off | not yet measured on the frozen netlist | |
+| hold at ff | slack >= 0 | not yet measured on the frozen netlist | |
+| throughput | one transmit set per 256 cycles | 256 (bench `frame_cycles`, workload) | `make bench`, commit 2829112 |
+| receive to transmit latency | at most 270 cycles | 267 in every run (bench `latency_cycles`) | `make bench`, 2829112 |
+| bench against the model | every transmit and register sample | 11 of 11 runs pass | `make bench`, 2829112 |
+| mutants | 85% of all, 70% of control | 29 of 30, 17 of 20; four survivors argued equivalent (doc/verification.rst, section 8) | `make mutants`, 75f7383 |
+| coverage | 90% lines and branches | 481 of 481 lines, 199 of 199 branches | `make signoff-ci`, 8ce530e |
+| cells | about 37,000 | 64,730 and 8 SRAMs at synthesis | runs/r05, 2829112 |
+| outline | about 1.6:1, 45% starting utilization | core 1.603:1, 45.09% measured at floorplan | runs/r05, 2829112 |
+| pins | samples south in the front-end order, others west | 226 sample pins in order; all others west | `make check-floorplan`, ab10805 |
+| scan | full scan, 8 chains, chain 7 on reg_clk | shift simulation passed on the placed netlist before freeze | `make scan-shift`, ab10805 |
+| four-state | no control output unknown after reset | none unknown (3 scenarios, 4,546 core cycles) | `make four-state`, 2829112 |
 | signals on met1 to met4 | met1 to met4 | not routed yet | |
 | static IR drop | 3% per rail | not run | |
 | DRC, LVS, equivalence, gate simulation | clean | not run (no routed layout) | |
 
-The open items stand in this table and in the closing state above; the
-sign-off configuration's pending list will be written with the first full
-run.
+The open items stand in this table and in the status above; the sign-off
+configuration's pending list will be written with the first full run.
 
 ## Layout of the repository
 
