@@ -10,3 +10,8 @@ cts_clock_balance,2026-12-20,cts,0.130,0.000,0.100,,,2216228,placement of 03:51 
 global_route_repair,2026-12-20,global_route,-2.713,-927.651,-0.192,0,,2216228,before repair; finish_shift fan-out in the beamformer and the read-data crossing
 global_route_repair,2026-12-20,global_route,-0.168,-2.972,0.047,0,,2244885,after repair in its own session; 5219 diodes; 149 slew and fanout violators left
 r05_rtl_freeze_outline,2026-12-20,floorplan,,,,,,2048413,outline fixed at RTL freeze; die 2718.75 x 1706.72 um; starting utilization 45.09%
+r06_frozen_route,2026-12-20,place,0.008,0.000,,,,,frozen netlist placed; 73873 cells
+r06_frozen_route,2026-12-20,cts,0.105,0.000,0.100,,,,425 hold buffers; 59 delay cells balance gates and SRAM pins
+r06_frozen_route,2026-12-20,global_route,-0.759,-309.525,0.000,0,,,before repair; 34.7% usage; 14 extra iterations
+r06_frozen_route,2026-12-20,global_route,0.004,0.000,0.080,0,,,after repair; 373 buffers; 4158 diodes; 0 antenna nets
+r06_frozen_route,2026-12-20,detail_route,,,,,54834,,stopped in iteration 3 (46001 at its midpoint); met1 shorts
