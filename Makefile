@@ -49,6 +49,12 @@ signoff-ci:
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/backend.mk
+
+# The whole flow to GDS and the hand-off views, then every sign-off check
+signoff:
+	$(MAKE) flow views
+	signoff run $(CONFIG) --out build/signoff_full -j 8
 
 # ----------------------------------------------------------------------
 # Continuous integration

@@ -2,6 +2,10 @@
 # backend.mk  Make rules for the back-end stages of zaurak_ics
 # ============================================================================
 
+# The Makefile includes this file, and a make run may also name it with -f
+ifndef FLOW_BACKEND_MK
+FLOW_BACKEND_MK := 1
+
 PYTHON_EXE    ?= python3
 FLOW_GDS_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
                  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
@@ -81,3 +85,5 @@ $(FLOW_HANDOFF)/zaurak_ics.sdc: $(FLOW_DIR)/6_final.odb
 # Everything to the layout
 # ----------------------------------------------------------------------------
 flow: gds
+
+endif

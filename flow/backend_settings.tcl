@@ -18,8 +18,11 @@ set clock_ports        {clk reg_clk}
 set clock_port_buffer  sky130_fd_sc_hd__clkbuf_16
 
 # Typical clock-pin slew is held to 150 ps at sign-off, and the slow corner
-# runs about 1.6 times the typical
+# runs about 1.6 times the typical. Clock pins over the lower sink limit
+# get a local buffer, which leaves room for the routed wires.
 set clock_max_slew     0.24
+set clock_sink_slew    0.20
+set clock_sink_buffer  sky130_fd_sc_hd__clkbuf_8
 
 # Repair after the tree: setup at the slow corner, hold at the fast one
 set cts_setup_margin   0.10
@@ -29,7 +32,9 @@ set hold_max_buffer_percent 30
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
-set route_setup_margin 0.05
+# Extracted setup came out 0.15 ns below the global-route estimate on the
+# lane multipliers, so repair aims that much higher
+set route_setup_margin 0.20
 set route_hold_margin  0.08
 set diode_cell         sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
@@ -40,6 +45,13 @@ set antenna_margin     30
 # ----------------------------------------------------------------------------
 set route_end_iteration 64
 set antenna_route_rounds 3
+
+# A first pass to a dirty layout may stop the router early, with no antenna
+# rounds. The sign-off's layout checks then count what is left.
+if {[info exists ::env(FLOW_ROUTE_ITERATIONS)]} {
+  set route_end_iteration $::env(FLOW_ROUTE_ITERATIONS)
+  set antenna_route_rounds 0
+}
 
 # ----------------------------------------------------------------------------
 # Finishing

@@ -46,6 +46,40 @@ foreach port $clock_ports {
 repair_clock_nets
 
 # ----------------------------------------------------------------------------
+# Local buffers at slow clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder hangs a few registers and most SRAM clock pins straight
+# on its upper branches, which run up to a millimetre, so their edges came
+# to about 0.35 ns at the typical corner. Each clock pin over the limit gets
+# a clock buffer of its own beside it, ahead of the balance below.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set clock_pins [all_registers -clock_pins]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    foreach pin $sram_clock_pins {
+      lappend clock_pins [get_pins "[$inst getName]/$pin"]
+    }
+  }
+}
+set slow_pins {}
+foreach pin $clock_pins {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $clock_sink_slew} {
+    lappend slow_pins $pin
+  }
+}
+foreach pin $slow_pins {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  insert_buffer -buffer_cell $clock_sink_buffer -load_pins $pin -location [list $x $y] \
+    -buffer_name clock_local -net_name clock_local
+}
+puts "cts: [llength $slow_pins] of [llength $clock_pins] clock pins over $clock_sink_slew ns buffered locally"
+
+# ----------------------------------------------------------------------------
 # Balance of the gated branches and the SRAMs
 # ----------------------------------------------------------------------------
 

@@ -42,7 +42,7 @@ endef
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: flow-force setup synth floorplan scan pdn global_place place check-floorplan congestion flow-image early flow-ci
+.PHONY: flow-force setup synth floorplan scan pdn global_place place check-floorplan congestion flow-image routed-image early flow-ci
 
 setup: $(FLOW_DIR)/0_setup.done
 $(FLOW_DIR)/0_setup.done: $(FLOW_DIR)/stamps/setup.md5
@@ -96,6 +96,10 @@ congestion: $(FLOW_DIR)/3_2_place.odb
 flow-image: $(FLOW_DIR)/3_2_place.odb
 	QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/image.tcl > $(FLOW_DIR)/logs/3_3_image.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/3_3_image.log; exit 1; }
 	convert $(FLOW_DIR)/reports/placed.png -colors 96 PNG8:runs/placed.png
+
+routed-image: $(FLOW_DIR)/6_final.odb
+	QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/routed_image.tcl > $(FLOW_DIR)/logs/6_image.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_image.log; exit 1; }
+	convert $(FLOW_DIR)/reports/routed.png -colors 96 PNG8:runs/routed.png
 
 # CI: the flow through placement, whose stages stop on an unconstrained
 # endpoint, a constraint that names nothing, an illegal store or an open

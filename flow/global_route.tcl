@@ -13,12 +13,14 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Overflow left by a global route, from the router's own summary
+# Overflow left by a global route, from the last of the router's summaries,
+# since a route that overflows first prints one before its extra iterations
 proc route_overflow {text} {
-  if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $text -> overflow]} {
+  set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $text]
+  if {![llength $totals]} {
     error "global_route: no total line in the congestion summary"
   }
-  return $overflow
+  return [lindex $totals end]
 }
 
 # ----------------------------------------------------------------------------
