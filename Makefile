@@ -52,9 +52,15 @@ include flow/checks.mk
 include flow/backend.mk
 
 # The whole flow to GDS and the hand-off views, then every sign-off check
+# and the project's own checks on the final netlist and database, each run
+# even when an earlier one fails
 signoff:
 	$(MAKE) flow views
-	signoff run $(CONFIG) --out build/signoff_full -j 8
+	@status=0; \
+	signoff run $(CONFIG) --out build/signoff_full -j 8 || status=1; \
+	$(MAKE) checks SCAN_NETLIST=build/flow/6_final.v BENCH_RUN=build/signoff_full || status=1; \
+	$(MAKE) check-floorplan FLOW_CHECK_DB=build/flow/6_final.odb || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------
 # Continuous integration

@@ -8,7 +8,7 @@ with constrained minimum-variance weights that keep unit gain toward the donor,
 and steers the result onto four transmit elements. It is built in sky130hd with
 four MAC lanes and eight sky130_sram_1kbyte_1rw1r_32x256_8 macros.
 
-![placed layout](runs/placed.png)
+![routed layout, first pass](runs/routed.png)
 
 ## Status
 
@@ -21,10 +21,16 @@ commit. The outline was fixed at freeze from the frozen netlist: die
 from a measured starting utilization of 45.09% (runs/r05_rtl_freeze_outline.rst,
 specification section 11.1).
 
-The flow runs through detailed placement in CI. The back-end stages (clock
-tree, global and detailed routing, GDS and hand-off views) are being brought
-up on the frozen netlist, and no full `signoff run` has completed yet, so
-the design is **not signed off**.
+`make flow` carries the design through clock tree, routing, fill and GDS,
+and `make views` writes the hand-off views (GDS, LEF, Liberty and SPEF at
+three corners, netlist, SDC). The first layout was made with the detailed
+router stopped after its fourth iteration, because it had not converged in
+the time available (runs/r06_frozen_route.rst). The first full `signoff run`
+on that layout passed the function, logic, power, IR and constraint groups
+and failed routing, LVS, antenna, DRC, slack, electrical and clocks, each
+listed with its figure in `signoff/pending` (runs/r07_first_signoff.rst).
+The design is **not signed off**. A converged detailed route is the next
+step.
 
 `LANES` is set to 4. Synthesis gives 64,730 cells and eight SRAMs with four
 lanes (runs/r05), against the planned 37,000. Three lanes would remove about
@@ -43,24 +49,24 @@ measured so far. Each figure names the run and the commit it came from.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 13.333 ns, slack >= 0 at sign-off | not yet measured on the frozen netlist | |
-| hold at ff | slack >= 0 | not yet measured on the frozen netlist | |
-| throughput | one transmit set per 256 cycles | 256 (bench `frame_cycles`, workload) | `make bench`, commit 2829112 |
-| receive to transmit latency | at most 270 cycles | 267 in every run (bench `latency_cycles`) | `make bench`, 2829112 |
-| bench against the model | every transmit and register sample | 11 of 11 runs pass | `make bench`, 2829112 |
+| core clock, setup at ss_100C_1v60 | 13.333 ns, slack >= 0 at sign-off | -0.151 ns, 75 endpoints, on the unfinished route's extracted parasitics; +0.004 ns after repair at global route | runs/r07, runs/r06, commit 9c75722 |
+| hold at ff and ss | slack >= 0 | met in both modes at every corner (sign-off) | runs/r07, 9c75722 |
+| throughput | one transmit set per 256 cycles | 256 (bench `frame_cycles`, workload) | `make bench`, 2829112 |
+| receive to transmit latency | at most 270 cycles | 267 in every run (bench `latency_cycles`) | `make bench-figures`, 2829112 |
+| bench against the model | every transmit and register sample | 11 of 11 runs pass, on the RTL and on both netlists (gatesim) | runs/r07, 9c75722 |
 | mutants | 85% of all, 70% of control | 29 of 30, 17 of 20; four survivors argued equivalent (doc/verification.rst, section 8) | `make mutants`, 75f7383 |
 | coverage | 90% lines and branches | 481 of 481 lines, 199 of 199 branches | `make signoff-ci`, 8ce530e |
 | cells | about 37,000 | 64,730 and 8 SRAMs at synthesis | runs/r05, 2829112 |
-| outline | about 1.6:1, 45% starting utilization | core 1.603:1, 45.09% measured at floorplan | runs/r05, 2829112 |
-| pins | samples south in the front-end order, others west | 226 sample pins in order; all others west | `make check-floorplan`, ab10805 |
-| scan | full scan, 8 chains, chain 7 on reg_clk | shift simulation passed on the placed netlist before freeze | `make scan-shift`, ab10805 |
+| outline | about 1.6:1, 45% starting utilization | core 1.603:1, 45.09% measured at floorplan, 49.4% in the final database | runs/r05, runs/r07 |
+| pins | samples south in the front-end order, others west | 226 sample pins in order; all others west (floorplan check on the final database) | runs/r07, 9c75722 |
+| scan | full scan, 8 chains, chain 7 on reg_clk | 5,377 scan flops; shift simulation passes on the final netlist | `make scan-shift`, runs/r07 |
 | four-state | no control output unknown after reset | none unknown (3 scenarios, 4,546 core cycles) | `make four-state`, 2829112 |
-| signals on met1 to met4 | met1 to met4 | not routed yet | |
-| static IR drop | 3% per rail | not run | |
-| DRC, LVS, equivalence, gate simulation | clean | not run (no routed layout) | |
+| signals on met1 to met4 | met1 to met4 | no signal wire on met5 in the final database | runs/r07 |
+| static IR drop | 3% per rail | 0.40% on VPWR, 0.42% on VGND, fed at the met5 strap ends | runs/r07 |
+| DRC, LVS, antennas | clean | not met: 15,630 router markers, 846 LVS shorts, 169 antenna nets on the unfinished route | runs/r07, `signoff/pending` |
+| equivalence, gate simulation | pass | pass (final netlist against the synthesized one and the RTL) | runs/r07 |
 
-The open items stand in this table and in the status above; the sign-off
-configuration's pending list will be written with the first full run.
+Every miss of the sign-off run stands in `signoff/pending` with its figure.
 
 ## Layout of the repository
 
@@ -94,6 +100,10 @@ counts as signed off.
 | `make cases` | regenerates `tests/cases/` from the model and the scenarios |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | the flow through detailed placement |
+| `make flow` | the flow to the routed, filled GDS |
+| `make views` | the hand-off views under `build/flow/handoff` |
+| `make checks` | the project's own four-state, scan shift and bench-figure checks |
+| `make signoff` | the flow, the views and the full `signoff run` |
 
 `make test` runs the model's tests, checks that the committed cases are what the
 model gives, runs `signoff run --only lock,design,bench,mutants,coverage`, then
