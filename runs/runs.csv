@@ -15,3 +15,8 @@ r06_frozen_route,2026-12-20,cts,0.105,0.000,0.100,,,,425 hold buffers; 59 delay 
 r06_frozen_route,2026-12-20,global_route,-0.759,-309.525,0.000,0,,,before repair; 34.7% usage; 14 extra iterations
 r06_frozen_route,2026-12-20,global_route,0.004,0.000,0.080,0,,,after repair; 373 buffers; 4158 diodes; 0 antenna nets
 r06_frozen_route,2026-12-20,detail_route,,,,,54834,,stopped in iteration 3 (46001 at its midpoint); met1 shorts
+cts_local_clock_buffers,2026-12-20,cts,0.130,0.000,0.100,,,2216228,netlist before freeze; stock tree and hand balance; 29 clock pins over 150 ps at tt; worst 0.354 ns
+cts_local_clock_buffers,2026-12-20,cts,0.002,0.000,0.100,,,2217805,52 clock pins buffered locally; none over 150 ps at tt; worst 0.115 ns; 380 hold buffers
+cts_local_clock_buffers,2026-12-20,global_route,-0.120,-0.520,0.075,0,,2236261,after repair with the local buffers; none over 150 ps at tt on the routed estimate; 54 slew pins over 0.75 ns
+route_repair_slew_drivers,2026-12-20,global_route,0.012,0.000,0.081,0,,2236854,copy of the same routes; drivers sized up in three passes; setup margin 0.20 ns; no slew pins over 0.75 ns
+r07_first_signoff,2026-12-20,signoff,-0.151,-4.782,0.060,0,4366,670679,first full sign-off on the capped route; 22 groups pass; routing lvs antenna drc slack clocks electrical fail

@@ -28,7 +28,9 @@ router stopped after its fourth iteration, because it had not converged in
 the time available (runs/r06_frozen_route.rst). The first full `signoff run`
 on that layout passed the function, logic, power, IR and constraint groups
 and failed routing, LVS, antenna, DRC, slack, electrical and clocks, each
-listed with its figure in `signoff/pending` (runs/r07_first_signoff.rst).
+listed with its figure in `signoff/pending` (runs/r07_first_signoff.rst,
+`SIGNOFF FAIL` with 22 groups passed; the pending list was written after
+the run, which has not been repeated with it).
 The design is **not signed off**. A converged detailed route is the next
 step.
 
@@ -63,7 +65,8 @@ measured so far. Each figure names the run and the commit it came from.
 | four-state | no control output unknown after reset | none unknown (3 scenarios, 4,546 core cycles) | `make four-state`, 2829112 |
 | signals on met1 to met4 | met1 to met4 | no signal wire on met5 in the final database | runs/r07 |
 | static IR drop | 3% per rail | 0.40% on VPWR, 0.42% on VGND, fed at the met5 strap ends | runs/r07 |
-| DRC, LVS, antennas | clean | not met: 15,630 router markers, 846 LVS shorts, 169 antenna nets on the unfinished route | runs/r07, `signoff/pending` |
+| DRC, LVS, antennas | clean | not met on the unfinished route: 4,366 DRC violations (all wiring rules), 846 LVS shorts, 169 antenna nets | runs/r07, `signoff/pending` |
+| power at the check | about 112 mW estimated (specification section 12.2) | 136.8 mW on the workload: SRAMs 87.3, logic and clock 49.5 (estimate, typical-only SRAM model) | runs/r07 |
 | equivalence, gate simulation | pass | pass (final netlist against the synthesized one and the RTL) | runs/r07 |
 
 Every miss of the sign-off run stands in `signoff/pending` with its figure.
