@@ -51,16 +51,16 @@ measured so far. Each figure names the run and the commit it came from.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 13.333 ns, slack >= 0 at sign-off | -0.151 ns, 75 endpoints, on the unfinished route's extracted parasitics; +0.004 ns after repair at global route | runs/r07, runs/r06, commit 9c75722 |
-| hold at ff and ss | slack >= 0 | met in both modes at every corner (sign-off) | runs/r07, 9c75722 |
+| core clock, setup at ss_100C_1v60 | 13.333 ns, slack >= 0 at sign-off | -0.151 ns, 75 endpoints, on the unfinished route's extracted parasitics; +0.004 ns after repair at global route | runs/r07 and r06, RTL 2829112 |
+| hold at ff and ss | slack >= 0 | met in both modes at every corner (sign-off) | runs/r07, RTL 2829112 |
 | throughput | one transmit set per 256 cycles | 256 (bench `frame_cycles`, workload) | `make bench`, 2829112 |
 | receive to transmit latency | at most 270 cycles | 267 in every run (bench `latency_cycles`) | `make bench-figures`, 2829112 |
-| bench against the model | every transmit and register sample | 11 of 11 runs pass, on the RTL and on both netlists (gatesim) | runs/r07, 9c75722 |
+| bench against the model | every transmit and register sample | 11 of 11 runs pass, on the RTL and on both netlists (gatesim) | runs/r07, RTL 2829112 |
 | mutants | 85% of all, 70% of control | 29 of 30, 17 of 20; four survivors argued equivalent (doc/verification.rst, section 8) | `make mutants`, 75f7383 |
 | coverage | 90% lines and branches | 481 of 481 lines, 199 of 199 branches | `make signoff-ci`, 8ce530e |
 | cells | about 37,000 | 64,730 and 8 SRAMs at synthesis | runs/r05, 2829112 |
 | outline | about 1.6:1, 45% starting utilization | core 1.603:1, 45.09% measured at floorplan, 49.4% in the final database | runs/r05, runs/r07 |
-| pins | samples south in the front-end order, others west | 226 sample pins in order; all others west (floorplan check on the final database) | runs/r07, 9c75722 |
+| pins | samples south in the front-end order, others west | 226 sample pins in order; all others west (floorplan check on the final database) | runs/r07, RTL 2829112 |
 | scan | full scan, 8 chains, chain 7 on reg_clk | 5,377 scan flops; shift simulation passes on the final netlist | `make scan-shift`, runs/r07 |
 | four-state | no control output unknown after reset | none unknown (3 scenarios, 4,546 core cycles) | `make four-state`, 2829112 |
 | signals on met1 to met4 | met1 to met4 | no signal wire on met5 in the final database | runs/r07 |
