@@ -88,10 +88,18 @@ fill 50 to 59% of each 100 um square of the band (the lane columns 20 to
 adjustment at global route and fewer diodes ahead of the router, and is
 judged at the router's first two iterations.
 
+A trial run of the same scripts on the netlist from before freeze, with
+the router not capped, shows the same trend further on. Its counts after
+eight iterations were 97,941, 78,506, 71,950, 34,596, 19,990, 14,596,
+11,549 and 10,043, falling by about 15% an iteration at the end, so the
+router alone would need many more hours on this placement. That supports
+moving demand off met1 ahead of the router rather than waiting for it.
+
 So that the sign-off could judge the whole level, a first dirty layout was
 made with the router stopped after its third iteration
-(``FLOW_ROUTE_ITERATIONS=3``) and no antenna rounds. Its figures are in
-the sign-off record.
+(``FLOW_ROUTE_ITERATIONS=3``) and no antenna rounds. It left 19,146
+violations by the router's count and 15,630 markers in its report, and its
+figures are in the sign-off record (r07).
 
 4 Not checked
 =============
