@@ -57,28 +57,33 @@ then the cells are legalized with the incremental route around them. Clock
 cells are left to the tree step.
 
 The figures on global-route parasitics are below, with setup at the slow
-corner and hold at the fast one. The sizing ran once, on a copy of the same
-routed database in a session with four threads.
+corner and hold at the fast one. Both columns with sizing ran on copies of
+the same routed database in sessions with four threads, the last one with
+the script as it now stands.
 
-=============================== ============= =============
-Figure                          Without       With sizing
-=============================== ============= =============
-pins over 0.75 ns after repair  54            2
-drivers sized up                0             17
-WNS after repair                -0.120 ns     -0.120 ns
-TNS after repair                -0.52 ns      -0.52 ns
-worst hold                      +0.075 ns     +0.075 ns
-antenna nets after the diodes   0             0
-=============================== ============= =============
+=============================== ========== ========== ===============
+Figure                          Without    One pass   Three passes,
+                                                      margin 0.20 ns
+=============================== ========== ========== ===============
+pins over 0.75 ns after repair  54         2          0
+drivers sized up                0          17         19
+WNS after repair                -0.120 ns  -0.120 ns  +0.012 ns
+TNS after repair                -0.52 ns   -0.52 ns   0
+worst hold                      +0.075 ns  +0.075 ns  +0.081 ns
+diodes                          3,920      3,934      3,938
+antenna nets after the diodes   0          0          0
+runtime of the stage            7 min      8 min      9 min
+=============================== ========== ========== ===============
 
-The two pins left are one net at 0.75 ns after a single pass, so the
-script now repeats the sizing up to three times. The setup margin of the repair was raised from 0.05 to 0.20 ns,
-since the sign-off extraction of the frozen netlist's layout read 0.15 ns
-below the global-route estimate on a lane multiplier path.
+The setup margin of the repair was raised from 0.05 to 0.20 ns, since the
+sign-off extraction of the frozen netlist's layout read 0.15 ns below the
+global-route estimate on a lane multiplier path. With it the repair closed
+setup on the estimate, which it had not done at 0.05 ns.
 
 4 Not checked
 =============
 
 The diodes come after the sizing and add load, so a few nets can pass the
 limit again. Their slew is judged on extracted parasitics at sign-off. The
-higher setup margin has not yet been run through a whole route repair.
+database of the last column was not routed in detail, so its extracted
+figures are not known.
