@@ -101,6 +101,16 @@ hold, against -0.059 ns, -0.18 ns and +0.064 ns with the stock tree. The
 worst paths are the beamformer's shared ``round_position`` and
 ``finish_shift`` registers of the netlist from before freeze.
 
+The frozen netlist was taken through the same steps on a copy of its
+placement, with four threads. There 51 of 5,409 clock pins were buffered,
+the repair after the tree left +0.103 ns of setup and +0.100 ns of hold
+with 529 hold buffers, and the route repair +0.128 ns and +0.075 ns. On its
+global-route estimate no clock pin passed 150 ps at the typical corner
+(worst 0.132 ns), and the core-clock registers arrived within 5.07 to
+5.49 ns around a mean of 5.30 ns at the slow corner. The first sign-off run
+of that netlist, with the stock tree, had 20 clock pins over the limit and
+11 port registers more than 0.5 ns from the mean.
+
 4 Not checked
 =============
 

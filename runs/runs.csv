@@ -20,3 +20,5 @@ cts_local_clock_buffers,2026-12-20,cts,0.002,0.000,0.100,,,2217805,52 clock pins
 cts_local_clock_buffers,2026-12-20,global_route,-0.120,-0.520,0.075,0,,2236261,after repair with the local buffers; none over 150 ps at tt on the routed estimate; 54 slew pins over 0.75 ns
 route_repair_slew_drivers,2026-12-20,global_route,0.012,0.000,0.081,0,,2236854,copy of the same routes; drivers sized up in three passes; setup margin 0.20 ns; no slew pins over 0.75 ns
 r07_first_signoff,2026-12-20,signoff,-0.151,-4.782,0.060,0,4366,670679,first full sign-off on the capped route; 22 groups pass; routing lvs antenna drc slack clocks electrical fail
+global_route_adjustments,2026-12-20,global_route,,,,13952,,,frozen netlist; adjustments 0.6 0.45 0.2 0.15; 51.9% usage after 50 extra iterations and 61 min; not kept
+cts_local_clock_buffers,2026-12-20,global_route,0.128,0.000,0.075,0,,,frozen netlist on a copy of its placement; 51 clock pins buffered locally; worst clock pin 0.132 ns at tt; registers within 5.07 to 5.49 ns at ss

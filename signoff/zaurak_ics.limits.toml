@@ -3,8 +3,9 @@
 kind = "block"
 kit  = "sky130hd"
 
-# Planned size is about 37,000 cells. This is a ceiling at twice that,
-# because synthesis settings alone move the count by half.
+# The statement of work estimates about 37,000 cells. This is a ceiling at
+# twice that, because synthesis settings alone move the count by half. The
+# first synthesis at four lanes gave 64,730 cells, which stays below it.
 cells = 74000
 
 # ----------------------------------------------------------------------
@@ -122,3 +123,10 @@ max    = 256
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 270
+
+# Outline fixed at RTL freeze: die 2,718.75 x 1,706.72 um (core 2,698.36 x
+# 1,683.68 um), from 45% starting utilization at about 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min    = 4639000
+max    = 4641000
