@@ -50,6 +50,7 @@ signoff-ci:
 include flow/flow.mk
 include flow/checks.mk
 include flow/backend.mk
+include eco/eco.mk
 
 # The whole flow to GDS and the hand-off views, then every sign-off check
 # and the project's own checks on the final netlist and database, each run

@@ -2,6 +2,8 @@
 # base.toml  Base revision files, without the clamp
 # ============================================================================
 
+design = "design.json"
+
 [files]
 synth = "build/flow/1_synth.v"
 odb   = "build/flow/6_final.odb"

@@ -4,7 +4,6 @@
 
 include = ["signoff/zaurak_ics.limits.toml", "signoff/$revision.toml"]
 name    = "zaurak_ics-$revision"
-design  = "design.json"
 
 [vars]
 revision = "base"

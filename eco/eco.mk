@@ -1,0 +1,66 @@
+# ============================================================================
+# eco.mk  Clamped revision: patched RTL, cases and function sign-off
+# ============================================================================
+
+ECO_DIR     ?= build/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCH   := eco/clamp.patch
+ECO_RTL     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+ECO_CONFIG  := signoff/zaurak_ics.toml -D revision=clamp
+ECO_CASES   := tests/cases_clamp
+
+.PHONY: eco-rtl eco-lint eco-cases eco-check-cases eco-bench eco-function
+
+# ----------------------------------------------------------------------------
+# Patched RTL
+# ----------------------------------------------------------------------------
+
+# The copy is remade from the committed base and the patch, and a hunk that
+# needs fuzz to apply stops the build
+eco-rtl: $(ECO_SRC)/patched.done
+$(ECO_SRC)/patched.done: $(ECO_PATCH) $(wildcard rtl/*.sv)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl $(ECO_SRC)/rtl
+	patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+
+# Elaboration with the bench (Icarus, kit cell models) and with Yosys
+# read_slang, as synthesis reads it
+ECO_KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+ECO_KIT_LIB     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+ECO_SRAM_LIB    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+eco-lint: $(ECO_SRC)/patched.done
+	@mkdir -p $(ECO_DIR)/lint
+	iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s zaurak_ics_tb -o $(ECO_DIR)/lint/bench.vvp \
+	  -l $(ECO_KIT_VERILOG)/primitives.v -l $(ECO_KIT_VERILOG)/sky130_fd_sc_hd.v \
+	  tests/own/sram_standin.sv $(ECO_RTL) tb/zaurak_ics_tb.sv > $(ECO_DIR)/lint/iverilog.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/lint/iverilog.log; exit 1; }
+	yosys -q -l $(ECO_DIR)/lint/yosys.log \
+	  -p "read_liberty -lib $(ECO_KIT_LIB)" -p "read_liberty -lib $(ECO_SRAM_LIB)" \
+	  -p "read_slang --top zaurak_ics -D SYNTHESIS --ignore-assertions --keep-hierarchy $(ECO_RTL)" \
+	  -p "hierarchy -check -top zaurak_ics" -p "proc" -p "check -assert" > /dev/null \
+	  || { tail -20 $(ECO_DIR)/lint/yosys.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Cases of the clamped revision
+# ----------------------------------------------------------------------------
+
+eco-cases:
+	$(PYTHON) tests/scenarios.py --revision clamp --out $(ECO_CASES)
+
+eco-check-cases:
+	rm -rf $(ECO_DIR)/cases && mkdir -p $(ECO_DIR)/cases
+	$(PYTHON) tests/scenarios.py --revision clamp --out $(ECO_DIR)/cases
+	diff -r -q $(ECO_CASES) $(ECO_DIR)/cases
+
+# ----------------------------------------------------------------------------
+# Sign-off function groups on the patched RTL
+# ----------------------------------------------------------------------------
+
+eco-bench: $(ECO_SRC)/patched.done
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff_clamp_bench
+
+eco-function: $(ECO_SRC)/patched.done
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j 2 --out build/signoff_clamp_fn
