@@ -53,20 +53,21 @@
     ],
     "inc": [],
     "data": [
+      "tests/cases",
       "tests/cases_clamp"
     ],
     "seconds": 4,
     "plusargs": [
-      "+test=workload +cases=tests/cases_clamp",
-      "+test=idle_start +cases=tests/cases_clamp",
-      "+test=strobe_timing +cases=tests/cases_clamp",
-      "+test=host_clear +cases=tests/cases_clamp",
+      "+test=workload",
+      "+test=idle_start",
+      "+test=strobe_timing",
+      "+test=host_clear",
+      "+test=clear_after_adapt",
+      "+test=zero_reference",
+      "+test=saturation",
       "+test=config_boundary +cases=tests/cases_clamp",
-      "+test=clear_after_adapt +cases=tests/cases_clamp",
-      "+test=zero_reference +cases=tests/cases_clamp",
       "+test=core_reset +cases=tests/cases_clamp",
       "+test=port_reset +cases=tests/cases_clamp",
-      "+test=saturation +cases=tests/cases_clamp",
       "+test=registers +cases=tests/cases_clamp",
       "+test=clamp_limits +cases=tests/cases_clamp"
     ]

@@ -50,10 +50,18 @@ eco-lint: $(ECO_SRC)/patched.done
 eco-cases:
 	$(PYTHON) tests/scenarios.py --revision clamp --out $(ECO_CASES)
 
+# The runs that never write CLAMP replay the base cases, so the clamped
+# model must give them line for line, the header aside
+ECO_SHARED := workload idle_start strobe_timing host_clear clear_after_adapt zero_reference saturation
+
 eco-check-cases:
-	rm -rf $(ECO_DIR)/cases && mkdir -p $(ECO_DIR)/cases
-	$(PYTHON) tests/scenarios.py --revision clamp --out $(ECO_DIR)/cases
-	diff -r -q $(ECO_CASES) $(ECO_DIR)/cases
+	rm -rf $(ECO_DIR)/cases && mkdir -p $(ECO_DIR)/cases/own $(ECO_DIR)/cases/shared
+	$(PYTHON) tests/scenarios.py --revision clamp --out $(ECO_DIR)/cases/own
+	diff -r -q $(ECO_CASES) $(ECO_DIR)/cases/own
+	$(PYTHON) tests/scenarios.py --revision clamp --out $(ECO_DIR)/cases/shared $(ECO_SHARED)
+	@for file in $(foreach name,$(ECO_SHARED),$(name).core $(name).host); do \
+	  cmp <(tail -n +2 tests/cases/$$file) <(tail -n +2 $(ECO_DIR)/cases/shared/$$file) || exit 1; \
+	done; echo "the clamped model gives the base cases of $(words $(ECO_SHARED)) runs"
 
 # ----------------------------------------------------------------------------
 # Sign-off function groups on the patched RTL

@@ -7,7 +7,7 @@ The model advances one core cycle per call::
 
     from model import CoreIn, HostIn, RegisterHost, ZaurakModel
 
-    model = ZaurakModel(lanes=4)
+    model = ZaurakModel(lanes=4)              # clamp=True: the clamped revision
     host = RegisterHost()
     host.reset(2)
     host.write(0x01, 1)
@@ -44,10 +44,17 @@ which ``reg_req`` rose (``raised``), ``reg_ack`` was first seen high
 applied write is acknowledged in register cycle ``m + 4``. In the first 15
 cycles after a core reset ends the core sees no request.
 
+With ``clamp=True`` the model is the clamped revision: CLAMP (0x04) holds a
+9-bit limit ``L``, copied with the coefficient step in ``f = -1``, and a
+frame's scaled error is ``clampL(e) >> step_c`` for ``L > 0``, with each part
+of ``e`` limited to ``-L`` to ``L``. The cancelled signal is not clamped. In
+the base revision CLAMP reads 0 and ignores writes.
+
 ``model.cases.write_case`` runs a scenario and writes its case files.
 
 ``model.frame_log`` keeps the finished frames (``Frame``: receive set,
-copies taken, ``error``, ``scaled``, ``transmit``, ``weights``). Tests may
+copies taken, ``clamp`` among them, ``error``, ``scaled``, ``transmit``,
+``weights``). Tests may
 read or set the datapath state between frames: ``coefficients_i`` and
 ``coefficients_q`` (tap ``k`` of filter ``(r, t)`` at ``(4r + t) taps +
 k``), ``reference[t][m]`` (``x_t[m]``), ``frame_index`` (``n`` of the next
@@ -109,6 +116,13 @@ def rnd(x: int, k: int) -> int:
 
 def csgn(x: int) -> int:
     return (x > 0) - (x < 0)
+
+
+def clamp_limit(x: int, limit: int) -> int:
+    """x limited to -limit to limit; a limit of 0 leaves x as it is."""
+    if limit == 0:
+        return x
+    return max(-limit, min(limit, x))
 
 
 def signed(value: int, bits: int) -> int:
@@ -216,6 +230,7 @@ class Frame:
     rx: list
     adapt: int | None = None
     step_c: int | None = None
+    clamp: int | None = None
     step_b: int | None = None
     steer_adapt: int | None = None
     donor: list | None = None
@@ -230,10 +245,11 @@ class Frame:
 # Core and register port
 # -----------------------------------------------------------------------------
 class ZaurakModel:
-    def __init__(self, lanes: int = 4):
+    def __init__(self, lanes: int = 4, clamp: bool = False):
         if lanes not in (3, 4):
             raise ValueError("LANES must be 3 or 4")
         self.lanes = lanes
+        self.clamped = clamp
         self.taps = 16 * lanes
         self.cycle = 0
         self.frame_log: list[Frame] = []
@@ -358,6 +374,7 @@ class ZaurakModel:
         self.clear_index = None
         self.run = self.adapt = self.steer_adapt = None
         self.step_register = None
+        self.clamp_register = None
         self.donor = None
         self.steer = None
         self.overrun = None
@@ -381,6 +398,7 @@ class ZaurakModel:
         self.adapt = 0
         self.steer_adapt = 0
         self.step_register = STEP_RESET
+        self.clamp_register = 0
         self.donor = [(UNITY, 0)] * ELEMENTS
         self.steer = [(UNITY, 0)] * ELEMENTS
         self.overrun = 0
@@ -453,6 +471,7 @@ class ZaurakModel:
             if f == F_COPY:
                 frame.adapt = self.adapt
                 frame.step_c = self.step_register & 0xF
+                frame.clamp = self.clamp_register
             elif f == F_ERROR:
                 self._cancel(frame)
             elif f == F_TRANSMIT:
@@ -532,7 +551,7 @@ class ZaurakModel:
         if address == ADDRESS_STEP:
             return self.step_register
         if address == ADDRESS_CLAMP:
-            return 0
+            return self.clamp_register if self.clamped else 0
         if ADDRESS_DONOR <= address < ADDRESS_DONOR + 8:
             return self.donor[(address - ADDRESS_DONOR) >> 1][address & 1] & 0xFFFF
         if ADDRESS_STEER <= address < ADDRESS_STEER + 8:
@@ -556,6 +575,8 @@ class ZaurakModel:
             return bool(data & 4)
         elif address == ADDRESS_STEP:
             self.step_register = data & 0xFF
+        elif address == ADDRESS_CLAMP and self.clamped:
+            self.clamp_register = data & 0x1FF
         elif ADDRESS_DONOR <= address < ADDRESS_DONOR + 8:
             self.donor = self._set_part(self.donor, address - ADDRESS_DONOR, data)
         elif ADDRESS_STEER <= address < ADDRESS_STEER + 8:
@@ -619,7 +640,9 @@ class ZaurakModel:
                     accumulator[1] -= h_i * x_q + h_q * x_i
 
         frame.error = [(sat16(a_i >> 15), sat16(a_q >> 15)) for a_i, a_q in accumulators]
-        frame.scaled = [(e_i >> frame.step_c, e_q >> frame.step_c) for e_i, e_q in frame.error]
+        limit = frame.clamp
+        frame.scaled = [(clamp_limit(e_i, limit) >> frame.step_c, clamp_limit(e_q, limit) >> frame.step_c)
+                        for e_i, e_q in frame.error]
         self.scaled = frame.scaled
 
     def _transmit(self, frame: Frame):

@@ -3,12 +3,14 @@
 # scenarios.py  testbench runs of zaurak-ics on the reference model
 # =============================================================================
 """Runs of the top-level testbench, played on the reference model to write
-their case files into tests/cases."""
+their case files into tests/cases, and those of the clamped revision into
+tests/cases_clamp."""
 
 from __future__ import annotations
 
 import argparse
 import cmath
+import inspect
 import math
 import random
 import sys
@@ -694,7 +696,9 @@ def config_boundary(notes):
     for strobe in chain:
         traffic.strobe(strobe)
 
-    # CLAMP written at a boundary; the base revision ignores it
+    # CLAMP written at the boundary between two back-to-back frames. The
+    # base revision ignores it, and the clamped one applies it to the second
+    # frame only, although the first frame's E stages follow the write.
     last = traffic.frames(aligned(chain[-1] + 700, 254), 2)
     timed_write(CLAMP, 64, frame_cycle(last[1], -2))
     readback = [host.read(STEP, at=last[-1] + 300), host.read(DONOR + 6), host.read(DONOR + 7),
@@ -724,7 +728,9 @@ def config_boundary(notes):
     expect_value(readback[0], 0x61)
     expect_value(readback[1], 0x6000)
     expect_value(readback[2], 0x1000)
-    expect_value(readback[3], 0)
+    expect_value(readback[3], 64 if model.clamped else 0)
+    expect([by_start[strobe].clamp for strobe in last] == [0, 64 if model.clamped else 0],
+           "the CLAMP write reached the wrong frame")
     copies = [(frame.index, frame.step_c, frame.step_b) for frame in model.frame_log]
     notes.append("copies (frame, step_c, step_b): " + " ".join(f"{n}:{c},{b}" for n, c, b in copies))
     expect(copies[0][1:] == (4, 2), "the write seen in the strobe cycle missed frame 0")
@@ -813,14 +819,17 @@ def zero_reference(notes):
 
 
 @scenario
-def core_reset(notes):
+def core_reset(notes, clamp=False):
     """Core resets alone in mid-traffic and in mid-transfer, with accesses
     in the first cycle after each, and resets across the round trip of an
-    acknowledge."""
+    acknowledge. In the clamped revision, resets 1 and 3 meet a limit."""
     host = Host()
     donor = [q15(cmath.exp(-0.7j * r)) for r in range(4)]
     steer = [q15(0.8 * cmath.exp(1.1j * t)) for t in range(4)]
     setup = RUN | ADAPT | STEER_ADAPT
+    limit = 0x1C0
+    if clamp:
+        host.write(CLAMP, limit)
     control = configure(host, setup, step=0x5A, donor=donor, steer=steer)
     traffic = Traffic(seed=8)
 
@@ -835,6 +844,7 @@ def core_reset(notes):
     control_one = host.read(CONTROL)
     donor_one = host.read(DONOR + 3)
     frames_one = host.read(FRAMES)
+    clamp_one = host.read(CLAMP) if clamp else None
     configure(host, setup, step=0x5A, donor=donor, steer=steer)
 
     # Reset 2 right after a waiting STEP write has been applied at a
@@ -852,6 +862,8 @@ def core_reset(notes):
     traffic.reset(reset_two, 4)
     out_two = reset_two + 6
     step_two = host.read(STEP, at=out_two + 300)
+    if clamp:
+        host.write(CLAMP, 0x011)
     configure(host, setup)
 
     # Reset 3 while the acknowledge of a served FRAMES read crosses: the
@@ -880,6 +892,7 @@ def core_reset(notes):
     for cycle in ignored:
         traffic.strobe(cycle)
     control_four = host.read(CONTROL, at=out_four + 300)
+    clamp_four = host.read(CLAMP) if clamp else None
     last = traffic.frames(out_four + 2 * 256 + 1, 2)
 
     # Resets 5 and 6 one and two cycles after a FRAMES read was served. The
@@ -947,6 +960,12 @@ def core_reset(notes):
     expect_value(control_one, CLEAR)
     expect_value(donor_one, 0)
     expect_value(frames_one, 0)
+    if clamp:
+        expect_value(clamp_one, 0)
+        expect_value(clamp_four, 0)
+        clamps = {frame.start: frame.clamp for frame in model.frame_log}
+        expect([clamps.get(strobe) for strobe in first[:2] + second[:1] + third[:1]] == [limit] * 2 + [0, 0x011],
+               "the frames did not take the limits written around resets 1 and 3")
     expect(3 * step_write.acknowledged > out_two + 256, "the STEP write was not applied again")
     expect_value(step_two, 0x3C)
     expect(3 * frames_read.acknowledged < out_three + 30, "the FRAMES read was not completed")
@@ -970,11 +989,15 @@ def core_reset(notes):
 
 
 @scenario
-def port_reset(notes):
+def port_reset(notes, clamp=False):
     """Register-port resets alone in mid-traffic and in mid-transfer, with
     accesses in the first cycle after each, and resets with reg_req held
-    high while a write waits for the boundary."""
+    high while a write waits for the boundary. In the clamped revision the
+    frames run with a limit, which the resets keep."""
     host = Host()
+    limit = 0x0C8
+    if clamp:
+        host.write(CLAMP, limit)
     control = configure(host, RUN | ADAPT, step=0x57)
     traffic = Traffic(seed=9)
 
@@ -984,6 +1007,7 @@ def port_reset(notes):
     # a port reset with no transfer; frames go on
     host.cut_in(frame_cycle(strobes[1], 100), 3)
     host.read(STEP, at=frame_cycle(strobes[1], 100) + 9)
+    clamp_kept = host.read(CLAMP) if clamp else None
 
     # a waiting CONTROL write withdrawn by the reset; strobes go on
     host.write(CONTROL, ADAPT, at=frame_cycle(strobes[3], 40))
@@ -1029,6 +1053,13 @@ def port_reset(notes):
     kept_read = host.read(STEER + 3, at=reset_edge)
     step_read = host.read(STEP)
 
+    # A CLAMP write waiting for the boundary, withdrawn by a port reset,
+    # and a CLAMP read raised in the first register cycle after the reset
+    if clamp:
+        withdrawn = host.write(CLAMP, 0x1FF, at=frame_cycle(strobes[18], 60))
+        host.cut_in(frame_cycle(strobes[18], 150), 2)
+        clamp_after = host.read(CLAMP, at=frame_cycle(strobes[18], 150))
+
     cycles = strobes[-1] + LATENCY + 40
     model, records = yield cycles, traffic, host
 
@@ -1048,6 +1079,13 @@ def port_reset(notes):
     expect_value(dropped_later, 0)
     expect_value(kept_read, 0x5678)
     expect_value(step_read, 0x46)
+    if clamp:
+        expect_value(clamp_kept, limit)
+        expect(withdrawn in host.abandoned, "the CLAMP write was not cut by its port reset")
+        expect(clamp_after.raised == -(-frame_cycle(strobes[18], 150) // 3) + 2,
+               "the CLAMP read after the port reset was late")
+        expect_value(clamp_after, limit)
+        expect(all(frame.clamp == limit for frame in model.frame_log), "a frame ran without the limit")
 
 
 @scenario
@@ -1149,7 +1187,7 @@ def saturation(notes):
 
 
 @scenario
-def registers(notes):
+def registers(notes, clamp=False):
     """Reads of every register, writes to read-only and unused addresses,
     and read-back of every writable register."""
     host = Host()
@@ -1165,7 +1203,7 @@ def registers(notes):
             host.read(address ^ (1 << bit))
 
     # every writable register, all ones, then a pattern
-    writable = [STEP] + list(range(DONOR, DONOR + 8)) + list(range(STEER, STEER + 8))
+    writable = [STEP] + [CLAMP] * clamp + list(range(DONOR, DONOR + 8)) + list(range(STEER, STEER + 8))
     patterns = {}
     for address in writable:
         host.write(address, 0xFFFF)
@@ -1179,7 +1217,8 @@ def registers(notes):
         host.write(CONTROL, value)
         patterns[CONTROL, value] = host.read(CONTROL)
 
-    # CLAMP, read-only and unused addresses ignore writes
+    # Read-only and unused addresses ignore writes, and so does CLAMP in the
+    # base revision
     for address in (ID, STATUS, CLAMP, 0x05, 0x07, WEIGHT, WEIGHT + 5, FRAMES, 0x21, 0xFF):
         host.write(address, 0xFFFF & ~OVERRUN if address == STATUS else 0xFFFF)
     after_writes = {address: host.read(address) for address in (ID, STATUS, CLAMP, 0x05, 0x07, WEIGHT,
@@ -1213,12 +1252,14 @@ def registers(notes):
     for (address, value), transfer in patterns.items():
         if address == STEP:
             expect_value(transfer, value & 0xFF)
+        elif address == CLAMP:
+            expect_value(transfer, value & 0x1FF)
         elif address == CONTROL:
             expect_value(transfer, value & 0x7)
         else:
             expect_value(transfer, value)
     expect_value(after_writes[ID], 0x7A01)
-    expect_value(after_writes[CLAMP], 0)
+    expect_value(after_writes[CLAMP], 0x1FF if clamp else 0)
     expect_value(after_writes[0x05], 0)
     expect_value(after_writes[0xFF], 0)
     expect_value(during[0], RUN | STEER_ADAPT | CLEAR)
@@ -1226,15 +1267,165 @@ def registers(notes):
     expect(all(transfer.value is not None for transfer in final_weights), "WEIGHT unknown after the frames")
 
 
+@scenario
+def clamp_limits(notes):
+    """The clamped revision's limits from 1 to 511 under several steps, each
+    written at the boundary of back-to-back frames, errors driven past the
+    limits and past saturation, and CLAMP writes from idle, in a weight
+    update and during a clear pass."""
+    host = Host()
+    traffic = Traffic(seed=14)
+    rng = random.Random(15)
+    timed = []
+
+    def timed_write(address, data, seen):
+        seen = next_seen(seen)
+        timed.append((host.write(address, data, at=raise_for(seen)), seen))
+        return seen
+
+    # Receive parts of very different sizes, so that every limit meets
+    # errors inside it and beyond it on both sides
+    def spread(cycle):
+        return [(rng.randint(-m, m), rng.randint(-m, m)) for m in (rng.choice((4, 24, 400, 2047)) for _ in range(4))]
+
+    # Back-to-back frames. Each write is made in mid-frame and waits for
+    # the next boundary, f = 254 of the frame before, whose E stages follow.
+    host.write(CLAMP, 37)
+    control = configure(host, RUN | ADAPT | STEER_ADAPT, step=0x30)
+    writes = [(CLAMP, 1), (CLAMP, 511), (STEP, 0x31), (CLAMP, 2), (CLAMP, 256), (STEP, 0x34), (CLAMP, 255),
+              (CLAMP, 0), (CLAMP, 100), (STEP, 0x38), (CLAMP, 510), (STEP, 0x3F), (CLAMP, 3), (STEP, 0x32),
+              (CLAMP, 64), (CLAMP, 1), (STEP, 0x37), (CLAMP, 511)]
+    run = traffic.frames(800, len(writes) + 2, samples=spread)
+    for k, (address, data) in enumerate(writes):
+        host.write(address, data, at=frame_cycle(run[k], 100))
+    limits_read = host.read(CLAMP, at=frame_cycle(run[-1], 100))
+
+    # Saturated errors with the clamp on. A clear and step_c 0 let the taps
+    # grow on full-scale samples until the errors saturate, and a limit is
+    # then written at a boundary.
+    cycle = run[-1] + 600
+    host.write(CLAMP, 0, at=cycle)
+    clear = configure(host, RUN | ADAPT | STEER_ADAPT | CLEAR, step=0x00)
+    full = [(2047, 2047)] * 4
+    low = [(-2048, -2048)] * 4
+    mixed = [(2047, -2048), (-2048, 2047), (2047, 2047), (-2048, -2048)]
+    patterns = [full, full, low, mixed, full, low, low, mixed, full, low, full, mixed]
+    loud = []
+    for n, pattern in enumerate(patterns):
+        loud.append(cycle + 1100 + n * FRAME)
+        traffic.strobe(loud[-1], pattern)
+    host.write(CLAMP, 400, at=frame_cycle(loud[5], 100))
+    host.write(STEP, 0x03, at=frame_cycle(loud[8], 100))
+
+    # From idle, after a clear that leaves the saturated taps behind: a
+    # write seen at f = -2 reaches the frame, and one seen at f = -1 waits
+    # for the tail to drain
+    host.write(CONTROL, RUN | ADAPT | STEER_ADAPT | CLEAR, at=loud[-1] + 330)
+    cycle = loud[-1] + 700
+    idle = []
+    for f, data in ((-2, 301), (-1, 5)):
+        strobe = aligned(cycle, f)
+        idle.append(strobe)
+        traffic.strobe(strobe, spread(strobe))
+        timed_write(CLAMP, data, frame_cycle(strobe, f))
+        cycle = strobe + 420
+    host.write(STEP, 0x32, at=cycle - 100)
+
+    # A write seen in an isolated frame's weight update is applied when the
+    # tail drains. One that waits for a frame started in the tail of the
+    # one before is applied at that frame's f = -2, inside the older frame's
+    # weight update, and reaches only the newer frame.
+    single = cycle
+    traffic.strobe(single, spread(single))
+    timed_write(CLAMP, 130, frame_cycle(single, 270))
+    drained = timed[-1][0]
+    chain = [single + 800]
+    for f, data in ((281, 17), (300, 450)):
+        host.write(CLAMP, data, at=frame_cycle(chain[-1], 100))
+        chain.append(frame_cycle(chain[-1], f - 1))
+    for strobe in chain:
+        traffic.strobe(strobe, spread(strobe))
+
+    # A write made during a clear pass waits for its end, while reads are
+    # answered at once
+    cycle = chain[-1] + 700
+    host.write(CONTROL, RUN | ADAPT | STEER_ADAPT | CLEAR, at=cycle)
+    during = host.read(CLAMP)
+    cleared = host.write(CLAMP, 0x0F0)
+    after = traffic.frames(cycle + 400, 3, samples=spread)
+    final = host.read(CLAMP, at=after[-1] + 300)
+
+    cycles = after[-1] + 420
+    model, records = yield cycles, traffic, host
+
+    expect(3 * control.released < run[0], "configuration not done before the first strobe")
+    expect(3 * clear.released + 256 < loud[0], "the clear pass had not ended before the loud frames")
+    expect_strobes(records, run + loud + idle + [single] + chain + after)
+    expect_done(host, cycles)
+    for transfer, seen in timed:
+        expect(3 * transfer.raised == raise_for(seen), f"write to 0x{transfer.address:02x} raised late")
+
+    by_start = {frame.start: frame for frame in model.frame_log}
+    limits = [37]
+    steps = [0]
+    for address, data in writes + [(None, None)]:
+        limits.append(data if address == CLAMP else limits[-1])
+        steps.append(data & 0xF if address == STEP else steps[-1])
+    expect([by_start[strobe].clamp for strobe in run] == limits[:len(run)], "a limit reached the wrong frame")
+    expect([by_start[strobe].step_c for strobe in run] == steps[:len(run)], "a step reached the wrong frame")
+    expect_value(limits_read, 511)
+    expect([by_start[strobe].clamp for strobe in loud] == [0] * 6 + [400] * 6, "the loud frames' limits")
+    expect([by_start[strobe].clamp for strobe in idle] == [301, 301], "the writes from idle reached the wrong frame")
+    expect(by_start[single].clamp == 5, "the write at f = -1 did not wait")
+    tail_end = frame_cycle(single, 320)
+    expect(tail_end < 3 * drained.acknowledged < tail_end + 15,
+           "the write in the weight update was not applied as the tail drained")
+    expect([by_start[strobe].clamp for strobe in chain] == [130, 17, 450], "the chained frames' limits")
+    expect_value(during, 450)
+    expect(3 * cleared.acknowledged > cycle + 256, "the CLAMP write did not wait for the clear pass")
+    expect([by_start[strobe].clamp for strobe in after] == [0x0F0] * 3, "the frames after the clear pass")
+    expect_value(final, 0x0F0)
+
+    # Every limit of the back-to-back frames met errors beyond it on both
+    # sides, the extremes among them, and the wider ones errors inside them
+    # too. Every other limit met errors beyond it.
+    beyond = set()
+    inside = set()
+    for frame in model.frame_log:
+        if frame.clamp:
+            for part in (v for pair in frame.error for v in pair):
+                if part > frame.clamp:
+                    beyond.add((frame.clamp, 1))
+                elif part < -frame.clamp:
+                    beyond.add((frame.clamp, -1))
+                elif part:
+                    inside.add(frame.clamp)
+    used = sorted({frame.clamp for frame in model.frame_log if frame.clamp})
+    notes.append("limits: " + " ".join(str(limit) for limit in used))
+    notes.append("limits with errors inside: " + " ".join(str(limit) for limit in sorted(inside)))
+    for limit in used:
+        both = limit in limits
+        expect((limit, 1) in beyond and (limit, -1) in beyond if both else (limit, 1) in beyond or (limit, -1) in beyond,
+               f"errors did not pass the limit {limit}" + " both ways" * both)
+    expect({1, 511} <= set(used), "the extreme limits were not used")
+    expect({100, 510, 511} <= inside and len(inside) >= 6, "errors did not stay inside the limits")
+    saturated = {v for strobe in loud[6:] for pair in by_start[strobe].error for v in pair}
+    expect({32767, -32768} <= saturated, "the errors did not saturate both ways with the clamp on")
+
+
 # -----------------------------------------------------------------------------
 # Case files
 # -----------------------------------------------------------------------------
-def build(name: str, directory=None) -> list[str]:
+def build(name: str, directory=None, clamp: bool = False) -> list[str]:
     """Run one scenario on the model, write its case files, return notes."""
     notes: list[str] = []
-    plan = SCENARIOS[name](notes)
+    function = SCENARIOS[name]
+    if clamp and "clamp" in inspect.signature(function).parameters:
+        plan = function(notes, clamp=True)
+    else:
+        plan = function(notes)
     cycles, core, host = next(plan)
-    model, records = write_case(name, cycles, core, host, directory)
+    model, records = write_case(name, cycles, core, host, directory, clamp=clamp)
 
     # A run that does not do what it is meant to leaves no case files
     try:
@@ -1252,14 +1443,29 @@ def build(name: str, directory=None) -> list[str]:
     return notes
 
 
+# The clamped revision replays the base cases of the runs that never write
+# CLAMP, since with CLAMP at its reset value it must behave as the base.
+# Its own cases are written to tests/cases_clamp.
+CLAMP_ONLY = ["clamp_limits"]
+BASE_RUNS = [name for name in SCENARIOS if name not in CLAMP_ONLY]
+SHARED_RUNS = ["workload", "idle_start", "strobe_timing", "host_clear", "clear_after_adapt", "zero_reference",
+               "saturation"]
+CLAMP_RUNS = ["config_boundary", "core_reset", "port_reset", "registers"] + CLAMP_ONLY
+CLAMP_CASES = CASES.parent / "cases_clamp"
+
+
 def main() -> int:
     parser = argparse.ArgumentParser(description="write the testbench case files")
-    parser.add_argument("names", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("names", nargs="*", help="runs to write (default: every run of the revision)")
     parser.add_argument("-o", "--out", "-d", "--directory", dest="directory",
-                        help="output directory (default: tests/cases)")
+                        help="output directory (default: tests/cases, or tests/cases_clamp)")
+    parser.add_argument("--revision", choices=("base", "clamp"), default="base",
+                        help="the base or the clamped revision (default: base)")
     arguments = parser.parse_args()
 
-    names = arguments.names or list(SCENARIOS)
+    clamp = arguments.revision == "clamp"
+    directory = arguments.directory or (CLAMP_CASES if clamp else None)
+    names = arguments.names or (CLAMP_RUNS if clamp else BASE_RUNS)
     unknown = [name for name in names if name not in SCENARIOS]
     if unknown:
         parser.error("unknown runs: " + ", ".join(unknown))
@@ -1267,7 +1473,7 @@ def main() -> int:
     failed = False
     for name in names:
         try:
-            notes = build(name, arguments.directory)
+            notes = build(name, directory, clamp)
         except ScenarioError as error:
             print(f"{name}: FAILED: {error}")
             failed = True
