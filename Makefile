@@ -67,6 +67,8 @@ signoff:
 # Continuous integration
 # ----------------------------------------------------------------------
 
+# The parts are independent, so CI runs them side by side with make -j,
+# where the flow takes most of the time
 test: model-test check-cases signoff-ci flow-ci
 
 clean:

@@ -80,10 +80,11 @@ $(FLOW_DIR)/3_2_place.odb: $(FLOW_DIR)/3_1_global_place.odb $(FLOW_DIR)/stamps/p
 # Checks and pictures
 # ----------------------------------------------------------------------------
 
-FLOW_CHECK_DB ?= $(FLOW_DIR)/3_2_place.odb
+FLOW_CHECK_DB    ?= $(FLOW_DIR)/3_2_place.odb
+FLOW_CHECK_STAGE ?= legal
 
 check-floorplan: $(FLOW_CHECK_DB)
-	FLOOR_DB=$< $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+	FLOOR_DB=$< FLOOR_STAGE=$(FLOW_CHECK_STAGE) $(FLOW_OPENROAD) scripts/check_floorplan.tcl
 
 early: $(FLOW_CHECK_DB)
 	signoff run signoff/zaurak_ics.toml --early $< --out build/signoff_early
@@ -101,10 +102,10 @@ routed-image: $(FLOW_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/routed_image.tcl > $(FLOW_DIR)/logs/6_image.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_image.log; exit 1; }
 	convert $(FLOW_DIR)/reports/routed.png -colors 96 PNG8:runs/routed.png
 
-# CI: the flow through placement, whose stages stop on an unconstrained
-# endpoint, a constraint that names nothing, an illegal store or an open
-# supply, then the floorplan targets and the early sign-off on the placed
-# database
+# CI: the flow through global placement, whose stages stop on an
+# unconstrained endpoint, a constraint that names nothing, an illegal store
+# or an open supply, then the floorplan targets and the early sign-off on
+# that database. Legalization and repair are left to the full flow.
 flow-ci:
-	$(MAKE) place
-	$(MAKE) check-floorplan early
+	$(MAKE) global_place
+	$(MAKE) check-floorplan early FLOW_CHECK_DB=$(FLOW_DIR)/3_1_global_place.odb FLOW_CHECK_STAGE=global

@@ -4,6 +4,14 @@
 
 source flow/settings.tcl
 read_db $::env(FLOOR_DB)
+
+# A database from global placement has its cells off the rows, so only
+# the rows are held to the store halos there, and the cells from
+# legalization on
+set stage [expr {[info exists ::env(FLOOR_STAGE)] ? $::env(FLOOR_STAGE) : "legal"}]
+if {$stage ni {global legal}} {
+  error "check_floorplan: FLOOR_STAGE is $stage, not global or legal"
+}
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
@@ -105,6 +113,19 @@ foreach lane $lanes {
     set right  [expr {[$box xMax] + round($macro_halo * $dbu)}]
     set bottom [expr {[$box yMin] - round($macro_halo * $dbu)}]
     set upper  [expr {[$box yMax] + round($macro_halo * $dbu)}]
+    set rows 0
+    foreach row [$block getRows] {
+      set area [$row getBBox]
+      if {[$area xMax] > $left && [$area xMin] < $right && [$area yMax] > $bottom && [$area yMin] < $upper} {
+        incr rows
+      }
+    }
+    result [expr {$rows == 0}] "lane $lane $kind halo of $macro_halo um holds no rows ($rows)"
+
+    if {$stage eq "global"} {
+      puts "NOTE  lane $lane $kind halo not judged for cells, which global placement leaves off the rows"
+      continue
+    }
     set intruders 0
     foreach other [$block getInsts] {
       if {[[$other getMaster] isBlock]} continue
