@@ -32,3 +32,32 @@ checks:
 	$(CHECKS_MAKE) scan-shift || status=1; \
 	$(CHECKS_MAKE) bench-figures || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Clock trees and hand-off views of a routed database
+# ----------------------------------------------------------------------------
+FLOW_OPENROAD  ?= openroad -no_init -no_splash -exit
+CLOCK_DB       ?= build/flow/6_final.odb
+CLOCK_DIR      ?= $(CHECKS_DIR)/clock_report
+CLOCK_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+.PHONY: clock-report
+
+# One session a corner, each run even when an earlier one fails
+clock-report:
+	@mkdir -p $(CLOCK_DIR); status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_DIR=$(CLOCK_DIR) \
+	    $(FLOW_OPENROAD) scripts/clock_report.tcl > $(CLOCK_DIR)/$$corner.log 2>&1 || status=1; \
+	  grep -v '^\[INFO' $(CLOCK_DIR)/$$corner.log; echo; \
+	done; exit $$status
+
+# Flow folder whose hand-off views are checked against its routed level
+VIEWS_FLOW     ?= build/flow
+VIEWS_DIR      ?= $(CHECKS_DIR)/views
+VIEWS_ARGS     ?=
+
+.PHONY: check-views
+
+check-views:
+	$(PYTHON) scripts/check_views.py --flow $(VIEWS_FLOW) --out $(VIEWS_DIR) $(VIEWS_ARGS)
