@@ -16,8 +16,9 @@ against the floorplan, timing budgets across boundaries and corners, and
 the clock and power plans. Only faults with a failing case are kept. A
 serious finding gives wrong outputs or misses a target, and a minor one
 gives a wrong figure or a hazard that a stated rule avoids. Rows DR-15 to
-DR-19 come from a later review of the plan. Section numbers refer to the
-specification. The findings are listed below.
+DR-19 come from a later review of the plan, and DR-20 from the clamped
+revision's RTL. Section numbers refer to the specification. The findings
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -149,8 +150,8 @@ specification. The findings are listed below.
      - E uses a copy of the limit taken with step_c in ``f = -1`` and held
        through the frame's E stages. This adds 9 flops and brings the ECO
        to about 240 cells, within 400 (sections 13.2 and 13.4).
-     - config_boundary with a CLAMP write, in the later sign-off run of the
-       clamped revision
+     - config_boundary and clamp_limits on the clamped RTL (signoff bench
+       of the clamped revision), and DR-20
    * - DR-12
      - minor
      - DR-10 counts a reference store at about 9.4 mW, which is one clock
@@ -263,3 +264,20 @@ specification. The findings are listed below.
      - host_clear (adapt and steer_adapt cleared in mid-frame with no
        strobe lost, the run and clear writes still refusing one) and the
        model's tests
+   * - DR-20
+     - serious
+     - DR-11's fix, E's 9-bit copy of the limit taken in ``f = -1``, fails
+       under back-to-back frames. The next frame takes its copy in its own
+       ``f = -1``, which is ``f = 255`` of frame ``n``, so the E stages of
+       elements 1 to 3 of frame ``n`` (``f = 256`` to 258) used frame
+       ``n+1``'s limit, which is DR-11's fault again. Handing a copy over
+       at ``f = 254``, as is done for step_c, would take nine flops more
+       than planned.
+     - E's copy loads CLAMP itself in ``f = 254``, together with E's copy
+       of step_c. No write is applied between ``f = -1`` and ``f = 253`` of
+       a running frame, so it holds the value of ``f = -1``, and the ECO
+       keeps 18 new flops (section 13.2).
+     - clamp_limits and config_boundary on the clamped RTL. A copy of the
+       clamped RTL whose E copy loads in ``f = -1`` fails both, with
+       ``MISMATCH core cycle 11044 tx_i`` in config_boundary and ``MISMATCH
+       core cycle 1579 tx_i`` in clamp_limits

@@ -282,6 +282,8 @@ adapt, step_c                       coefficient path  ``f = -1``, step_c held un
                                                       (``f = 258``)
 DONOR, STEER, step_b, steer_adapt   weight update     ``f = 263``
 DONOR, STEER                        clear pass        the pass's first cycle
+CLAMP (clamped revision)            coefficient path  ``f = -1``, held until the
+                                                      frame's E stages end
 run                                 strobe acceptance none, the register itself
 =================================== ================= =============================
 
@@ -323,8 +325,7 @@ Address Name      Access Reset      Contents
 Addresses 0x05 to 0x07 and 0x21 to 0xFF are unused. WEIGHT has no reset of
 its own. The clear pass sets ``w_r`` to ``a_r >> 2`` for I and Q apart (the
 specification, section 3.5), which is 0x1FFF and 0x0000 with DONOR at its
-reset values. The clamped revision's CLAMP is described in the
-specification, section 13.
+reset values. The clamped revision's CLAMP is described in section 10.
 
 5.2 Fields
 ----------
@@ -563,6 +564,9 @@ specification.
      - reads use port 1, and writes and the clear pass port 0, so no port
        takes two accesses in one cycle
      - 4.3
+   * - CLAMP access in the clamped revision
+     - as in 10.3 Where CLAMP accesses meet
+     - 13.2
 
 8 Scan and test
 ===============
@@ -638,3 +642,99 @@ The chip level provides the items below.
   (the specification, section 12.3).
 * Over its outline, met1 to met4 carry the core's signals and met4 and met5
   its grid, so chip-level routes pass around the core.
+
+10 Clamped revision
+===================
+
+10.1 CLAMP
+----------
+
+The clamped revision adds one register, which limits the error that adapts
+the filters (the specification, section 13). Its fields are below. Every
+other register, port and timing is as in the base revision.
+
+======= ========= ====== ========== ===========================================
+Address Name      Access Reset      Contents
+======= ========= ====== ========== ===========================================
+0x04    CLAMP     RW     0x0000     limit ``L`` (8:0), 0 turns the clamp off;
+                                    bits 15:9 read 0 and ignore writes
+======= ========= ====== ========== ===========================================
+
+With ``L`` from 1 to 511, each of the I and Q parts of every element's
+error is limited to ``-L`` to ``L`` before the step shift, so the scaled
+error is ``clampL(e) >> step_c`` in place of ``e >> step_c``. ``L = 1``
+leaves -1, 0 or 1, and ``L = 511`` leaves -511 to 511. The cancelled
+signal that the beamformer uses is not clamped, so the transmit samples
+and WEIGHT change only through the coefficients of later frames. The
+revision keeps ID 0x7A01. A host that needs to know the revision writes
+CLAMP with a nonzero value and reads it back, since the base revision
+reads 0.
+
+10.2 When a write takes effect
+------------------------------
+
+A CLAMP write is applied by the rule for writes that do not stop the core
+(4.4 Writes), and a read returns the register as it stands, from the cycle
+after the write is applied. Frame ``n`` uses the limit that CLAMP holds in
+its ``f = -1`` for all four elements, in its E stages at ``f = 255`` to
+258, and the scaled errors so formed adapt the coefficients of frame
+``n+1``. Under back-to-back frames a write applied at the boundary, in
+``f = -2`` of frame ``n+1``, clamps frame ``n+1``'s errors first, and the
+transmit samples can differ from frame ``n+2`` on.
+
+10.3 Where CLAMP accesses meet
+------------------------------
+
+The outcomes below cover every case in which a CLAMP access meets a frame,
+a clear pass, another request or a reset. Each follows from the
+specification, sections 5.3, 5.4, 6.2 and 13.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - CLAMP write seen in the strobe cycle (``f = -3``) of a frame started
+       from idle, or at its ``f = -2``
+     - applied in that cycle, and used by that frame
+   * - CLAMP write seen in ``f = -1`` to 253 of a running frame
+     - waits for the next frame's ``f = -2``, or for the tail to drain in
+       ``f = 320`` when no frame follows, and is used by the next frame
+   * - CLAMP write at the boundary of back-to-back frames ``n`` and
+       ``n+1`` (``f = -2`` of ``n+1``, which is ``f = 254`` of ``n``)
+     - applied there. Frame ``n`` keeps its own limit in all four E
+       stages, and frame ``n+1`` uses the new one.
+   * - CLAMP write seen in a tail or its weight update (``f = 256`` to
+       319)
+     - applied in ``f = 320``, or at ``f = -2`` of a frame started in the
+       tail, which falls inside the older frame's weight update. The older
+       frame's E stages ended in ``f = 258`` and the weight update does not
+       use CLAMP, so only later frames see the write.
+   * - CLAMP write during a clear pass
+     - waits for the end of the pass. A read during the pass returns the
+       value from before the write. The clear pass does not change CLAMP,
+       and zeroes the scaled errors as in the base revision.
+   * - CLAMP and other writes
+     - one request is in flight at a time, so each is applied by its own
+       rule, in the order that the host makes them. Under back-to-back
+       frames each boundary applies at most one write.
+   * - core reset
+     - CLAMP returns to 0 at the reset's first edge. A CLAMP write applied
+       before the reset is undone, even when its acknowledge completes. A
+       write not yet served waits through the reset, is seen from the 16th
+       cycle after it and is applied after the clear pass. A write whose
+       acknowledge the reset cleared before the register port sampled it is
+       applied again after the pass (6.2 Core reset alone). A frame that the
+       reset abandons never uses its limit.
+   * - first cycle after a core reset
+     - a CLAMP read held through the reset is served in the 16th cycle and
+       returns 0. The first frame after the clear pass runs unclamped
+       unless a CLAMP write was applied after the pass.
+   * - register-port reset
+     - CLAMP and the frames' limits are kept. A CLAMP write that the core
+       has not applied is dropped, and the core can still apply it in the
+       two or three core cycles that the withdrawal takes to cross.
+   * - first cycle after a register-port reset
+     - a CLAMP read raised then is served as usual and returns the limit
+       from before the reset

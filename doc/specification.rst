@@ -286,7 +286,8 @@ The register file holds the configuration, and each consumer takes its own
 copy at the start of its share of a frame, so that every slot of a frame
 sees one configuration. The coefficient path (adapt bit and step_c) copies
 in cycle ``f = -1``, and holds its step until the frame's E stages are done.
-The beamformer copies in cycle ``f = 263``. A copy taken in cycle ``c`` sees
+In the clamped revision it takes the limit in CLAMP with the step
+(section 13.2). The beamformer copies in cycle ``f = 263``. A copy taken in cycle ``c`` sees
 every write applied before cycle ``c``.
 
 4.6 Latency and throughput
@@ -520,8 +521,8 @@ Address Name      Access Reset      Contents
                                     clear (3, reads 1 while the clear pass runs)
 0x02    STATUS    RO/W1C --         ready (0), busy (1), overrun (2, W1C)
 0x03    STEP      RW     0x0088     step_c (3:0), step_b (7:4)
-0x04    CLAMP     RW     0x0000     error limit (8:0); reads 0 and ignores
-                                    writes in the base revision
+0x04    CLAMP     RW     0x0000     error limit (8:0), section 13; reads 0
+                                    and ignores writes in the base revision
 0x08+2r DONOR I   RW     0x7FFF     ``a_r`` real part
 0x09+2r DONOR Q   RW     0x0000     ``a_r`` imaginary part
 0x10+2t STEER I   RW     0x7FFF     ``g_t`` real part
@@ -971,39 +972,69 @@ The 3% limit applies to the core's own drop, measured from the strap ends.
 The chip's drop up to those ends comes on top of it, so the chip level
 budgets its own share against the core's measured figure.
 
-13 ECO readiness
-================
+13 Clamped revision
+===================
 
 13.1 The clamp
 --------------
 
-The clamped revision limits the error that adapts the filters. With ``L``
-the limit (CLAMP bits 8:0) in units of the least significant bit of ``e``,
-the scaled error of section 3.2 becomes the following.
+The clamped revision limits the error that adapts the filters, and nothing
+else. With ``L`` the limit (CLAMP bits 8:0, 0 to 511) in units of the least
+significant bit of ``e``, the scaled error of section 3.2 becomes the
+following, for I and Q apart.
 
 .. code-block:: text
 
-   clampL(x) = -L where x < -L, L where x > L, else x      (I and Q apart)
+   clampL(x) = -L where x < -L, L where x > L, else x
    u_r[n]    = clampL(e_r[n]) >> step_c                      when L > 0
    u_r[n]    = e_r[n] >> step_c                              when L = 0
 
-The cancelled signal ``e_r[n]`` that the beamformer uses (sections 3.3 and
-3.4) is not clamped. CLAMP resets to 0, so after a reset the clamped
-revision behaves as the base revision.
+``L = 0`` turns the clamp off, and the revision then behaves exactly as the
+base revision. ``L = 1`` limits each part of the error to -1, 0 or 1, and
+``L = 511`` to -511 to 511. Because ``e`` is a 16-bit value and ``L`` is at
+most 511, a clamped part never reaches the saturation limits, so the clamp
+decides ``u`` whenever it acts. The shift is arithmetic, so a clamped part
+shifts to ``L >> step_c`` above the limit and to ``(-L) >> step_c``, which
+is ``-ceil(L / 2**step_c)``, below it. With ``step_c`` 15 every clamped part
+becomes 0 or -1. The cancelled signal ``e_r[n]`` that the beamformer uses
+(sections 3.3 and 3.4), and therefore the transmit set and the weights, is
+not clamped. The clamp changes them only through the coefficients that
+later frames use.
 
 13.2 The CLAMP register
 -----------------------
 
-In the base revision, CLAMP (0x04) reads 0 and ignores writes, and its
-address is reserved. In the clamped revision it is a 9-bit register on the
-configuration clock gate, in the scan chain that passes the control
-registers, written by the rule for writes that do not stop the core
-(section 5.3) and read back in bits 8:0. E uses a copy of ``L`` taken with
-``step_c`` in cycle ``f = -1`` and held with it until the frame's E stages
-are done (section 4.5). Without that copy, a CLAMP write applied at the boundary
-between back-to-back frames ``n`` and ``n+1`` would clamp the errors of
-frame ``n``, whose E stages run in cycles 255 to 258, while the new step
-applies from frame ``n+1``.
+CLAMP (0x04) holds ``L`` in bits 8:0 and reads 0 in bits 15:9. It resets to
+0 with the core reset, so after any core reset the clamp is off. A write
+takes bits 8:0 of the data and ignores the rest, and is applied by the rule
+for writes that do not stop the core (section 5.3): in the first cycle in
+which it is seen and either the core is not busy or a frame is in
+``f = -2``. A read returns the register as it stands in the cycle in which
+the read is served, so it shows a write from the cycle after the write is
+applied. In the base revision, CLAMP reads 0 and ignores writes, and its
+address is reserved. The ID register is the same in both revisions, and a
+host tells them apart by writing CLAMP with a nonzero value and reading it
+back.
+
+Frame ``n`` uses the limit that CLAMP holds in its ``f = -1``, with the
+step_c of the same copy (section 4.5), for the errors of all four elements.
+Its E stages run in ``f = 255`` to 258, and ``u_r[n]`` adapts the
+coefficients of frame ``n+1``. A write applied in ``f = -2`` of frame
+``n+1`` therefore clamps the errors of frame ``n+1`` first and changes the
+coefficients from frame ``n+2`` on, although the E stages of frame ``n``
+follow the write.
+
+CLAMP is a 9-bit register on the configuration clock gate, in the scan chain
+that passes the control registers. E keeps its own 9-bit copy on the
+accumulators' gate, loaded in ``f = 254`` together with E's copy of
+step_c. No write can be applied between ``f = -1`` and ``f = 253`` of a
+running frame, because the core is busy and the next ``f = -2`` is at
+``f = 254`` at the earliest, so the copy loaded in ``f = 254`` equals the
+value of ``f = -1``. A copy loaded in ``f = -1`` itself would be
+overwritten by the next frame's ``f = -1``, which is ``f = 255`` of a
+back-to-back frame, before the last three E stages (design review DR-20).
+The outcome of every CLAMP access that meets a frame, a clear pass or a
+reset is listed in the interface datasheet, section 10.3.
 
 13.3 E's structure
 ------------------
@@ -1015,10 +1046,12 @@ section 9.2. The base revision keeps the remaining 2.5 ns.
 
 The clamp adds a comparison of the resolved error with ``L`` and ``-L``,
 in parallel with the shift, and two inputs to the final select, which hold
-``L >> step_c`` and ``(-L) >> step_c`` formed from the copies before E.
-An arithmetic shift keeps order, so selecting the shifted limit equals
-clamping before the shift. Because ``L`` is at most 511, the clamp wins over
-saturation whenever it is enabled.
+``L >> step_c`` and ``(-L) >> step_c`` formed from the two copies, which
+are stable before E starts. An arithmetic shift keeps order, so selecting
+the shifted limit equals clamping before the shift. The comparison uses
+the 26-bit resolved value before saturation, which orders the same as
+``e`` because ``L`` is below the saturation limits. The saturation inputs
+of the select are taken only when neither clamp input is.
 
 13.4 What the ECO changes
 -------------------------
@@ -1041,3 +1074,6 @@ logic                              decode and read-back of CLAMP, the
 The base revision leaves room for these cells near the error unit and the
 control registers. The clamped revision is signed off with the same limits
 as the base, with the frozen items above held by its own configuration.
+The RTL change is kept as a patch against the base RTL, which make applies
+to a copy (``make eco-rtl``), so that the base RTL and its database stay as
+they are.

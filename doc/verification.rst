@@ -389,9 +389,9 @@ The items below are outside the bench, for the reasons given.
   rise. Taking it past 2**16 strobes would need about 17 million cycles.
 * Only ``LANES = 4`` is simulated, because the bench may not override the
   parameter and this revision is built with four lanes.
-* The clamped revision's CLAMP behaviour. The base revision ignores the
-  write that config_boundary makes, and the clamped revision regenerates
-  the cases with its own model.
+* The clamped revision's CLAMP behaviour, which its own bench checks
+  (section 10). The base revision ignores the CLAMP write that
+  config_boundary makes.
 * X propagation inside the design. Verilator is two-state, so the
   ``$isunknown`` checks act only in four-state and gate simulation.
 * Port conflicts inside the SRAMs (DR-1) are caught by the assertion in
@@ -613,3 +613,236 @@ below, with run-time copies under ``build/`` of the kit's SRAM model (its
        tb/zaurak_ics_tb.sv rtl/*.sv build/verif/cells.v \
        build/verif/sky130_sram_1kbyte_1rw1r_32x256_8.v
    build/verif/obj/Vzaurak_ics_tb +test=workload
+
+10 Clamped revision
+===================
+
+10.1 Bench and cases
+--------------------
+
+The clamped revision is simulated with the same testbench, on the copy of
+the RTL that ``make eco-rtl`` writes from the base RTL and the patch
+``eco/clamp.patch`` (``build/eco/src/rtl``). Its design file
+(``eco/design.json``) names that copy and twelve runs, and the sign-off
+configuration takes it with ``-D revision=clamp``. The model is the same
+code with ``ZaurakModel(clamp=True)``, and ``tests/scenarios.py --revision
+clamp`` (``make eco-cases``) writes the cases of the runs that differ into
+``tests/cases_clamp``, which the bench reads with ``+cases``. The runs are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 58 10
+
+   * - Run
+     - Cases
+     - What it adds in the clamped revision
+     - Review
+   * - workload, idle_start, strobe_timing, host_clear, clear_after_adapt,
+       zero_reference, saturation
+     - base
+     - Nothing. They never write CLAMP, so the limit stays at its reset
+       value of 0, and the clamped RTL must give the base revision's
+       outputs in every cycle. ``make eco-check-cases`` checks that the
+       clamped model writes these cases line for line.
+     - DR-5
+   * - config_boundary
+     - clamped
+     - The base stimulus. Its CLAMP write of 64, applied at the boundary of
+       two back-to-back frames, now reaches the second frame only, and the
+       read-back returns 64.
+     - DR-11
+   * - core_reset
+     - clamped
+     - A limit of 448 before reset 1, which returns CLAMP to 0 (read back
+       0 after the reset, and the frames that follow run unclamped), and a
+       limit of 17 before reset 3, with CLAMP read 0 after reset 4.
+     - DR-5
+   * - port_reset
+     - clamped
+     - Every frame runs with a limit of 200, which the port resets keep. A
+       CLAMP write waiting for a boundary is withdrawn by a port reset, and
+       a CLAMP read raised in the first register cycle after that reset
+       returns 200.
+     - DR-16
+   * - registers
+     - clamped
+     - CLAMP read back after writes of 0xFFFF (0x01FF) and of a pattern
+       (bits 8:0 kept), and 0x01FF after the writes to read-only addresses.
+     - none
+   * - clamp_limits
+     - clamped
+     - 20 back-to-back frames whose limit or step changes at every
+       boundary, from a write made in mid-frame and applied at
+       ``f = -2``, which is ``f = 254`` of the frame before: limits 1, 2,
+       3, 37, 64, 100, 255, 256, 510 and 511 and 0 again, step_c 0, 1, 2,
+       4, 7, 8 and 15, with errors beyond every limit on both sides and
+       inside the wider ones. Twelve back-to-back full-scale frames that
+       saturate the errors, with the clamp off and then at 400, and ten
+       from idle with a limit of 300 from the clear, so that both ends of
+       the scaled-error ring load clamped saturated errors while the taps
+       are still moderate. Writes seen at ``f = -2`` and ``f = -1`` of a
+       frame from idle, in an isolated frame's weight update (applied at
+       ``f = 320``), at ``f = -2`` of frames started in the weight update
+       of the one before, and during a clear pass. Last, seven clears each
+       followed by errors of exactly 16 rx, at, one inside and one beyond
+       limits of 47, 48, 49, 1, 511 and 17, whose scaled errors alone move
+       tap 0 of the frame after next.
+     - DR-11, DR-20
+
+10.2 Results
+------------
+
+The function groups of the sign-off command were run on the patched RTL
+with the command below, from the commit that adds this section (``make
+eco-function`` runs the same). The results are listed below.
+
+.. code-block:: text
+
+   make eco-rtl
+   signoff run signoff/zaurak_ics.toml -D revision=clamp \
+       --only lock,design,bench,mutants,coverage -j 2 --out build/signoff_clamp_fn
+
+=================== ============================== ======================
+Check               Result                         Bar
+=================== ============================== ======================
+bench               12 of 12 runs pass             every run
+``frame_cycles``    256                            256
+``latency_cycles``  267 in every run               270
+coverage            489 of 489 lines, 204 of 204   90% of each
+                    branches
+mutants, all        29 of 30 (96.7%)               85%
+mutants, control    17 of 20 (85%)                 70%
+=================== ============================== ======================
+
+The twelve runs take 143,621 core cycles and 3.2 s of Verilator. The
+survivors are the four of section 8.2, under other numbers: 21 (lane 2's
+``multiply_valid`` resetting to 1, 20 in the base draw), 96, 100 and 102.
+Their arguments hold unchanged, since the patch touches none of the logic
+that they rest on. The draw placed two mutants in the clamp logic
+(``unclamped_q`` inverted in E's tail select, caught by config_boundary,
+and ``write_clamp`` stuck at 1, caught by idle_start, whose STEP and
+CONTROL writes then also load CLAMP). The four-state simulation
+(``scripts/four_state.py --rtl build/eco/src/rtl``) passes on the patched
+RTL with no unknown value, 4,546 core cycles in three scenarios, none of
+which writes CLAMP.
+
+10.3 Mutants of the clamp logic
+-------------------------------
+
+Because the draw seldom lands in the few lines that the patch adds, the
+mutants below were applied by hand to a copy of the patched RTL outside
+the repository, built with the sign-off command's Verilator line, and run
+on the five runs of ``tests/cases_clamp``. Each is caught by the run and
+mismatch given, or argued equivalent after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - No.
+     - Mutant
+     - Result
+   * - H1
+     - ``above`` taken with ``>=`` in place of ``>``
+     - equivalent
+   * - H2
+     - ``lower`` one below ``-L``
+     - clamp_limits, core cycle 16,756
+   * - H3
+     - ``upper`` one above ``L``
+     - clamp_limits, core cycle 16,756
+   * - H4
+     - ``below`` taken with ``<=`` in place of ``<``
+     - equivalent
+   * - H5
+     - ``clamp_on`` stuck at 1
+     - clamp_limits, core cycle 3,371
+   * - H6
+     - ``clamp_low`` shifted logically
+     - clamp_limits, core cycle 2,091
+   * - H7
+     - ``clamp_high`` not shifted
+     - clamp_limits, core cycle 2,091
+   * - H8
+     - head I select takes ``clamp_low`` for ``clamp_high``
+     - clamp_limits, core cycle 1,835
+   * - H9
+     - ``unclamped_q`` dropped from the tail's shifted-error term
+     - clamp_limits, core cycle 11,991
+   * - H10
+     - ``unclamped_i`` dropped from the tail's ``limit_high`` term
+     - clamp_limits, core cycle 13,077
+   * - H11
+     - bit 8 of a CLAMP write lost
+     - clamp_limits, core cycle 1,835
+   * - H13
+     - CLAMP read back in bits 7:0 only
+     - clamp_limits, host cycle 1,927
+   * - H14
+     - ``clamp_negative`` formed as ``~L`` in place of ``-L``
+     - clamp_limits, core cycle 1,579
+   * - H15
+     - ``clamp_low_q`` dropped from ``unclamped_q``
+     - clamp_limits, core cycle 1,835
+   * - H16
+     - ``unclamped_q`` dropped from the head's ``limit_low`` term
+     - equivalent
+   * - H17
+     - ``unclamped_q`` dropped from the tail's ``limit_low`` term
+     - equivalent
+   * - H18
+     - ``unclamped_i`` dropped from the head's ``limit_high`` term
+     - clamp_limits, core cycle 4,907
+   * - H19
+     - tail Q select takes ``clamp_high`` for ``clamp_low``
+     - clamp_limits, core cycle 12,279
+
+H10 survived the first version of clamp_limits, whose saturated frames
+with the clamp on all ran back to back with saturated taps, so that the
+next frame's errors saturated whatever the scaled errors were. The run
+now has ten frames from idle with the limit on from the clear, and H10
+fails. A twelfth mutant of the list was written wrongly (it left the
+register's behaviour as it was) and is not counted.
+
+**H1 and H4.** They differ from the RTL only where the resolved error
+equals ``L`` or ``-L``. The clamp then selects ``L >> step_c`` or
+``(-L) >> step_c``, and the RTL selects the same error shifted, which is
+the same value.
+
+**H16 and H17.** With the clamp on and a negative error out of range, the
+mutant ORs ``limit_low`` into ``clamp_low``. ``limit_low`` is
+``~(0x7FFF >> step_c)``, which is ``-2**(15 - step_c)`` with bits 15 down
+to ``15 - step_c`` set and the rest clear. ``clamp_low`` is
+``(-L) >> step_c``, which lies between ``limit_low`` and -1 because ``L``
+is below ``2**15``, and every 16-bit value in that range has bits 15 down
+to ``15 - step_c`` set. The OR therefore returns ``clamp_low``. The
+positive side has no such identity, which is why H10 and H18 fail.
+
+10.4 Checks seen to fail
+------------------------
+
+The checks that this revision adds were each seen to fail once on a bad
+input, as below.
+
+* A copy of the patched RTL whose E copy of the limit loads in ``f = -1``
+  (DR-20) failed config_boundary with ``MISMATCH core cycle 11044 tx_i
+  expected b47017a055ff862 seen b3b0037f99bfa18`` and clamp_limits with
+  ``MISMATCH core cycle 1579 tx_i``.
+* ``make eco-check-cases`` was run on a copy of the model whose CLAMP reset
+  to 3. ``workload.core`` then differed from the base case at line 1,580,
+  ``workload.host`` at line 1,087 and ``idle_start.core`` at line 1,551.
+* The hand mutants of section 10.3 that are not equivalent.
+
+10.5 What is not checked
+------------------------
+
+* A CLAMP write seen in the strobe cycle of a frame from idle, a CLAMP write
+  applied just before a core reset, and one served again after a core
+  reset are not run with CLAMP itself. They follow the same path as the
+  STEP and CONTROL writes that config_boundary and core_reset place there.
+* Gate simulation and equivalence of the clamped netlist belong to the
+  ECO's own sign-off run and are not part of these results.
+* Errors of exactly 16 rx reach limits only at multiples of 16, so exact
+  boundaries are run at 47, 48, 49, 511 and 17 (and 1 from above), not at
+  every limit.

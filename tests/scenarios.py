@@ -1317,11 +1317,24 @@ def clamp_limits(notes):
     host.write(CLAMP, 400, at=frame_cycle(loud[5], 100))
     host.write(STEP, 0x03, at=frame_cycle(loud[8], 100))
 
+    # The same from idle with the limit on from the clear. The taps grow by
+    # at most the limit a frame, so the errors saturate while the taps stay
+    # moderate, and the clamped saturated errors of each frame, which E
+    # loads at the tail of the scaled-error ring, change the next frame's.
+    cycle = loud[-1] + 330
+    host.write(CLAMP, 300, at=cycle)
+    host.write(STEP, 0x00)
+    host.write(CONTROL, RUN | ADAPT | STEER_ADAPT | CLEAR)
+    slow = [cycle + 700 + 400 * n for n in range(10)]
+    for strobe, pattern in zip(slow, (full, low, mixed, full, low, mixed, low, full, mixed, low)):
+        traffic.strobe(strobe, pattern)
+
     # From idle, after a clear that leaves the saturated taps behind: a
     # write seen at f = -2 reaches the frame, and one seen at f = -1 waits
     # for the tail to drain
-    host.write(CONTROL, RUN | ADAPT | STEER_ADAPT | CLEAR, at=loud[-1] + 330)
-    cycle = loud[-1] + 700
+    host.write(CONTROL, RUN | ADAPT | STEER_ADAPT | CLEAR, at=slow[-1] + 330)
+    host.write(STEP, 0x03)
+    cycle = slow[-1] + 700
     idle = []
     for f, data in ((-2, 301), (-1, 5)):
         strobe = aligned(cycle, f)
@@ -1348,19 +1361,40 @@ def clamp_limits(notes):
 
     # A write made during a clear pass waits for its end, while reads are
     # answered at once
-    cycle = chain[-1] + 700
-    host.write(CONTROL, RUN | ADAPT | STEER_ADAPT | CLEAR, at=cycle)
+    clear_at = chain[-1] + 700
+    host.write(CONTROL, RUN | ADAPT | STEER_ADAPT | CLEAR, at=clear_at)
     during = host.read(CLAMP)
     cleared = host.write(CLAMP, 0x0F0)
-    after = traffic.frames(cycle + 400, 3, samples=spread)
+    after = traffic.frames(clear_at + 400, 3, samples=spread)
     final = host.read(CLAMP, at=after[-1] + 300)
 
-    cycles = after[-1] + 420
+    # Errors exactly at, one inside and one beyond a limit. After a clear
+    # the taps stay zero through frame 1, so its errors are 16 rx exactly.
+    # Its scaled errors move tap 0 by the sign of frame 0's transmit set, and
+    # frame 1's own transmit set is zero, so they show alone in frame 3,
+    # where tap 0 meets frame 2's full-scale transmit set.
+    opening = [(5, 9), (-7, 3), (11, -6), (-4, -13)]
+    exact = []
+    cycle = after[-1] + 500
+    for limit, step, near, far in ((47, 0, 3, 2), (48, 0, 3, 2), (49, 0, 3, 2), (1, 0, 1, 0), (511, 0, 32, 31),
+                                   (17, 0, 1, 2), (47, 4, 3, 2)):
+        host.write(CLAMP, limit, at=cycle)
+        host.write(STEP, 0x30 | step)
+        host.write(CONTROL, RUN | ADAPT | CLEAR)
+        edge = [(near, -near), (-near, near), (far, -far), (-far, far)]
+        strobes = [cycle + 500 + n * FRAME for n in range(4)]
+        for strobe, samples in zip(strobes, (opening, edge, full, None)):
+            traffic.strobe(strobe, samples)
+        exact.append((limit, edge, strobes))
+        cycle = strobes[-1] + 500
+
+    cycles = cycle
     model, records = yield cycles, traffic, host
 
     expect(3 * control.released < run[0], "configuration not done before the first strobe")
     expect(3 * clear.released + 256 < loud[0], "the clear pass had not ended before the loud frames")
-    expect_strobes(records, run + loud + idle + [single] + chain + after)
+    expect_strobes(records, run + loud + slow + idle + [single] + chain + after
+                   + [strobe for _, _, strobes in exact for strobe in strobes])
     expect_done(host, cycles)
     for transfer, seen in timed:
         expect(3 * transfer.raised == raise_for(seen), f"write to 0x{transfer.address:02x} raised late")
@@ -1382,7 +1416,7 @@ def clamp_limits(notes):
            "the write in the weight update was not applied as the tail drained")
     expect([by_start[strobe].clamp for strobe in chain] == [130, 17, 450], "the chained frames' limits")
     expect_value(during, 450)
-    expect(3 * cleared.acknowledged > cycle + 256, "the CLAMP write did not wait for the clear pass")
+    expect(3 * cleared.acknowledged > clear_at + 256, "the CLAMP write did not wait for the clear pass")
     expect([by_start[strobe].clamp for strobe in after] == [0x0F0] * 3, "the frames after the clear pass")
     expect_value(final, 0x0F0)
 
@@ -1409,6 +1443,18 @@ def clamp_limits(notes):
                f"errors did not pass the limit {limit}" + " both ways" * both)
     expect({1, 511} <= set(used), "the extreme limits were not used")
     expect({100, 510, 511} <= inside and len(inside) >= 6, "errors did not stay inside the limits")
+    for limit, edge, strobes in exact:
+        frame = by_start[strobes[1]]
+        expect(frame.clamp == limit and frame.error == [(16 * i, 16 * q) for i, q in edge],
+               f"the errors at the limit {limit} were not exact")
+        expect(by_start[strobes[1]].transmit == [(0, 0)] * 4, "frame 1's transmit set was not zero")
+        expect(by_start[strobes[3]].error != [(16 * i, 16 * q) for i, q in by_start[strobes[3]].rx],
+               f"the scaled errors at the limit {limit} did not act")
+    parts = {(frame.clamp, v) for frame in (by_start[strobes[1]] for _, _, strobes in exact)
+             for pair in frame.error for v in pair}
+    for offset in (-1, 0, 1):
+        expect(any((limit, sign * (limit + offset)) in parts for limit in (47, 48, 49) for sign in (1, -1)),
+               f"no error at {offset} from a limit")
     saturated = {v for strobe in loud[6:] for pair in by_start[strobe].error for v in pair}
     expect({32767, -32768} <= saturated, "the errors did not saturate both ways with the clamp on")
 

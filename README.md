@@ -44,6 +44,20 @@ synthesis against the plan's 12,500, is most of the difference: the transmit
 deadline of the plan's section 5 needs four full complex multiply-accumulate
 units.
 
+## Clamped revision
+
+The clamped revision (the statement of work's second revision, specification
+section 13) is kept as a patch, `eco/clamp.patch`, which `make eco-rtl` applies
+to a copy of the frozen RTL in `build/eco/src/rtl`. Its bench replays seven
+base runs unchanged and five runs of its own from `tests/cases_clamp`, which
+the model writes with `ZaurakModel(clamp=True)` (`make eco-cases`, checked by
+`make eco-check-cases`). `signoff run signoff/zaurak_ics.toml -D
+revision=clamp --only lock,design,bench,mutants,coverage` passes on the
+patched RTL: 12 of 12 runs, mutants 29 of 30 and 17 of 20, coverage 489 of
+489 lines and 204 of 204 branches (verification plan, section 10). The
+ECO on the routed database and the clamped revision's layout sign-off are
+not done yet.
+
 ## Targets and results
 
 The table below holds the specification's targets against what has been
