@@ -832,6 +832,10 @@ input, as below.
 * ``make eco-check-cases`` was run on a copy of the model whose CLAMP reset
   to 3. ``workload.core`` then differed from the base case at line 1,580,
   ``workload.host`` at line 1,087 and ``idle_start.core`` at line 1,551.
+* The base RTL, built by the base revision's sign-off bench, fails the
+  clamped cases: registers with ``MISMATCH host cycle 640 reg_rdata
+  expected 1ff seen 0``, and clamp_limits with ``MISMATCH core cycle 1579
+  tx_i``.
 * The hand mutants of section 10.3 that are not equivalent.
 
 10.5 What is not checked
