@@ -83,8 +83,10 @@ reason = "both resets are held inactive by case analysis while the chains shift"
 
 # The chip's grid abuts on the met5 straps at the west and east edges, so
 # the drop is fed only at their ends. The points are printed by
-# scripts/power_sources.tcl from the power grid's database.
+# scripts/power_sources.tcl from the power grid's database. The drop is
+# judged at the slow corner, where the specification states its targets.
 [power]
+corner = "ss_100C_1v60"
 sources.VGND = [
   ["met5", 1.000, 24.480],
   ["met5", 2717.750, 24.480],
