@@ -44,6 +44,7 @@ set antenna_margin     30
 # Detailed routing
 # ----------------------------------------------------------------------------
 set route_end_iteration 64
+set route_threads      12
 set antenna_route_rounds 3
 
 # A first pass to a dirty layout may stop the router early, with no antenna

@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_padding
 repair_clock_inverters
 set_max_transition $clock_max_slew -clock_path [all_clocks]
 
@@ -150,20 +150,22 @@ set flops [lsearch -all -inline -not [clock_sinks [[$block findBTerm clk] getNet
 set target [mean_latency $flops]
 puts "cts: mean latency of [llength $flops] flops on clk [format %.3f $target] ns at the slow corner"
 
-set inserted 0
-dict for {point sinks} $groups {
+# Delay cells ahead of a clock pin until its sinks reach the target
+proc delay_to_target {point sinks target} {
+  set block [ord::get_db_block]
   set before [mean_latency $sinks]
   set latency $before
   set step 0.0
   set pin $point
-  while {$target - $latency > 0.5 * $step + $balance_tolerance} {
+  set added 0
+  while {$target - $latency > 0.5 * $step + $::balance_tolerance} {
     regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
     set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
-    incr inserted
-    insert_buffer -buffer_cell $balance_cell -load_pins [get_pins $pin] -location [list $x $y] \
+    incr added
+    insert_buffer -buffer_cell $::balance_cell -load_pins [get_pins $pin] -location [list $x $y] \
       -buffer_name clock_delay -net_name clock_delay
     foreach driver [[$iterm getNet] getITerms] {
       if {[$driver isOutputSignal]} {
@@ -175,6 +177,38 @@ dict for {point sinks} $groups {
     set latency $next
   }
   puts [format "cts: %-60s %5d sinks %6.3f -> %6.3f ns" $point [llength $sinks] $before $latency]
+  return $added
+}
+
+set inserted 0
+dict for {point sinks} $groups {
+  incr inserted [delay_to_target $point $sinks $target]
+}
+
+# Registers early on the core clock
+#
+# Nearly every core-clock register lies on a port path, and the sign-off
+# holds those within 0.5 ns of their mean at every corner. Registers that
+# the tree reaches straight from its upper branches, such as the frame
+# sequencer's slot registers, came 0.63 ns early, so each register more
+# than early_limit ahead of the mean of all core-clock registers gets its
+# own delay cells.
+set early_limit 0.25
+estimate_parasitics -placement
+set registers {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  lappend registers [get_full_name $pin]
+}
+set register_mean [mean_latency $registers]
+set early {}
+foreach pin $registers {
+  if {$register_mean - [mean_latency [list $pin]] > $early_limit} {
+    lappend early $pin
+  }
+}
+puts "cts: [llength $early] of [llength $registers] core-clock registers more than $early_limit ns ahead of their mean [format %.3f $register_mean] ns"
+foreach pin $early {
+  incr inserted [delay_to_target $pin [list $pin] [expr {$register_mean - 0.5 * $early_limit}]]
 }
 puts "cts: $inserted delay cells inserted"
 
@@ -206,7 +240,7 @@ repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_max_
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_padding
 detailed_placement
 check_placement -verbose
 

@@ -5,6 +5,7 @@
 source flow/open.tcl
 source flow/backend_settings.tcl
 read_db $flow_dir/5_1_global_route.odb
+set_thread_count $route_threads
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -31,6 +32,7 @@ proc route_markers {path} {
 detailed_route {*}$route_args
 set markers [route_markers $drc_report]
 puts "detail_route: $markers markers after the first route"
+write_db $flow_dir/5_2_route_first.odb
 
 # ----------------------------------------------------------------------------
 # Antennas

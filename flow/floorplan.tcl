@@ -111,17 +111,18 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell \
 # Lane regions and channel blockages
 # ----------------------------------------------------------------------------
 
-# Each lane's logic is fenced into its column, between the shared band and
-# the halo under its coefficient store. The placer fills a fence as if the
-# stores were not there, so the fence must not reach them. Margins at the
-# column edges and the band leave channels for buffers on the nets between
-# lanes and the band.
+# Each lane's logic is fenced into its column, up to the halo under its
+# coefficient store and down as far as the lane needs, but never into the
+# shared band. The placer fills a fence as if the stores were not there, so
+# the fence must not reach them. Margins at the column edges leave channels
+# for buffers on the nets between lanes and the band, and the column space
+# under a fence is the band's.
 set site_h [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
-foreach lane $lanes {
+foreach lane [expr {$lane_fence_height > 0 ? $lanes : {}}] {
   set x1 [expr {$core_x + $lane * $column_w + $region_margin}]
   set x2 [expr {$core_x + ($lane + 1) * $column_w - $region_margin}]
-  set y1 [expr {$core_y + $band_height + $region_margin}]
   set y2 [expr {$coefficient_y - $macro_halo}]
+  set y1 [expr {max($core_y + $band_height + $region_margin, $y2 - $lane_fence_height)}]
   set x1 [expr {$core_x + ceil(($x1 - $core_x) / $site_w) * $site_w}]
   set x2 [expr {$core_x + floor(($x2 - $core_x) / $site_w) * $site_w}]
   set y1 [expr {$core_y + ceil(($y1 - $core_y) / $site_h) * $site_h}]
@@ -139,7 +140,7 @@ foreach lane $lanes {
       incr members
     }
   }
-  puts "floorplan: region lane_$lane holds $members cells"
+  puts "floorplan: region lane_$lane holds $members cells in ([format "%.1f %.1f %.1f %.1f" $x1 $y1 $x2 $y2])"
 }
 
 # Soft blockages keep the placer out of the channel between a lane's stores

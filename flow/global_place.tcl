@@ -12,10 +12,9 @@ set_repair_dont_use
 repair_tie_fanout -separation $tie_separation $tie_cell/LO
 repair_tie_fanout -separation $tie_separation $tie_cell/HI
 
-# A tie cell abutting some cells breaks npc.2
-set_placement_padding -masters $tie_cell -left 1 -right 1
-
-global_placement -timing_driven -density $place_density
+set_padding
+global_placement -timing_driven -density $place_density \
+  -pad_left $place_padding -pad_right $place_padding
 
 source flow/stitch.tcl
 buffer_ports -inputs -outputs -buffer_cell $port_buffer

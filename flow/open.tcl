@@ -55,6 +55,18 @@ proc check_constraints {stage} {
 }
 
 # ----------------------------------------------------------------------------
+# Placement padding
+# ----------------------------------------------------------------------------
+
+# Every legalization keeps a free site on each side of a cell, so that the
+# router reaches the pins of the full adders and NAND rows; a tie cell
+# abutting some cells would also break npc.2
+proc set_padding {} {
+  set_placement_padding -global -left $::place_padding -right $::place_padding
+  set_placement_padding -masters $::tie_cell -left 1 -right 1
+}
+
+# ----------------------------------------------------------------------------
 # Supplies
 # ----------------------------------------------------------------------------
 proc connect_supplies {} {

@@ -22,6 +22,26 @@ if {[llength $scan_buffers]} {
 }
 puts "place: [llength $scan_buffers] buffers taken off $scan_enable_port"
 
+# The stores' Liberty allows 27.56 fF on a read data pin, and the routed
+# load of a lane's coefficient bus passed it. Every read data pin drives one
+# buffer at the macro edge, and repair sizes the net beyond it.
+set block [ord::get_db_block]
+set store_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match dout* [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    insert_buffer -net [$net getName] -buffer_cell $store_read_buffer -location [list $x $y] \
+      -buffer_name store_read -net_name store_read
+    incr store_buffers
+  }
+}
+puts "place: $store_buffers store read data pins buffered"
+
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_util
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_util
 
@@ -29,7 +49,7 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_ut
 # Legalization
 # ----------------------------------------------------------------------------
 release_fences
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_padding
 detailed_placement
 
 # Legalizing costs the paths it stretches a few tens of picoseconds, which

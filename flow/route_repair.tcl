@@ -1,5 +1,5 @@
 # ============================================================================
-# route_repair.tcl  Repair on global-route parasitics, antenna diodes
+# route_repair.tcl  Repair on global-route parasitics
 # ============================================================================
 
 source flow/open.tcl
@@ -21,7 +21,7 @@ if {![grt::have_routes]} {
 # router stops on any overflow that is left.
 proc legalize_routed {report} {
   global_route -start_incremental
-  set_placement_padding -masters $::tie_cell -left 1 -right 1
+  set_padding
   detailed_placement
   global_route -end_incremental -congestion_report_file $::flow_dir/reports/$report.rpt
 }
@@ -88,11 +88,10 @@ foreach pass {1 2 3} {
 legalize_routed 5_1_congestion_repair
 
 # ----------------------------------------------------------------------------
-# Timing before the diodes
+# Timing after repair
 # ----------------------------------------------------------------------------
 
-# The routed parasitics cannot be estimated again once the diodes have
-# changed the routes (EST-0104), so the stage is reported first
+# The stage is reported on the repaired global routes
 estimate_parasitics -global_routing
 puts "route_repair: after repair"
 report_worst_slack -max -digits 3
@@ -106,12 +105,11 @@ check_constraints route_repair
 # Antennas
 # ----------------------------------------------------------------------------
 
-# The SRAM views carry a gate area on every input, so nets that end on a
-# store are repaired too
-repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
-check_placement -verbose
+# Diodes placed here sat beside their pins in the densest rows, where the
+# router then failed. Antenna repair now follows the detailed route, which
+# knows the real layers; the count on the global routes is only reported.
 set antennas [check_antennas -report_file $flow_dir/reports/5_1_antennas.rpt]
-puts "route_repair: $antennas antenna nets left"
+puts "route_repair: $antennas antenna nets on the global routes, repaired after the detailed route"
 
 # ----------------------------------------------------------------------------
 # Checks and database

@@ -5,7 +5,7 @@
 # Design and run
 set design_name        zaurak_ics
 set flow_dir           [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
-set threads            8
+set threads            7
 
 # Kit views, read in place
 set platform_dir       $::env(FLOW_HOME)/platforms/sky130hd
@@ -63,8 +63,16 @@ set place_site         unithd
 set die_area           {0.0 0.0 2718.75 1706.72}
 set core_area          {10.12 10.88 2708.48 1694.56}
 
-# Shared band along the south edge, lane columns above it
+# Shared band along the south edge, lane columns above it. The lanes are
+# placed without fences (lane_fence_height 0). With fences over the lane
+# columns, as before, the band's units could not use the column space and
+# placement ended 0.2 ns slower with a quarter more wire (runs/r08). A
+# height above 0 fences each lane that far under its coefficient store,
+# never into the band. The global placer counts a fixed 141,510 um2 inside
+# each fence as taken, so a fence under about 250,000 um2 cannot hold a
+# padded lane (GPL-0301).
 set band_height        400.0
+set lane_fence_height  0
 set store_gap          60.0
 set top_channel        40.0
 set store_orient       MX
@@ -138,9 +146,17 @@ set supply_pin_length  4.0
 # ----------------------------------------------------------------------------
 set signal_layers      met1-met4
 set clock_layers       met3-met4
-set place_density      0.50
+# Target density of global placement, counted with the padding below. The
+# band's cells heaped at 50 to 59% of each 100 um square at 0.50 with no
+# padding, and the router did not converge there (met1 shorts). With one
+# site of padding on each side (about a quarter more area for the average
+# cell) 0.44 spreads them over the band's full width and the space below
+# the lane fences, at about 35% cell density.
+set place_density      0.44
+set place_padding      1
 set tie_separation     5
 set port_buffer        sky130_fd_sc_hd__buf_4
+set store_read_buffer  sky130_fd_sc_hd__buf_4
 set slew_margin        20
 set cap_margin         20
 set setup_margin       0.0
@@ -159,5 +175,8 @@ set repair_dont_use {
 
 # Capacity kept back on each layer: more than the kit's 0.2 on met1 and met2,
 # which the cells' pins crowd, less on met3 and met4, which carry the long
-# buses between the lanes and the band
-set route_adjustments  {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+# buses between the lanes and the band. Global routing planned 41.5% of
+# met1 and 15.5% of met4 with 0.45 and 0.35 on met1 and met2, so met1 and
+# met2 give up more, which moves horizontal demand to met3 and vertical
+# demand to met4.
+set route_adjustments  {met1 0.55 met2 0.45 met3 0.1 met4 0.1}
