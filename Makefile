@@ -69,7 +69,7 @@ signoff:
 
 # The parts are independent, so CI runs them side by side with make -j,
 # where the flow takes most of the time
-test: model-test check-cases signoff-ci flow-ci
+test: model-test check-cases signoff-ci flow-ci eco-check-cases eco-function
 
 clean:
 	rm -rf build/*

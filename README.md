@@ -97,7 +97,7 @@ Every miss of the sign-off run stands in `signoff/pending` with its figure.
 | `flow/` | per-stage Tcl flow for Yosys and OpenROAD, driven by make |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the specification's limits |
-| `doc/` | specification, interface, design review, verification plan |
+| `doc/` | specification, interface, design review, verification plan, integration notes |
 | `runs/` | table of runs, run records, layout picture and report excerpts |
 
 ## Tools
@@ -122,9 +122,29 @@ counts as signed off.
 | `make checks` | the project's own four-state, scan shift and bench-figure checks |
 | `make signoff` | the flow, the views and the full `signoff run` |
 
-`make test` runs the model's tests, checks that the committed cases are what the
-model gives, runs `signoff run --only lock,design,bench,mutants,coverage`, then
-the flow through detailed placement (its stages stop on an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro or an unconnected
-supply), the floorplan and scan check `scripts/check_floorplan.tcl` and
-`signoff run --early` on the placed database.
+## Continuous integration
+
+`make test` is the test command. CI runs `.ci/run` on a clean clone, which
+installs `make`, `tcl` and `python3-pytest` from the distribution (and pytest
+with pip where the `python3` on the path is not the distribution's), checks
+that the machine's EDA tools and kits are there, and runs
+`make -j6 -k -O test`. The six parts of the test run side by side:
+
+| part | what it runs |
+|---|---|
+| `model-test` | the model's tests (pytest) |
+| `check-cases` | the cases regenerated into `build/cases` and compared with `tests/cases` |
+| `signoff-ci` | `signoff run --only lock,design,bench,mutants,coverage` |
+| `eco-check-cases` | the clamped revision's cases regenerated and compared with `tests/cases_clamp`, and the base cases given by the clamped model |
+| `eco-function` | the same sign-off groups on the clamped revision's patched RTL (`-D revision=clamp`) |
+| `flow-ci` | synthesis, floorplan, scan insertion, power grid and timing-driven global placement, whose stages stop on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, then the floorplan and scan check `scripts/check_floorplan.tcl` and `signoff run --early` on the globally placed database |
+
+On a database from global placement the floorplan check holds the store
+halos by the rows, because the cells are legalized only later. From
+legalization on it also counts the cells in the halos.
+
+CI does not run legalization and repair (`make place`), the clock tree,
+routing, fill, GDS, the hand-off views, the full `signoff run` (gate-level
+simulation, equivalence, crossings, timing with parasitics, IR drop, DRC,
+LVS and the rest), the project's own checks of `make checks` or the clamped
+revision's physical ECO. `make signoff` runs them outside CI.
