@@ -197,7 +197,8 @@ set early_limit 0.25
 estimate_parasitics -placement
 set registers {}
 foreach pin [all_registers -clock clk -clock_pins] {
-  lappend registers [get_full_name $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  lappend registers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 set register_mean [mean_latency $registers]
 set early {}
