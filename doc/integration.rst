@@ -1,0 +1,358 @@
+..
+   =====================================================================
+   integration.rst  zaurak-ics hand-off to chip integration
+   =====================================================================
+
+############################
+zaurak-ics integration notes
+############################
+
+1 Design
+========
+
+zaurak-ics is the feedback-cancelling beamformer core of the repeater chip.
+It is delivered as one hard block in sky130_fd_sc_hd, laid out flat, with
+eight sky130_sram_1kbyte_1rw1r_32x256_8 macros inside its outline. The chip
+sees a rectangle with pins on its west and south edges, two supply nets fed
+at the ends of its met5 straps, two asynchronous clocks with a reset each,
+and eight scan chains.
+
+The block is **not signed off**. The last full sign-off run (r07) was made
+on a layout whose detailed route had not converged, and its misses are
+listed in section 9. A closure run of the same netlist is in progress, so
+every layout figure below names the run it comes from and will be replaced
+by that run's figure. A run is named by its record in ``runs/``: r07 is
+the first full sign-off of the frozen RTL (commit 2829112), recorded in
+commit e8a445c. Figures that rest on the SRAM's typical-only model (its
+timing at ss and ff, its power and the drop that follows from it) are
+estimates.
+
+The hand-off views are built by ``make views`` into ``build/flow/handoff``.
+They are listed below.
+
+====================================== ==========================================
+File                                   Contents
+====================================== ==========================================
+``zaurak_ics.gds``                     layout, SRAMs included
+``zaurak_ics.lef``                     abstract with pins and obstructions
+``zaurak_ics.v``                       final netlist, scan chains stitched
+``zaurak_ics.sdc``                     functional constraints as the flow wrote
+                                       them
+``zaurak_ics_<corner>.lib``            timing model at ss_100C_1v60,
+                                       tt_025C_1v80 and ff_n40C_1v95
+``zaurak_ics_<corner>.spef``           extracted parasitics at the same corners
+====================================== ==========================================
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The outline was fixed at RTL freeze and is set in the flow's settings. The
+floorplan check holds every database to it within 5 nm. Its figures are
+below.
+
+=========================== ===========================================
+Item                        Value
+=========================== ===========================================
+die                         2,718.75 x 1,706.72 um, origin at (0, 0)
+core                        2,698.36 x 1,683.68 um at (10.12, 10.88) um
+signal and clock routing    met1 to met4
+power grid                  met4 straps north to south, met5 straps
+                            east to west over the whole core
+utilization                 49.4% of the core, cells and SRAMs (r07)
+=========================== ===========================================
+
+Met1 to met5 are all in use over the outline, so chip-level signals are
+routed around the block and not across it.
+
+2.2 Pins
+--------
+
+The signal pins lie on two edges, as listed below. The north and east edges
+carry no signal pins. Positions are pin centres, measured on the final
+database of r07 (RTL 2829112). They follow from the flow's settings alone,
+so every layout of this outline has them.
+
+======== ===== ======= ============= ======== ==========================================
+Edge     Pins  Layer   Size (um)     Pitch    Span of centres
+======== ===== ======= ============= ======== ==========================================
+west     64    met3    1.0 x 0.30    6.8 um   y = 41.14 to 469.54 um
+south    226   met2    0.28 x 1.0    9.2 um   x = 324.53 to 2,394.53 um, centred
+======== ===== ======= ============= ======== ==========================================
+
+On the west edge the pins run from south to north in the order below, each
+bus from bit 0 upward.
+
+========= ====================================================== ===============
+Pins      Ports                                                  First y (um)
+========= ====================================================== ===============
+0 to 3    ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``    41.14
+4 to 11   ``reg_addr[0]`` to ``reg_addr[7]``                     68.34
+12 to 27  ``reg_wdata[0]`` to ``reg_wdata[15]``                  122.74
+28        ``reg_ack``                                            231.54
+29 to 44  ``reg_rdata[0]`` to ``reg_rdata[15]``                  238.34
+45 to 47  ``clk``, ``rst_n``, ``scan_en``                        347.14
+48 to 55  ``scan_in[0]`` to ``scan_in[7]``                       367.54
+56 to 63  ``scan_out[0]`` to ``scan_out[7]``                     421.94
+========= ====================================================== ===============
+
+The south pins follow the front-end block's order from west to east:
+``rx_valid``, then the receive bits with the element innermost, then the
+transmit bits likewise, then ``tx_valid``. The full order is given in
+zaurak-ics interfaces, section 9.3.
+
+3 Power
+=======
+
+3.1 Connection
+--------------
+
+The cells' VPWR and VGND and the SRAMs' vccd1 and vssd1 join two supply
+nets, VPWR and VGND. Each met5 strap is 1.6 um wide, with a pitch of
+27.2 um per net, and ends in a pin of 4.0 x 1.6 um on met5 at the west
+edge (x = 0) and at the east edge (x = 2,718.75 um). The chip's grid must
+abut these pins on both edges, because they are the only supply entries and
+the sources of the block's drop analysis. Their positions are listed below
+as strap centres.
+
+====== ============== ============================== ==========================
+Net    Pins per edge  Strap centres, y (um)          Step
+====== ============== ============================== ==========================
+VGND   62             24.48 to 1,683.68              27.2 um
+VPWR   61             38.08 to 1,670.08              27.2 um
+====== ============== ============================== ==========================
+
+3.2 Current and drop
+--------------------
+
+The block's supply current and static drop were measured on the layout of
+r07 with the activity of the sustained workload, as listed below. The
+sign-off configuration judges them at ss_100C_1v60 since commit 784ab2e,
+whose ``signoff run --only power,ir`` gave the first column. The second
+column is r07's own run, which read the typical corner. Every SRAM counts
+at the specification's 8 mW plus its Liberty power, so every figure here
+is an estimate, and the closure run will replace them.
+
+================================ ================== ==================
+Item                             ss_100C_1v60       tt_025C_1v80
+                                 (784ab2e)          (r07)
+================================ ================== ==================
+supply                           1.60 V             1.80 V
+power, whole block               127.6 mW           136.8 mW
+of which SRAMs                   87.3 mW            87.3 mW
+of which clock network           11.3 mW            13.9 mW
+current per net                  80 mA              76 mA
+worst static drop, VPWR          7.82 mV, 0.489%    7.26 mV, 0.40%
+worst static drop, VGND          8.12 mV, 0.507%    7.55 mV, 0.42%
+largest current in one segment   3.7 mA             3.4 mA
+================================ ================== ==================
+
+The block's drop counts from the strap ends, and the chip's drop up to those
+ends adds to it. Of a 3% budget from the chip's supply to the cells, the
+block takes 0.507% at ss on its worse net, so 2.49% (39.9 mV at 1.60 V)
+remains for the chip's grid up to the strap ends. The block's own limit is
+3%, so the chip must budget against the measured figure and take the new
+one from each sign-off run.
+
+4 Clocks and resets
+===================
+
+4.1 Clocks
+----------
+
+The two clocks have no phase or frequency relation. Every crossing between
+them is made inside the block by two-stage synchronizers and held data, so
+the chip needs no constraint between them. Their periods in the two modes
+are below.
+
+=========== ========= ============ ============ ====================================
+Clock       Pin edge  ``func``     ``shift``    Serves
+=========== ========= ============ ============ ====================================
+``clk``     west      13.333 ns    50 ns        the datapath, the SRAMs, the control
+                                                registers, scan chains 0 to 6
+``reg_clk`` west      40 ns        50 ns        the register-port side of the
+                                                handshake, scan chain 7
+=========== ========= ============ ============ ====================================
+
+Port budgets count from the mean clock arrival at the block's registers, so
+the chip balances the front-end block's clock and the host's clock to the
+arrivals below. They come from the stock clock tree of r07. The closure run
+builds the tree with local clock-pin buffers, which moves them.
+
+=========== ============= ============= =============
+Clock       ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+=========== ============= ============= =============
+``clk``     5.357 ns      2.999 ns      1.976 ns
+``reg_clk`` 1.029 ns      0.581 ns      0.398 ns
+=========== ============= ============= =============
+
+4.2 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk``
+domain. Each is asserted asynchronously, may be asserted alone at any time,
+and is released through a two-stage synchronizer of its own domain. Each
+must stay low for at least two cycles of its own clock while that clock
+runs, because all other registers take the reset synchronously. A core
+reset is followed by a clear pass of 256 cycles. In ``shift`` both resets
+are held high. What each reset does alone is specified in zaurak-ics
+interfaces, section 6.
+
+5 Scan
+======
+
+The chains use the kit's mux-D scan flops and are stitched by placement
+after global placement, so their lengths can change by a flop or two with
+each layout. ``scan_en`` high selects shift and opens every clock gate,
+and both clocks then run at 50 ns (20 MHz). The chains of r07 are listed
+below, from its stitching report.
+
+======= =========== ======= =================================================
+Chain   Clock       Flops   Ports
+======= =========== ======= =================================================
+0       ``clk``     761     ``scan_in[0]``, ``scan_out[0]``
+1       ``clk``     761     ``scan_in[1]``, ``scan_out[1]``
+2       ``clk``     762     ``scan_in[2]``, ``scan_out[2]``
+3       ``clk``     761     ``scan_in[3]``, ``scan_out[3]``
+4       ``clk``     762     ``scan_in[4]``, ``scan_out[4]``
+5       ``clk``     761     ``scan_in[5]``, ``scan_out[5]``
+6       ``clk``     762     ``scan_in[6]``, ``scan_out[6]``
+7       ``reg_clk`` 47      ``scan_in[7]``, ``scan_out[7]``
+======= =========== ======= =================================================
+
+The 5,377 flops load in 762 shift cycles, 38.1 us at 20 MHz. No chain mixes
+clocks, so the tester drives both clocks while shifting. No chain ends on
+the first stage of a synchronizer, and the SRAMs are in no chain.
+
+6 Timing at the boundary
+========================
+
+The budgets below are those of the functional and shift constraints. Each
+counts from the mean clock arrival of section 4.1 at every corner, and every
+minimum delay is 0 ns.
+
+=================== =========== ======== ======== ====== ======= ==================================
+Interface           Clock       Input    Output   Mode   Left    Ports
+                                (max)    (max)           inside
+=================== =========== ======== ======== ====== ======= ==================================
+receive             ``clk``     5.3 ns            func   7.6 ns  ``rx_valid``, ``rx_i``, ``rx_q``
+transmit            ``clk``              6.0 ns   func   6.9 ns  ``tx_valid``, ``tx_i``, ``tx_q``
+register port       ``reg_clk`` 18 ns    18 ns    func   21.6 ns ``reg_req``, ``reg_we``,
+                                                                 ``reg_addr``, ``reg_wdata``,
+                                                                 ``reg_ack``, ``reg_rdata``
+scan, chains 0-6    ``clk``     5.333 ns 5.333 ns func   7.6 ns  ``scan_en``, ``scan_in[6:0]``,
+                                                                 ``scan_out[6:0]``
+scan, chain 7       ``reg_clk`` 16 ns    16 ns    func   23.6 ns ``scan_in[7]``, ``scan_out[7]``
+core reset          ``clk``     0 ns              func           ``rst_n``
+port reset          ``reg_clk`` 18 ns             func           ``reg_rst_n``
+shift               the port's  20 ns    20 ns    shift  29.6 ns every port but the clocks
+=================== =========== ======== ======== ====== ======= ==================================
+
+The column left inside is the period less the budget and the 0.4 ns of setup
+uncertainty. Every input is taken as driven by a sky130_fd_sc_hd__buf_2 and
+every output as loaded with 20 fF. The reset inputs reach only their
+synchronizers and are bounded to one period of their own clock, and
+``scan_en`` into the ``reg_clk`` chain is bounded to 13.333 ns, both without
+a hold check. The constraints also set 0.4 ns of setup and 50 ps of hold
+uncertainty, 5% derates on cells and nets (10% on the SRAMs), a maximum
+transition of 0.75 ns and a maximum fanout of 20.
+
+7 Registers
+===========
+
+The host reaches the block through the register port, a four-phase
+handshake on ``reg_clk`` with an 8-bit address and 16-bit data. The
+register map, field encodings and reset values are given in zaurak-ics
+interfaces, section 5, and the outcome of requests that meet in
+section 7 of the same document. The design identifier at 0x00 reads
+0x7A01. A nonzero limit written to CLAMP (0x04) reads back as 0 in the base
+revision and as written in the clamped one, which tells the revisions
+apart.
+
+8 Revisions and builds
+======================
+
+8.1 Base
+--------
+
+The base revision is the frozen RTL (commit 2829112) built by the flow from
+a clean checkout. Its make targets are below.
+
+================= ==============================================================
+Target            Result
+================= ==============================================================
+``make flow``     the layout through clock tree, routing and fill to
+                  ``build/flow/6_final.gds``
+``make views``    the hand-off views of section 1 in ``build/flow/handoff``
+``make signoff``  the flow, the views, the full sign-off run and the project's
+                  own checks
+================= ==============================================================
+
+8.2 Clamped
+-----------
+
+The clamped revision adds the CLAMP register (0x04) and the clamp on the
+adaptation error, as an ECO on the routed base. The base RTL and scripts
+stay as they are, and the change lives as a patch in ``eco/`` that make
+applies to a copy. The targets committed so far are below.
+
+======================== =====================================================
+Target                   Result
+======================== =====================================================
+``make eco-rtl``         the patched RTL in ``build/eco/src``
+``make eco-lint``        the patched RTL elaborated with the bench and by
+                         Yosys
+``make eco-cases``       the clamped revision's cases from the model
+``make eco-check-cases`` the committed clamped cases checked against the model
+``make eco-bench``       the sign-off bench on the patched RTL
+``make eco-function``    the sign-off function groups on the patched RTL
+======================== =====================================================
+
+The physical ECO on the routed base database (synthesis of the patched RTL,
+placement and incremental routing of the changed cells, fill and GDS), its
+sign-off configuration with the frozen items and its hand-off views are not
+in the repository yet. Until they are, the clamped revision has no layout
+and no views.
+
+9 Known limitations
+===================
+
+The limitations known at hand-off are listed below. Each sign-off miss
+stands with its figure in the pending list of the sign-off configuration.
+
+=============================== ===============================================
+Limitation                      State
+=============================== ===============================================
+sign-off                        r07 failed routing, LVS, antennas, DRC, slack,
+                                electrical and clocks on a layout whose
+                                detailed route had not converged. The closure
+                                run is in progress.
+setup at ss                     -0.151 ns on 75 endpoints in ``func`` (r07).
+                                Hold is met at every corner.
+port-register skew              0.630 ns at ss against 0.5 ns, on 11 port
+                                registers (r07), so the mean arrival of
+                                section 4.1 fits those registers less well
+SRAM model                      typical timing view only, used at every
+                                corner with a 10% derate. Read data follow the
+                                falling edge. SRAM timing, power and the drop
+                                are estimates.
+timing model                    checked on the views of r07 (``make
+                                check-views``): the LEF's size and pins, input
+                                setup and clock-to-output at ss agree with the
+                                level. Its delays carry no derate, where the
+                                level's sign-off takes 5% (``clk`` to
+                                ``tx_valid`` 7.787 ns in the model, 8.181 ns
+                                in the level). Hold arcs and the other corners
+                                were not compared.
+cell count                      64,730 cells at synthesis against an estimate
+                                of 37,000
+power                           136.8 mW on the workload at the typical
+                                corner (r07) against the specification's
+                                estimate of about 112 mW
+``tx_i``, ``tx_q``              no reset. Unknown after power-up until the
+                                clear pass that follows the first core reset
+                                zeroes them.
+clamped revision                no layout yet (section 8.2)
+=============================== ===============================================
