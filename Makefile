@@ -51,6 +51,7 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/backend.mk
 include eco/eco.mk
+include eco/eco_flow.mk
 
 # The whole flow to GDS and the hand-off views, then every sign-off check
 # and the project's own checks on the final netlist and database, each run

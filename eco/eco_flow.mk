@@ -1,0 +1,108 @@
+# ============================================================================
+# eco_flow.mk  Physical ECO of the clamped revision on the routed base
+# ============================================================================
+
+ECO_DIR       ?= build/eco
+ECO_SRC       ?= $(ECO_DIR)/src
+ECO_FLOW      ?= $(ECO_DIR)/flow
+ECO_BASE      ?= build/flow
+ECO_BASE_DB   ?= $(ECO_BASE)/6_final.odb
+ECO_THREADS   ?= 4
+ECO_ROUTE_ITERATIONS ?=
+ECO_LIBERTY   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+ECO_OPENROAD  := FLOW_DIR=$(ECO_FLOW) ECO_THREADS=$(ECO_THREADS) $(FLOW_OPENROAD)
+ECO_SIGNOFF   := signoff/zaurak_ics.toml -D revision=clamp -D eco_flow=$(ECO_FLOW) -D eco_base=$(ECO_BASE)
+
+# The flow's own finishing, stream and view rules run on the ECO's folder,
+# with its routed database taken as made
+ECO_FLOW_MAKE := $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/5_2_route.odb
+
+.PHONY: eco-synth eco-patch eco-place eco-route eco-finish eco-views eco-image eco-check-frozen \
+        eco-scan-shift eco-signoff-layout eco
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL, with the base's recipe
+# ----------------------------------------------------------------------------
+eco-synth: $(ECO_FLOW)/1_synth.v
+$(ECO_FLOW)/1_synth.v: $(ECO_SRC)/patched.done $(FLOW_INPUTS_synth)
+	$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO_FLOW) FLOW_RTL="$(ECO_RTL)"
+
+# ----------------------------------------------------------------------------
+# Patch: the new netlist's cones against the base's database
+# ----------------------------------------------------------------------------
+$(ECO_FLOW)/eco_base.net: $(ECO_BASE_DB) flow/eco_netlist.tcl
+	@mkdir -p $(ECO_FLOW)/logs
+	ECO_DUMP_DB=$(ECO_BASE_DB) ECO_DUMP_OUT=$@ $(ECO_OPENROAD) flow/eco_netlist.tcl \
+	  > $(ECO_FLOW)/logs/eco_base_netlist.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/eco_base_netlist.log; exit 1; }
+
+$(ECO_FLOW)/eco_new.net: $(ECO_FLOW)/1_synth.v flow/eco_netlist.tcl
+	ECO_DUMP_VERILOG=$< ECO_DUMP_OUT=$@ $(ECO_OPENROAD) flow/eco_netlist.tcl \
+	  > $(ECO_FLOW)/logs/eco_new_netlist.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/eco_new_netlist.log; exit 1; }
+
+# scan_en is held low, as functional mode has it, and the chain outputs
+# are the flow's own wiring
+eco-patch: $(ECO_FLOW)/eco_patch.tcl
+$(ECO_FLOW)/eco_patch.tcl: $(ECO_FLOW)/eco_base.net $(ECO_FLOW)/eco_new.net flow/eco_patch.py
+	$(PYTHON) flow/eco_patch.py --base $(ECO_FLOW)/eco_base.net --new $(ECO_FLOW)/eco_new.net \
+	  --liberty $(ECO_LIBERTY) --hold scan_en=0 --inserted-port 'scan_out*' \
+	  --patch $@ --report $(ECO_FLOW)/reports/eco_patch.rpt > $(ECO_FLOW)/logs/eco_patch.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW)/logs/eco_patch.log; rm -f $@; exit 1; }
+	cat $(ECO_FLOW)/logs/eco_patch.log
+
+# ----------------------------------------------------------------------------
+# Placement, incremental global route and local repair
+# ----------------------------------------------------------------------------
+eco-place: $(ECO_FLOW)/5_1_eco.odb
+$(ECO_FLOW)/5_1_eco.odb: $(ECO_FLOW)/eco_patch.tcl $(ECO_BASE_DB) flow/eco_place.tcl $(FLOW_BACKEND)
+	ECO_BASE_DB=$(ECO_BASE_DB) ECO_PATCH=$< $(ECO_OPENROAD) flow/eco_place.tcl \
+	  > $(ECO_FLOW)/logs/eco_place.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/eco_place.log; exit 1; }
+	cat $(ECO_FLOW)/reports/eco_place.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route of the ECO's nets, spliced into the base's wiring
+# ----------------------------------------------------------------------------
+eco-route: $(ECO_FLOW)/5_2_route.odb
+$(ECO_FLOW)/5_2_eco_scratch.def: $(ECO_FLOW)/5_1_eco.odb flow/eco_route.tcl
+	$(if $(ECO_ROUTE_ITERATIONS),ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)) $(ECO_OPENROAD) flow/eco_route.tcl > $(ECO_FLOW)/logs/eco_route.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW)/logs/eco_route.log; exit 1; }
+	grep '^eco_route:' $(ECO_FLOW)/logs/eco_route.log
+
+$(ECO_FLOW)/5_2_route.odb: $(ECO_FLOW)/5_2_eco_scratch.def flow/eco_splice.py flow/eco_load.tcl
+	$(PYTHON) flow/eco_splice.py --patched $(ECO_FLOW)/5_1_eco.def --routed $< \
+	  --nets $(ECO_FLOW)/eco_nets.txt --out $(ECO_FLOW)/5_2_eco.def
+	$(ECO_OPENROAD) flow/eco_load.tcl > $(ECO_FLOW)/logs/eco_load.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW)/logs/eco_load.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Fill, final database, GDS and views, by the flow's rules
+# ----------------------------------------------------------------------------
+eco-finish: $(ECO_FLOW)/6_final.gds
+$(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/5_2_route.odb
+	rm -f $(ECO_FLOW)/6_final.*
+	$(ECO_FLOW_MAKE) gds
+
+eco-views: $(ECO_FLOW)/6_final.gds
+	$(ECO_FLOW_MAKE) views
+
+eco-image: $(ECO_FLOW)/6_final.gds
+	QT_QPA_PLATFORM=offscreen $(ECO_OPENROAD) flow/eco_image.tcl > $(ECO_FLOW)/logs/eco_image.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW)/logs/eco_image.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Checks of the ECO's layout
+# ----------------------------------------------------------------------------
+
+# Frozen items that the sign-off's [frozen] table cannot name
+eco-check-frozen: $(ECO_FLOW)/6_final.gds
+	FROZEN_BASE=$(ECO_BASE_DB) FROZEN_ECO=$(ECO_FLOW)/6_final.odb \
+	  $(FLOW_OPENROAD) scripts/check_eco_frozen.tcl
+
+eco-scan-shift: $(ECO_FLOW)/6_final.gds
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FLOW)/6_final.v CHECKS_DIR=$(ECO_DIR)/checks
+
+# Layout, logic and frozen groups of the clamped revision
+eco-signoff-layout: $(ECO_FLOW)/6_final.gds
+	signoff run $(ECO_SIGNOFF) --only placement,macros,grid,routing,antenna,equiv,rtl,structure,frozen,goals \
+	  --out $(ECO_DIR)/signoff_layout -j 2
+
+eco: eco-finish eco-image eco-check-frozen eco-scan-shift

@@ -1,0 +1,991 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco_patch.py  Functional patch from the base to the new netlist
+# ============================================================================
+
+import argparse
+import fnmatch
+import hashlib
+import os
+import random
+import re
+import subprocess
+import sys
+from collections import defaultdict
+
+WIDTH = 8192
+MASK = (1 << WIDTH) - 1
+
+# Cells that only pass a value on, ranked behind logic when several nets of
+# the base carry the wanted function
+BUFFER_PENALTY = 100.0
+DELAY_PENALTY = 5000.0
+INVERTER = "sky130_fd_sc_hd__inv_2"
+
+# Conflicts that ABC spends on one pair before it leaves it unproved
+PROOF_CONFLICTS = 20000
+
+# Base nets tried for one net of the new netlist, in each polarity
+MATCH_LIMIT = 32
+
+
+# ============================================================================
+# Liberty functions
+# ============================================================================
+
+class Model:
+    def __init__(self, name):
+        self.name = name
+        self.kind = "box"
+        self.functions = {}
+        self.next_state = None
+        self.clear = None
+        self.preset = None
+        self.clock = None
+
+
+def liberty_groups(text):
+    """Yields (depth, group, argument, body attributes) for the cell level."""
+    token = re.compile(r'\s*(?:(\w+)\s*\(([^)]*)\)\s*\{|(\w+)\s*:\s*("[^"]*"|[^;]*);|(\}))', re.S)
+    position = 0
+    stack = []
+    while True:
+        match = token.search(text, position)
+        if not match:
+            return
+        position = match.end()
+        if match.group(1):
+            stack.append((match.group(1), match.group(2).strip().strip('"')))
+            yield ("open", stack)
+        elif match.group(3):
+            yield ("attr", stack, match.group(3), match.group(4).strip().strip('"'))
+        else:
+            yield ("close", stack)
+            stack.pop()
+
+
+def parse_liberty(path, wanted):
+    with open(path) as handle:
+        text = handle.read()
+    models = {}
+    model = None
+    pin = None
+    for event in liberty_groups(text):
+        stack = event[1]
+        names = [group for group, _ in stack]
+        if event[0] == "open":
+            if names[-1] == "cell" and len(stack) == 2:
+                name = stack[-1][1]
+                model = Model(name) if name in wanted else None
+                if model:
+                    models[name] = model
+            elif model and len(stack) == 3 and names[-1] == "pin":
+                pin = stack[-1][1]
+            elif model and len(stack) == 3 and names[-1] == "ff":
+                model.kind = "ff"
+        elif event[0] == "attr" and model:
+            _, _, key, value = event
+            if len(stack) == 3 and names[-1] == "pin" and key == "function":
+                model.functions[pin] = value
+            elif len(stack) == 3 and names[-1] == "ff":
+                if key == "next_state":
+                    model.next_state = value
+                elif key == "clear":
+                    model.clear = value
+                elif key == "preset":
+                    model.preset = value
+                elif key == "clocked_on":
+                    model.clock = value
+            elif len(stack) == 2 and key == "clock_gating_integrated_cell":
+                model.kind = "gate"
+        elif event[0] == "close" and len(stack) == 2 and names[-1] == "cell":
+            if model and model.kind == "box" and model.functions:
+                model.kind = "comb"
+            model = None
+    return models
+
+
+class Expression:
+    """Liberty Boolean function compiled to a Python expression on ints."""
+
+    def __init__(self, text):
+        self.tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!'&*|+^()]", text)
+        self.index = 0
+        self.inputs = set()
+        self.code = self.parse_or()
+        if self.index != len(self.tokens):
+            raise ValueError("unparsed function: " + text)
+
+    def peek(self):
+        return self.tokens[self.index] if self.index < len(self.tokens) else None
+
+    def take(self):
+        self.index += 1
+        return self.tokens[self.index - 1]
+
+    def parse_or(self):
+        terms = [self.parse_and()]
+        while self.peek() in ("|", "+"):
+            self.take()
+            terms.append(self.parse_and())
+        return terms[0] if len(terms) == 1 else "(" + " | ".join(terms) + ")"
+
+    def parse_and(self):
+        terms = [self.parse_xor()]
+        while self.peek() is not None and self.peek() not in ("|", "+", ")"):
+            if self.peek() in ("&", "*"):
+                self.take()
+            terms.append(self.parse_xor())
+        return terms[0] if len(terms) == 1 else "(" + " & ".join(terms) + ")"
+
+    def parse_xor(self):
+        terms = [self.parse_unary()]
+        while self.peek() == "^":
+            self.take()
+            terms.append(self.parse_unary())
+        return terms[0] if len(terms) == 1 else "(" + " ^ ".join(terms) + ")"
+
+    def parse_unary(self):
+        if self.peek() == "!":
+            self.take()
+            return "(M ^ " + self.parse_unary() + ")"
+        code = self.parse_primary()
+        while self.peek() == "'":
+            self.take()
+            code = "(M ^ " + code + ")"
+        return code
+
+    def parse_primary(self):
+        token = self.take()
+        if token == "(":
+            code = self.parse_or()
+            if self.take() != ")":
+                raise ValueError("unbalanced function")
+            return code
+        if token == "0":
+            return "0"
+        if token == "1":
+            return "M"
+        self.inputs.add(token)
+        return "v[%r]" % token
+
+    def compile(self):
+        return eval("lambda v, M: " + self.code)
+
+
+# ============================================================================
+# Netlists
+# ============================================================================
+
+class Cell:
+    def __init__(self, name, master, x, y):
+        self.name = name
+        self.master = master
+        self.location = None if x == "-" else (float(x), float(y))
+        self.pins = {}
+        self.directions = {}
+
+
+class Netlist:
+    def __init__(self, path):
+        self.ports = {}
+        self.cells = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        with open(path) as handle:
+            for line in handle:
+                fields = line.rstrip("\n").split("\t")
+                if fields[0] == "P":
+                    _, name, direction, net = fields
+                    self.ports[name] = (direction, net)
+                    if net != "-":
+                        if direction == "INPUT":
+                            self.driver[net] = ("port", name)
+                        else:
+                            self.loads[net].append(("port", name))
+                elif fields[0] == "I":
+                    cell = Cell(*fields[1:5])
+                    self.cells[cell.name] = cell
+                    rest = fields[5:]
+                    for index in range(0, len(rest), 3):
+                        pin, direction, net = rest[index:index + 3]
+                        cell.pins[pin] = net
+                        cell.directions[pin] = direction
+                        if net == "-":
+                            continue
+                        if direction == "O":
+                            self.driver[net] = (cell.name, pin)
+                        else:
+                            self.loads[net].append((cell.name, pin))
+
+    def masters(self):
+        return {cell.master for cell in self.cells.values()}
+
+
+def register_key(name):
+    """Register name without the suffix that synthesis gives its flop."""
+    return re.sub(r"\$_[A-Za-z0-9_]*$", "", name)
+
+
+def hier_prefix(name):
+    return name[:name.rfind("/") + 1] if "/" in name else ""
+
+
+def leaf_value(key):
+    seed = int.from_bytes(hashlib.blake2b(key.encode(), digest_size=8).digest(), "big")
+    return random.Random(seed).getrandbits(WIDTH)
+
+
+# ============================================================================
+# Simulation
+# ============================================================================
+
+class Simulation:
+    """Random values on every net, with registers, macro outputs and input
+    ports as free points keyed by name, so that both netlists see the same
+    values on the same points."""
+
+    def __init__(self, netlist, models, held):
+        self.netlist = netlist
+        self.models = models
+        self.compiled = {}
+        self.values = {}
+        self.registers = {}
+        for cell in netlist.cells.values():
+            model = models.get(cell.master)
+            if model and model.kind == "ff":
+                self.registers[register_key(cell.name)] = cell.name
+        for name, (direction, net) in netlist.ports.items():
+            if direction == "INPUT" and net != "-":
+                self.values[net] = held.get(name, leaf_value("port:" + name))
+        for net in netlist.driver:
+            self.value(net)
+
+    def function(self, master, text):
+        key = (master, text)
+        if key not in self.compiled:
+            self.compiled[key] = Expression(text).compile()
+        return self.compiled[key]
+
+    def pin_values(self, cell):
+        return {pin: (0 if net == "-" else self.value(net)) for pin, net in cell.pins.items()
+                if cell.directions[pin] != "O"}
+
+    def value(self, net):
+        if net in self.values:
+            return self.values[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            driver = self.netlist.driver.get(current)
+            if driver is None:
+                self.values[current] = leaf_value("open:" + current)
+                stack.pop()
+                continue
+            cell = self.netlist.cells[driver[0]]
+            model = self.models.get(cell.master)
+            if model is None or model.kind != "comb":
+                self.values[current] = self.leaf(cell, model, driver[1])
+                stack.pop()
+                continue
+            missing = [other for pin, other in cell.pins.items()
+                       if cell.directions[pin] != "O" and other != "-" and other not in self.values]
+            if missing:
+                if len(stack) > 200000:
+                    raise RuntimeError("combinational loop near " + current)
+                stack.extend(missing)
+                continue
+            inputs = self.pin_values(cell)
+            for pin, out in cell.pins.items():
+                if cell.directions[pin] == "O" and out != "-":
+                    self.values[out] = self.function(cell.master, model.functions[pin])(inputs, MASK) & MASK
+            stack.pop()
+        return self.values[net]
+
+    def leaf(self, cell, model, pin):
+        if model and model.kind == "ff":
+            value = leaf_value("reg:" + register_key(cell.name))
+            function = model.functions.get(pin, "IQ")
+            return value if "IQ_N" not in function else MASK ^ value
+        if model and model.kind == "gate":
+            return leaf_value("gclk:" + cell.name)
+        return leaf_value("box:%s/%s" % (cell.name, pin))
+
+    def sinks(self, excluded_ports):
+        """Compare points: every register input, clock-gate input, macro
+        input and output port, with the value it receives."""
+        points = {}
+        for cell in self.netlist.cells.values():
+            model = self.models.get(cell.master)
+            inputs = [pin for pin in cell.pins if cell.directions[pin] != "O"]
+            if model and model.kind == "ff":
+                values = self.pin_values(cell)
+                key = register_key(cell.name)
+                points[("reg", key, "next")] = self.function(cell.master, model.next_state)(values, MASK) & MASK
+                for attribute in ("clear", "preset"):
+                    text = getattr(model, attribute)
+                    if text:
+                        points[("reg", key, attribute)] = self.function(cell.master, text)(values, MASK) & MASK
+            elif model and model.kind == "gate":
+                for pin in inputs:
+                    if pin != "CLK":
+                        points[("gate", cell.name, pin)] = self.pin_values(cell)[pin]
+            elif model is None or model.kind == "box":
+                if not any(direction == "O" for direction in cell.directions.values()):
+                    continue
+                for pin in inputs:
+                    points[("box", cell.name, pin)] = self.pin_values(cell)[pin]
+        for name, (direction, net) in self.netlist.ports.items():
+            if direction == "OUTPUT" and not any(fnmatch.fnmatchcase(name, pattern) for pattern in excluded_ports):
+                points[("port", name, "")] = 0 if net == "-" else self.value(net)
+        return points
+
+
+# ============================================================================
+# Proof
+# ============================================================================
+
+class Prover:
+    """Both netlists in one network for ABC, with their free points shared;
+    SAT sweeping then proves which pairs of signals are equal."""
+
+    def __init__(self, base, new, models, held, registers, workdir):
+        self.models = models
+        self.registers = registers
+        self.held = held
+        self.workdir = workdir
+        self.ids = {}
+        self.leaves = {}
+        self.lines = []
+        self.tables = {}
+        self.count = 0
+        self.netlists = {"base": base, "new": new}
+        self.constant = {0: self.node([], [], "c0"), MASK: self.node([], ["1"], "c1")}
+        outputs = []
+        for tag, netlist in self.netlists.items():
+            for cell in netlist.cells.values():
+                model = models.get(cell.master)
+                if model is None or model.kind != "comb":
+                    continue
+                for pin, net in cell.pins.items():
+                    if cell.directions[pin] == "O" and net != "-":
+                        self.count += 1
+                        self.ids[(tag, net)] = "s%d" % self.count
+                        outputs.append((tag, netlist, cell, pin, net, model.functions[pin]))
+        for output in outputs:
+            self.emit(*output)
+
+    def node(self, inputs, rows, name=None):
+        self.count += 1
+        name = name or "s%d" % self.count
+        self.lines.append(".names %s %s\n%s" % (" ".join(inputs), name, "".join(row + "\n" for row in rows)))
+        return name
+
+    def leaf(self, key):
+        if key not in self.leaves:
+            self.leaves[key] = "i%d" % len(self.leaves)
+        return self.leaves[key]
+
+    def table(self, text):
+        """Input pins and on-set rows of a Liberty function."""
+        if text not in self.tables:
+            expression = Expression(text)
+            function = expression.compile()
+            pins = sorted(expression.inputs)
+            rows = []
+            for index in range(1 << len(pins)):
+                values = {pin: (index >> bit) & 1 for bit, pin in enumerate(pins)}
+                if function(values, 1) & 1:
+                    rows.append(("".join(str(values[pin]) for pin in pins) + " 1").strip())
+            self.tables[text] = (pins, rows)
+        return self.tables[text]
+
+    def emit(self, tag, netlist, cell, pin, net, text):
+        pins, rows = self.table(text)
+        inputs = [self.pin_signal(tag, netlist, cell, name) for name in pins]
+        self.node(inputs, rows, self.ids[(tag, net)])
+
+    def pin_signal(self, tag, netlist, cell, pin):
+        net = cell.pins.get(pin, "-")
+        return self.constant[0] if net == "-" else self.signal(tag, net)
+
+    def signal(self, tag, net):
+        """Signal of a net that no cell of the network computes: a free
+        point, a held port or an inverted register output."""
+        if (tag, net) in self.ids:
+            return self.ids[(tag, net)]
+        netlist = self.netlists[tag]
+        driver = netlist.driver.get(net)
+        if driver is None:
+            result = self.leaf("open:" + net)
+        elif driver[0] == "port":
+            if driver[1] in self.held:
+                result = self.constant[self.held[driver[1]]]
+            else:
+                result = self.leaf("port:" + driver[1])
+        else:
+            cell = netlist.cells[driver[0]]
+            model = self.models.get(cell.master)
+            if model and model.kind == "ff":
+                result = self.leaf("reg:" + register_key(cell.name))
+                if "IQ_N" in model.functions.get(driver[1], "IQ"):
+                    result = self.node([result], ["0 1"])
+            elif model and model.kind == "gate":
+                result = self.leaf("gclk:" + cell.name)
+            else:
+                result = self.leaf("box:%s/%s" % (cell.name, driver[1]))
+        self.ids[(tag, net)] = result
+        return result
+
+    def point(self, tag, point):
+        """Signal of a compare point, as Simulation.sinks defines them."""
+        kind, name, pin = point
+        netlist = self.netlists[tag]
+        if kind == "reg":
+            cell = netlist.cells[self.registers[tag][name]]
+            model = self.models[cell.master]
+            text = {"next": model.next_state, "clear": model.clear, "preset": model.preset}[pin]
+            pins, rows = self.table(text)
+            return self.node([self.pin_signal(tag, netlist, cell, item) for item in pins], rows)
+        if kind in ("gate", "box"):
+            return self.pin_signal(tag, netlist, netlist.cells[name], pin)
+        net = netlist.ports[name][1]
+        return self.constant[0] if net == "-" else self.signal(tag, net)
+
+    def prove(self, pairs, label):
+        """Pairs of (signal, signal, inverted); returns the indexes proved."""
+        if not pairs:
+            return set()
+        outputs = []
+        lines = list(self.lines)
+        for index, (first, second, inverted) in enumerate(pairs):
+            name = "o%d" % index
+            rows = ["00 1\n11 1"] if inverted else ["10 1\n01 1"]
+            lines.append(".names %s %s %s\n%s\n" % (first, second, name, rows[0]))
+            outputs.append(name)
+        path = os.path.join(self.workdir, "eco_%s.blif" % label)
+        with open(path, "w") as handle:
+            handle.write(".model eco\n")
+            handle.write(".inputs %s\n" % " ".join(self.leaves.values()))
+            handle.write(".outputs %s\n" % " ".join(outputs))
+            handle.writelines(lines)
+            handle.write(".end\n")
+        result = path[:-5] + ".aig"
+        log = path[:-5] + ".log"
+        command = "read_blif %s; strash; &get; &fraig -C %d; &put; write_aiger %s" % (path, PROOF_CONFLICTS, result)
+        with open(log, "w") as handle:
+            status = subprocess.call(["yosys-abc", "-c", command], stdout=handle, stderr=subprocess.STDOUT)
+        if status != 0 or not os.path.exists(result):
+            sys.exit("eco_patch: ABC failed on %s, see %s" % (path, log))
+        with open(result, "rb") as handle:
+            header = handle.readline().split()
+            literals = [int(handle.readline()) for _ in range(int(header[4]))]
+        if len(literals) != len(pairs):
+            sys.exit("eco_patch: ABC returned %d outputs for %d pairs" % (len(literals), len(pairs)))
+        return {index for index, literal in enumerate(literals) if literal == 0}
+
+
+# ============================================================================
+# Clock structure
+# ============================================================================
+
+def clock_nets(netlist, models):
+    """Nets of the clock trees: every net that reaches a clock pin through
+    buffers, inverters and clock gates."""
+    clock_pins = {"CLK", "clk0", "clk1", "GATE_N"}
+    seeds = set()
+    for cell in netlist.cells.values():
+        model = models.get(cell.master)
+        if model and model.kind in ("ff", "gate") or model is None:
+            for pin, net in cell.pins.items():
+                if pin in clock_pins and net != "-":
+                    seeds.add(net)
+    found = set()
+    stack = list(seeds)
+    while stack:
+        net = stack.pop()
+        if net in found:
+            continue
+        found.add(net)
+        driver = netlist.driver.get(net)
+        if not driver or driver[0] == "port":
+            continue
+        cell = netlist.cells[driver[0]]
+        model = models.get(cell.master)
+        if model and model.kind == "gate":
+            stack.append(cell.pins["CLK"])
+        elif re.search(r"__(clk)?(buf|inv|dlygate)", cell.master):
+            stack.extend(net for pin, net in cell.pins.items() if cell.directions[pin] != "O" and net != "-")
+    return found
+
+
+def clock_root(netlist, models, net):
+    """Clock gate or port that a clock net comes from."""
+    for _ in range(64):
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return "open"
+        if driver[0] == "port":
+            return "port:" + driver[1]
+        cell = netlist.cells[driver[0]]
+        model = models.get(cell.master)
+        if model and model.kind == "gate":
+            return "gate:" + cell.name
+        if not re.search(r"__(clk)?(buf|inv|dlygate)", cell.master):
+            return "logic:" + cell.name
+        net = next(net for pin, net in cell.pins.items() if cell.directions[pin] != "O")
+    return "deep"
+
+
+def point_nets(netlist, registers, point):
+    """Nets that feed a compare point of the new netlist."""
+    kind, name, pin = point
+    if kind == "reg":
+        cell = netlist.cells[registers[name]]
+        return [net for item, net in cell.pins.items()
+                if cell.directions[item] != "O" and item != "CLK" and net != "-"]
+    if kind in ("gate", "box"):
+        net = netlist.cells[name].pins[pin]
+        return [] if net == "-" else [net]
+    net = netlist.ports[name][1]
+    return [] if net == "-" else [net]
+
+
+def fanin_cone(netlist, models, nets):
+    """Nets that logic carries into the given nets, down to free points."""
+    cone = set()
+    stack = list(nets)
+    while stack:
+        net = stack.pop()
+        if net in cone:
+            continue
+        cone.add(net)
+        driver = netlist.driver.get(net)
+        if not driver or driver[0] == "port":
+            continue
+        cell = netlist.cells[driver[0]]
+        model = models.get(cell.master)
+        if model and model.kind == "comb":
+            stack.extend(other for pin, other in cell.pins.items()
+                         if cell.directions[pin] != "O" and other != "-")
+    return cone
+
+
+# ============================================================================
+# Patch
+# ============================================================================
+
+class Patch:
+    def __init__(self, base, new, models, base_sim, new_sim, verified):
+        self.verified = verified
+        self.base = base
+        self.new = new
+        self.models = models
+        self.base_sim = base_sim
+        self.new_sim = new_sim
+        self.cells = []
+        self.flops = []
+        self.reconnect = []
+        self.port_reconnect = []
+        self.memo = {}
+        self.expanded = {}
+        self.inverters = {}
+        self.counter = 0
+        self.matched = 0
+        self.complemented = 0
+        self.new_nets = set()
+
+
+    def fresh(self, prefix, kind):
+        while True:
+            self.counter += 1
+            name = "%seco_%s%d" % (prefix, kind, self.counter)
+            if name not in self.base.cells and name not in self.base.driver and name not in self.base.loads:
+                return name
+
+    def distance(self, net, target):
+        driver = self.base.driver[net]
+        if driver[0] == "port":
+            return 1e7
+        cell = self.base.cells[driver[0]]
+        penalty = 0.0
+        if "dlygate" in cell.master:
+            penalty = DELAY_PENALTY
+        elif re.search(r"__(buf|clkbuf)_", cell.master):
+            penalty = BUFFER_PENALTY
+        if cell.location is None or target is None:
+            return penalty
+        return abs(cell.location[0] - target[0]) + abs(cell.location[1] - target[1]) + penalty
+
+    def best(self, candidates, target):
+        return min(candidates, key=lambda net: (self.distance(net, target), net))
+
+    def resolve(self, net, target):
+        """Base net that carries the new net's function, or a new net built
+        from copied cells; returns ("base" or "new", name)."""
+        if net in self.memo:
+            return self.memo[net]
+        same = [other for other, inverted in self.verified.get(net, []) if not inverted]
+        opposite = [other for other, inverted in self.verified.get(net, []) if inverted]
+        if same:
+            result = ("base", self.best(same, target))
+            self.matched += 1
+        else:
+            driver = self.new.driver.get(net)
+            if driver is None or driver[0] == "port":
+                raise RuntimeError("new net %s has no counterpart in the base" % net)
+            cell = self.new.cells[driver[0]]
+            model = self.models.get(cell.master)
+            if model and model.kind == "ff":
+                result = ("new", self.flop_output(cell, driver[1]))
+            elif model is None or model.kind != "comb":
+                raise RuntimeError("new net %s comes from %s, which the base lacks" % (net, cell.name))
+            elif opposite:
+                source = self.best(opposite, target)
+                result = ("new", self.inverter(source, hier_prefix(cell.name)))
+                self.complemented += 1
+            else:
+                result = ("new", self.copy(cell, driver[1], target))
+        self.memo[net] = result
+        return result
+
+    def inverter(self, source, prefix):
+        if source not in self.inverters:
+            name = self.fresh(prefix, "")
+            output = self.fresh(prefix, "net_")
+            self.new_nets.add(output)
+            self.cells.append((name, INVERTER, [("A", ("base", source)), ("Y", ("new", output))]))
+            self.inverters[source] = output
+        return self.inverters[source]
+
+    def copy(self, cell, pin, target):
+        if cell.name not in self.expanded:
+            prefix = hier_prefix(cell.name)
+            name = self.fresh(prefix, "")
+            outputs = {}
+            for output, direction in cell.directions.items():
+                if direction == "O" and cell.pins[output] != "-":
+                    outputs[output] = self.fresh(prefix, "net_")
+                    self.new_nets.add(outputs[output])
+            self.expanded[cell.name] = outputs
+            connections = []
+            for input_pin, net in cell.pins.items():
+                if cell.directions[input_pin] == "O":
+                    if input_pin in outputs:
+                        connections.append((input_pin, ("new", outputs[input_pin])))
+                elif net != "-":
+                    connections.append((input_pin, self.resolve(net, target)))
+            self.cells.append((name, cell.master, connections))
+        return self.expanded[cell.name][pin]
+
+    def flop_output(self, cell, pin):
+        """Output net of a register that only the new netlist has."""
+        net = cell.pins[pin]
+        if net in self.base.driver or net in self.base.loads or net in self.new_nets:
+            net = self.fresh(hier_prefix(cell.name), "net_")
+        self.new_nets.add(net)
+        return net
+
+    def add_flop(self, cell):
+        target = cell.location
+        outputs = {}
+        for pin, direction in cell.directions.items():
+            if direction == "O" and cell.pins[pin] != "-":
+                memo = self.memo.get(cell.pins[pin])
+                outputs[pin] = memo[1] if memo else self.flop_output(cell, pin)
+                self.memo[cell.pins[pin]] = ("new", outputs[pin])
+        connections = [(pin, ("new", net)) for pin, net in outputs.items()]
+        for pin, net in cell.pins.items():
+            if cell.directions[pin] != "O" and pin != "CLK" and net != "-":
+                connections.append((pin, self.resolve(net, target)))
+        root = clock_root(self.new, self.models, cell.pins["CLK"])
+        self.flops.append((cell.name, cell.master, connections, root))
+
+
+# ============================================================================
+# Sweep
+# ============================================================================
+
+def sweep(base, models, patch, removed_flops):
+    """Cells of the base whose outputs nothing reads once the patch is in."""
+    base_clock = clock_nets(base, models)
+    moved = {(inst, pin) for inst, pin, _ in patch.reconnect}
+    live = defaultdict(int)
+    for net, loads in base.loads.items():
+        for load in loads:
+            if load[0] == "port":
+                live[net] += 1
+                continue
+            cell = base.cells[load[0]]
+            if load in moved or load[0] in removed_flops or not any(d == "O" for d in cell.directions.values()):
+                continue
+            live[net] += 1
+    for _, _, connections in patch.cells:
+        for _, (kind, net) in connections:
+            if kind == "base":
+                live[net] += 1
+    for _, _, connections, _ in patch.flops:
+        for _, (kind, net) in connections:
+            if kind == "base":
+                live[net] += 1
+    for _, _, (kind, net) in patch.reconnect:
+        if kind == "base":
+            live[net] += 1
+    for _, (kind, net) in patch.port_reconnect:
+        if kind == "base":
+            live[net] += 1
+
+    # Only cones that lose a reader are swept; cells that the base already
+    # left unread stay as they are
+    dead = set(removed_flops)
+    stack = []
+    for inst, pin, _ in patch.reconnect:
+        net = base.cells[inst].pins[pin]
+        if net in base.driver and base.driver[net][0] != "port":
+            stack.append(base.driver[net][0])
+    for name in removed_flops:
+        for pin, net in base.cells[name].pins.items():
+            if base.cells[name].directions[pin] != "O" and net in base.driver and base.driver[net][0] != "port":
+                stack.append(base.driver[net][0])
+    while stack:
+        name = stack.pop()
+        if name in dead:
+            continue
+        cell = base.cells[name]
+        model = models.get(cell.master)
+        if model is None or model.kind != "comb":
+            continue
+        outputs = [net for pin, net in cell.pins.items() if cell.directions[pin] == "O" and net != "-"]
+        if not outputs or any(net in base_clock or live[net] for net in outputs):
+            continue
+        dead.add(name)
+        for pin, net in cell.pins.items():
+            if cell.directions[pin] != "O" and net != "-":
+                live[net] -= 1
+                if live[net] == 0 and net in base.driver and base.driver[net][0] != "port":
+                    stack.append(base.driver[net][0])
+
+    # Antenna diodes go with the nets they protect
+    lost = set()
+    for name in dead:
+        cell = base.cells[name]
+        lost.update(net for pin, net in cell.pins.items() if cell.directions[pin] == "O" and net != "-")
+    for name, cell in base.cells.items():
+        if any(d == "O" for d in cell.directions.values()):
+            continue
+        nets = [net for net in cell.pins.values() if net != "-"]
+        if nets and all(net in lost for net in nets):
+            dead.add(name)
+    return dead
+
+
+# ============================================================================
+# Output
+# ============================================================================
+
+def tcl_word(text):
+    if re.search(r"[{}]", text) or text.endswith("\\"):
+        raise ValueError("name not representable in Tcl braces: " + text)
+    return "{" + text + "}"
+
+
+def tcl_ref(reference):
+    return "{%s %s}" % (reference[0], tcl_word(reference[1]))
+
+
+def write_patch(path, patch, removed, chain_removed):
+    with open(path, "w") as handle:
+        handle.write("# Generated by flow/eco_patch.py\n")
+        handle.write("set eco_new_nets {\n")
+        for net in sorted(patch.new_nets):
+            handle.write("  %s\n" % tcl_word(net))
+        handle.write("}\nset eco_remove {\n")
+        for name in sorted(removed):
+            handle.write("  %s\n" % tcl_word(name))
+        handle.write("}\nset eco_chain_removed {\n")
+        for name in sorted(chain_removed):
+            handle.write("  %s\n" % tcl_word(name))
+        handle.write("}\nset eco_cells {\n")
+        for name, master, connections in patch.cells:
+            pins = " ".join("%s %s" % (pin, tcl_ref(reference)) for pin, reference in connections)
+            handle.write("  {%s %s {%s}}\n" % (tcl_word(name), master, pins))
+        handle.write("}\nset eco_flops {\n")
+        for name, master, connections, root in patch.flops:
+            pins = " ".join("%s %s" % (pin, tcl_ref(reference)) for pin, reference in connections)
+            handle.write("  {%s %s {%s} %s}\n" % (tcl_word(name), master, pins, tcl_word(root)))
+        handle.write("}\nset eco_reconnect {\n")
+        for inst, pin, reference in patch.reconnect:
+            handle.write("  {%s %s %s}\n" % (tcl_word(inst), pin, tcl_ref(reference)))
+        handle.write("}\nset eco_port_reconnect {\n")
+        for port, reference in patch.port_reconnect:
+            handle.write("  {%s %s}\n" % (tcl_word(port), tcl_ref(reference)))
+        handle.write("}\n")
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description="Functional ECO patch between two netlist dumps")
+    parser.add_argument("--base", required=True, help="dump of the routed base database")
+    parser.add_argument("--new", required=True, help="dump of the new synthesized netlist")
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held in both netlists")
+    parser.add_argument("--inserted-port", action="append", default=[], help="output ports that the flow rewires")
+    parser.add_argument("--patch", required=True, help="Tcl file the ECO stage sources")
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    base = Netlist(args.base)
+    new = Netlist(args.new)
+    models = parse_liberty(args.liberty, base.masters() | new.masters())
+    held = {}
+    for item in args.hold:
+        name, value = item.split("=")
+        held[name] = MASK if int(value) else 0
+
+    base_sim = Simulation(base, models, held)
+    new_sim = Simulation(new, models, held)
+    base_points = base_sim.sinks(args.inserted_port)
+    new_points = new_sim.sinks(args.inserted_port)
+
+    base_registers = base_sim.registers
+    new_registers = new_sim.registers
+    added = sorted(set(new_registers) - set(base_registers))
+    removed_registers = sorted(set(base_registers) - set(new_registers))
+
+    # Registers whose clock comes from another gate or port than before
+    moved_clocks = []
+    for key in sorted(set(new_registers) & set(base_registers)):
+        old_root = clock_root(base, models, base.cells[base_registers[key]].pins["CLK"])
+        new_root = clock_root(new, models, new.cells[new_registers[key]].pins["CLK"])
+        if old_root != new_root:
+            moved_clocks.append((key, old_root, new_root))
+    if moved_clocks:
+        for key, old_root, new_root in moved_clocks[:20]:
+            print("eco_patch: %s is clocked from %s, was %s" % (key, new_root, old_root))
+        sys.exit("eco_patch: %d registers change clock, which the ECO does not do" % len(moved_clocks))
+
+    changed = []
+    for point, value in sorted(new_points.items()):
+        kind, name, pin = point
+        if kind == "reg" and name in added:
+            continue
+        if point not in base_points:
+            sys.exit("eco_patch: compare point %s has no counterpart in the base" % (point,))
+        if base_points[point] != value:
+            changed.append(point)
+
+    # Points that simulate alike are proved alike, or counted as changed
+    workdir = os.path.dirname(os.path.abspath(args.patch))
+    registers = {"base": base_registers, "new": new_registers}
+    prover = Prover(base, new, models, held, registers, workdir)
+    alike = [point for point in sorted(new_points) if point in base_points and point not in changed
+             and not (point[0] == "reg" and point[1] in added)]
+    proved = prover.prove([(prover.point("base", point), prover.point("new", point), False) for point in alike],
+                          "points")
+    unproved = [point for index, point in enumerate(alike) if index not in proved]
+    changed = sorted(changed + unproved)
+
+    # Nets of the base that carry the function of a net in the changed
+    # cones, or its inverse, found by simulation and kept where proved
+    cone = fanin_cone(new, models, [net for point in changed for net in point_nets(new, registers["new"], point)]
+                      + [net for key in added for pin, net in new.cells[new_registers[key]].pins.items()
+                         if new.cells[new_registers[key]].directions[pin] != "O" and pin != "CLK"])
+    base_clock = clock_nets(base, models)
+    index = defaultdict(list)
+    for net, value in base_sim.values.items():
+        if net in base_clock or net not in base.driver or value in (0, MASK):
+            continue
+        index[value].append(net)
+    candidates = []
+    for net in sorted(cone):
+        value = new_sim.value(net)
+        if value in (0, MASK):
+            continue
+        for other in sorted(index.get(value, []))[:MATCH_LIMIT]:
+            candidates.append((net, other, False))
+        for other in sorted(index.get(MASK ^ value, []))[:MATCH_LIMIT]:
+            candidates.append((net, other, True))
+    proved = prover.prove([(prover.signal("new", net), prover.signal("base", other), inverted)
+                           for net, other, inverted in candidates], "matches")
+    verified = defaultdict(list)
+    for number, (net, other, inverted) in enumerate(candidates):
+        if number in proved:
+            verified[net].append((other, inverted))
+
+    patch = Patch(base, new, models, base_sim, new_sim, verified)
+
+    # New registers first, so that changed cones find their outputs
+    for key in added:
+        cell = new.cells[new_registers[key]]
+        for pin, direction in cell.directions.items():
+            if direction == "O" and cell.pins[pin] != "-":
+                patch.memo[cell.pins[pin]] = ("new", patch.flop_output(cell, pin))
+    pending_flops = [new.cells[new_registers[key]] for key in added]
+
+    for kind, name, pin in changed:
+        if kind == "reg":
+            old_cell = base.cells[base_registers[name]]
+            new_cell = new.cells[new_registers[name]]
+            pins = ["D"] if pin == "next" else [p for p in new_cell.pins if p not in ("D", "CLK")
+                                                and new_cell.directions[p] != "O"]
+            for data_pin in pins:
+                if data_pin not in old_cell.pins:
+                    sys.exit("eco_patch: %s has no pin %s in the base" % (old_cell.name, data_pin))
+                reference = patch.resolve(new_cell.pins[data_pin], old_cell.location)
+                if reference != ("base", old_cell.pins[data_pin]):
+                    patch.reconnect.append((old_cell.name, data_pin, reference))
+        elif kind in ("gate", "box"):
+            old_cell = base.cells[name]
+            reference = patch.resolve(new.cells[name].pins[pin], old_cell.location)
+            if reference != ("base", old_cell.pins[pin]):
+                patch.reconnect.append((name, pin, reference))
+        else:
+            reference = patch.resolve(new.ports[name][1], None)
+            patch.port_reconnect.append((name, reference))
+
+    for cell in pending_flops:
+        patch.add_flop(cell)
+
+    removed_flops = {base_registers[key] for key in removed_registers}
+    dead = sweep(base, models, patch, removed_flops)
+
+    write_patch(args.patch, patch, dead - removed_flops, removed_flops)
+
+    with open(args.report, "w") as handle:
+        handle.write("registers in the base            %6d\n" % len(base_registers))
+        handle.write("registers in the new netlist     %6d\n" % len(new_registers))
+        handle.write("registers added                  %6d\n" % len(added))
+        handle.write("registers removed                %6d\n" % len(removed_registers))
+        handle.write("compare points                   %6d\n" % len(new_points))
+        handle.write("compare points changed           %6d\n" % len(changed))
+        handle.write("  of which alike in simulation   %6d\n" % len(unproved))
+        handle.write("base nets tried as cut points    %6d\n" % len(candidates))
+        handle.write("base nets proved as cut points   %6d\n" % sum(len(item) for item in verified.values()))
+        handle.write("cones cut at base nets           %6d\n" % patch.matched)
+        handle.write("cones cut at inverted base nets  %6d\n" % patch.complemented)
+        handle.write("cells copied from the new netlist%6d\n" % (len(patch.cells) - len(patch.inverters)))
+        handle.write("inverters added                  %6d\n" % len(patch.inverters))
+        handle.write("flops added                      %6d\n" % len(patch.flops))
+        handle.write("pins reconnected                 %6d\n" % (len(patch.reconnect) + len(patch.port_reconnect)))
+        handle.write("cells swept from the base        %6d\n" % len(dead))
+        handle.write("\nregisters added\n")
+        for key in added:
+            handle.write("  %s\n" % key)
+        handle.write("\nregisters removed\n")
+        for key in removed_registers:
+            handle.write("  %s\n" % key)
+        handle.write("\ncompare points changed\n")
+        for point in changed:
+            handle.write("  %s %s %s\n" % point)
+    with open(args.report) as handle:
+        print(handle.read().split("\n\nregisters added")[0])
+
+
+if __name__ == "__main__":
+    main()

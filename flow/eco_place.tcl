@@ -1,0 +1,605 @@
+# ============================================================================
+# eco_place.tcl  ECO cells into the routed base, placed and globally routed
+# ============================================================================
+
+source flow/open.tcl
+source flow/backend_settings.tcl
+set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 4}]
+read_db $::env(ECO_BASE_DB)
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_repair_dont_use
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+set report [open $flow_dir/reports/eco_place.rpt w]
+
+# Setup and hold at both corners, in ns
+proc corner_slacks {} {
+  set result {}
+  foreach corner {slow fast} {
+    foreach {check flag} {setup -max hold -min} {
+      dict set result $corner $check [worst_slack $flag -corner $corner]
+      dict set result $corner ${check}_tns [total_negative_slack $flag -corner $corner]
+    }
+  }
+  return $result
+}
+
+# Timing cells of database names. A cell made in this session is not found
+# under its escaped brackets, so each bracket is matched as any character.
+proc sta_cells {names} {
+  set cells {}
+  foreach name $names {
+    lappend cells [get_cells [string map {\\[ ? \\] ?} $name]]
+  }
+  return $cells
+}
+
+proc report_line {text} {
+  puts $::report $text
+  puts "eco_place: $text"
+}
+
+# ----------------------------------------------------------------------------
+# Base timing
+# ----------------------------------------------------------------------------
+
+# Before and after are both taken on placement parasitics. The global router
+# of this release does not reroute a database that already holds detailed
+# wires, and the extracted figures come from the views of both layouts.
+remove_fillers
+set cells_before {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+}
+estimate_parasitics -placement
+set timing_before [corner_slacks]
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+source $::env(ECO_PATCH)
+
+set changed_nets {}
+proc touch_net {net} {
+  if {$net ne "NULL"} {
+    dict set ::changed_nets [$net getName] 1
+  }
+}
+
+proc patch_net {reference} {
+  lassign $reference kind name
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_place: no net $name for a $kind reference"
+  }
+  return $net
+}
+
+proc connect_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco_place: [$inst getName] has no pin $pin"
+  }
+  touch_net [$iterm getNet]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch_net $net
+}
+
+# Scan flops of the chains that lose a register pass their input on
+foreach name $eco_chain_removed {
+  set inst [$block findInst $name]
+  set input [[$inst findITerm SCD] getNet]
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      connect_pin [$iterm getInst] SCD $input
+    }
+  }
+  foreach bterm [[[$inst findITerm Q] getNet] getBTerms] {
+    touch_net [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $input
+    touch_net $input
+  }
+}
+
+# Dead cones
+set removed 0
+foreach name [concat $eco_remove $eco_chain_removed] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco_place: no cell $name to remove"
+  }
+  foreach iterm [$inst getITerms] {
+    touch_net [$iterm getNet]
+  }
+  odb::dbInst_destroy $inst
+  incr removed
+}
+
+foreach name $eco_new_nets {
+  if {[$block findNet $name] ne "NULL"} {
+    error "eco_place: net $name exists already"
+  }
+  odb::dbNet_create $block $name
+}
+
+# New cells, then new flops on their scan twins
+set new_names {}
+proc create_cell {name master_name} {
+  set master [$::db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco_place: no master $master_name"
+  }
+  if {[$::block findInst $name] ne "NULL"} {
+    error "eco_place: cell $name exists already"
+  }
+  set inst [odb::dbInst_create $::block $master $name]
+  lappend ::new_names $name
+  return $inst
+}
+
+foreach entry $eco_cells {
+  lassign $entry name master_name connections
+  set inst [create_cell $name $master_name]
+  foreach {pin reference} $connections {
+    connect_pin $inst $pin [patch_net $reference]
+  }
+}
+
+set new_flops {}
+foreach entry $eco_flops {
+  lassign $entry name master_name connections root
+  if {![dict exists $scan_map $master_name]} {
+    error "eco_place: $name is a $master_name, which has no scan twin"
+  }
+  set inst [create_cell $name [dict get $scan_map $master_name]]
+  foreach {pin reference} $connections {
+    connect_pin $inst $pin [patch_net $reference]
+  }
+  lappend new_flops [list $inst $root]
+}
+
+foreach entry $eco_reconnect {
+  lassign $entry name pin reference
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco_place: no cell $name to reconnect"
+  }
+  connect_pin $inst $pin [patch_net $reference]
+}
+
+foreach entry $eco_port_reconnect {
+  lassign $entry name reference
+  set bterm [$block findBTerm $name]
+  set net [patch_net $reference]
+  touch_net [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $net
+  touch_net $net
+}
+
+# Nets that the sweep left with no pin
+set nets_removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset changed_nets [$net getName]
+    odb::dbNet_destroy $net
+    incr nets_removed
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+
+# Gate or port that a clock net comes from, through buffers and inverters
+proc clock_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return "port:[$bterm getName]"
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return "open"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match *sdlclkp* $master]} {
+      return "gate:[$driver getName]"
+    }
+    if {![regexp {__(clk)?(buf|inv|dlygate)} $master]} {
+      return "logic:[$driver getName]"
+    }
+    set net [[$driver getFirstInput] getNet]
+  }
+  return "deep"
+}
+
+# Port at the top of a gate or port source
+proc clock_port_of {source} {
+  if {[string match port:* $source]} {
+    return [string range $source 5 end]
+  }
+  if {[string match gate:* $source]} {
+    set gate [$::block findInst [string range $source 5 end]]
+    return [clock_port_of [clock_source [[$gate findITerm CLK] getNet]]]
+  }
+  return ""
+}
+
+proc pin_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set new_insts {}
+set is_new {}
+foreach name $new_names {
+  lappend new_insts [$block findInst $name]
+  dict set is_new $name 1
+}
+
+# Leaf nets of the tree: nets that reach flop clock pins, by source, with
+# the centre of their sinks
+set leaves {}
+set scan_masters [dict values $scan_map]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] < 0} continue
+  if {[dict exists $is_new [$inst getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  set name [$net getName]
+  if {![dict exists $leaves $name]} {
+    dict set leaves $name [list [clock_source $net] 0 0.0 0.0]
+  }
+  lassign [dict get $leaves $name] source count sum_x sum_y
+  lassign [pin_point [$inst findITerm CLK]] x y
+  dict set leaves $name [list $source [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+}
+
+# ----------------------------------------------------------------------------
+# Positions
+# ----------------------------------------------------------------------------
+
+# Each new cell goes to the mean of the pins it connects to, new cells
+# counted at their last estimate, over a few sweeps. Cells in fixed keep
+# their estimate.
+proc spread {fixed} {
+  for {set sweep 0} {$sweep < 20} {incr sweep} {
+    foreach inst $::new_insts {
+      if {[dict exists $fixed [$inst getName]]} continue
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] in {POWER GROUND CLOCK}} continue
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          set other_name [$other_inst getName]
+          if {$other_name eq [$inst getName]} continue
+          if {[dict exists $::is_new $other_name]} {
+            if {![dict exists $::estimate $other_name]} continue
+            lassign [dict get $::estimate $other_name] x y
+          } else {
+            lassign [pin_point $other] x y
+          }
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr count
+        }
+      }
+      if {$count} {
+        dict set ::estimate [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      }
+    }
+  }
+}
+
+set estimate {}
+spread {}
+
+# A new flop sits at the middle of the nearest leaf of its own gate, so that
+# its clock wire stays as short as its neighbours'. A leaf with one sink is a
+# local buffer for a slow pin, and serves only when no other leaf does. A
+# leaf takes new sinks up to a few more than the tree's cluster size, so
+# that its slew stays near the others'.
+set leaf_limit [expr {$cts_cluster_size + 4}]
+set flop_leaves {}
+set fixed {}
+set leaf_added {}
+foreach entry $new_flops {
+  lassign $entry inst root
+  if {![dict exists $estimate [$inst getName]]} {
+    error "eco_place: [$inst getName] connects to nothing placed"
+  }
+  lassign [dict get $estimate [$inst getName]] x y
+  set best ""
+  foreach {minimum limit} [list 2 $leaf_limit 1 $leaf_limit 1 1000000] {
+    dict for {name data} $leaves {
+      lassign $data source count sum_x sum_y
+      set added [expr {[dict exists $leaf_added $name] ? [dict get $leaf_added $name] : 0}]
+      if {$source ne $root || $count < $minimum || $count + $added >= $limit} continue
+      set distance [expr {abs($sum_x / $count - $x) + abs($sum_y / $count - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} break
+  }
+  if {$best eq ""} {
+    error "eco_place: no clock leaf of $root for [$inst getName]"
+  }
+  dict incr leaf_added $best
+  lassign [dict get $leaves $best] source count sum_x sum_y
+  dict set estimate [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  dict set flop_leaves [$inst getName] [list $best [expr {$best_distance / double($units)}]]
+  dict set fixed [$inst getName] 1
+}
+spread $fixed
+
+set core [$block getCoreArea]
+foreach inst $new_insts {
+  if {![dict exists $estimate [$inst getName]]} {
+    error "eco_place: [$inst getName] connects to nothing placed"
+  }
+  lassign [dict get $estimate [$inst getName]] x y
+  set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], int($x)))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], int($y)))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Clocks of the new flops
+# ----------------------------------------------------------------------------
+set clock_report {}
+foreach entry $new_flops {
+  lassign $entry inst root
+  lassign [dict get $flop_leaves [$inst getName]] leaf distance
+  connect_pin $inst CLK [$block findNet $leaf]
+  lappend clock_report [format "%-50s %-50s %7.1f um from the estimate" [$inst getName] $leaf $distance]
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Each new flop goes into a chain just ahead of the nearest scan flop of
+# the same clock port. It takes that flop's scan input net, hold buffers
+# included, and drives its scan input, so no chain gets a new end.
+set scan_report {}
+foreach entry $new_flops {
+  lassign $entry inst root
+  set port [clock_port_of $root]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach other [$block getInsts] {
+    if {[lsearch -exact $scan_masters [[$other getMaster] getName]] < 0} continue
+    if {[dict exists $is_new [$other getName]]} continue
+    set other_box [$other getBBox]
+    set distance [expr {abs(([$other_box xMin] + [$other_box xMax]) / 2 - $x) + abs(([$other_box yMin] + [$other_box yMax]) / 2 - $y)}]
+    if {$best ne "" && $distance >= $best_distance} continue
+    if {[clock_port_of [clock_source [[$other findITerm CLK] getNet]]] ne $port} continue
+    set best $other
+    set best_distance $distance
+  }
+  if {$best eq ""} {
+    error "eco_place: no chain on $port for [$inst getName]"
+  }
+  set scan_input [[$best findITerm SCD] getNet]
+  connect_pin $inst SCD $scan_input
+  connect_pin $inst SCE [[$best findITerm SCE] getNet]
+  connect_pin $best SCD [[$inst findITerm Q] getNet]
+  lappend scan_report [format "%-50s ahead of %s" [$inst getName] [$best getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Legalization of the new cells alone
+# ----------------------------------------------------------------------------
+
+# Every other cell is locked while the placer runs, and gets its own
+# status back afterwards
+set statuses {}
+foreach inst [$block getInsts] {
+  if {[dict exists $is_new [$inst getName]]} continue
+  set status [$inst getPlacementStatus]
+  if {$status ni {LOCKED FIRM COVER}} {
+    dict set statuses [$inst getName] $status
+    $inst setPlacementStatus LOCKED
+  }
+}
+# A free site on each side of every new cell keeps its pins reachable for
+# the router in the dense band
+set eco_padding 1
+set_placement_padding -instances [sta_cells $new_names] -left $eco_padding -right $eco_padding
+detailed_placement
+dict for {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
+check_placement -verbose
+connect_supplies
+check_supplies eco_place
+
+estimate_parasitics -placement
+set timing_after [corner_slacks]
+
+# ----------------------------------------------------------------------------
+# Local repair
+# ----------------------------------------------------------------------------
+
+# Repair runs only where the ECO made a check worse than the base had it,
+# so that it works on the new paths and leaves the rest as routed
+proc worse {after before} {
+  return [expr {$after < 0 && $after < $before - 0.001}]
+}
+set repair_setup [worse [dict get $timing_after slow setup] [dict get $timing_before slow setup]]
+set repair_hold [expr {[worse [dict get $timing_after fast hold] [dict get $timing_before fast hold]]
+                       || [worse [dict get $timing_after slow hold] [dict get $timing_before slow hold]]}]
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+if {$repair_setup || $repair_hold} {
+  if {$repair_setup} {
+    repair_timing -setup -setup_margin 0 -max_utilization $repair_max_util \
+      -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  }
+  if {$repair_hold} {
+    repair_timing -hold -hold_margin 0 -max_buffer_percent $hold_max_buffer_percent \
+      -max_utilization $repair_max_util -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  }
+
+  # New repair cells and resized cells are legalized, everything else held
+  set statuses {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+      lappend new_names $name
+      dict set is_new $name 1
+      continue
+    }
+    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+    if {[dict exists $is_new $name]} continue
+    set status [$inst getPlacementStatus]
+    if {$status ni {LOCKED FIRM COVER}} {
+      dict set statuses $name $status
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  check_placement -verbose
+  connect_supplies
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+        && ![dict exists $is_new $name]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        touch_net $net
+      }
+    }
+  }
+  estimate_parasitics -placement
+  set timing_after [corner_slacks]
+}
+check_constraints eco_place
+
+# ----------------------------------------------------------------------------
+# Nets to route
+# ----------------------------------------------------------------------------
+
+# Every net whose pins changed loses its wires and is routed again whole
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    dict unset changed_nets $name
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Counts against the base
+# ----------------------------------------------------------------------------
+set added 0
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  if {![dict exists $cells_before $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $cells_before $name] master x y
+  set box [$inst getBBox]
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+  if {$x != [$box xMin] || $y != [$box yMin]} {
+    incr moved
+  }
+}
+
+report_line [format "%-28s %8d" "cells added" $added]
+report_line [format "%-28s %8d" "cells moved" $moved]
+report_line [format "%-28s %8d" "cells resized" $resized]
+report_line [format "%-28s %8d" "cells removed" $removed]
+report_line [format "%-28s %8d" "nets removed" $nets_removed]
+report_line [format "%-28s %8d" "nets to route" [dict size $changed_nets]]
+report_line [format "%-28s %8s" "setup repair" [expr {$repair_setup ? "run" : "not needed"}]]
+report_line [format "%-28s %8s" "hold repair" [expr {$repair_hold ? "run" : "not needed"}]]
+report_line ""
+report_line "Worst slack and total negative slack on placement parasitics, ns"
+report_line [format "%-8s %-6s %10s %10s %10s %10s" corner check before after "tns before" "tns after"]
+foreach corner {slow fast} {
+  foreach check {setup hold} {
+    report_line [format "%-8s %-6s %10.3f %10.3f %10.3f %10.3f" $corner $check \
+      [dict get $timing_before $corner $check] [dict get $timing_after $corner $check] \
+      [dict get $timing_before $corner ${check}_tns] [dict get $timing_after $corner ${check}_tns]]
+  }
+}
+report_line ""
+report_line "Clock leaves of the new flops"
+foreach line $clock_report {
+  report_line $line
+}
+report_line ""
+report_line "Scan positions of the new flops"
+foreach line $scan_report {
+  report_line $line
+}
+close $report
+
+# Paths through the ECO's cells at the slow corner
+utl::redirectFileBegin $flow_dir/reports/eco_paths.rpt
+report_checks -path_delay max -corner slow -through [sta_cells $new_names] -group_path_count 5 \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -corner fast -through [sta_cells $new_names] -group_path_count 5 -digits 3
+utl::redirectFileEnd
+
+# ----------------------------------------------------------------------------
+# Database, DEF and the nets to route
+# ----------------------------------------------------------------------------
+set handle [open $flow_dir/eco_nets.txt w]
+foreach name [lsort [dict keys $changed_nets]] {
+  puts $handle $name
+}
+close $handle
+set handle [open $flow_dir/eco_cells.txt w]
+foreach name $new_names {
+  if {[$block findInst $name] ne "NULL"} {
+    puts $handle $name
+  }
+}
+close $handle
+write_db $flow_dir/5_1_eco.odb
+write_def $flow_dir/5_1_eco.def
