@@ -26,12 +26,6 @@ proc legalize_routed {report} {
   global_route -end_incremental -congestion_report_file $::flow_dir/reports/$report.rpt
 }
 
-estimate_parasitics -global_routing
-puts "route_repair: before repair"
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
-
 # ----------------------------------------------------------------------------
 # Scan enable of the register port
 # ----------------------------------------------------------------------------
@@ -40,8 +34,12 @@ report_worst_slack -min -digits 3
 # and must reach chain 7's flops on reg_clk within 13.333 ns. The tree that
 # placement builds for all 5,400 scan flops took 2.2 ns from the west edge
 # to the die's centre and back, against 2 ns left, so chain 7's enables get
-# their own buffer fed straight from the port. Buffers of the old tree left
-# without loads are removed.
+# their own buffers fed straight from the port, 16 loads each, under the
+# fanout limit so that repair leaves them alone. Buffers of the old tree left
+# without loads are removed. The database is edited before any parasitics
+# are estimated, because the resizer's insert_buffer crashes in this
+# session (dpl::Opendp::pointOffMacro) and a later estimate stops repair
+# with EST-0104.
 set block [ord::get_db_block]
 set port_net [[$block findBTerm $scan_enable_port] getNet]
 set enables {}
@@ -52,23 +50,29 @@ foreach pin [all_registers -clock reg_clk -data_pins] {
   }
 }
 global_route -start_incremental
-set x 0
-set y 0
 set old_nets {}
-set net [odb::dbNet_create $block scan_enable_port]
-foreach iterm $enables {
-  set box [$iterm getBBox]
-  set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
-  dict set old_nets [[$iterm getNet] getName] 1
-  $iterm disconnect
-  $iterm connect $net
+set group_size 16
+set sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $enables]
+for {set first 0} {$first < [llength $sorted]} {incr first $group_size} {
+  set group [lrange $sorted $first [expr {$first + $group_size - 1}]]
+  set index [expr {$first / $group_size}]
+  set net [odb::dbNet_create $block scan_enable_port_$index]
+  set x 0
+  set y 0
+  foreach iterm $group {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    dict set old_nets [[$iterm getNet] getName] 1
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] scan_enable_port_$index]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+  $buffer setPlacementStatus PLACED
 }
-set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] scan_enable_port_buffer]
-[$buffer findITerm A] connect $port_net
-[$buffer findITerm X] connect $net
-$buffer setLocation [expr {$x / [llength $enables]}] [expr {$y / [llength $enables]}]
-$buffer setPlacementStatus PLACED
 set removed 0
 set nets [dict keys $old_nets]
 while {[llength $nets]} {
@@ -76,12 +80,8 @@ while {[llength $nets]} {
   foreach name $nets {
     set old [$block findNet $name]
     if {$old eq "NULL" || [llength [$old getITerms]] != 1 || [llength [$old getBTerms]]} continue
-    set driver [lindex [$old getITerms] 0]
-    set inst [$driver getInst]
-    if {![$driver isOutputSignal] || ![[$inst getMaster] isCore]} continue
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} continue
-    lappend next [[$input getNet] getName]
+    set inst [[lindex [$old getITerms] 0] getInst]
+    lappend next [[[$inst findITerm A] getNet] getName]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $old
     incr removed
@@ -91,7 +91,13 @@ while {[llength $nets]} {
 set_padding
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_scan.rpt
-puts "route_repair: [llength $enables] scan enables of chain 7 on their own buffer, $removed tree buffers removed"
+puts "route_repair: [llength $enables] scan enables of chain 7 on their own buffers, $removed tree buffers removed"
+
+estimate_parasitics -global_routing
+puts "route_repair: before repair"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
 
 # ----------------------------------------------------------------------------
 # Slew, capacitance and timing
