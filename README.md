@@ -148,3 +148,8 @@ routing, fill, GDS, the hand-off views, the full `signoff run` (gate-level
 simulation, equivalence, crossings, timing with parasitics, IR drop, DRC,
 LVS and the rest), the project's own checks of `make checks` or the clamped
 revision's physical ECO. `make signoff` runs them outside CI.
+
+A CI run took 58 min 31 s in its rehearsal at 91f2cef, of which 51 min 48 s
+was timing-driven global placement, against 71 min 50 s before the parts ran
+side by side and the flow stopped at global placement
+(runs/ci_global_place.rst).
