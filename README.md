@@ -125,10 +125,10 @@ counts as signed off.
 ## Continuous integration
 
 `make test` is the test command. CI runs `.ci/run` on a clean clone, which
-installs `make`, `tcl` and `python3-pytest` from the distribution (and pytest
-with pip where the `python3` on the path is not the distribution's), checks
-that the machine's EDA tools and kits are there, and runs
-`make -j6 -k -O test`. The six parts of the test run side by side:
+installs `make`, `patch`, `tcl` and `python3-pytest` from the distribution
+(and pytest with pip where the `python3` on the path is not the
+distribution's), checks that the machine's EDA tools and kits are there, and
+runs `make -j6 -k -O test`. The six parts of the test run side by side:
 
 | part | what it runs |
 |---|---|
