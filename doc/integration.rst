@@ -295,8 +295,10 @@ Target            Result
 
 The clamped revision adds the CLAMP register (0x04) and the clamp on the
 adaptation error, as an ECO on the routed base. The base RTL and scripts
-stay as they are, and the change lives as a patch in ``eco/`` that make
-applies to a copy. The targets committed so far are below.
+stay as they are. The RTL change lives as a patch in ``eco/`` that make
+applies to a copy, and the ECO scripts work on the base's final database,
+so the stores, pins, grid and clock tree stay where the base has them. The
+targets of the function are below.
 
 ======================== =====================================================
 Target                   Result
@@ -310,11 +312,32 @@ Target                   Result
 ``make eco-function``    the sign-off function groups on the patched RTL
 ======================== =====================================================
 
-The physical ECO on the routed base database (synthesis of the patched RTL,
-placement and incremental routing of the changed cells, fill and GDS), its
-sign-off configuration with the frozen items and its hand-off views are not
-in the repository yet. Until they are, the clamped revision has no layout
-and no views.
+The layout of the clamped revision is built into ``build/eco/flow`` by the
+targets below, from the base's ``build/flow/6_final.odb`` (``ECO_BASE``
+selects another base folder).
+
+============================= ================================================
+Target                        Result
+============================= ================================================
+``make eco-synth``            the patched RTL synthesized by the base's recipe
+``make eco-patch``            the changed cones found against the base's
+                              database
+``make eco-place``            the new cells placed with every base cell
+                              locked, new flops on existing clock-gate leaves
+                              and scan chains
+``make eco-route``            the ECO's nets routed and spliced into the
+                              base's wiring
+``make eco-finish``           fill, final database and GDS, by the flow's rules
+``make eco-views``            the clamped revision's hand-off views
+``make eco``                  the layout, its picture, the frozen-item check
+                              and the scan shift simulation
+``make eco-signoff-layout``   the sign-off layout, logic and frozen groups
+============================= ================================================
+
+These targets were committed while the base's closure run was still in
+progress, and no run record of them stands yet. The clamped revision
+therefore has no layout on the closed base and no views, and its sign-off
+waits for that base.
 
 9 Known limitations
 ===================
@@ -354,5 +377,6 @@ power                           136.8 mW on the workload at the typical
 ``tx_i``, ``tx_q``              no reset. Unknown after power-up until the
                                 clear pass that follows the first core reset
                                 zeroes them.
-clamped revision                no layout yet (section 8.2)
+clamped revision                no layout on the closed base yet
+                                (section 8.2)
 =============================== ===============================================
