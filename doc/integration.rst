@@ -21,8 +21,8 @@ The block is **not signed off**. The last full sign-off run (r07) was made
 on a layout whose detailed route had not converged, and its misses are
 listed in section 9. A closure run of the same netlist is in progress, so
 every layout figure below names the run it comes from and will be replaced
-by that run's figure. A run is named by its record in ``runs/``: r07 is
-the first full sign-off of the frozen RTL (commit 2829112), recorded in
+by that run's figure. Runs are named by their records in ``runs/``. r07
+is the first full sign-off of the frozen RTL (commit 2829112), recorded in
 commit e8a445c. Figures that rest on the SRAM's typical-only model (its
 timing at ss and ff, its power and the drop that follows from it) are
 estimates.
