@@ -26,11 +26,16 @@ FLOW_INPUTS_pdn          := $(FLOW_COMMON) flow/pdn.tcl
 FLOW_INPUTS_global_place := $(FLOW_COMMON) $(FLOW_SDC) flow/global_place.tcl flow/stitch.tcl
 FLOW_INPUTS_place        := $(FLOW_COMMON) $(FLOW_SDC) flow/place.tcl
 
+# A plain global placement for CI is stamped apart, so that the placement
+# stage never starts from it
+FLOW_MODE_global_place = $(if $(FLOW_PLACE_PLAIN),plain)
+
 # A stamp is rewritten only when the checksums of its inputs change, so a
 # stage reruns on a change of content and not on a touch
 $(FLOW_DIR)/stamps/%.md5: flow-force
 	@mkdir -p $(@D)
 	@md5sum $(FLOW_INPUTS_$*) > $@.new
+	@$(if $(FLOW_MODE_$*),echo "$(FLOW_MODE_$*)" >> $@.new)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Runs one openroad stage with its log; $(1) script, $(2) log name
@@ -105,7 +110,8 @@ routed-image: $(FLOW_DIR)/6_final.odb
 # CI: the flow through global placement, whose stages stop on an
 # unconstrained endpoint, a constraint that names nothing, an illegal store
 # or an open supply, then the floorplan targets and the early sign-off on
-# that database. Legalization and repair are left to the full flow.
+# that database. Global placement runs without timing here, and its slack
+# is not judged. Legalization and repair are left to the full flow.
 flow-ci:
-	$(MAKE) global_place
-	$(MAKE) check-floorplan early FLOW_CHECK_DB=$(FLOW_DIR)/3_1_global_place.odb FLOW_CHECK_STAGE=global
+	$(MAKE) global_place FLOW_PLACE_PLAIN=1
+	$(MAKE) check-floorplan early FLOW_PLACE_PLAIN=1 FLOW_CHECK_DB=$(FLOW_DIR)/3_1_global_place.odb FLOW_CHECK_STAGE=global

@@ -13,7 +13,7 @@ repair_tie_fanout -separation $tie_separation $tie_cell/LO
 repair_tie_fanout -separation $tie_separation $tie_cell/HI
 
 set_padding
-global_placement -timing_driven -density $place_density \
+global_placement {*}[expr {$place_timing_driven ? "-timing_driven" : ""}] -density $place_density \
   -pad_left $place_padding -pad_right $place_padding
 
 source flow/stitch.tcl

@@ -153,6 +153,10 @@ set clock_layers       met3-met4
 # cell) 0.44 spreads them over the band's full width and the space below
 # the lane fences, at about 35% cell density.
 set place_density      0.44
+
+# CI places without timing, in two minutes against fifty, and judges only
+# constraints, stores, supplies and the floorplan on that database
+set place_timing_driven [expr {![info exists ::env(FLOW_PLACE_PLAIN)]}]
 set place_padding      1
 set tie_separation     5
 set port_buffer        sky130_fd_sc_hd__buf_4

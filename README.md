@@ -137,7 +137,7 @@ runs `make -j6 -k -O test`. The six parts of the test run side by side:
 | `signoff-ci` | `signoff run --only lock,design,bench,mutants,coverage` |
 | `eco-check-cases` | the clamped revision's cases regenerated and compared with `tests/cases_clamp`, and the base cases given by the clamped model |
 | `eco-function` | the same sign-off groups on the clamped revision's patched RTL (`-D revision=clamp`) |
-| `flow-ci` | synthesis, floorplan, scan insertion, power grid and timing-driven global placement, whose stages stop on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, then the floorplan and scan check `scripts/check_floorplan.tcl` and `signoff run --early` on the globally placed database |
+| `flow-ci` | synthesis, floorplan, scan insertion, power grid and global placement without timing (`FLOW_PLACE_PLAIN=1`), whose stages stop on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, then the floorplan and scan check `scripts/check_floorplan.tcl` and `signoff run --early` on the globally placed database |
 
 On a database from global placement the floorplan check holds the store
 halos by the rows, because the cells are legalized only later. From
@@ -150,6 +150,7 @@ LVS and the rest), the project's own checks of `make checks` or the clamped
 revision's physical ECO. `make signoff` runs them outside CI.
 
 A CI run took 58 min 31 s in its rehearsal at 91f2cef, of which 51 min 48 s
-was timing-driven global placement, against 71 min 50 s before the parts ran
-side by side and the flow stopped at global placement
-(runs/ci_global_place.rst).
+was timing-driven global placement (runs/ci_global_place.rst). CI now places
+without timing, which takes about two minutes; its slack is not judged, and
+the plain placement is stamped apart so that `make place` never starts from
+it. The flow part then took about 8 minutes after synthesis on this machine.
