@@ -22,6 +22,17 @@ if {$metal_fill} {
 connect_supplies
 check_supplies finish
 
+# A Verilog netlist cannot hold a cell and a net of one name, so a cell
+# that shares its name with a net is renamed
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename "[$inst getName]_cell"
+    incr renamed
+  }
+}
+puts "finish: $renamed cells renamed apart from nets"
+
 # ----------------------------------------------------------------------------
 # Database, layout and netlist
 # ----------------------------------------------------------------------------

@@ -67,7 +67,7 @@ for {set first 0} {$first < [llength $sorted]} {incr first $group_size} {
     $iterm disconnect
     $iterm connect $net
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] scan_enable_port_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] scan_enable_buffer_$index]
   [$buffer findITerm A] connect $port_net
   [$buffer findITerm X] connect $net
   $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
