@@ -62,6 +62,8 @@ signoff:
 	signoff run $(CONFIG) --out build/signoff_full -j 8 || status=1; \
 	$(MAKE) checks SCAN_NETLIST=build/flow/6_final.v BENCH_RUN=build/signoff_full || status=1; \
 	$(MAKE) check-floorplan FLOW_CHECK_DB=build/flow/6_final.odb || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) check-views || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------

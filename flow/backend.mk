@@ -23,6 +23,7 @@ FLOW_BACKEND := $(FLOW_COMMON) flow/backend_settings.tcl $(FLOW_SDC)
 FLOW_INPUTS_cts          := $(FLOW_BACKEND) flow/cts.tcl
 FLOW_INPUTS_global_route := $(FLOW_BACKEND) flow/global_route.tcl flow/route_repair.tcl
 FLOW_INPUTS_detail_route := $(FLOW_BACKEND) flow/detail_route.tcl
+FLOW_INPUTS_route_eco    := $(FLOW_BACKEND) flow/route_eco.tcl
 FLOW_INPUTS_finish       := $(FLOW_BACKEND) flow/finish.tcl
 FLOW_INPUTS_gds          := flow/gds.py $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(FLOW_GDS_KIT)
 FLOW_INPUTS_views        := $(FLOW_BACKEND) flow/views.tcl
@@ -45,6 +46,14 @@ $(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/stamps/globa
 detail_route: $(FLOW_DIR)/5_2_route.odb
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/stamps/detail_route.md5
 	$(call flow_openroad,detail_route,5_2_detail_route)
+
+# Sizing on the route's extracted parasitics, then a route of the touched
+# nets. It stays out of the flow: its route stops in this OpenROAD with
+# DRT-1010 on the wires that the routing stage wrote (runs/r09).
+.PHONY: route-eco
+route-eco: $(FLOW_DIR)/5_3_route_eco.odb
+$(FLOW_DIR)/5_3_route_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/route_eco.md5
+	$(call flow_openroad,route_eco,5_3_route_eco)
 
 # The final database, its DEF, netlist and constraints come from one stage
 finish: $(FLOW_DIR)/6_final.odb
