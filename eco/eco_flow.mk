@@ -2,20 +2,26 @@
 # eco_flow.mk  Physical ECO of the clamped revision on the routed base
 # ============================================================================
 
-ECO_DIR       ?= build/eco
-ECO_SRC       ?= $(ECO_DIR)/src
-ECO_FLOW      ?= $(ECO_DIR)/flow
-ECO_BASE      ?= build/flow
-ECO_BASE_DB   ?= $(ECO_BASE)/6_final.odb
-ECO_THREADS   ?= 4
+ECO_DIR              ?= build/eco
+ECO_SRC              ?= $(ECO_DIR)/src
+ECO_FLOW             ?= $(ECO_DIR)/flow
+ECO_BASE             ?= build/flow
+ECO_BASE_DB          ?= $(ECO_BASE)/6_final.odb
+ECO_THREADS          ?= 4
 ECO_ROUTE_ITERATIONS ?=
-ECO_LIBERTY   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-ECO_OPENROAD  := FLOW_DIR=$(ECO_FLOW) ECO_THREADS=$(ECO_THREADS) $(FLOW_OPENROAD)
-ECO_SIGNOFF   := signoff/zaurak_ics.toml -D revision=clamp -D eco_flow=$(ECO_FLOW) -D eco_base=$(ECO_BASE)
+ECO_SIGNOFF_OUT      ?= $(ECO_DIR)/signoff_layout
+ECO_LIBERTY          := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+ECO_OPENROAD         := FLOW_DIR=$(ECO_FLOW) ECO_THREADS=$(ECO_THREADS) $(FLOW_OPENROAD)
+ECO_SIGNOFF          := signoff/zaurak_ics.toml -D revision=clamp -D eco_flow=$(ECO_FLOW) -D eco_base=$(ECO_BASE)
 
 # The flow's own finishing, stream and view rules run on the ECO's folder,
 # with its routed database taken as made
-ECO_FLOW_MAKE := $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/5_2_route.odb
+ECO_FLOW_MAKE        := $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/5_2_route.odb
+
+# The ECO's recipes call the flow's own rules with FLOW_DIR set to the ECO
+# folder; the rules below stand aside in those calls, where the same files
+# are the flow's targets
+ifneq ($(abspath $(FLOW_DIR)),$(abspath $(ECO_FLOW)))
 
 .PHONY: eco-synth eco-patch eco-place eco-route eco-finish eco-views eco-image eco-check-frozen \
         eco-scan-shift eco-signoff-layout eco
@@ -84,9 +90,11 @@ $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/5_2_route.odb
 eco-views: $(ECO_FLOW)/6_final.gds
 	$(ECO_FLOW_MAKE) views
 
+# The picture is cut to 96 colours to stay small enough to commit
 eco-image: $(ECO_FLOW)/6_final.gds
 	QT_QPA_PLATFORM=offscreen $(ECO_OPENROAD) flow/eco_image.tcl > $(ECO_FLOW)/logs/eco_image.log 2>&1 \
 	  || { tail -20 $(ECO_FLOW)/logs/eco_image.log; exit 1; }
+	convert $(ECO_FLOW)/reports/eco_changes.png -colors 96 PNG8:runs/eco_changes.png
 
 # ----------------------------------------------------------------------------
 # Checks of the ECO's layout
@@ -102,7 +110,9 @@ eco-scan-shift: $(ECO_FLOW)/6_final.gds
 
 # Layout, logic and frozen groups of the clamped revision
 eco-signoff-layout: $(ECO_FLOW)/6_final.gds
-	signoff run $(ECO_SIGNOFF) --only placement,macros,grid,routing,antenna,equiv,rtl,structure,frozen,goals \
-	  --out $(ECO_DIR)/signoff_layout -j 2
+	signoff run $(ECO_SIGNOFF) --only layout,equiv,rtl,structure,frozen,goals \
+	  --out $(ECO_SIGNOFF_OUT) -j 2
 
 eco: eco-finish eco-image eco-check-frozen eco-scan-shift
+
+endif

@@ -70,7 +70,7 @@ source $::env(ECO_PATCH)
 
 set changed_nets {}
 proc touch_net {net} {
-  if {$net ne "NULL"} {
+  if {$net ne "NULL" && ![$net isSpecial]} {
     dict set ::changed_nets [$net getName] 1
   }
 }

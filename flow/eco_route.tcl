@@ -6,7 +6,7 @@
 # the ECO did not touch becomes a special net with its wiring as special
 # wires, so that the router treats it as fixed and routes the ECO's nets
 # alone. Only those nets and any new diodes are taken back into the design.
-source flow/settings.tcl
+source flow/open.tcl
 source flow/backend_settings.tcl
 set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 4}]
 read_lef $tech_lef
@@ -28,8 +28,13 @@ close $handle
 # ----------------------------------------------------------------------------
 # Held wiring
 # ----------------------------------------------------------------------------
+# The global router does not count special wires of signal nets, so each
+# held metal shape also becomes an obstruction while it runs, and its
+# guides avoid the full tracks. The obstructions go before the detailed
+# route, which sees the special wires themselves.
 set held 0
 set shapes 0
+set obstructions {}
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
@@ -52,6 +57,8 @@ foreach net [$block getNets] {
         } else {
           odb::dbSBox_create $special [$shape getTechLayer] \
             [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] \
+            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
         incr shapes
       }
@@ -112,22 +119,70 @@ proc route_markers {path} {
 }
 
 global_route -allow_congestion -verbose
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 detailed_route {*}$route_args
 lassign [route_markers $drc_report] markers own_markers
 puts "eco_route: $markers markers after the first route, $own_markers on the ECO's nets"
+write_def $flow_dir/5_2_eco_scratch.def
 
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
+
+# Pins over the ratio, from the checker's report: net, cell and pin
+proc antenna_pins {path} {
+  set handle [open $path r]
+  set pins {}
+  set net ""
+  set pin ""
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {$pin ne "" && [string match *VIOLATED* $line]} {
+      regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+      dict set pins "$net $pin" [list $net $inst_name $pin_name]
+    }
+  }
+  close $handle
+  return [dict values $pins]
+}
+
+# repair_antennas stopped with a segmentation fault in this session, whose
+# other nets are special, so each pin over the ratio gets a diode of its
+# own beside its cell here. Only the diodes move in the legalization.
+set diode_master [[ord::get_db] findMaster $diode_cell]
 set round 0
+set diodes 0
 while {[check_antennas -report_file $flow_dir/reports/eco_antennas_$round.rpt] && $round < $eco_antenna_rounds} {
   incr round
-  repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+  set added {}
+  foreach entry [antenna_pins $flow_dir/reports/eco_antennas_[expr {$round - 1}].rpt] {
+    lassign $entry net_name inst_name pin_name
+    set net [$block findNet $net_name]
+    set inst [$block findInst $inst_name]
+    if {$net eq "NULL" || $inst eq "NULL"} {
+      error "eco_route: antenna report names $net_name and $inst_name, which the design lacks"
+    }
+    set diode [odb::dbInst_create $block $diode_master "eco_antenna_${round}_[incr diodes]"]
+    [$diode findITerm DIODE] connect $net
+    lassign [$inst getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    lappend added [$diode getName]
+  }
+  detailed_placement
+  connect_supplies
+  foreach name $added {
+    [$block findInst $name] setPlacementStatus LOCKED
+  }
   detailed_route {*}$route_args
   lassign [route_markers $drc_report] markers own_markers
-  puts "eco_route: $markers markers after antenna round $round, $own_markers on the ECO's nets"
+  puts "eco_route: $markers markers after antenna round $round, $own_markers on the ECO's nets, [llength $added] diodes"
 }
 set antennas [check_antennas -report_file $flow_dir/reports/eco_antennas.rpt]
-puts "eco_route: $markers markers, $own_markers on the ECO's nets, $antennas antenna nets, $round antenna rounds"
+puts "eco_route: $markers markers, $own_markers on the ECO's nets, $antennas antenna nets, $round antenna rounds, $diodes diodes"
 
 write_def $flow_dir/5_2_eco_scratch.def

@@ -61,6 +61,9 @@ def main():
     lines, sections = read_sections(args.patched)
     _, routed_sections = read_sections(args.routed)
 
+    # Supply nets are special and keep their own wiring
+    wanted = {name for name in wanted if name in sections["NETS"][2]}
+
     # Every regular net of the scratch route is an ECO net
     _, _, routed_nets, _ = routed_sections["NETS"]
     missing = wanted - set(routed_nets)
