@@ -22,3 +22,9 @@ route_repair_slew_drivers,2026-12-20,global_route,0.012,0.000,0.081,0,,2236854,c
 r07_first_signoff,2026-12-20,signoff,-0.151,-4.782,0.060,0,4366,670679,first full sign-off on the capped route; 22 groups pass; routing lvs antenna drc slack clocks electrical fail
 global_route_adjustments,2026-12-20,global_route,,,,13952,,,frozen netlist; adjustments 0.6 0.45 0.2 0.15; 51.9% usage after 50 extra iterations and 61 min; not kept
 cts_local_clock_buffers,2026-12-20,global_route,0.128,0.000,0.075,0,,,frozen netlist on a copy of its placement; 51 clock pins buffered locally; worst clock pin 0.132 ns at tt; registers within 5.07 to 5.49 ns at ss
+r08_closure_route,2026-12-20,place,0.031,0.000,0.166,,,2199200,lanes without fences; density 0.44 with one site of padding; store read buffers; peak cell density 44% per 100 um square
+r08_closure_route,2026-12-20,place,-0.166,-0.166,0.166,,,2215070,fenced variant on the same settings; HPWL 4.48 m against 3.72 m; not kept
+r08_closure_route,2026-12-20,cts,-0.473,-15.905,0.100,,,2231756,66 local clock buffers; 5 early registers delayed; 639 hold buffers
+r08_closure_route,2026-12-20,global_route,-0.040,-0.040,0.075,0,,2240207,37.1% usage (met1 46.3% met4 18.5%); chain 7 scan enables on their own port buffers
+r08_closure_route,2026-12-20,detail_route,,,,,0,,0 markers after 7 iterations in 23 min on 12 threads; 3 antenna rounds; 0 antenna nets; 5637 diodes
+r09_route_eco,2026-12-20,route_eco,-0.150,-0.153,0.052,,,,sizing on extracted parasitics of the r08 route; 66 cells sized; route stopped with DRT-1010; not used

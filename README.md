@@ -8,7 +8,7 @@ with constrained minimum-variance weights that keep unit gain toward the donor,
 and steers the result onto four transmit elements. It is built in sky130hd with
 four MAC lanes and eight sky130_sram_1kbyte_1rw1r_32x256_8 macros.
 
-![routed layout, first pass](runs/routed.png)
+![routed layout, run r08](runs/routed.png)
 
 ## Status
 
@@ -23,16 +23,34 @@ specification section 11.1).
 
 `make flow` carries the design through clock tree, routing, fill and GDS,
 and `make views` writes the hand-off views (GDS, LEF, Liberty and SPEF at
-three corners, netlist, SDC). The first layout was made with the detailed
-router stopped after its fourth iteration, because it had not converged in
-the time available (runs/r06_frozen_route.rst). The first full `signoff run`
-on that layout passed the function, logic, power, IR and constraint groups
-and failed routing, LVS, antenna, DRC, slack, electrical and clocks, each
-listed with its figure in `signoff/pending` (runs/r07_first_signoff.rst,
-`SIGNOFF FAIL` with 22 groups passed; the pending list was written after
-the run, which has not been repeated with it).
-The design is **not signed off**. A converged detailed route is the next
-step.
+three corners, netlist, SDC). The first layout (r06, r07) was made with the
+detailed router stopped after four iterations. For r08 the placement was
+redesigned for routability: the lanes are placed without fences, the band's
+units spread over the band and the column space below the stores at a
+target density of 0.44 with one site of padding on every cell, every store
+read pin drives a buffer at the macro edge, and antenna repair follows the
+detailed route. The router then converged to 0 markers in seven iterations
+(23 minutes on twelve threads) and three antenna rounds left no antenna
+violation (runs/r08_closure_route.rst).
+
+The full `signoff run` on that layout (commit 2bc6f79, `build/signoff_full`,
+runs/signoff.csv) passes routing, antennas, power and IR drop at ss, the
+bench on RTL and both netlists, equivalence, crossings, hold and the
+constraint groups, and leaves three groups open, each listed in
+`signoff/pending` with its figure and cause: setup at ss misses by
+0.153 ns on 3 of 16,449 endpoints in lane 2's stage M, 145 pins are over
+the 0.75 ns slew limit at ss (worst 1.067 ns, lane 3's clock gate output),
+and lane 3's registers arrive 0.629 ns after the port registers' mean
+behind that same gate (limit 0.5 ns). A sizing ECO on the extracted
+parasitics closes setup on the unchanged wires (+0.029 ns), but its route
+stops in this OpenROAD with DRT-1010 on wires that the routing stage wrote,
+so it is kept out of the flow (runs/r09_route_eco.rst). The design is
+**not signed off**.
+
+This run was made stage by stage from the committed scripts, with the
+stages already built taken as made (`make -o`), and route repair run in a
+session of its own after a fix to it. `make signoff` from a clean checkout,
+which rebuilds every stage, was not run in this state of the repository.
 
 `LANES` is set to 4. Synthesis gives 64,730 cells and eight SRAMs with four
 lanes (runs/r05), against the planned 37,000. Three lanes would remove about
@@ -65,25 +83,33 @@ measured so far. Each figure names the run and the commit it came from.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 13.333 ns, slack >= 0 at sign-off | -0.151 ns, 75 endpoints, on the unfinished route's extracted parasitics; +0.004 ns after repair at global route | runs/r07 and r06, RTL 2829112 |
-| hold at ff and ss | slack >= 0 | met in both modes at every corner (sign-off) | runs/r07, RTL 2829112 |
-| throughput | one transmit set per 256 cycles | 256 (bench `frame_cycles`, workload) | `make bench`, 2829112 |
-| receive to transmit latency | at most 270 cycles | 267 in every run (bench `latency_cycles`) | `make bench-figures`, 2829112 |
-| bench against the model | every transmit and register sample | 11 of 11 runs pass, on the RTL and on both netlists (gatesim) | runs/r07, RTL 2829112 |
-| mutants | 85% of all, 70% of control | 29 of 30, 17 of 20; four survivors argued equivalent (doc/verification.rst, section 8) | `make mutants`, 75f7383 |
-| coverage | 90% lines and branches | 481 of 481 lines, 199 of 199 branches | `make signoff-ci`, 8ce530e |
-| cells | about 37,000 | 64,730 and 8 SRAMs at synthesis | runs/r05, 2829112 |
-| outline | about 1.6:1, 45% starting utilization | core 1.603:1, 45.09% measured at floorplan, 49.4% in the final database | runs/r05, runs/r07 |
-| pins | samples south in the front-end order, others west | 226 sample pins in order; all others west (floorplan check on the final database) | runs/r07, RTL 2829112 |
-| scan | full scan, 8 chains, chain 7 on reg_clk | 5,377 scan flops; shift simulation passes on the final netlist | `make scan-shift`, runs/r07 |
-| four-state | no control output unknown after reset | none unknown (3 scenarios, 4,546 core cycles) | `make four-state`, 2829112 |
-| signals on met1 to met4 | met1 to met4 | no signal wire on met5 in the final database | runs/r07 |
-| static IR drop | 3% per rail | 0.40% on VPWR, 0.42% on VGND, fed at the met5 strap ends | runs/r07 |
-| DRC, LVS, antennas | clean | not met on the unfinished route: 4,366 DRC violations (all wiring rules), 846 LVS shorts, 169 antenna nets | runs/r07, `signoff/pending` |
-| power at the check | about 112 mW estimated (specification section 12.2) | 136.8 mW on the workload: SRAMs 87.3, logic and clock 49.5 (estimate, typical-only SRAM model) | runs/r07 |
-| equivalence, gate simulation | pass | pass (final netlist against the synthesized one and the RTL) | runs/r07 |
+| core clock, setup at ss_100C_1v60 | 13.333 ns, slack >= 0 at sign-off | **not met**: -0.153 ns on 3 of 16,449 endpoints (0.168 ns in all), lane 2's stage M; +3.44 ns at tt, +4.83 ns at ff | sign-off of r08, 2bc6f79 |
+| hold at ff and ss | slack >= 0 | met in both modes at every corner, worst +0.052 ns at ff | sign-off of r08, 2bc6f79 |
+| throughput | one transmit set per 256 cycles | 256 (bench `frame_cycles`, workload) | sign-off of r08, `make bench-figures` |
+| receive to transmit latency | at most 270 cycles | 267 in every run (bench `latency_cycles`) | sign-off of r08, `make bench-figures` |
+| bench against the model | every transmit and register sample | 11 of 11 runs pass, on the RTL and on both netlists (gatesim) | sign-off of r08, 2bc6f79 |
+| mutants | 85% of all, 70% of control | 29 of 30, 17 of 20; four survivors argued equivalent (doc/verification.rst, section 8) | sign-off of r08 |
+| coverage | 90% lines and branches | 481 of 481 lines, 199 of 199 branches | sign-off of r08 |
+| cells | about 37,000 | 64,730 and 8 SRAMs at synthesis; 82,044 placed with 5,637 antenna diodes, buffers and clock cells | runs/r05, sign-off of r08 |
+| outline | about 1.6:1, 45% starting utilization, fixed at freeze | die 4,640,145 um2 as frozen, core 1.603:1, 45.09% at floorplan, 49.6% in the final database | runs/r05, floorplan check on r08 |
+| pins | samples south in the front-end order, others west | 226 sample pins in order, all others west (floorplan check, 88 of 88 items) | floorplan check on r08 |
+| scan | full scan, 8 chains, chain 7 on reg_clk | 5,377 scan flops; shift simulation passes through all eight chains of the final netlist | `make scan-shift` on r08 |
+| four-state | no control output unknown after reset | none unknown (3 scenarios, 4,546 core cycles) | `make four-state`, r08 session |
+| signals on met1 to met4 | met1 to met4 | routing check passes, no signal wire on met5 | sign-off of r08 |
+| clock-pin slew | 150 ps at tt | 107 ps worst | sign-off of r08, `make clock-report` |
+| skew at port registers | within 0.5 ns of their mean at every corner | **not met** at ss: 0.629 ns, lane 3's registers late behind its clock gate; 0.31 ns at tt, 0.16 ns at ff | sign-off of r08, `make clock-report` |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | **not met**: 145 pins over 0.75 ns at ss (worst 1.067 ns, lane 3's clock gate output); capacitance and fanout met | sign-off of r08 |
+| static IR drop | 3% per rail at ss | 0.52% (8.36 mV) worst rail at ss, fed at the met5 strap ends; 0.49% and 0.51% on r07's layout at ss, 0.40% and 0.42% at tt | sign-off of r08 and r07 |
+| DRC, LVS, antennas | clean | 0 router markers, 0 DRC violations of the kit's deck, LVS clean with the SRAMs as black boxes, 0 antenna nets | sign-off of r08, 2bc6f79 |
+| power at the check | about 112 mW estimated (specification section 12.2) | 127.6 mW at ss on the workload: SRAMs 87.2, clock 12.8 (estimate, typical-only SRAM model) | sign-off of r08 |
+| equivalence, gate simulation | pass | pass (final netlist against the synthesized one and the RTL) | sign-off of r08 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for the base; LEF and Liberty agree with the layout (views check, 34 of 34) | `make views`, `make check-views` on r08 |
 
-Every miss of the sign-off run stands in `signoff/pending` with its figure.
+Every miss of the sign-off run stands in `signoff/pending` with its figure
+and cause. That run (build/signoff_full, recorded in runs/signoff.csv) read
+the pending list of r07 and so ended `SIGNOFF FAIL` on four rows under which
+nothing failed any more (routing, antenna, DRC, LVS); the list now holds
+exactly its three open groups.
 
 ## Layout of the repository
 
@@ -153,4 +179,6 @@ A CI run took 58 min 31 s in its rehearsal at 91f2cef, of which 51 min 48 s
 was timing-driven global placement (runs/ci_global_place.rst). CI now places
 without timing, which takes about two minutes; its slack is not judged, and
 the plain placement is stamped apart so that `make place` never starts from
-it. The flow part then took about 8 minutes after synthesis on this machine.
+it. A rehearsal of `.ci/run` from a fresh clone with an empty HOME at
+b79cfa6 passed in 9 min 25 s (the lock group reads as not applicable there,
+because the clone had no locked limits beside it).
