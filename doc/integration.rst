@@ -17,18 +17,25 @@ sees a rectangle with pins on its west and south edges, two supply nets fed
 at the ends of its met5 straps, two asynchronous clocks with a reset each,
 and eight scan chains.
 
-The block is **not signed off**. The last full sign-off run (r07) was made
-on a layout whose detailed route had not converged, and its misses are
-listed in section 9. A closure run of the same netlist is in progress, so
-every layout figure below names the run it comes from and will be replaced
-by that run's figure. Runs are named by their records in ``runs/``. r07
-is the first full sign-off of the frozen RTL (commit 2829112), recorded in
-commit e8a445c. Figures that rest on the SRAM's typical-only model (its
-timing at ss and ff, its power and the drop that follows from it) are
-estimates.
+The block is **not signed off**. The latest layout is that of the closure
+run r08, which placed and routed the frozen RTL (commit 2829112) again until
+the detailed route converged. Its full sign-off run at commit 2bc6f79
+passed routing, antennas, the kit's DRC deck, LVS with the SRAMs as black
+boxes, static IR drop, power, the bench on the RTL and on both netlists,
+equivalence, crossings, hold and the constraint groups. The run still ended
+in a failure, because the pending rows of r07 for routing, antennas, DRC
+and LVS stood while nothing failed under them. The pending list now holds
+exactly the three groups that remain open at ss_100C_1v60, which are setup,
+slew and port-register skew (section 9).
+
+Runs are named by their records in ``runs/``. r07 is the first full
+sign-off of the frozen RTL, recorded in commit e8a445c, and r08 is recorded
+in commit 36dc948. Every layout figure below names the run it comes from.
+Figures that rest on the SRAM's typical-only model (its timing at ss and
+ff, its power and the drop that follows from it) are estimates.
 
 The hand-off views are built by ``make views`` into ``build/flow/handoff``.
-They are listed below.
+Those delivered are the views of r08, listed below.
 
 ====================================== ==========================================
 File                                   Contents
@@ -50,18 +57,21 @@ File                                   Contents
 -----------
 
 The outline was fixed at RTL freeze and is set in the flow's settings. The
-floorplan check holds every database to it within 5 nm. Its figures are
+floorplan check holds every database to it within 5 nm, and it passes all
+88 of its items on the final database of r08. The outline's figures are
 below.
 
 =========================== ===========================================
 Item                        Value
 =========================== ===========================================
-die                         2,718.75 x 1,706.72 um, origin at (0, 0)
+die                         2,718.75 x 1,706.72 um (4,640,145 um2),
+                            origin at (0, 0)
 core                        2,698.36 x 1,683.68 um at (10.12, 10.88) um
 signal and clock routing    met1 to met4
 power grid                  met4 straps north to south, met5 straps
                             east to west over the whole core
-utilization                 49.4% of the core, cells and SRAMs (r07)
+utilization                 49.6% of the core, cells and SRAMs (r08)
+placed cells                82,044, of which 5,637 antenna diodes (r08)
 =========================== ===========================================
 
 Met1 to met5 are all in use over the outline, so chip-level signals are
@@ -73,7 +83,8 @@ routed around the block and not across it.
 The signal pins lie on two edges, as listed below. The north and east edges
 carry no signal pins. Positions are pin centres, measured on the final
 database of r07 (RTL 2829112). They follow from the flow's settings alone,
-so every layout of this outline has them.
+so r08, built by the same floorplan script on the same outline, has the
+same pins. The views check of r08 finds all 292 LEF pins on its layout.
 
 ======== ===== ======= ============= ======== ==========================================
 Edge     Pins  Layer   Size (um)     Pitch    Span of centres
@@ -127,32 +138,42 @@ VPWR   61             38.08 to 1,670.08              27.2 um
 3.2 Current and drop
 --------------------
 
-The block's supply current and static drop were measured on the layout of
-r07 with the activity of the sustained workload, as listed below. The
-sign-off configuration judges them at ss_100C_1v60 since commit 784ab2e,
-whose ``signoff run --only power,ir`` gave the first column. The second
-column is r07's own run, which read the typical corner. Every SRAM counts
-at the specification's 8 mW plus its Liberty power, so every figure here
-is an estimate, and the closure run will replace them.
+The block's supply current and static drop are judged at ss_100C_1v60 with
+the activity of the sustained workload, and the supplies are fed at the
+met5 strap ends. The first column below is the full sign-off run of r08
+(commit 2bc6f79). The second is the same check on the layout of r07
+(``signoff run --only power,ir`` at commit 784ab2e), kept for comparison.
+The SRAMs have a typical-only model, and each counts at the specification's
+8 mW plus its Liberty power, so every figure here is an estimate.
 
 ================================ ================== ==================
-Item                             ss_100C_1v60       tt_025C_1v80
-                                 (784ab2e)          (r07)
+Item                             r08                r07
+                                 (2bc6f79)          (784ab2e)
 ================================ ================== ==================
-supply                           1.60 V             1.80 V
-power, whole block               127.6 mW           136.8 mW
-of which SRAMs                   87.3 mW            87.3 mW
-of which clock network           11.3 mW            13.9 mW
-current per net                  80 mA              76 mA
-worst static drop, VPWR          7.82 mV, 0.489%    7.26 mV, 0.40%
-worst static drop, VGND          8.12 mV, 0.507%    7.55 mV, 0.42%
-largest current in one segment   3.7 mA             3.4 mA
+corner                           ss_100C_1v60       ss_100C_1v60
+supply                           1.60 V             1.60 V
+power, whole block               127.6 mW           127.6 mW
+of which SRAMs                   87.2 mW            87.3 mW
+of which clock network           12.8 mW            11.3 mW
+internal power                   42.8 mW            41.9 mW
+switching power                  20.2 mW            21.2 mW
+leakage power                    0.49 mW            0.49 mW
+current per net                  80 mA              80 mA
+worst static drop, VPWR          8.10 mV, 0.506%    7.82 mV, 0.489%
+worst static drop, VGND          8.36 mV, 0.523%    8.12 mV, 0.507%
+largest current in one segment   3.8 mA             3.7 mA
 ================================ ================== ==================
+
+The current per net is the block's power over the supply. The largest
+segment current is the greater of the two nets' figures in the drop
+analysis logs. The internal, switching and leakage rows are the Liberty
+power of the cells and SRAMs together, and the specification's 8 mW for
+each of the eight stores (64 mW) adds to their sum to give the total.
 
 The block's drop counts from the strap ends, and the chip's drop up to those
 ends adds to it. Of a 3% budget from the chip's supply to the cells, the
-block takes 0.507% at ss on its worse net, so 2.49% (39.9 mV at 1.60 V)
-remains for the chip's grid up to the strap ends. The block's own limit is
+block takes 0.52% at ss on its worse net (VGND, r08), so 2.48% (39.6 mV at
+1.60 V) remains for the chip's grid up to the strap ends. The block's own limit is
 3%, so the chip must budget against the measured figure and take the new
 one from each sign-off run.
 
@@ -178,15 +199,35 @@ Clock       Pin edge  ``func``     ``shift``    Serves
 
 Port budgets count from the mean clock arrival at the block's registers, so
 the chip balances the front-end block's clock and the host's clock to the
-arrivals below. They come from the stock clock tree of r07. The closure run
-builds the tree with local clock-pin buffers, which moves them.
+arrivals below. They are the means over the port registers in the sign-off
+run of r08 (commit 2bc6f79), whose tree has local clock-pin buffers. The
+worst clock-pin slew at tt_025C_1v80 is 107 ps against the limit of 150 ps.
 
 =========== ============= ============= =============
 Clock       ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =========== ============= ============= =============
-``clk``     5.357 ns      2.999 ns      1.976 ns
-``reg_clk`` 1.029 ns      0.581 ns      0.398 ns
+``clk``     5.593 ns      3.124 ns      2.054 ns
+``reg_clk`` 1.035 ns      0.583 ns      0.400 ns
 =========== ============= ============= =============
+
+The groups of ``clk`` do not arrive together. Their mean insertion delays
+at ss_100C_1v60, from ``make clock-report`` on r08, are listed below.
+
+=============== ====== ==============
+Group           Pins   Mean insertion
+=============== ====== ==============
+lane 0          327    5.469 ns
+lane 1          327    5.390 ns
+lane 2          327    5.941 ns
+lane 3          327    6.113 ns
+band            4,022  5.540 ns
+stores          16     6.103 ns
+=============== ====== ==============
+
+Lane 3's registers are the latest, behind a slow clock-gate output. The
+port registers of ``clk`` therefore spread up to 0.621 ns from their mean
+at ss, against a bound of 0.5 ns, and up to 0.312 ns at tt and 0.157 ns at
+ff. The sign-off reads the same spread at ss as 0.629 ns (section 9).
 
 4.2 Resets
 ----------
@@ -206,8 +247,9 @@ interfaces, section 6.
 The chains use the kit's mux-D scan flops and are stitched by placement
 after global placement, so their lengths can change by a flop or two with
 each layout. ``scan_en`` high selects shift and opens every clock gate,
-and both clocks then run at 50 ns (20 MHz). The chains of r07 are listed
-below, from its stitching report.
+and both clocks then run at 50 ns (20 MHz). The chains of r08 are listed
+below. Their lengths are those of r07, and ``make scan-shift`` passes
+through all eight of them on the final netlist of r08.
 
 ======= =========== ======= =================================================
 Chain   Clock       Flops   Ports
@@ -334,10 +376,10 @@ Target                        Result
 ``make eco-signoff-layout``   the sign-off layout, logic and frozen groups
 ============================= ================================================
 
-These targets were committed while the base's closure run was still in
-progress, and no run record of them stands yet. The clamped revision
-therefore has no layout on the closed base and no views, and its sign-off
-waits for that base.
+These targets were developed on the route of r07, and no run record of
+them stands yet. The ECO has not been run on the base of r08, so the
+clamped revision has no layout on that base and no views, and its sign-off
+waits for that run.
 
 9 Known limitations
 ===================
@@ -348,35 +390,44 @@ stands with its figure in the pending list of the sign-off configuration.
 =============================== ===============================================
 Limitation                      State
 =============================== ===============================================
-sign-off                        r07 failed routing, LVS, antennas, DRC, slack,
-                                electrical and clocks on a layout whose
-                                detailed route had not converged. The closure
-                                run is in progress.
-setup at ss                     -0.151 ns on 75 endpoints in ``func`` (r07).
-                                Hold is met at every corner.
-port-register skew              0.630 ns at ss against 0.5 ns, on 11 port
-                                registers (r07), so the mean arrival of
-                                section 4.1 fits those registers less well
+sign-off                        r08 (commit 2bc6f79) passed routing,
+                                antennas, DRC, LVS, IR drop, power and hold.
+                                It failed only on r07's pending rows for
+                                routing, antennas, DRC and LVS, and the three
+                                rows below remain open.
+setup at ss                     -0.153 ns on 3 of 16,449 endpoints in
+                                ``func``, in lane 2's stage M (r08). Setup
+                                is met by +3.437 ns at tt, +4.831 ns at ff
+                                and +10.370 ns in ``shift`` at ss. Hold is
+                                met at every corner, worst +0.052 ns at ff.
+slew at ss                      145 pins over the 0.75 ns limit (r08), worst
+                                1.067 ns at the output of lane 3's clock gate
+port-register skew              0.629 ns at ss against 0.5 ns (r08), with
+                                lane 3's registers late behind the same clock
+                                gate, so the mean arrival of section 4.1 fits
+                                those registers less well
 SRAM model                      typical timing view only, used at every
                                 corner with a 10% derate. Read data follow the
                                 falling edge. SRAM timing, power and the drop
                                 are estimates.
-timing model                    checked on the views of r07 (``make
-                                check-views``): the LEF's size and pins, input
-                                setup and clock-to-output at ss agree with the
-                                level. Its delays carry no derate, where the
-                                level's sign-off takes 5% (``clk`` to
-                                ``tx_valid`` 7.787 ns in the model, 8.181 ns
-                                in the level). Hold arcs and the other corners
-                                were not compared.
+timing model                    checked on the views of r08 by ``make
+                                check-views``, which passes 34 of 34 items.
+                                The LEF's size and all 292 pins agree with
+                                the layout, and the setup of 8 inputs and the
+                                clock-to-output delay of 7 outputs at ss
+                                agree with the level's own timing. The
+                                model's delays carry no derate, where the
+                                level's sign-off takes 5%. Hold arcs and the
+                                other corners were not compared.
 cell count                      64,730 cells at synthesis against an estimate
-                                of 37,000
-power                           136.8 mW on the workload at the typical
-                                corner (r07) against the specification's
-                                estimate of about 112 mW
+                                of 37,000, and 82,044 placed on r08 with
+                                5,637 antenna diodes
+power                           127.6 mW on the workload at ss_100C_1v60
+                                (r08) against the specification's estimate
+                                of about 112 mW
 ``tx_i``, ``tx_q``              no reset. Unknown after power-up until the
                                 clear pass that follows the first core reset
                                 zeroes them.
-clamped revision                no layout on the closed base yet
+clamped revision                ECO not yet run on the base of r08
                                 (section 8.2)
 =============================== ===============================================
