@@ -159,6 +159,8 @@ set diodes 0
 while {[check_antennas -report_file $flow_dir/reports/eco_antennas_$round.rpt] && $round < $eco_antenna_rounds} {
   incr round
   set added {}
+  set diode_nets {}
+  global_route -start_incremental
   foreach entry [antenna_pins $flow_dir/reports/eco_antennas_[expr {$round - 1}].rpt] {
     lassign $entry net_name inst_name pin_name
     set net [$block findNet $net_name]
@@ -168,6 +170,7 @@ while {[check_antennas -report_file $flow_dir/reports/eco_antennas_$round.rpt] &
     }
     set diode [odb::dbInst_create $block $diode_master "eco_antenna_${round}_[incr diodes]"]
     [$diode findITerm DIODE] connect $net
+    dict set diode_nets $net_name 1
     lassign [$inst getLocation] x y
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
@@ -178,6 +181,16 @@ while {[check_antennas -report_file $flow_dir/reports/eco_antennas_$round.rpt] &
   foreach name $added {
     [$block findInst $name] setPlacementStatus LOCKED
   }
+
+  # A net with a new diode needs new guides, or the router leaves the
+  # diode unconnected, so it loses its wires and is routed again whole
+  foreach name [dict keys $diode_nets] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
   detailed_route {*}$route_args
   lassign [route_markers $drc_report] markers own_markers
   puts "eco_route: $markers markers after antenna round $round, $own_markers on the ECO's nets, [llength $added] diodes"

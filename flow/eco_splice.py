@@ -64,19 +64,17 @@ def main():
     # Supply nets are special and keep their own wiring
     wanted = {name for name in wanted if name in sections["NETS"][2]}
 
-    # Every regular net of the scratch route is an ECO net
+    # The scratch route lists its held nets in NETS as well, with their
+    # connections alone, so only the ECO's nets are taken from it
     _, _, routed_nets, _ = routed_sections["NETS"]
-    missing = wanted - set(routed_nets)
-    extra = set(routed_nets) - wanted
-    if missing or extra:
-        sys.exit("eco_splice: the route holds %d nets that were not to be routed and lacks %d, first: %s"
-                 % (len(extra), len(missing), sorted(extra | missing)[0]))
+    missing = sorted(wanted - set(routed_nets))
+    if missing:
+        sys.exit("eco_splice: the route lacks %d of the ECO's nets, first: %s" % (len(missing), missing[0]))
 
     start, end, nets, order = sections["NETS"]
-    for name in routed_nets:
-        if name not in nets:
-            sys.exit("eco_splice: net %s is not in the patched DEF" % name)
+    for name in sorted(wanted):
         nets[name] = routed_nets[name]
+    routed_nets = wanted
 
     # Vias that the router made for the ECO's nets
     via_added = []

@@ -1,0 +1,250 @@
+..
+   =====================================================================
+   eco_clamp_trial.rst  Trial of the clamp ECO on the r07 layout
+   =====================================================================
+
+##########################################
+ECO trial: the clamp on the r07 layout
+##########################################
+
+1 Run
+=====
+
+The physical ECO of the clamped revision was developed on the r07 snapshot
+(``build/flow_r07/6_final.odb``, the capped first route with 15,630
+router markers) while the base's closure run was still going. The patched
+RTL is ``eco/clamp.patch`` as committed in c689df4, and the ECO scripts
+are those of commit a51ba26 with the fixes committed beside this record.
+The run used the make targets below, stage by stage, and keeps every
+output under ``build/eco_r07``.
+
+.. code-block:: text
+
+   make eco eco-signoff-layout ECO_DIR=build/eco_r07 ECO_BASE=build/flow_r07 \
+     ECO_ROUTE_ITERATIONS=1 ECO_SIGNOFF_OUT=build/signoff_clamp_dev
+
+``ECO_ROUTE_ITERATIONS=1`` stops the router after its second iteration and
+allows one antenna round. It is needed only on this base: the router
+cannot move the base's wiring, so the markers that r07 already had stay in
+every iteration of every region.
+
+2 Patch
+=======
+
+The patched RTL was synthesized by ``flow/synth.tcl`` into
+``build/eco_r07/flow``. ``flow/eco_patch.py`` then compared it with the
+routed base, register by register. Each compare point and each cut point
+was first found by random simulation (8,192 patterns) and then proved by
+SAT sweeping in ABC. The figures of ``reports/eco_patch.rpt`` are listed
+below.
+
+=================================== ======
+Item                                Count
+=================================== ======
+registers in the base               5,377
+registers added                     18
+registers removed                   0
+compare points                      6,021
+compare points changed              69
+of these, alike in simulation       9
+base nets proved as cut points      6,534
+cones cut at base nets              327
+cones cut at inverted base nets     37
+cells copied from the new netlist   939
+inverters added                     35
+pins reconnected                    69
+cells swept from the base           465
+=================================== ======
+
+The nine points that simulation missed are the read-back of CLAMP into
+``core_rdata``, which differs only when a read of address 0x04 is served.
+Simulation also took the new ``below_i`` for the base's ``negative_i``,
+because a random 26-bit error almost never lies within the limit; the
+proof rejected that pair. Every cut point is therefore proved, and no
+unproved pair is used.
+
+The patch is far over the 400 cells that the specification allows, and
+the cause is the patched RTL's netlist rather than the matching. In the
+new netlist 865 cells lie downstream of the 18 new flops: synthesis of
+the patched error unit carries ``clamp_on``, ``above`` and ``below`` into
+the select logic of all 60 changed bits of ``scaled_i``, ``scaled_q``,
+``scaled_error_i`` and ``scaled_error_q``, and no net of the base can
+stand in for any of these cells. The 939 copied cells are those 865 and
+their inputs back to the proved cut points. The two synthesized netlists
+themselves differ by 474 cells (error unit +217, each resolver +95, control
+registers +67), so even a patch that reused every unchanged gate would
+exceed the limit with this RTL.
+
+3 Placement and timing
+======================
+
+``flow/eco_place.tcl`` removed the fillers, swept the 465 dead cells,
+placed each new cell at the mean of its connections and legalized the new
+cells alone with every other cell locked. Each new flop sits at the middle
+of the nearest leaf of its own gate: the nine CLAMP flops on a leaf of the
+configuration gate and the nine copies on three leaves of the error
+unit's gate. Each was put into a chain just ahead of the nearest scan flop
+of the same clock. Setup got worse than the base, so ``repair_timing``
+ran, and it added 45 buffers and resized 175 cells, 32 of them the base's.
+
+The table below compares the base and the ECO on placement parasitics in
+the same session, in ns.
+
+======== ====== ======= ======= ========== ==========
+Corner   Check  Base    ECO     Base TNS   ECO TNS
+======== ====== ======= ======= ========== ==========
+slow     setup  +0.151  -0.151  0          -0.842
+slow     hold   +0.269  +0.269  0          0
+fast     setup  +4.642  +4.642  0          0
+fast     hold   +0.051  +0.051  0          0
+======== ====== ======= ======= ========== ==========
+
+The worst path is stage E through the clamp: the resolved error leaves the
+41-bit adder at 9.9 ns, and the copied comparison (``above_q``) and the
+select take another 3.5 ns after it. The comparison follows the adder
+instead of running beside it, so the 2.5 ns that the base kept in E is not
+enough for it on this layout.
+
+4 Route
+=======
+
+``flow/eco_route.tcl`` read the patched DEF into a scratch session, turned
+the other 84,051 signal nets into special nets with their 1,233,713 shapes
+as special wires, and routed the 1,637 nets whose pins had changed. The
+splice then put those nets, 104 diodes and their vias back into the
+patched DEF, and the flow's finishing stage made the final database from
+it. The router's lines of the two attempts are below.
+
+.. code-block:: text
+
+   eco_route: 84051 nets held with 1233713 shapes, 1639 nets to route
+   eco_route: 15109 markers after the first route, 13553 on the ECO's nets
+   Signal 11 received                       (in repair_antennas)
+
+   [INFO GRT-0004] Blockages: 750133
+   Total          1975142         79177            4.01%            16 / 14 / 907
+   eco_route: 14110 markers after the first route, 13088 on the ECO's nets
+   eco_route: 18204 markers after antenna round 1, 16799 on the ECO's nets, 104 diodes
+   eco_route: 18204 markers, 16799 on the ECO's nets, 87 antenna nets, 1 antenna rounds, 104 diodes
+
+In the first attempt the global router did not count the held special
+wires, so its guides ran through full tracks. Each held metal shape is now
+also an obstruction while the global router runs, which it counts (750,133
+blockages), and the guides avoid the full tracks, but the ECO's nets still
+carry 13,088 markers after two iterations, nearly all shorts and spacing
+against held wires on met1 and met2. ``repair_antennas`` stopped with a
+segmentation fault in the scratch session, so the script now gives each
+pin over the ratio a diode of its own. The round that followed added 104
+diodes and left 87 nets over the ratio, with more markers than before.
+
+The table below sets the ECO's route beside the base's.
+
+================================= ========== ==========
+Figure                            r07 base   ECO
+================================= ========== ==========
+router markers, all               15,630     18,204
+router markers on the ECO's nets  n/a        16,799
+antenna nets                      169        87 of the ECO's nets
+nets routed                       85,020     1,637
+================================= ========== ==========
+
+The router's report stops each kind at 10,000 markers, so the counts are
+lower bounds. The r07 layout is an unfinished route that is crowded on
+met1 and met2 in the band, and with every other wire held the ECO's nets
+find no clean tracks there. A clean base may give them room; if it does
+not, the next step is to let the router move the neighbours of the ECO's
+nets (a plain detailed route of the spliced database), which touches more
+than the changed nets.
+
+5 Checks
+========
+
+The sign-off groups that the ECO touches ran with ``make
+eco-signoff-layout`` (``signoff run signoff/zaurak_ics.toml -D
+revision=clamp ... --only layout,equiv,rtl,structure,frozen,goals
+--out build/signoff_clamp_dev -j 2``), and slack in a second run
+(``--only slack --out build/signoff_clamp_dev_slack``). Their results are
+below.
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed, 73 s
+   PASS  equiv        6 of 6 items passed, 258 s
+   FAIL  antenna      0 of 1 items passed, 281 s
+         fail nets: 253 nets break an antenna rule: clamp[0] on met3 at u_control_registers/eco_1941/B (ratio 774.56, ...
+   PASS  frozen       7 of 7 items passed, 340 s
+         note: clock_tree: frozen.except allows 18 changes
+   PASS  rtl          6 of 6 items passed, 344 s
+   FAIL  routing      3 of 22 items passed, 1389 s
+         fail opens: 87 of 85688 signal nets open: clamp[0] (eco_antenna_1_1/DIODE on li1 ... does not reach ...
+   FAIL  goals        2 of 5 items passed, 0 s
+         fail eco_cells_added_or_moved: 1052 (at most 400)
+   figures: ... power_mw=129.78 eco_cells_added_or_moved=1052 eco_cells_resized=32 eco_cells_removed=455
+
+=========== ======= ==================================================================
+Group       Result  Figure or cause
+=========== ======= ==================================================================
+structure   pass    6 of 6
+equiv       pass    final netlist equal to the patched synthesized one (scan_en = 0)
+rtl         pass    final netlist matches the patched RTL
+frozen      pass    ports, pins, pin order, outline and met5 unchanged; the clock
+                    tree unchanged but for the 18 new flops, which are excepted
+placement   pass    4 of 4
+macros      pass    7 of 7
+grid        pass    7 of 7
+power       pass    129.78 mW on the workload (estimate, typical-only SRAM model)
+ir          pass    static drop within the limit on both rails
+goals       fail    cells added 1,037 and moved 15 (1,052 against 400); resized 32
+                    and removed 455 recorded. The bench figures of the limits file
+                    were not measured, because this run left the bench out
+routing     fail    the markers of section 4, and 87 nets open at the new diodes
+antenna     fail    253 nets, the base's own 169 among them
+slack       fail    setup -52.89 ns at ss, -27.25 at tt, -7.14 at ff, on paths
+                    through the ECO's nets, which carry up to 555 fF on this route;
+                    hold +0.291, +0.074 and +0.047 ns, met at every corner
+=========== ======= ==================================================================
+
+The opens come from the antenna round: the new diodes joined nets that
+kept their old guides, and the router left them unconnected. The script
+now routes each such net again whole with new guides from an incremental
+global route; that change has not yet run on this layout.
+
+``scripts/check_eco_frozen.tcl`` (``make eco-check-frozen``) passed on the
+final database. It compared the eight stores' places and orientations and
+48,316 supply shapes on met4 and met5 with the base, found all 18 new
+flops on leaves that the base's tree had, driven as before, and traced the
+eight chains: chains 2, 4 and 5 now hold 771, 768 and 764 flops, and all
+5,395 scan flops are in a chain of their own clock. The script was seen to
+fail twice, on databases made by throw-away scripts that are not kept:
+one with the store ``g_lane[0].u_lane/u_coef_store/u_macro`` moved 10 um
+and one met5 strap removed, and one with ``clamp[0]`` moved to a fresh
+clock net and its chain successor bypassing it.
+
+.. code-block:: text
+
+   check_eco_frozen: FAIL store g_lane\[0\].u_lane/u_coef_store/u_macro is ... 117640 790100 MX FIRM, was ... 107640 790100 MX FIRM
+   check_eco_frozen: FAIL grid shape lost: VPWR met5 0 1669280 2718750 1670880 STRIPE
+   check_eco_frozen: FAIL new flop u_control_registers/clamp\[0\]$_SDFFE_PN0P_ is clocked by bad_clock, which is no leaf of the base's tree
+   check_eco_frozen: FAIL chain 2: fork after 486 flops
+
+The scan shift simulation (``make eco-scan-shift``) passed on the final
+netlist: 8 chains and 5,395 flops, each chain shifting 835 pseudo-random
+bits with a delay of exactly its length.
+
+The picture below marks the 1,037 added cells (8 um boxes) on the final
+layout; it was made by ``make eco-image``. The cells gather under lane 1's
+coefficient store at the error unit, with a trail toward the control
+registers at the west end of the band.
+
+.. image:: eco_changes.png
+
+6 Misses and what was not run
+=============================
+
+The trial misses the ECO's own limit of 400 cells by a factor of 2.6, for
+the reason given in section 2, and the route of the ECO's nets is not
+clean on this base (section 4). Stage E with the clamp missed setup by
+0.151 ns on placement parasitics after repair. Neither can be judged
+finally before the ECO runs on the closed base. DRC, LVS, the bench,
+gatesim, crossings and the timing groups other than slack were not run on
+the ECO's layout, and neither were the hand-off views.
