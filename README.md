@@ -73,8 +73,12 @@ the model writes with `ZaurakModel(clamp=True)` (`make eco-cases`, checked by
 revision=clamp --only lock,design,bench,mutants,coverage` passes on the
 patched RTL: 12 of 12 runs, mutants 29 of 30 and 17 of 20, coverage 489 of
 489 lines and 204 of 204 branches (verification plan, section 10). The
-ECO on the routed database and the clamped revision's layout sign-off are
-not done yet.
+physical ECO (`make eco`, scripts `flow/eco_*`) was tried only on r07's
+capped route, not on the r08 base: the patch copied 939 cells, over the 400
+that the specification allows, because the patched RTL's netlist differs
+from the base's by about 474 cells, and the ECO's nets did not route
+cleanly against r07's unfinished wiring (runs/eco_clamp_trial.rst). The
+clamped revision has no routed layout and no layout sign-off yet.
 
 ## Targets and results
 
