@@ -24,9 +24,10 @@ passed routing, antennas, the kit's DRC deck, LVS with the SRAMs as black
 boxes, static IR drop, power, the bench on the RTL and on both netlists,
 equivalence, crossings, hold and the constraint groups. The run still ended
 in a failure, because the pending rows of r07 for routing, antennas, DRC
-and LVS stood while nothing failed under them. The pending list now holds
-exactly the three groups that remain open at ss_100C_1v60, which are setup,
-slew and port-register skew (section 9).
+and LVS stood while nothing failed under them. With the pending list
+rewritten to the three groups that remain open at ss_100C_1v60 (setup,
+slew and port-register skew, section 9) the run was repeated at commit
+36dc948 and gave ``SIGNOFF OPEN`` with 26 groups passed.
 
 Runs are named by their records in ``runs/``. r07 is the first full
 sign-off of the frozen RTL, recorded in commit e8a445c, and r08 is recorded
@@ -392,9 +393,9 @@ Limitation                      State
 =============================== ===============================================
 sign-off                        r08 (commit 2bc6f79) passed routing,
                                 antennas, DRC, LVS, IR drop, power and hold.
-                                It failed only on r07's pending rows for
-                                routing, antennas, DRC and LVS, and the three
-                                rows below remain open.
+                                Repeated at 36dc948 with the pending list
+                                rewritten, it gives SIGNOFF OPEN with the
+                                three rows below open.
 setup at ss                     -0.153 ns on 3 of 16,449 endpoints in
                                 ``func``, in lane 2's stage M (r08). Setup
                                 is met by +3.437 ns at tt, +4.831 ns at ff

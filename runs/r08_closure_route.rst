@@ -127,7 +127,14 @@ The full ``signoff run`` on this layout (commit 2bc6f79, ``-j 8``,
    antenna, drc, lvs; open: slack, clocks, electrical
 
 The four failed groups failed only because r07's pending rows named them
-while nothing failed under them. The project's own scripts on the same
+while nothing failed under them. With the pending list rewritten to the
+three open groups (commit 36dc948) the run was repeated on the same layout:
+
+.. code-block:: text
+
+   SIGNOFF OPEN zaurak_ics-base (not signed off): 26 passed; open: slack,
+   clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+ The project's own scripts on the same
 database: floorplan check 88 of 88, scan shift through all eight chains,
 four-state, bench figures (267 and 256) and the views check (34 of 34)
 pass; the clock report fails at ss (0.621 ns) as the sign-off does and

@@ -33,8 +33,8 @@ detailed route. The router then converged to 0 markers in seven iterations
 (23 minutes on twelve threads) and three antenna rounds left no antenna
 violation (runs/r08_closure_route.rst).
 
-The full `signoff run` on that layout (commit 2bc6f79, `build/signoff_full`,
-runs/signoff.csv) passes routing, antennas, power and IR drop at ss, the
+The full `signoff run` on that layout (commit 2bc6f79, repeated at 36dc948
+with the new pending list, runs/signoff.csv) passes routing, antennas, power and IR drop at ss, the
 bench on RTL and both netlists, equivalence, crossings, hold and the
 constraint groups, and leaves three groups open, each listed in
 `signoff/pending` with its figure and cause: setup at ss misses by
@@ -110,10 +110,12 @@ measured so far. Each figure names the run and the commit it came from.
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for the base; LEF and Liberty agree with the layout (views check, 34 of 34) | `make views`, `make check-views` on r08 |
 
 Every miss of the sign-off run stands in `signoff/pending` with its figure
-and cause. That run (build/signoff_full, recorded in runs/signoff.csv) read
-the pending list of r07 and so ended `SIGNOFF FAIL` on four rows under which
-nothing failed any more (routing, antenna, DRC, LVS); the list now holds
-exactly its three open groups.
+and cause. The first run on r08 read the pending list of r07 and so ended
+`SIGNOFF FAIL` on four rows under which nothing failed any more (routing,
+antenna, DRC, LVS). Run again on the same layout with the new list (commit
+36dc948, recorded in runs/signoff.csv) it gives `SIGNOFF OPEN
+zaurak_ics-base (not signed off): 26 passed; open: slack, clocks,
+electrical`.
 
 ## Layout of the repository
 
