@@ -36,7 +36,16 @@ $(ECO_FLOW)/1_synth.v: $(ECO_SRC)/patched.done $(FLOW_INPUTS_synth)
 # ----------------------------------------------------------------------------
 # Patch: the new netlist's cones against the base's database
 # ----------------------------------------------------------------------------
-$(ECO_FLOW)/eco_base.net: $(ECO_BASE_DB) flow/eco_netlist.tcl
+# The base's database is never a prerequisite, since the flow's own rules
+# would then remake the base. A stamp of its size and time stands in.
+.PHONY: eco-force
+$(ECO_FLOW)/stamps/eco_base.id: eco-force
+	@mkdir -p $(@D)
+	@test -f $(ECO_BASE_DB) || { echo "eco: no base database $(ECO_BASE_DB)"; exit 1; }
+	@ls -l --time-style=+%s $(ECO_BASE_DB) | awk '{print $$5, $$6, $$7}' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_FLOW)/eco_base.net: $(ECO_FLOW)/stamps/eco_base.id flow/eco_netlist.tcl
 	@mkdir -p $(ECO_FLOW)/logs
 	ECO_DUMP_DB=$(ECO_BASE_DB) ECO_DUMP_OUT=$@ $(ECO_OPENROAD) flow/eco_netlist.tcl \
 	  > $(ECO_FLOW)/logs/eco_base_netlist.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/eco_base_netlist.log; exit 1; }
@@ -59,7 +68,7 @@ $(ECO_FLOW)/eco_patch.tcl: $(ECO_FLOW)/eco_base.net $(ECO_FLOW)/eco_new.net flow
 # Placement, incremental global route and local repair
 # ----------------------------------------------------------------------------
 eco-place: $(ECO_FLOW)/5_1_eco.odb
-$(ECO_FLOW)/5_1_eco.odb: $(ECO_FLOW)/eco_patch.tcl $(ECO_BASE_DB) flow/eco_place.tcl $(FLOW_BACKEND)
+$(ECO_FLOW)/5_1_eco.odb: $(ECO_FLOW)/eco_patch.tcl $(ECO_FLOW)/stamps/eco_base.id flow/eco_place.tcl $(FLOW_BACKEND)
 	ECO_BASE_DB=$(ECO_BASE_DB) ECO_PATCH=$< $(ECO_OPENROAD) flow/eco_place.tcl \
 	  > $(ECO_FLOW)/logs/eco_place.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/eco_place.log; exit 1; }
 	cat $(ECO_FLOW)/reports/eco_place.rpt
