@@ -45,7 +45,8 @@ $(ECO_FLOW)/stamps/eco_base.id: eco-force
 	@ls -l --time-style=+%s $(ECO_BASE_DB) | awk '{print $$5, $$6, $$7}' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_FLOW)/eco_base.net: $(ECO_FLOW)/stamps/eco_base.id flow/eco_netlist.tcl
+# The dump reads the views that the synthesis folder holds
+$(ECO_FLOW)/eco_base.net: $(ECO_FLOW)/stamps/eco_base.id $(ECO_FLOW)/1_synth.v flow/eco_netlist.tcl
 	@mkdir -p $(ECO_FLOW)/logs
 	ECO_DUMP_DB=$(ECO_BASE_DB) ECO_DUMP_OUT=$@ $(ECO_OPENROAD) flow/eco_netlist.tcl \
 	  > $(ECO_FLOW)/logs/eco_base_netlist.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/eco_base_netlist.log; exit 1; }

@@ -579,13 +579,11 @@ def fanin_cone(netlist, models, nets):
 # ============================================================================
 
 class Patch:
-    def __init__(self, base, new, models, base_sim, new_sim, verified):
+    def __init__(self, base, new, models, verified):
         self.verified = verified
         self.base = base
         self.new = new
         self.models = models
-        self.base_sim = base_sim
-        self.new_sim = new_sim
         self.cells = []
         self.flops = []
         self.reconnect = []
@@ -918,7 +916,7 @@ def main():
         if number in proved:
             verified[net].append((other, inverted))
 
-    patch = Patch(base, new, models, base_sim, new_sim, verified)
+    patch = Patch(base, new, models, verified)
 
     # New registers first, so that changed cones find their outputs
     for key in added:

@@ -193,10 +193,11 @@ placement   pass    4 of 4
 macros      pass    7 of 7
 grid        pass    7 of 7
 power       pass    129.78 mW on the workload (estimate, typical-only SRAM model)
-ir          pass    static drop within the limit on both rails
-goals       fail    cells added 1,037 and moved 15 (1,052 against 400); resized 32
-                    and removed 455 recorded. The bench figures of the limits file
-                    were not measured, because this run left the bench out
+ir          pass    worst static drop 8.29 mV (0.52%), against 0.42% on the base
+goals       fail    cells added 1,037 and moved 15 (1,052 against 400); resized 32,
+                    removed 455 and nets rerouted 2,079 recorded. The bench figures
+                    of the limits file were not measured, because this run left the
+                    bench out
 routing     fail    the markers of section 4, and 87 nets open at the new diodes
 antenna     fail    253 nets, the base's own 169 among them
 slack       fail    setup -52.89 ns at ss, -27.25 at tt, -7.14 at ff, on paths
@@ -244,7 +245,48 @@ registers at the west end of the band.
 The trial misses the ECO's own limit of 400 cells by a factor of 2.6, for
 the reason given in section 2, and the route of the ECO's nets is not
 clean on this base (section 4). Stage E with the clamp missed setup by
-0.151 ns on placement parasitics after repair. Neither can be judged
-finally before the ECO runs on the closed base. DRC, LVS, the bench,
+0.151 ns on placement parasitics after repair. DRC, LVS, the bench,
 gatesim, crossings and the timing groups other than slack were not run on
-the ECO's layout, and neither were the hand-off views.
+the ECO's layout, and neither were the hand-off views. The diode fix of
+section 5 has not run. Section 7 adds what the r08 base showed.
+
+7 Second trial on the r08 base
+==============================
+
+The base's closure run (r08) gave a converged route in ``build/flow``
+during this work, so the same scripts ran once more on its
+``6_final.odb``, with ``make eco ECO_DIR=build/eco_r08 ECO_BASE=build/flow
+ECO_ROUTE_ITERATIONS=3``. The patch was the same 939 copied cells, 35
+inverters and 18 flops, with 499 cells swept. The placement stage gave the
+figures below, in ns on placement parasitics.
+
+======== ====== ======= ======= ========== ==========
+Corner   Check  Base    ECO     Base TNS   ECO TNS
+======== ====== ======= ======= ========== ==========
+slow     setup  -0.027  -0.715  -0.027     -5.385
+slow     hold   +0.226  +0.226  0          0
+fast     setup  +4.586  +4.584  0          0
+fast     hold   +0.005  +0.005  0          0
+======== ====== ======= ======= ========== ==========
+
+The worst path now ends at ``clamp[1]``: the new flops sit at the middle of
+leaf 8 of the configuration gate, away from the cells that make their
+data, and the copied ``a21oi_1`` that drives ``clamp[1]``'s input carries
+0.19 pF at a 6.1 ns slew. ``repair_timing`` does not mend slew, and no
+``repair_design`` runs on the ECO's nets yet, so their drivers keep the
+sizes that the new netlist gave them.
+
+The scratch route held 84,563 nets with 1,144,043 shapes and routed 1,550.
+The global router left no overflow on this base (26,921 of 1,977,865
+tracks, 28 s), but the detailed router still reported 18,429, 19,773 and
+18,780 violations after its first three iterations, about what the ECO's
+nets had on r07. The base's own wiring was clean, so these are the ECO's
+nets against held wires, or the held wires as special wires, which the
+router checks shape by shape. The fourth iteration stood at 18,102 at 70% after
+26 minutes, and the run was stopped there for time, so no r08 ECO layout
+exists and the split between the two kinds of violation was not measured.
+Before the ECO runs on the closed base for sign-off, the scratch route
+needs that split (the router's report names both nets of each marker), and
+if the held wires themselves are flagged, the held nets must keep their
+wiring as merged shapes, or the router must be allowed to move the ECO
+nets' neighbours.
