@@ -28,3 +28,5 @@ r08_closure_route,2026-12-20,cts,-0.473,-15.905,0.100,,,2231756,66 local clock b
 r08_closure_route,2026-12-20,global_route,-0.040,-0.040,0.075,0,,2240207,37.1% usage (met1 46.3% met4 18.5%); chain 7 scan enables on their own port buffers
 r08_closure_route,2026-12-20,detail_route,,,,,0,,0 markers after 7 iterations in 23 min on 12 threads; 3 antenna rounds; 0 antenna nets; 5637 diodes
 r09_route_eco,2026-12-20,route_eco,-0.150,-0.153,0.052,,,,sizing on extracted parasitics of the r08 route; 66 cells sized; route stopped with DRT-1010; not used
+eco_clamp_trial,2026-12-20,eco_route,-0.151,-0.842,0.051,,18204,,clamp ECO on the r07 capped route; 1037 cells added and 15 moved against 400; 87 open diode nets; setup on placement parasitics
+eco_clamp_trial,2026-12-20,eco_place,-0.715,,,,,,second trial on the r08 base; route stopped for time; no layout

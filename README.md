@@ -74,11 +74,15 @@ revision=clamp --only lock,design,bench,mutants,coverage` passes on the
 patched RTL: 12 of 12 runs, mutants 29 of 30 and 17 of 20, coverage 489 of
 489 lines and 204 of 204 branches (verification plan, section 10). The
 physical ECO (`make eco`, scripts `flow/eco_*`) was tried only on r07's
-capped route, not on the r08 base: the patch copied 939 cells, over the 400
-that the specification allows, because the patched RTL's netlist differs
-from the base's by about 474 cells, and the ECO's nets did not route
-cleanly against r07's unfinished wiring (runs/eco_clamp_trial.rst). The
-clamped revision has no routed layout and no layout sign-off yet.
+capped route: it added 1,037 cells and moved 15, against the 400 that the
+specification allows, because the patched RTL's netlist differs from the
+base's by about 474 cells; equivalence, the frozen rules, placement, grid
+and IR drop passed, but the ECO's nets kept 18,204 router markers against
+r07's unfinished wiring and setup in stage E missed by 0.151 ns on
+placement parasitics (runs/eco_clamp_trial.rst, 23f0eca). A second trial on
+the r08 base was stopped during its route. The clamped revision has no
+routed layout and no layout sign-off; its misses stand in `signoff/pending`
+under `zaurak_ics-clamp`.
 
 ## Targets and results
 
