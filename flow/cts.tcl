@@ -27,6 +27,41 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # ----------------------------------------------------------------------------
+# Clock gates at their tree roots
+# ----------------------------------------------------------------------------
+
+# The tree builder puts each gated tree's root buffer at the centre of its
+# registers but leaves the gate where placement put it, beside its enable
+# logic. Lane 3's gate stood 190 um from its root, and its sdlclkp_1 drove
+# 62 fF of routed wire with a 1.07 ns edge at ss; that edge was the worst
+# slew pin and made lane 3's registers 0.63 ns late (runs/r08). Each gate
+# further than gate_root_distance from the buffer it drives moves next to
+# that buffer, so the long wire is on the gate's input, inside the tree
+# that the balance below repairs, and the enable takes the distance.
+set gate_root_distance 20.0
+foreach inst [$block getInsts] {
+  if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![regexp {__clkbuf_} [[[lindex $loads 0] getMaster] getName]]} {
+    error "cts: [$inst getName] drives [llength $loads] loads, not one tree root"
+  }
+  set root [lindex $loads 0]
+  lassign [$inst getLocation] gate_x gate_y
+  lassign [$root getLocation] root_x root_y
+  set distance [expr {(abs($gate_x - $root_x) + abs($gate_y - $root_y)) / 1000.0}]
+  if {$distance > $gate_root_distance} {
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {max(0, $root_x - $width)}] $root_y
+    puts [format "cts: %-50s moved %.1f um to its tree root [$root getName]" [$inst getName] $distance]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Clock port buffers
 # ----------------------------------------------------------------------------
 
