@@ -23,7 +23,7 @@ FLOW_BACKEND := $(FLOW_COMMON) flow/backend_settings.tcl $(FLOW_SDC)
 FLOW_INPUTS_cts          := $(FLOW_BACKEND) flow/cts.tcl
 FLOW_INPUTS_global_route := $(FLOW_BACKEND) flow/global_route.tcl flow/route_repair.tcl
 FLOW_INPUTS_detail_route := $(FLOW_BACKEND) flow/detail_route.tcl
-FLOW_INPUTS_route_eco    := $(FLOW_BACKEND) flow/route_eco.tcl
+FLOW_INPUTS_route_eco    := $(FLOW_BACKEND) flow/route_eco.tcl flow/route_extract.tcl
 FLOW_INPUTS_finish       := $(FLOW_BACKEND) flow/finish.tcl
 FLOW_INPUTS_gds          := flow/gds.py $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(FLOW_GDS_KIT)
 FLOW_INPUTS_views        := $(FLOW_BACKEND) flow/views.tcl
@@ -31,7 +31,7 @@ FLOW_INPUTS_views        := $(FLOW_BACKEND) flow/views.tcl
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: cts global_route detail_route finish gds views flow
+.PHONY: cts global_route detail_route route_eco finish gds views flow
 
 cts: $(FLOW_DIR)/4_cts.odb
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_2_place.odb $(FLOW_DIR)/stamps/cts.md5
@@ -47,17 +47,19 @@ detail_route: $(FLOW_DIR)/5_2_route.odb
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/stamps/detail_route.md5
 	$(call flow_openroad,detail_route,5_2_detail_route)
 
-# Sizing on the route's extracted parasitics, then a route of the touched
-# nets. It stays out of the flow: its route stops in this OpenROAD with
-# DRT-1010 on the wires that the routing stage wrote (runs/r09).
-.PHONY: route-eco
-route-eco: $(FLOW_DIR)/5_3_route_eco.odb
+# Timing and slew ECO on the route's extracted parasitics. Extraction runs
+# in a session of its own, since the router cannot read back the wires that
+# extraction has reordered (runs/r10).
+route_eco: $(FLOW_DIR)/5_3_route_eco.odb
 $(FLOW_DIR)/5_3_route_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/route_eco.md5
+	@mkdir -p $(FLOW_DIR)/logs
+	ROUTE_EXTRACT_DB=5_2_route $(FLOW_OPENROAD) flow/route_extract.tcl > $(FLOW_DIR)/logs/5_3_route_extract.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/5_3_route_extract.log; exit 1; }
 	$(call flow_openroad,route_eco,5_3_route_eco)
 
 # The final database, its DEF, netlist and constraints come from one stage
 finish: $(FLOW_DIR)/6_final.odb
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/finish.md5
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_route_eco.odb $(FLOW_DIR)/stamps/finish.md5
 	$(call flow_openroad,finish,6_final)
 
 gds: $(FLOW_DIR)/6_final.gds

@@ -4,7 +4,7 @@
 
 source flow/open.tcl
 source flow/backend_settings.tcl
-read_db $flow_dir/5_2_route.odb
+read_db $flow_dir/5_3_route_eco.odb
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]

@@ -1,5 +1,5 @@
 # ============================================================================
-# route_eco.tcl  Sizing ECO on extracted parasitics of the route
+# route_eco.tcl  Timing and slew ECO on the extracted route
 # ============================================================================
 
 source flow/open.tcl
@@ -17,12 +17,14 @@ set block [ord::get_db_block]
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
-# Each corner gets the kit's extraction rules of its own, as at sign-off
-proc extract_corners {name} {
-  foreach {corner role} {slow slow fast fast} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file [dict get $::rcx_rules $role]
-    write_spef $::flow_dir/reports/${name}_$corner.spef
+# Extraction rewrites the order of every net's wire, which the router then
+# reads back as diagonal segments (DRT-1010, runs/r09). The route's
+# parasitics therefore come from a session of their own (route_extract.tcl),
+# and this one extracts again only after its last route. Nets that the ECO
+# changes are estimated from their placement.
+estimate_parasitics -placement
+proc read_corners {name} {
+  foreach corner {slow fast} {
     read_spef -corner $corner $::flow_dir/reports/${name}_$corner.spef
   }
 }
@@ -39,8 +41,23 @@ proc report_eco {label} {
   puts $text
 }
 
-extract_corners 5_3_before
+read_corners 5_2_route
 report_eco "before the ECO"
+
+# Each cell's place and master before any edit
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Global routing follows every edit from here on, so only the nets that
+# change get new guides. A full global route on the routed database gave
+# the router wires that it could not read back (DRT-1010, runs/r09); the
+# incremental one leaves the other nets' guides and wires as they are.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Sizing
@@ -52,7 +69,7 @@ proc size_up {inst_name} {
   set cell [get_cells [string map {[ \\[ ] \\]} $inst_name]]
   set master [get_property $cell ref_name]
   if {![regexp {^(.*)_(\d+)$} $master -> base drive] || [string match *clk* $base]
-      || [string match *dfxtp* $base] || [string match *dfrtp* $base] || [string match *dlclkp* $base]} {
+      || [string match *dfrtp* $base] || [string match *dlclkp* $base]} {
     return 0
   }
   foreach size {1 2 4 6 8 12 16} {
@@ -67,6 +84,65 @@ proc size_up {inst_name} {
 }
 
 set resized {}
+
+# The resizer's own repair comes first, since it stops with EST-0104 once
+# replace_cell has run in the session. It splits the nets that no driver
+# can drive, long nets under many diodes among them. Nets that it changes
+# are estimated from their placement, the others keep their extraction.
+# Its fanout repair took a clkdlybuf4s15 delay cell onto a lane's stage M
+# path (0.88 ns, runs/r10), so delay cells are kept for hold repair only.
+set eco_slew_margin  10
+set eco_setup_margin 0.05
+set eco_hold_floor   0.02
+set delay_cells [get_lib_cells -quiet {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal*}]
+set_dont_use $delay_cells
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -max_utilization $repair_max_util -verbose
+
+# Slew left on nets whose driver is already the largest of its kind: the
+# loads over the limit move to a buffer beside the driver
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set pins {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} [utl::teeStringEnd]] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] && [get_property $pin direction] eq "input"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set split_buffer sky130_fd_sc_hd__buf_16
+set loads {}
+foreach pin [slew_violators] {
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  set master [get_property [get_cells -of_objects $driver] ref_name]
+  if {[string match *clk* $master] || [string match *dlclkp* $master]} continue
+  if {[regexp {^(.*)_(\d+)$} $master -> base drive] && [llength [get_lib_cells -quiet */${base}_16]] && $drive < 16} continue
+  dict lappend loads [get_full_name $driver] $pin
+}
+set split 0
+dict for {driver pins} $loads {
+  set box [[sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $driver]]] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  insert_buffer -buffer_cell $split_buffer -load_pins $pins -location [list $x $y] \
+    -buffer_name slew_split -net_name slew_split
+  incr split
+}
+puts "route_eco: $split nets split at their largest drivers"
+
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -max_utilization $repair_max_util -verbose
+}
+unset_dont_use $delay_cells
+if {[sta::worst_slack_cmd min] < $eco_hold_floor} {
+  repair_timing -hold -hold_margin $eco_hold_floor -max_buffer_percent 1 -max_utilization $repair_max_util -verbose
+}
+
 
 # Drivers of pins over the slew or capacitance limit
 foreach pass {1 2} {
@@ -93,7 +169,6 @@ foreach pass {1 2} {
 # largest delay that can grow is sized up, for a few passes. A cell whose
 # output has less than eco_hold_margin of hold slack at the fast corner is
 # left alone, because sizing it up would break hold on its short paths.
-set eco_setup_margin 0.02
 set eco_hold_margin  0.05
 foreach pass {1 2 3 4 5 6} {
   set paths [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
@@ -139,21 +214,29 @@ puts "route_eco: [dict size $resized] cells sized up"
 # Legalization and route
 # ----------------------------------------------------------------------------
 
-# Sized cells take their padding first, so few neighbours move. The nets
-# of every sized or moved cell lose their wires, and the whole design is
-# routed globally again for new guides. An incremental global route here
-# turned the detailed wires into non-orthogonal guides (DRT-1010).
-set locations {}
+# Cells that the ECO did not touch are locked while the new and sized ones
+# are legalized, so nothing else moves. The nets of every cell that changed
+# or moved lose their wires and take the incremental global routes.
+set locked {}
 foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [$inst getLocation]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 set_placement_padding -global -left 0 -right 0
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
 set touched $resized
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
     dict set touched $name 1
   }
 }
@@ -172,32 +255,35 @@ foreach net [dict values $nets] {
     odb::dbWire_destroy $wire
   }
 }
-puts "route_eco: [dict size $resized] sized and [expr {[dict size $touched] - [dict size $resized]}] moved cells, [dict size $nets] nets routed again"
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $flow_dir/reports/5_3_congestion.rpt -allow_congestion
+puts "route_eco: [dict size $touched] cells changed, added or moved, [dict size $nets] nets routed again"
+global_route -end_incremental -congestion_report_file $flow_dir/reports/5_3_congestion.rpt
 
 set drc_report $flow_dir/reports/5_3_route_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
-set handle [open $drc_report r]
-set markers [regexp -all -line {^violation type:} [read $handle]]
-close $handle
-set antennas [check_antennas -report_file $flow_dir/reports/5_3_antennas.rpt]
-if {$antennas} {
-  repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
-  detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
-  set handle [open $drc_report r]
-  set markers [regexp -all -line {^violation type:} [read $handle]]
+set route_args [list -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1]
+proc route_markers {path} {
+  set handle [open $path r]
+  set count [regexp -all -line {^violation type:} [read $handle]]
   close $handle
-  set antennas [check_antennas -report_file $flow_dir/reports/5_3_antennas.rpt]
+  return $count
 }
-puts "route_eco: $markers markers, $antennas antenna nets after the route"
+detailed_route {*}$route_args
+set markers [route_markers $drc_report]
+set round 0
+while {[check_antennas -report_file $flow_dir/reports/5_3_antennas_$round.rpt] && $round < $antenna_route_rounds} {
+  incr round
+  repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+  detailed_route {*}$route_args
+  set markers [route_markers $drc_report]
+}
+set antennas [check_antennas -report_file $flow_dir/reports/5_3_antennas.rpt]
+puts "route_eco: $markers markers, $antennas antenna nets after the route and $round antenna rounds"
 
 # ----------------------------------------------------------------------------
 # Checks and database
 # ----------------------------------------------------------------------------
-extract_corners 5_3_after
+source flow/route_extract.tcl
+extract_corners 5_3_route_eco
+read_corners 5_3_route_eco
 report_eco "after the ECO"
 connect_supplies
 check_supplies route_eco
