@@ -78,3 +78,12 @@ The driver sizing cannot reach 59 of the 145 pins on the final route:
 their drivers are clock gates, which the stage leaves alone, or have no
 larger size, and the diodes of long nets. Buffering those nets after the
 route was not tried.
+
+5 Later finding
+===============
+
+The cause of DRT-1010 was found in run 10: the stage extracted the route in
+the same session before routing, and extraction reorders the wires in the
+database. Read without extraction, the same database routed, and the stage
+now takes its parasitics from a session of its own
+(runs/r10_route_eco_flow.rst).
