@@ -63,13 +63,21 @@ global_route -start_incremental
 # Sizing
 # ----------------------------------------------------------------------------
 
+# Cells of the clock trees, which the tree stage balanced, are left alone.
+# Repair also uses clkbuf cells on data nets, and those may be sized.
+proc clock_cell {inst_name} {
+  set master [[[[ord::get_db_block] findInst $inst_name] getMaster] getName]
+  return [expr {[regexp {^(clkbuf_|clock_|delaybuf_)|_port_buffer} [file tail $inst_name]]
+                || [string match *dlclkp* $master]}]
+}
+
 # Only cells change size here, so the routes of every other net stay as
 # extracted. A cell moves up one drive strength of its own function a step.
 proc size_up {inst_name} {
   set cell [get_cells [string map {[ \\[ ] \\]} $inst_name]]
   set master [get_property $cell ref_name]
-  if {![regexp {^(.*)_(\d+)$} $master -> base drive] || [string match *clk* $base]
-      || [string match *dfrtp* $base] || [string match *dlclkp* $base]} {
+  if {![regexp {^(.*)_(\d+)$} $master -> base drive] || [clock_cell $inst_name]
+      || [string match *dfrtp* $base]} {
     return 0
   }
   foreach size {1 2 4 6 8 12 16} {
@@ -85,21 +93,15 @@ proc size_up {inst_name} {
 
 set resized {}
 
-# The resizer's own repair comes first, since it stops with EST-0104 once
-# replace_cell has run in the session. It splits the nets that no driver
-# can drive, long nets under many diodes among them. Nets that it changes
-# are estimated from their placement, the others keep their extraction.
-# Its fanout repair took a clkdlybuf4s15 delay cell onto a lane's stage M
-# path (0.88 ns, runs/r10), so delay cells are kept for hold repair only.
-set eco_slew_margin  10
-set eco_setup_margin 0.05
-set eco_hold_floor   0.02
-set delay_cells [get_lib_cells -quiet {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal*}]
-set_dont_use $delay_cells
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -max_utilization $repair_max_util -verbose
-
-# Slew left on nets whose driver is already the largest of its kind: the
-# loads over the limit move to a buffer beside the driver
+# Slew on nets that sizing cannot mend
+#
+# The resizer's repair_design was tried here first (runs/r10). Its fanout
+# and long-wire buffers, placed on estimated wires, came out slower once
+# routed (0.9 ns on two buffers of a stage M path) and left new slew
+# misses, so the stage only splits nets itself. A net whose driver is the
+# largest of its kind, or whose slow loads are many, gives those loads to
+# a buffer beside its driver. This comes ahead of any replace_cell, after
+# which the resizer's commands stop with EST-0104.
 proc slew_violators {} {
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -violators
@@ -112,19 +114,23 @@ proc slew_violators {} {
   }
   return $pins
 }
-set split_buffer sky130_fd_sc_hd__buf_16
+set split_buffer   sky130_fd_sc_hd__buf_16
+set split_min_pins 4
 set loads {}
 foreach pin [slew_violators] {
-  set net [get_nets -of_objects $pin]
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   if {[llength $driver] != 1} continue
-  set master [get_property [get_cells -of_objects $driver] ref_name]
-  if {[string match *clk* $master] || [string match *dlclkp* $master]} continue
-  if {[regexp {^(.*)_(\d+)$} $master -> base drive] && [llength [get_lib_cells -quiet */${base}_16]] && $drive < 16} continue
   dict lappend loads [get_full_name $driver] $pin
 }
 set split 0
 dict for {driver pins} $loads {
+  set cell [get_cells -of_objects [get_pins [string map {[ \\[ ] \\]} $driver]]]
+  set name [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  if {[clock_cell [[sta::sta_to_db_inst $cell] getName]]} continue
+  set largest [expr {![regexp {^(.*)_(\d+)$} $master -> base drive]
+                     || ![llength [get_lib_cells -quiet */${base}_16]] || $drive >= 16}]
+  if {!$largest && [llength $pins] < $split_min_pins} continue
   set box [[sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $driver]]] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
@@ -132,17 +138,9 @@ dict for {driver pins} $loads {
     -buffer_name slew_split -net_name slew_split
   incr split
 }
-puts "route_eco: $split nets split at their largest drivers"
+puts "route_eco: $split nets split beside their drivers"
 
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
-    -skip_buffer_removal -max_utilization $repair_max_util -verbose
-}
-unset_dont_use $delay_cells
-if {[sta::worst_slack_cmd min] < $eco_hold_floor} {
-  repair_timing -hold -hold_margin $eco_hold_floor -max_buffer_percent 1 -max_utilization $repair_max_util -verbose
-}
-
+set eco_setup_margin 0.05
 
 # Drivers of pins over the slew or capacitance limit
 foreach pass {1 2} {
