@@ -56,11 +56,15 @@ $(ECO_FLOW)/eco_new.net: $(ECO_FLOW)/1_synth.v flow/eco_netlist.tcl
 	  > $(ECO_FLOW)/logs/eco_new_netlist.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/eco_new_netlist.log; exit 1; }
 
 # scan_en is held low, as functional mode has it, and the chain outputs
-# are the flow's own wiring
+# are the flow's own wiring. The patch logic is mapped again with the cells
+# that synthesis may use.
+ECO_DONT_USE         := $(shell echo 'source flow/settings.tcl; puts $$dont_use_cells' | tclsh)
+
 eco-patch: $(ECO_FLOW)/eco_patch.tcl
 $(ECO_FLOW)/eco_patch.tcl: $(ECO_FLOW)/eco_base.net $(ECO_FLOW)/eco_new.net flow/eco_patch.py
+	@test -n "$(ECO_DONT_USE)" || { echo "eco: no dont_use_cells in flow/settings.tcl"; exit 1; }
 	$(PYTHON) flow/eco_patch.py --base $(ECO_FLOW)/eco_base.net --new $(ECO_FLOW)/eco_new.net \
-	  --liberty $(ECO_LIBERTY) --hold scan_en=0 --inserted-port 'scan_out*' \
+	  --liberty $(ECO_LIBERTY) --hold scan_en=0 --inserted-port 'scan_out*' --dont-use '$(ECO_DONT_USE)' \
 	  --patch $@ --report $(ECO_FLOW)/reports/eco_patch.rpt > $(ECO_FLOW)/logs/eco_patch.log 2>&1 \
 	  || { tail -20 $(ECO_FLOW)/logs/eco_patch.log; rm -f $@; exit 1; }
 	cat $(ECO_FLOW)/logs/eco_patch.log

@@ -455,6 +455,52 @@ class Prover:
         net = netlist.ports[name][1]
         return self.constant[0] if net == "-" else self.signal(tag, net)
 
+    def substituted(self, region, moved):
+        """Base cells of a region again, as tag "sub", with the moved pins
+        reading nets of the new netlist instead."""
+        base = self.netlists["base"]
+        outputs = {}
+        for name in region:
+            cell = base.cells[name]
+            for pin, net in cell.pins.items():
+                if cell.directions[pin] == "O" and net != "-":
+                    self.count += 1
+                    outputs[net] = "s%d" % self.count
+                    self.ids[("sub", net)] = outputs[net]
+        self.moved = moved
+        for name in region:
+            cell = base.cells[name]
+            model = self.models[cell.master]
+            for pin, net in cell.pins.items():
+                if cell.directions[pin] == "O" and net != "-":
+                    pins, rows = self.table(model.functions[pin])
+                    self.node([self.sub_pin(cell, item) for item in pins], rows, outputs[net])
+
+    def sub_pin(self, cell, pin):
+        net = cell.pins.get(pin, "-")
+        if net == "-":
+            return self.constant[0]
+        if (cell.name, pin) in self.moved:
+            return self.signal("new", self.moved[(cell.name, pin)])
+        if ("sub", net) in self.ids:
+            return self.ids[("sub", net)]
+        return self.signal("base", net)
+
+    def sub_point(self, point):
+        """Signal of a base compare point with the moved pins in place."""
+        kind, name, pin = point
+        base = self.netlists["base"]
+        if kind == "reg":
+            cell = base.cells[self.registers["base"][name]]
+            model = self.models[cell.master]
+            text = {"next": model.next_state, "clear": model.clear, "preset": model.preset}[pin]
+            pins, rows = self.table(text)
+            return self.node([self.sub_pin(cell, item) for item in pins], rows)
+        if kind in ("gate", "box"):
+            return self.sub_pin(base.cells[name], pin)
+        net = base.ports[name][1]
+        return self.constant[0] if net == "-" else self.ids.get(("sub", net), self.signal("base", net))
+
     def prove(self, pairs, label):
         """Pairs of (signal, signal, inverted); returns the indexes proved."""
         if not pairs:
@@ -575,6 +621,135 @@ def fanin_cone(netlist, models, nets):
 
 
 # ============================================================================
+# Moved loads
+# ============================================================================
+
+# Names that tools make up; only nets that the RTL names are paired by name
+MADE_NAME = re.compile(r"^(_\d+_|(net|place|rebuffer|split|clone|wire|hold|max_cap|max_length|eco_\w*)\d*)$")
+
+
+def substitute(base, new, models, base_sim, new_sim, registers, changed, prover):
+    """Where a net that the RTL names carries a new function, and the base's
+    logic beyond it then gives the new function at every changed point that
+    it reaches, the loads move to the new net and that logic is kept.
+    Returns the moves as (cell, pin, new net) and the points they settle."""
+    changed_set = set(changed)
+    register_of = {cell: key for key, cell in registers["base"].items()}
+    clock = clock_nets(base, models)
+    reach = {}
+
+    def reached(cell_name):
+        """Compare points that a base cell's outputs reach."""
+        if cell_name in reach:
+            return reach[cell_name]
+        reach[cell_name] = set()
+        cell = base.cells[cell_name]
+        found = set()
+        for pin, net in cell.pins.items():
+            if cell.directions[pin] == "O" and net != "-":
+                for load in base.loads.get(net, []):
+                    found |= load_points(load)
+        reach[cell_name] = found
+        return found
+
+    def load_points(load):
+        name, pin = load
+        if name == "port":
+            return {("port", pin, "")}
+        cell = base.cells[name]
+        model = models.get(cell.master)
+        if model and model.kind == "ff":
+            key = register_of[name]
+            return {("reg", key, item) for item in ("next", "clear", "preset")
+                    if item == "next" or getattr(model, item)}
+        if model and model.kind == "gate":
+            return {("gate", name, pin)}
+        if model is None or model.kind == "box":
+            return {("box", name, pin)}
+        return reached(name)
+
+    def closure(names):
+        """Combinational cells that the given cells reach, themselves included."""
+        region = set()
+        frontier = list(names)
+        while frontier:
+            name = frontier.pop()
+            cell = base.cells[name]
+            model = models.get(cell.master)
+            if name in region or model is None or model.kind != "comb":
+                continue
+            region.add(name)
+            for pin, net in cell.pins.items():
+                if cell.directions[pin] == "O" and net != "-":
+                    frontier.extend(load[0] for load in base.loads.get(net, []) if load[0] != "port")
+        return region
+
+    moved = {}
+    candidates = {}
+    for net in sorted(base.driver):
+        last = net.rsplit("/", 1)[-1]
+        if net not in new.driver or net in clock or MADE_NAME.match(re.sub(r"\\\[\d+\\\]$", "", last)):
+            continue
+        if base.driver[net][0] == "port" or new.driver[net][0] == "port":
+            continue
+        if base_sim.values.get(net) == new_sim.value(net):
+            continue
+        # A load that reaches a changed point moves, and the proof below
+        # decides whether it may. A buffer that also serves unchanged points
+        # is passed through, so that only its own loads move.
+        moves = {}
+        stack = [load for load in base.loads.get(net, []) if load[0] != "port"]
+        while stack:
+            load = stack.pop()
+            points = load_points(load)
+            if not points & changed_set:
+                continue
+            cell = base.cells.get(load[0])
+            if points - changed_set and cell is not None and re.search(r"__(clk)?buf_", cell.master):
+                out = next(other for pin, other in cell.pins.items() if cell.directions[pin] == "O")
+                stack.extend(load for load in base.loads.get(out, []) if load[0] != "port")
+                continue
+            moves[load] = net
+        if moves:
+            candidates[net] = moves
+
+    # A net that the base's logic beyond the other moves already gives as
+    # the new netlist has it keeps its loads, so that only the nets nearest
+    # the cut points move
+    for moves in candidates.values():
+        moved.update(moves)
+    if not moved:
+        return [], set()
+    region = closure([name for name, _ in moved])
+    downstream = sorted(net for net in candidates if base.driver[net][0] in region)
+    prover.substituted(region, moved)
+    explained = prover.prove([(prover.ids[("sub", net)], prover.signal("new", net), False) for net in downstream],
+                             "explained")
+    for index, net in enumerate(downstream):
+        if index in explained:
+            del candidates[net]
+    moved = {}
+    for net, moves in sorted(candidates.items()):
+        moved.update(moves)
+        print("eco_patch: changed net %s gets %d loads" % (net, len(moves)))
+
+    # Points that the moves leave unequal give up every move that reaches
+    # them, and the rest is proved again
+    while moved:
+        region = closure([name for name, _ in moved])
+        points = sorted(set().union(*(load_points(load) for load in moved)))
+        prover.substituted(region, moved)
+        proved = prover.prove([(prover.sub_point(point), prover.point("new", point), False) for point in points],
+                              "moves")
+        failed = {point for index, point in enumerate(points) if index not in proved}
+        if not failed:
+            return [(name, pin, net) for (name, pin), net in sorted(moved.items())], set(points)
+        print("eco_patch: moved loads leave %d of %d points unequal" % (len(failed), len(points)))
+        moved = {load: net for load, net in moved.items() if not load_points(load) & failed}
+    return [], set()
+
+
+# ============================================================================
 # Patch
 # ============================================================================
 
@@ -595,6 +770,7 @@ class Patch:
         self.matched = 0
         self.complemented = 0
         self.new_nets = set()
+        self.sources = {}
 
 
     def fresh(self, prefix, kind):
@@ -677,6 +853,7 @@ class Patch:
                 elif net != "-":
                     connections.append((input_pin, self.resolve(net, target)))
             self.cells.append((name, cell.master, connections))
+            self.sources[name] = cell.name
         return self.expanded[cell.name][pin]
 
     def flop_output(self, cell, pin):
@@ -687,8 +864,21 @@ class Patch:
         self.new_nets.add(net)
         return net
 
+    def flop_target(self, root):
+        """Mean place of the base's registers on the same clock gate, where
+        the ECO stage will put the new flop."""
+        if not hasattr(self, "root_places"):
+            places = defaultdict(list)
+            for other in self.base.cells.values():
+                model = self.models.get(other.master)
+                if model and model.kind == "ff" and other.location and "CLK" in other.pins:
+                    places[clock_root(self.base, self.models, other.pins["CLK"])].append(other.location)
+            self.root_places = {key: (sum(x for x, _ in items) / len(items), sum(y for _, y in items) / len(items))
+                                for key, items in places.items()}
+        return self.root_places.get(root)
+
     def add_flop(self, cell):
-        target = cell.location
+        target = cell.location or self.flop_target(clock_root(self.new, self.models, cell.pins["CLK"]))
         outputs = {}
         for pin, direction in cell.directions.items():
             if direction == "O" and cell.pins[pin] != "-":
@@ -701,6 +891,251 @@ class Patch:
                 connections.append((pin, self.resolve(net, target)))
         root = clock_root(self.new, self.models, cell.pins["CLK"])
         self.flops.append((cell.name, cell.master, connections, root))
+
+
+# ============================================================================
+# Area mapping of the patch
+# ============================================================================
+
+def liberty_cells(path):
+    with open(path) as handle:
+        return set(re.findall(r"\bcell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", handle.read()))
+
+
+def output_pins(model):
+    return set(model.functions)
+
+
+def evaluate(cells, models, values):
+    """Values of every net of a cell list, given the values of its inputs;
+    cells may come in any order."""
+    values = dict(values)
+    waiting = list(cells)
+    while waiting:
+        later = []
+        for name, master, connections in waiting:
+            model = models[master]
+            outputs = output_pins(model)
+            inputs = {pin: reference for pin, reference in connections if pin not in outputs}
+            if any(reference not in values for reference in inputs.values()):
+                later.append((name, master, connections))
+                continue
+            pin_values = {pin: values[reference] for pin, reference in inputs.items()}
+            for pin, reference in connections:
+                if pin in outputs:
+                    values[reference] = Expression(model.functions[pin]).compile()(pin_values, MASK) & MASK
+        if len(later) == len(waiting):
+            raise RuntimeError("patch logic has a loop or an undriven input")
+        waiting = later
+    return values
+
+
+# ABC scripts tried on each part of the patch; the smallest result is kept,
+# since neither wins on every part
+REMAP_SCRIPTS = ["+strash;dc2;dch,-f;amap;topo",
+                 "+strash;&get,-n;&dc2;&dch,-f;&nf,-a,-E,1000;&put;topo"]
+
+
+def blif_tables(cells, models, names):
+    tables = {}
+    lines = []
+    for name, master, connections in cells:
+        model = models[master]
+        pins = dict(connections)
+        for pin in output_pins(model):
+            if pin not in pins:
+                continue
+            text = model.functions[pin]
+            if text not in tables:
+                expression = Expression(text)
+                function = expression.compile()
+                order = sorted(expression.inputs)
+                rows = []
+                for index in range(1 << len(order)):
+                    bits = {item: (index >> bit) & 1 for bit, item in enumerate(order)}
+                    if function(bits, 1) & 1:
+                        rows.append("".join(str(bits[item]) for item in order))
+                tables[text] = (order, rows)
+            order, rows = tables[text]
+            lines.append(".names %s %s" % (" ".join(names[pins[item]] for item in order), names[pins[pin]]))
+            lines.extend((row + " 1").strip() for row in rows)
+    return lines
+
+
+def read_mapped(path):
+    """Cells of a mapped BLIF as (master, [(pin, signal)]), or None where it
+    holds anything but kit cells."""
+    constants = {"$false", "$true", "$undef"}
+    mapped = []
+    table = False
+    with open(path) as handle:
+        text = handle.read().replace("\\\n", " ")
+    for line in text.splitlines():
+        fields = line.split()
+        if not fields or fields[0].startswith("#") or fields[0] in (".model", ".inputs", ".outputs", ".end"):
+            table = False
+            continue
+        if fields[0] == ".names" and len(fields) == 2 and fields[1] in constants:
+            table = True
+            continue
+        if table and fields == ["1"]:
+            continue
+        if fields[0] != ".subckt":
+            return None
+        table = False
+        pins = [tuple(item.split("=", 1)) for item in fields[2:]]
+        if any(signal in constants for _, signal in pins):
+            return None
+        mapped.append((fields[1], pins))
+    return mapped
+
+
+def remap_part(cells, outputs, models, liberty, dont_use, path):
+    """Best mapping of one connected part of the patch logic, as
+    (master, pins) with signals named i<n> for inputs and o<n> for outputs,
+    together with the names given to the part's references."""
+    driven = {reference for _, master, connections in cells for pin, reference in connections
+              if pin in output_pins(models[master])}
+    inputs = sorted({reference for _, master, connections in cells for pin, reference in connections
+                     if pin not in output_pins(models[master]) and reference not in driven})
+    names = {}
+    for number, reference in enumerate(inputs):
+        names[reference] = "i%d" % number
+    for number, reference in enumerate(outputs):
+        names[reference] = "o%d" % number
+    for number, reference in enumerate(sorted(driven - set(outputs))):
+        names[reference] = "n%d" % number
+    lines = [".model patch", ".inputs " + " ".join(names[r] for r in inputs),
+             ".outputs " + " ".join(names[r] for r in outputs)]
+    lines += blif_tables(cells, models, names) + [".end"]
+    with open(path + ".blif", "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    best = None
+    for number, script in enumerate(REMAP_SCRIPTS):
+        result = "%s_%d.blif" % (path, number)
+        commands = ["read_blif -sop %s.blif" % path, "techmap", "opt -fast",
+                    "abc -liberty %s %s -script %s" % (liberty, " ".join("-dont_use %s" % item for item in dont_use),
+                                                       script),
+                    "opt_clean", "write_blif %s" % result]
+        with open("%s_%d.log" % (path, number), "w") as handle:
+            status = subprocess.call(["yosys", "-q", "-p", "; ".join(commands)], stdout=handle,
+                                     stderr=subprocess.STDOUT)
+        if status != 0 or not os.path.exists(result):
+            sys.exit("eco_patch: area mapping failed, see %s_%d.log" % (path, number))
+        mapped = read_mapped(result)
+        if mapped is None or (best is not None and len(mapped) >= len(best)):
+            continue
+        if not prove_mapping(path, number, mapped, models, liberty):
+            sys.exit("eco_patch: area mapping of %s.blif is not equivalent, see %s_%d.cec" % (path, path, number))
+        best = mapped
+    return best, names
+
+
+def prove_mapping(path, number, mapped, models, liberty):
+    """Combinational equivalence of a part and its mapping, by ABC."""
+    for master, _ in mapped:
+        if master not in models:
+            models.update(parse_liberty(liberty, {master}))
+    cells = [("m%d" % index, master, [(pin, signal) for pin, signal in pins])
+             for index, (master, pins) in enumerate(mapped)]
+    with open(path + ".blif") as handle:
+        header = [line.rstrip("\n") for line in handle if line.startswith((".model", ".inputs", ".outputs"))]
+    signals = {signal: signal for _, _, pins in cells for _, signal in pins}
+    mapped_path = "%s_%d_gates.blif" % (path, number)
+    with open(mapped_path, "w") as handle:
+        handle.write("\n".join(header + blif_tables(cells, models, signals) + [".end"]) + "\n")
+    log = "%s_%d.cec" % (path, number)
+    with open(log, "w") as handle:
+        subprocess.call(["yosys-abc", "-c", "cec %s.blif %s" % (path, mapped_path)], stdout=handle,
+                        stderr=subprocess.STDOUT)
+    with open(log) as handle:
+        return "Networks are equivalent" in handle.read()
+
+
+def remap(patch, models, liberty, dont_use, workdir):
+    """Maps the copied logic again for area between the same boundary nets,
+    part by part, since synthesis mapped it for delay inside larger cones.
+    A part keeps its copied cells where mapping gives no fewer. Returns the
+    new cell list and a note."""
+    drivers = {}
+    for index, (name, master, connections) in enumerate(patch.cells):
+        for pin, reference in connections:
+            if pin in output_pins(models[master]):
+                drivers[reference] = index
+    consumed = [reference for _, _, reference in patch.reconnect]
+    consumed += [reference for _, reference in patch.port_reconnect]
+    consumed += [reference for _, _, connections, _ in patch.flops
+                 for pin, reference in connections if pin not in ("Q", "Q_N")]
+    outputs = {reference for reference in consumed if reference in drivers}
+
+    # Connected parts: cells joined by the nets that patch cells drive
+    parent = list(range(len(patch.cells)))
+
+    def find(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    for index, (name, master, connections) in enumerate(patch.cells):
+        for pin, reference in connections:
+            if pin not in output_pins(models[master]) and reference in drivers:
+                parent[find(index)] = find(drivers[reference])
+    parts = defaultdict(list)
+    for index in range(len(patch.cells)):
+        parts[find(index)].append(index)
+
+    prefixes = {}
+    for name, master, connections in patch.cells:
+        for pin, reference in connections:
+            if pin in output_pins(models[master]):
+                prefixes[reference] = hier_prefix(patch.sources.get(name, name))
+
+    cells = []
+    notes = []
+    for number, members in enumerate(sorted(parts.values(), key=lambda item: item[0])):
+        part = [patch.cells[index] for index in members]
+        part_outputs = sorted(reference for reference in outputs
+                              if any(reference == ref for _, master, connections in part
+                                     for pin, ref in connections if pin in output_pins(models[master])))
+        if not part_outputs:
+            continue
+        mapped, names = remap_part(part, part_outputs, models, liberty, dont_use,
+                                   os.path.join(workdir, "eco_remap_%d" % number))
+        if mapped is None or len(mapped) >= len(part):
+            cells.extend(part)
+            notes.append("%d kept" % len(part))
+            continue
+        for master, _ in mapped:
+            if master not in models:
+                models.update(parse_liberty(liberty, {master}))
+
+        # Each mapped cell takes the hierarchy of the part's first output
+        prefix = prefixes.get(part_outputs[0], "")
+        signals = {name: reference for reference, name in names.items() if name[0] in "io"}
+        mapped_cells = []
+        for master, pins in mapped:
+            connections = []
+            for pin, signal in pins:
+                if signal not in signals:
+                    net = patch.fresh(prefix, "net_")
+                    patch.new_nets.add(net)
+                    signals[signal] = ("new", net)
+                connections.append((pin, signals[signal]))
+            mapped_cells.append((patch.fresh(prefix, ""), master, connections))
+
+        # The mapped part must give every output as the copied part does
+        inputs = [reference for reference, name in names.items() if name[0] == "i"]
+        values = {reference: leaf_value("remap:%s:%s" % reference) for reference in inputs}
+        before = evaluate(part, models, values)
+        after = evaluate(mapped_cells, models, values)
+        wrong = [reference for reference in part_outputs if before.get(reference) != after.get(reference)]
+        if wrong:
+            sys.exit("eco_patch: area mapping changed %d outputs, first %s" % (len(wrong), wrong[0][1]))
+        cells.extend(mapped_cells)
+        notes.append("%d from %d" % (len(mapped_cells), len(part)))
+    return cells, "patch logic mapped for area by parts: %s" % ", ".join(notes)
 
 
 # ============================================================================
@@ -834,6 +1269,7 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held in both netlists")
     parser.add_argument("--inserted-port", action="append", default=[], help="output ports that the flow rewires")
+    parser.add_argument("--dont-use", action="append", default=[], help="kit cells that mapping may not use")
     parser.add_argument("--patch", required=True, help="Tcl file the ECO stage sources")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -918,6 +1354,12 @@ def main():
 
     patch = Patch(base, new, models, verified)
 
+    # Loads of changed named nets moved where the base's logic beyond them
+    # still serves
+    moves, settled = substitute(base, new, models, base_sim, new_sim, registers, changed, prover)
+    for name, pin, net in moves:
+        patch.reconnect.append((name, pin, patch.resolve(net, base.cells[name].location)))
+
     # New registers first, so that changed cones find their outputs
     for key in added:
         cell = new.cells[new_registers[key]]
@@ -927,6 +1369,8 @@ def main():
     pending_flops = [new.cells[new_registers[key]] for key in added]
 
     for kind, name, pin in changed:
+        if (kind, name, pin) in settled:
+            continue
         if kind == "reg":
             old_cell = base.cells[base_registers[name]]
             new_cell = new.cells[new_registers[name]]
@@ -950,6 +1394,13 @@ def main():
     for cell in pending_flops:
         patch.add_flop(cell)
 
+    # The copied cells were mapped for delay inside larger cones; the patch
+    # logic alone is mapped again for area where that gives fewer cells
+    copied_cells = list(patch.cells)
+    dont_use = [item for text in args.dont_use for item in text.split()]
+    patch.cells, mapping_note = remap(patch, models, args.liberty, dont_use, workdir)
+    print("eco_patch: " + mapping_note)
+
     removed_flops = {base_registers[key] for key in removed_registers}
     dead = sweep(base, models, patch, removed_flops)
 
@@ -965,10 +1416,13 @@ def main():
         handle.write("  of which alike in simulation   %6d\n" % len(unproved))
         handle.write("base nets tried as cut points    %6d\n" % len(candidates))
         handle.write("base nets proved as cut points   %6d\n" % sum(len(item) for item in verified.values()))
+        handle.write("loads moved to changed nets      %6d\n" % len(moves))
+        handle.write("compare points settled by them   %6d\n" % len(settled))
         handle.write("cones cut at base nets           %6d\n" % patch.matched)
         handle.write("cones cut at inverted base nets  %6d\n" % patch.complemented)
-        handle.write("cells copied from the new netlist%6d\n" % (len(patch.cells) - len(patch.inverters)))
+        handle.write("cells copied from the new netlist%6d\n" % (len(copied_cells) - len(patch.inverters)))
         handle.write("inverters added                  %6d\n" % len(patch.inverters))
+        handle.write("patch cells after area mapping   %6d\n" % len(patch.cells))
         handle.write("flops added                      %6d\n" % len(patch.flops))
         handle.write("pins reconnected                 %6d\n" % (len(patch.reconnect) + len(patch.port_reconnect)))
         handle.write("cells swept from the base        %6d\n" % len(dead))
@@ -981,6 +1435,10 @@ def main():
         handle.write("\ncompare points changed\n")
         for point in changed:
             handle.write("  %s %s %s\n" % point)
+        handle.write("\ncells copied, with the cell of the new netlist each copies\n")
+        for name, master, _ in copied_cells:
+            if name in patch.sources:
+                handle.write("  %-40s %-28s %s\n" % (name, master, patch.sources[name]))
     with open(args.report) as handle:
         print(handle.read().split("\n\nregisters added")[0])
 
