@@ -64,7 +64,8 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 
 # Cells of the clock trees, which the tree stage balanced, are left alone.
-# Repair also uses clkbuf cells on data nets, and those may be sized.
+# Repair also uses clkbuf cells on data nets, and those may be sized. The
+# name is the database's.
 proc clock_cell {inst_name} {
   set master [[[[ord::get_db_block] findInst $inst_name] getMaster] getName]
   return [expr {[regexp {^(clkbuf_|clock_|delaybuf_)|_port_buffer} [file tail $inst_name]]
@@ -76,7 +77,7 @@ proc clock_cell {inst_name} {
 proc size_up {inst_name} {
   set cell [get_cells [string map {[ \\[ ] \\]} $inst_name]]
   set master [get_property $cell ref_name]
-  if {![regexp {^(.*)_(\d+)$} $master -> base drive] || [clock_cell $inst_name]
+  if {![regexp {^(.*)_(\d+)$} $master -> base drive] || [clock_cell [[sta::sta_to_db_inst $cell] getName]]
       || [string match *dfrtp* $base]} {
     return 0
   }
