@@ -1045,13 +1045,17 @@ and ends in one select, about 7 ns in all against the 9.5 ns budget of
 section 9.2. The base revision keeps the remaining 2.5 ns.
 
 The clamp adds a comparison of the resolved error with ``L`` and ``-L``,
-in parallel with the shift, and two inputs to the final select, which hold
-``L >> step_c`` and ``(-L) >> step_c`` formed from the two copies, which
-are stable before E starts. An arithmetic shift keeps order, so selecting
-the shifted limit equals clamping before the shift. The comparison uses
-the 26-bit resolved value before saturation, which orders the same as
-``e`` because ``L`` is below the saturation limits. The saturation inputs
-of the select are taken only when neither clamp input is.
+in parallel with the shift, and a two-way select between the shift and
+the final select. When the clamp acts, that select replaces the shifted
+error by ``L >> step_c`` or ``(-L) >> step_c``, chosen by the error's
+sign and formed from the two copies, which are stable before E starts,
+and marks the error as in range, so that the final select takes it
+ahead of the saturated limits. The final select is the base revision's
+own, unchanged, so that the ECO keeps its cells. An arithmetic shift
+keeps order, so selecting the shifted limit equals clamping before the
+shift. The comparison uses the 26-bit resolved value before saturation,
+which orders the same as ``e`` because ``L`` is below the saturation
+limits.
 
 13.4 What the ECO changes
 -------------------------
@@ -1067,8 +1071,8 @@ new flops                          9 for CLAMP, 9 for E's copy, each on an
                                    existing clock-gate leaf and in an existing
                                    chain
 logic                              decode and read-back of CLAMP, the
-                                   comparators and the shifted limits, two
-                                   inputs on E's select
+                                   comparators and the shifted limits, a
+                                   select ahead of E's final select
 ================================== =============================================
 
 The base revision leaves room for these cells near the error unit and the

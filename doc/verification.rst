@@ -694,8 +694,12 @@ listed below.
 ------------
 
 The function groups of the sign-off command were run on the patched RTL
-with the command below, from the commit that adds this section (``make
-eco-function`` runs the same). The results are listed below.
+of the lean patch (E's clamp as a select ahead of the base revision's
+final select, specification section 13.3) with the command below, which
+``make eco-function`` runs. For this run the patched copy was written to
+a folder of its own, and the configuration and design file were copied
+outside the repository with only the copy's folder changed. The results
+are listed below.
 
 .. code-block:: text
 
@@ -709,32 +713,32 @@ Check               Result                         Bar
 bench               12 of 12 runs pass             every run
 ``frame_cycles``    256                            256
 ``latency_cycles``  267 in every run               270
-coverage            489 of 489 lines, 204 of 204   90% of each
+coverage            490 of 490 lines, 207 of 207   90% of each
                     branches
 mutants, all        29 of 30 (96.7%)               85%
 mutants, control    17 of 20 (85%)                 70%
 =================== ============================== ======================
 
-The twelve runs take 143,621 core cycles and 3.2 s of Verilator. The
-survivors are the four of section 8.2, under other numbers: 21 (lane 2's
-``multiply_valid`` resetting to 1, 20 in the base draw), 96, 100 and 102.
-Their arguments hold unchanged, since the patch touches none of the logic
-that they rest on. The draw placed two mutants in the clamp logic
-(``unclamped_q`` inverted in E's tail select, caught by config_boundary,
-and ``write_clamp`` stuck at 1, caught by idle_start, whose STEP and
-CONTROL writes then also load CLAMP). The four-state simulation
-(``scripts/four_state.py --rtl build/eco/src/rtl``) passes on the patched
-RTL with no unknown value, 4,546 core cycles in three scenarios, none of
-which writes CLAMP.
+The twelve runs take 2.8 s of Verilator. The survivors are the four of
+section 8.2, under the same numbers as in the previous patch's draw: 21
+(lane 2's ``multiply_valid`` resetting to 1), 96, 100 and 102. Their
+arguments hold unchanged, since the patch touches none of the logic that
+they rest on. The draw placed three mutants in the clamp logic, and each
+was caught: bit 7 of ``clamp_low`` stuck at 0 and bit 12 of the resolved
+error stuck at 1 in the Q resolver's clamp test, both by port_reset, and
+``write_clamp`` stuck at 1, by strobe_timing. The four-state simulation
+was not repeated on this patch.
 
 10.3 Mutants of the clamp logic
 -------------------------------
 
-Because the draw seldom lands in the few lines that the patch adds, the
-mutants below were applied by hand to a copy of the patched RTL outside
-the repository, built with the sign-off command's Verilator line, and run
-on the five runs of ``tests/cases_clamp``. Each is caught by the run and
-mismatch given, or argued equivalent after the table.
+Because the draw seldom lands in the few lines that the patch adds,
+mutants of the clamp logic are applied by hand to a copy of the patched
+RTL outside the repository and run on clamp_limits (registers as well for
+the read-back). The list of the previous patch (H1 to H19) named signals
+that the lean patch no longer has, and is withdrawn. The mutants below are
+run with the Icarus build of ``make eco-lint``, which takes up to 12
+minutes a run, and those marked as not run are still to be run.
 
 .. list-table::
    :header-rows: 1
@@ -743,81 +747,59 @@ mismatch given, or argued equivalent after the table.
    * - No.
      - Mutant
      - Result
-   * - H1
-     - ``above`` taken with ``>=`` in place of ``>``
-     - equivalent
-   * - H2
-     - ``lower`` one below ``-L``
-     - clamp_limits, core cycle 16,756
-   * - H3
-     - ``upper`` one above ``L``
-     - clamp_limits, core cycle 16,756
-   * - H4
-     - ``below`` taken with ``<=`` in place of ``<``
-     - equivalent
-   * - H5
+   * - M1
+     - carry-in of the clamp test dropped, so that a negative error is
+       clamped only beyond ``-(L + 1)``
+     - clamp_limits, ``MISMATCH core cycle 21385 tx_i``
+   * - M2
+     - ``magnitude`` not inverted for a negative error
+     - not run
+   * - M3
+     - ``near_zero`` without the test of bits 14:9
+     - not run
+   * - M4
+     - ``beyond`` as AND in place of OR
+     - not run
+   * - M5
      - ``clamp_on`` stuck at 1
-     - clamp_limits, core cycle 3,371
-   * - H6
-     - ``clamp_low`` shifted logically
-     - clamp_limits, core cycle 2,091
-   * - H7
+     - clamp_limits, ``MISMATCH core cycle 3371 tx_i``
+   * - M6, M7
+     - ``clamp_inexact`` stuck at 0, stuck at 1
+     - not run
+   * - M8
+     - ``clamp_low`` not inverted
+     - not run
+   * - M9
      - ``clamp_high`` not shifted
-     - clamp_limits, core cycle 2,091
-   * - H8
-     - head I select takes ``clamp_low`` for ``clamp_high``
-     - clamp_limits, core cycle 1,835
-   * - H9
-     - ``unclamped_q`` dropped from the tail's shifted-error term
-     - clamp_limits, core cycle 11,991
-   * - H10
-     - ``unclamped_i`` dropped from the tail's ``limit_high`` term
-     - clamp_limits, core cycle 13,077
-   * - H11
+     - not run
+   * - M10
+     - I takes ``clamp_high`` for a negative error and ``clamp_low`` for a
+       positive one
+     - clamp_limits, ``MISMATCH core cycle 1579 tx_i``
+   * - M11
+     - ``in_range_q`` without ``clamp_q``
+     - clamp_limits, ``MISMATCH core cycle 9423 tx_i``
+   * - M12
+     - bits 15:9 of the clamped Q value cleared
+     - not run
+   * - M13
      - bit 8 of a CLAMP write lost
-     - clamp_limits, core cycle 1,835
-   * - H13
+     - not run
+   * - M14
      - CLAMP read back in bits 7:0 only
-     - clamp_limits, host cycle 1,927
-   * - H14
-     - ``clamp_negative`` formed as ``~L`` in place of ``-L``
-     - clamp_limits, core cycle 1,579
-   * - H15
-     - ``clamp_low_q`` dropped from ``unclamped_q``
-     - clamp_limits, core cycle 1,835
-   * - H16
-     - ``unclamped_q`` dropped from the head's ``limit_low`` term
-     - equivalent
-   * - H17
-     - ``unclamped_q`` dropped from the tail's ``limit_low`` term
-     - equivalent
-   * - H18
-     - ``unclamped_i`` dropped from the head's ``limit_high`` term
-     - clamp_limits, core cycle 4,907
-   * - H19
-     - tail Q select takes ``clamp_high`` for ``clamp_low``
-     - clamp_limits, core cycle 12,279
-
-H10 survived the first version of clamp_limits, whose saturated frames
-with the clamp on all ran back to back with saturated taps, so that the
-next frame's errors saturated whatever the scaled errors were. The run
-now has ten frames from idle with the limit on from the clear, and H10
-fails. A twelfth mutant of the list was written wrongly (it left the
-register's behaviour as it was) and is not counted.
-
-**H1 and H4.** They differ from the RTL only where the resolved error
-equals ``L`` or ``-L``. The clamp then selects ``L >> step_c`` or
-``(-L) >> step_c``, and the RTL selects the same error shifted, which is
-the same value.
-
-**H16 and H17.** With the clamp on and a negative error out of range, the
-mutant ORs ``limit_low`` into ``clamp_low``. ``limit_low`` is
-``~(0x7FFF >> step_c)``, which is ``-2**(15 - step_c)`` with bits 15 down
-to ``15 - step_c`` set and the rest clear. ``clamp_low`` is
-``(-L) >> step_c``, which lies between ``limit_low`` and -1 because ``L``
-is below ``2**15``, and every 16-bit value in that range has bits 15 down
-to ``15 - step_c`` set. The OR therefore returns ``clamp_low``. The
-positive side has no such identity, which is why H10 and H18 fail.
+     - not run
+   * - M15
+     - ``read_clamp`` without ``select_clamp``
+     - not run
+   * - M16
+     - E's copy of the limit loaded in ``f = -1``
+     - not run
+   * - M17
+     - ``clamp_lost`` masked with ``9'h0FF << step``
+     - not run
+   * - M18
+     - ``clamp_q`` without ``clamp_on``
+     - not run
 
 10.4 Checks seen to fail
 ------------------------

@@ -70,25 +70,29 @@
        for (int index = 0; index < 4; index++) begin
          if (write_donor && !core_addr[0] && element == 2'(index))
            donor_i[16*index +: 16] <= core_wdata;
-@@ -225,13 +235,14 @@
+@@ -237,9 +247,17 @@
      endcase
    end
  
--  // CLAMP and every unused address fall through to the table's zero
-+  // Every unused address falls through to the table's zero
-   always_comb begin
-     case (core_addr)
-       ADDRESS_ID:      read_value = DESIGN_ID;
-       ADDRESS_CONTROL: read_value = {12'h000, clear_active, steer_adapt, adapt, run};
-       ADDRESS_STATUS:  read_value = {13'h0000, overrun, busy, ready};
-       ADDRESS_STEP:    read_value = {8'h00, step};
-+      ADDRESS_CLAMP:   read_value = {7'h00, clamp};
-       ADDRESS_FRAMES:  read_value = frames;
-       default:         read_value = table_value;
-     endcase
++  // CLAMP's read-back is ORed in after the read select, which gives zero at
++  // its address. The select's output is kept as a net of its own, which
++  // gave the ECO a smaller patch than the merged form.
++  (* keep *) logic [15:0] read_next;
++  logic                   read_clamp;
++
++  assign read_next = read_served ? read_value : core_rdata;
++  assign read_clamp = read_served && select_clamp;
++
+   always_ff @(posedge clk) begin
+-    if (read_served)
+-      core_rdata <= read_value;
++    core_rdata <= read_next | {7'h00, {9{read_clamp}} & clamp};
+   end
+ 
+ endmodule
 --- a/rtl/error_resolver.sv
 +++ b/rtl/error_resolver.sv
-@@ -6,10 +6,13 @@
+@@ -6,10 +6,12 @@
    input  logic [40:0] accumulator_sum,
    input  logic [40:0] accumulator_carry,
    input  logic [3:0]  step,
@@ -98,25 +102,26 @@
    output logic        in_range,
 -  output logic        negative
 +  output logic        negative,
-+  output logic        above,
-+  output logic        below
++  output logic        beyond
  );
  
    // Bits below 2**15 only feed the carry, the rounding constant being in
-@@ -31,6 +34,17 @@
+@@ -31,6 +33,19 @@
    assign negative = resolved[25];
    assign shifted = $signed(resolved[15:0]) >>> step;
  
-+  // Clamp test on the resolved error, beside the saturation test. The
-+  // limit is below 2**15, so testing before saturation gives the same
-+  // answer as testing e.
-+  logic signed [25:0] upper;
-+  logic signed [25:0] lower;
++  // Clamp test beside the saturation test, true when |resolved| > limit. A
++  // negative value is taken in one's complement, which is |resolved| - 1,
++  // so it passes the limit when its low bits reach it. The limit is below
++  // 2**15, so the resolved value orders the same as e.
++  logic [8:0] magnitude;
++  logic [9:0] excess;
++  logic       near_zero;
 +
-+  assign upper = 26'(limit);
-+  assign lower = -upper;
-+  assign above = $signed(resolved) > upper;
-+  assign below = $signed(resolved) < lower;
++  assign magnitude = resolved[8:0] ^ {9{negative}};
++  assign excess = {1'b0, magnitude} + {1'b0, ~limit} + 10'(negative);
++  assign near_zero = in_range && resolved[14:9] == {6{negative}};
++  assign beyond = !near_zero || excess[9];
 +
    assign error = in_range ? resolved[15:0] : {negative, {15{!negative}}};
  
@@ -131,7 +136,7 @@
  
    // Scaled error of the element in U, to every lane
    output logic [15:0]            scaled_error_i,
-@@ -209,6 +210,16 @@
+@@ -209,37 +210,53 @@
        step_error <= step_frame;
    end
  
@@ -148,14 +153,21 @@
    // ==========================================================================
    // Stage E
    // ==========================================================================
-@@ -221,25 +232,35 @@
-   logic        in_range_q;
+ 
+   logic [15:0] error_new_i;
+   logic [15:0] error_new_q;
+-  logic [15:0] shifted_i;
+-  logic [15:0] shifted_q;
+-  logic        in_range_i;
+-  logic        in_range_q;
++  logic [15:0] error_shifted_i;
++  logic [15:0] error_shifted_q;
++  logic        error_in_range_i;
++  logic        error_in_range_q;
    logic        negative_i;
    logic        negative_q;
-+  logic        above_i;
-+  logic        above_q;
-+  logic        below_i;
-+  logic        below_q;
++  logic        beyond_i;
++  logic        beyond_q;
  
    error_resolver u_resolve_i (
      .accumulator_sum   (accumulator_i_sum[3]),
@@ -163,12 +175,13 @@
      .step              (step_error),
 +    .limit             (clamp_error),
      .error             (error_new_i),
-     .shifted           (shifted_i),
-     .in_range          (in_range_i),
+-    .shifted           (shifted_i),
+-    .in_range          (in_range_i),
 -    .negative          (negative_i)
++    .shifted           (error_shifted_i),
++    .in_range          (error_in_range_i),
 +    .negative          (negative_i),
-+    .above             (above_i),
-+    .below             (below_i)
++    .beyond            (beyond_i)
    );
  
    error_resolver u_resolve_q (
@@ -177,107 +190,57 @@
      .step              (step_error),
 +    .limit             (clamp_error),
      .error             (error_new_q),
-     .shifted           (shifted_q),
-     .in_range          (in_range_q),
+-    .shifted           (shifted_q),
+-    .in_range          (in_range_q),
 -    .negative          (negative_q)
++    .shifted           (error_shifted_q),
++    .in_range          (error_in_range_q),
 +    .negative          (negative_q),
-+    .above             (above_q),
-+    .below             (below_q)
++    .beyond            (beyond_q)
    );
  
    // Saturated errors after the shift, taken from the step alone
-@@ -249,6 +270,33 @@
+@@ -249,6 +266,40 @@
    assign limit_high = 16'h7FFF >> step_error;
    assign limit_low = ~limit_high;
  
 +  // Clamped errors after the shift, from the copies alone. A limit of 0
 +  // turns the clamp off.
-+  logic        clamp_on;
-+  logic [15:0] clamp_positive;
-+  logic [15:0] clamp_negative;
-+  logic [15:0] clamp_high;
-+  logic [15:0] clamp_low;
-+  logic        clamp_high_i;
-+  logic        clamp_high_q;
-+  logic        clamp_low_i;
-+  logic        clamp_low_q;
-+  logic        unclamped_i;
-+  logic        unclamped_q;
++  logic       clamp_on;
++  logic [8:0] clamp_high;
++  logic [8:0] clamp_lost;
++  logic       clamp_inexact;
++  logic [8:0] clamp_low;
 +
 +  assign clamp_on = clamp_error != 9'd0;
-+  assign clamp_positive = {7'h00, clamp_error};
-+  assign clamp_negative = -clamp_positive;
-+  assign clamp_high = clamp_positive >> step_error;
-+  assign clamp_low = $signed(clamp_negative) >>> step_error;
++  assign clamp_high = clamp_error >> step_error;
 +
-+  assign clamp_high_i = clamp_on && above_i;
-+  assign clamp_high_q = clamp_on && above_q;
-+  assign clamp_low_i = clamp_on && below_i;
-+  assign clamp_low_q = clamp_on && below_q;
-+  assign unclamped_i = !clamp_high_i && !clamp_low_i;
-+  assign unclamped_q = !clamp_high_q && !clamp_low_q;
++  // (-L) >>> step is -ceil(L / 2**step). It is formed from L >> step and
++  // the bits shifted out, to avoid a second shifter.
++  assign clamp_lost = clamp_error & ~(9'h1FF << step_error);
++  assign clamp_inexact = clamp_lost != 9'd0;
++  assign clamp_low = ~(clamp_high - 9'(!clamp_inexact));
++
++  // A clamped error replaces the shifted one and counts as in range, so the
++  // select below takes it ahead of the saturated limits. The select's inputs
++  // are kept as nets, since the ECO moves the base's select onto them.
++  logic                   clamp_i;
++  logic                   clamp_q;
++  (* keep *) logic [15:0] shifted_i;
++  (* keep *) logic [15:0] shifted_q;
++  (* keep *) logic        in_range_i;
++  (* keep *) logic        in_range_q;
++
++  assign clamp_i = clamp_on && beyond_i;
++  assign clamp_q = clamp_on && beyond_q;
++  assign shifted_i = clamp_i ? {{7{negative_i}}, negative_i ? clamp_low : clamp_high} : error_shifted_i;
++  assign shifted_q = clamp_q ? {{7{negative_q}}, negative_q ? clamp_low : clamp_high} : error_shifted_q;
++  assign in_range_i = error_in_range_i || clamp_i;
++  assign in_range_q = error_in_range_q || clamp_q;
 +
    // ==========================================================================
    // Scaled error ring
    // ==========================================================================
-@@ -271,7 +319,8 @@
-   assign hold = !update_rotate && !clear_start;
- 
-   // Head and tail each end in one select of the old word, its neighbour, the
--  // shifted error and the two shifted limits. A clear selects none of them.
-+  // shifted error, the two saturated and the two clamped limits. A clear
-+  // selects none of them.
-   logic [15:0] head_i;
-   logic [15:0] head_q;
-   logic [15:0] tail_i;
-@@ -279,27 +328,35 @@
- 
-   assign head_i = ({16{hold}} & scaled_i[0])
-                 | ({16{rotate && !load_head}} & scaled_i[1])
--                | ({16{load_head && in_range_i}} & shifted_i)
--                | ({16{load_head && !in_range_i && !negative_i}} & limit_high)
--                | ({16{load_head && !in_range_i && negative_i}} & limit_low);
-+                | ({16{load_head && unclamped_i && in_range_i}} & shifted_i)
-+                | ({16{load_head && unclamped_i && !in_range_i && !negative_i}} & limit_high)
-+                | ({16{load_head && unclamped_i && !in_range_i && negative_i}} & limit_low)
-+                | ({16{load_head && clamp_high_i}} & clamp_high)
-+                | ({16{load_head && clamp_low_i}} & clamp_low);
- 
-   assign head_q = ({16{hold}} & scaled_q[0])
-                 | ({16{rotate && !load_head}} & scaled_q[1])
--                | ({16{load_head && in_range_q}} & shifted_q)
--                | ({16{load_head && !in_range_q && !negative_q}} & limit_high)
--                | ({16{load_head && !in_range_q && negative_q}} & limit_low);
-+                | ({16{load_head && unclamped_q && in_range_q}} & shifted_q)
-+                | ({16{load_head && unclamped_q && !in_range_q && !negative_q}} & limit_high)
-+                | ({16{load_head && unclamped_q && !in_range_q && negative_q}} & limit_low)
-+                | ({16{load_head && clamp_high_q}} & clamp_high)
-+                | ({16{load_head && clamp_low_q}} & clamp_low);
- 
-   assign tail_i = ({16{hold}} & scaled_i[3])
-                 | ({16{rotate && !load_tail}} & scaled_i[0])
--                | ({16{load_tail && in_range_i}} & shifted_i)
--                | ({16{load_tail && !in_range_i && !negative_i}} & limit_high)
--                | ({16{load_tail && !in_range_i && negative_i}} & limit_low);
-+                | ({16{load_tail && unclamped_i && in_range_i}} & shifted_i)
-+                | ({16{load_tail && unclamped_i && !in_range_i && !negative_i}} & limit_high)
-+                | ({16{load_tail && unclamped_i && !in_range_i && negative_i}} & limit_low)
-+                | ({16{load_tail && clamp_high_i}} & clamp_high)
-+                | ({16{load_tail && clamp_low_i}} & clamp_low);
- 
-   assign tail_q = ({16{hold}} & scaled_q[3])
-                 | ({16{rotate && !load_tail}} & scaled_q[0])
--                | ({16{load_tail && in_range_q}} & shifted_q)
--                | ({16{load_tail && !in_range_q && !negative_q}} & limit_high)
--                | ({16{load_tail && !in_range_q && negative_q}} & limit_low);
-+                | ({16{load_tail && unclamped_q && in_range_q}} & shifted_q)
-+                | ({16{load_tail && unclamped_q && !in_range_q && !negative_q}} & limit_high)
-+                | ({16{load_tail && unclamped_q && !in_range_q && negative_q}} & limit_low)
-+                | ({16{load_tail && clamp_high_q}} & clamp_high)
-+                | ({16{load_tail && clamp_low_q}} & clamp_low);
- 
-   always_ff @(posedge error_clk) begin
-     scaled_i[0] <= head_i;
 --- a/rtl/zaurak_ics.sv
 +++ b/rtl/zaurak_ics.sv
 @@ -92,6 +92,7 @@
