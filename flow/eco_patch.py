@@ -684,16 +684,19 @@ def substitute(base, new, models, base_sim, new_sim, registers, changed, prover)
                     frontier.extend(load[0] for load in base.loads.get(net, []) if load[0] != "port")
         return region
 
-    moved = {}
-    candidates = {}
+    changed_nets = []
     for net in sorted(base.driver):
         last = net.rsplit("/", 1)[-1]
         if net not in new.driver or net in clock or MADE_NAME.match(re.sub(r"\\\[\d+\\\]$", "", last)):
             continue
         if base.driver[net][0] == "port" or new.driver[net][0] == "port":
             continue
-        if base_sim.values.get(net) == new_sim.value(net):
-            continue
+        if base_sim.values.get(net) != new_sim.value(net):
+            changed_nets.append(net)
+
+    moved = {}
+    candidates = {}
+    for net in changed_nets:
         # A load that reaches a changed point moves, and the proof below
         # decides whether it may. A buffer that also serves unchanged points
         # is passed through, so that only its own loads move.
@@ -728,8 +731,17 @@ def substitute(base, new, models, base_sim, new_sim, registers, changed, prover)
     for index, net in enumerate(downstream):
         if index in explained:
             del candidates[net]
+
+    # A load that feeds another moving net stays where it is, since that
+    # net's own loads move; moving it too would put the new logic in
+    # series with the old
+    upstream = set()
+    for net in candidates:
+        upstream.update(base.driver[other][0] for other in fanin_cone(base, models, [net])
+                        if other != net and other in base.driver and base.driver[other][0] != "port")
     moved = {}
     for net, moves in sorted(candidates.items()):
+        moves = {load: target for load, target in moves.items() if load[0] not in upstream}
         moved.update(moves)
         print("eco_patch: changed net %s gets %d loads" % (net, len(moves)))
 
