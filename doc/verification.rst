@@ -753,10 +753,10 @@ minutes a run, and those marked as not run are still to be run.
      - clamp_limits, ``MISMATCH core cycle 21385 tx_i``
    * - M2
      - ``magnitude`` not inverted for a negative error
-     - not run
+     - clamp_limits, ``MISMATCH core cycle 3115 tx_i``
    * - M3
      - ``near_zero`` without the test of bits 14:9
-     - not run
+     - clamp_limits, ``MISMATCH core cycle 1835 tx_i``
    * - M4
      - ``beyond`` as AND in place of OR
      - not run
@@ -768,10 +768,10 @@ minutes a run, and those marked as not run are still to be run.
      - not run
    * - M8
      - ``clamp_low`` not inverted
-     - not run
+     - clamp_limits, ``MISMATCH core cycle 1579 tx_i``
    * - M9
      - ``clamp_high`` not shifted
-     - not run
+     - clamp_limits, ``MISMATCH core cycle 2091 tx_i``
    * - M10
      - I takes ``clamp_high`` for a negative error and ``clamp_low`` for a
        positive one
@@ -784,7 +784,7 @@ minutes a run, and those marked as not run are still to be run.
      - not run
    * - M13
      - bit 8 of a CLAMP write lost
-     - not run
+     - clamp_limits, ``MISMATCH core cycle 1835 tx_i``, and registers, ``MISMATCH host cycle 640 reg_rdata expected 1ff seen ff``
    * - M14
      - CLAMP read back in bits 7:0 only
      - not run
@@ -793,7 +793,7 @@ minutes a run, and those marked as not run are still to be run.
      - not run
    * - M16
      - E's copy of the limit loaded in ``f = -1``
-     - not run
+     - clamp_limits, ``MISMATCH core cycle 1579 tx_i``
    * - M17
      - ``clamp_lost`` masked with ``9'h0FF << step``
      - not run

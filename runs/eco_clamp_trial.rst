@@ -290,3 +290,154 @@ needs that split (the router's report names both nets of each marker), and
 if the held wires themselves are flagged, the held nets must keep their
 wiring as merged shapes, or the router must be allowed to move the ECO
 nets' neighbours.
+
+8 Third trial: the lean patch
+=============================
+
+8.1 Cause and change
+--------------------
+
+Section 2 traced the size to the patch itself: it gated every existing
+term of the head and tail selects with ``unclamped_i`` or ``unclamped_q``,
+so synthesis rebuilt the select of all 60 changed bits and no net of the
+base could stand in for those cells. The patch was restructured so that
+the base's select stays as it is and the clamp joins it from outside
+(specification section 13.3):
+
+* The clamp test sits in each resolver beside the saturation test, and
+  is one 9-bit comparison of the low bits, taken in one's complement for
+  a negative error, with the high bits judged by the saturation test.
+* ``(-L) >>> step_c`` is formed from ``L >> step_c`` and the bits shifted
+  out, so that one shifter serves both limits.
+* A two-way select between each resolver's shift and E's final select
+  replaces the shifted error by the shifted limit when the clamp acts,
+  and marks the error as in range. The head and tail selects are the base
+  revision's text, unchanged. Their inputs ``shifted_i``, ``shifted_q``,
+  ``in_range_i`` and ``in_range_q`` are kept as nets, and the resolvers'
+  outputs are renamed ``error_shifted_*`` and ``error_in_range_*``.
+* CLAMP's read-back is ORed in after the read select.
+
+``flow/eco_patch.py`` gained three steps, each of which is proved:
+
+* Loads of a net that the RTL names and whose function changed move to
+  the new net of that name, where the base's logic beyond them then gives
+  the new netlist's function at every compare point it reaches. A net
+  that the other moves already explain keeps its loads, a load that feeds
+  another moving net keeps its old net, and a point that a move leaves
+  unequal gives up every move that reaches it. Here the base's head and
+  tail selects take ``shifted_*`` and ``in_range_*`` from the new select,
+  and are not copied.
+* The copied logic is mapped again for area, part by part, with two ABC
+  scripts, and the smaller result is kept after ABC's ``cec`` proves it
+  equal to the copied part. Synthesis had mapped these cells for delay
+  inside larger cones.
+* A new flop's inputs are cut at base nets near the registers of its own
+  clock gate, where the placement stage puts the flop, in place of the
+  first proved net by name (a lane's net served ``clamp`` in the trial).
+
+8.2 Patch
+---------
+
+The synthesized netlists now differ by 300 cells (64,738 to 65,038), of
+which the error unit adds 71, each resolver 38 and the control registers
+123, against 474 for the trial's patch. The patch is ``eco/clamp.patch``
+of commit bb5e27d and the scripts are those of commit 0590986. ``make
+eco-synth eco-patch ECO_DIR=build/h5_ecob ECO_BASE=build/flow_r08`` on
+the r08 snapshot gave the figures below, beside the r08 trial of section
+7.
+
+=================================== ========= ==========
+Item                                Trial     Lean patch
+=================================== ========= ==========
+compare points changed              69        69
+loads moved to changed nets         0         85
+compare points settled by them      0         60
+cones cut at base nets              327       138
+cones cut at inverted base nets     37        4
+cells copied from the new netlist   939       368
+inverters added                     35        3
+patch cells after area mapping      n/a       269
+flops added                         18        18
+pins reconnected                    69        94
+cells swept from the base           499       18
+=================================== ========= ==========
+
+The 269 patch cells are 226 in E and 43 in the control registers, so the
+ECO adds 287 cells with its flops. The log names each move:
+
+.. code-block:: text
+
+   eco_patch: changed net u_error_unit/in_range_i gets 33 loads
+   eco_patch: changed net u_error_unit/shifted_i\[0\] gets 1 loads
+   eco_patch: changed net u_error_unit/shifted_i\[15\] gets 0 loads
+   eco_patch: moved loads leave 4 of 64 points unequal
+   eco_patch: patch logic mapped for area by parts: 226 from 317, 43 from 54
+
+The first proof left 4 of the 64 points that the moves reach unequal.
+The moves that reach them were given up, and the second proof passed on
+the 60 scaled-error bits. The proof of the moves was therefore seen to
+fail on a bad input in the run itself, and again on an earlier version
+of the step that also moved the loads of ``shifted_i[15]`` inside the
+shifter and the saturation test (34 of 94 points unequal). The area
+mapping's ``cec`` was seen to fail on a copy of the control part's
+mapping with one ``nand2_1`` made a ``nor2_1`` (``Output o11: Value in
+Network1 = 0. Value in Network2 = 1``).
+
+8.3 Placement
+-------------
+
+``make eco-place ECO_DIR=build/h5_ecob ECO_BASE=build/flow_r08
+ECO_THREADS=3`` placed the patch on the r08 snapshot in 3 minutes. It
+added 293 cells (the 287 of the patch and 6 repair buffers) and moved 1,
+which makes 294 against the limit of 400, and resized 2 and removed 18.
+The table below compares the base and the ECO on placement parasitics in
+the same session, in ns.
+
+======== ====== ======= ======= ========== ==========
+Corner   Check  Base    ECO     Base TNS   ECO TNS
+======== ====== ======= ======= ========== ==========
+slow     setup  -0.027  +0.026  -0.027     0
+slow     hold   +0.226  +0.226  0          0
+fast     setup  +4.586  +4.584  0          0
+fast     hold   +0.005  +0.005  0          0
+======== ====== ======= ======= ========== ==========
+
+Before repair, stage E missed by 3.846 ns on 61 endpoints, and
+``repair_timing`` closed it with 16 resized cells and 6 buffers (it also
+closed the base's own -0.027 ns path). E's worst endpoint is now
+``scaled_error_i[8]`` at +0.030 ns, against +4.18 ns in the base, so the
+area-mapped clamp logic takes nearly all of E's margin. The move step
+matters here. An earlier version that also moved the loads of
+``shifted_i[15]`` inside the shifter put the clamp test in series with
+part of the shift, and that placement ended at -0.071 ns (TNS -0.191)
+after 96 resized cells and 20 buffers.
+
+8.4 Function
+------------
+
+The function groups ran on the patched RTL of the lean patch, whose
+copy differed from commit bb5e27d only in the comment on the read-back,
+with the configuration and design file copied outside the repository so
+that they name the folder of that copy:
+
+.. code-block:: text
+
+   signoff run <copy of signoff/zaurak_ics.toml> -D revision=clamp \
+       --only lock,design,bench,mutants,coverage -j 2 --out build/h5_signoff_fn
+
+The bench passed all twelve runs (frame_cycles 256, latency_cycles 267),
+coverage 490 of 490 lines and 207 of 207 branches, and mutants 29 of 30
+and 17 of 20, with the same four survivors as before. The draw placed
+three mutants in the clamp logic and all were caught. The hand mutants of
+the verification plan, section 10.3, were run as listed there.
+
+8.5 Not run or open
+-------------------
+
+The route, the finishing stage, the layout sign-off groups, the frozen
+check, the scan shift simulation and the hand-off views were not run on
+this patch, and neither were gate simulation, equivalence of a final
+netlist, extracted timing and the four-state simulation. E's +0.030 ns
+rests on placement parasitics, and the route may take it below zero.
+The specification's estimate of about 240 cells is missed by 47 cells
+before repair and 54 after it.
