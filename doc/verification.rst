@@ -736,9 +736,11 @@ Because the draw seldom lands in the few lines that the patch adds,
 mutants of the clamp logic are applied by hand to a copy of the patched
 RTL outside the repository and run on clamp_limits (registers as well for
 the read-back). The list of the previous patch (H1 to H19) named signals
-that the lean patch no longer has, and is withdrawn. The mutants below are
-run with the Icarus build of ``make eco-lint``, which takes up to 12
-minutes a run, and those marked as not run are still to be run.
+that the lean patch no longer has, and is withdrawn. The mutants below
+were run with the Icarus build of ``make eco-lint`` on the patch of
+commit bb5e27d, and each is caught by the run and mismatch given. M15
+passes clamp_limits, which reads no other register while CLAMP is
+nonzero, and fails registers.
 
 .. list-table::
    :header-rows: 1
@@ -759,13 +761,13 @@ minutes a run, and those marked as not run are still to be run.
      - clamp_limits, ``MISMATCH core cycle 1835 tx_i``
    * - M4
      - ``beyond`` as AND in place of OR
-     - not run
+     - clamp_limits, ``MISMATCH core cycle 1579 tx_i``
    * - M5
      - ``clamp_on`` stuck at 1
      - clamp_limits, ``MISMATCH core cycle 3371 tx_i``
    * - M6, M7
      - ``clamp_inexact`` stuck at 0, stuck at 1
-     - not run
+     - clamp_limits, ``MISMATCH core cycle 2091 tx_i`` and ``MISMATCH core cycle 1579 tx_i``
    * - M8
      - ``clamp_low`` not inverted
      - clamp_limits, ``MISMATCH core cycle 1579 tx_i``
@@ -781,25 +783,25 @@ minutes a run, and those marked as not run are still to be run.
      - clamp_limits, ``MISMATCH core cycle 9423 tx_i``
    * - M12
      - bits 15:9 of the clamped Q value cleared
-     - not run
+     - clamp_limits, ``MISMATCH core cycle 1579 tx_i``
    * - M13
      - bit 8 of a CLAMP write lost
      - clamp_limits, ``MISMATCH core cycle 1835 tx_i``, and registers, ``MISMATCH host cycle 640 reg_rdata expected 1ff seen ff``
    * - M14
      - CLAMP read back in bits 7:0 only
-     - not run
+     - clamp_limits, ``MISMATCH host cycle 1927 reg_rdata expected 1ff seen ff``
    * - M15
      - ``read_clamp`` without ``select_clamp``
-     - not run
+     - registers, ``MISMATCH host cycle 700 reg_rdata expected b608 seen b70c`` (clamp_limits passes)
    * - M16
      - E's copy of the limit loaded in ``f = -1``
      - clamp_limits, ``MISMATCH core cycle 1579 tx_i``
    * - M17
      - ``clamp_lost`` masked with ``9'h0FF << step``
-     - not run
+     - clamp_limits, ``MISMATCH core cycle 1835 tx_i``
    * - M18
      - ``clamp_q`` without ``clamp_on``
-     - not run
+     - clamp_limits, ``MISMATCH core cycle 3371 tx_i``
 
 10.4 Checks seen to fail
 ------------------------
