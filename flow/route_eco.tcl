@@ -63,6 +63,15 @@ global_route -start_incremental
 # Sizing
 # ----------------------------------------------------------------------------
 
+# Pins by their reported names. Only the instance part is escaped, since
+# an escaped bus index no longer matches a macro's pin (din0[12]).
+proc find_pin {name} {
+  if {![regexp {^(.*)/([^/]+)$} $name -> inst_part pin_part]} {
+    return [get_ports -quiet $name]
+  }
+  return [get_pins -quiet "[string map {[ \\[ ] \\]} $inst_part]/$pin_part"]
+}
+
 # Cells of the clock trees, which the tree stage balanced, are left alone.
 # Repair also uses clkbuf cells on data nets, and those may be sized. The
 # name is the database's.
@@ -108,7 +117,7 @@ proc slew_violators {} {
   report_check_types -max_slew -max_capacitance -violators
   set pins {}
   foreach {line name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} [utl::teeStringEnd]] {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    set pin [find_pin $name]
     if {[llength $pin] && [get_property $pin direction] eq "input"} {
       lappend pins $pin
     }
@@ -125,14 +134,14 @@ foreach pin [slew_violators] {
 }
 set split 0
 dict for {driver pins} $loads {
-  set cell [get_cells -of_objects [get_pins [string map {[ \\[ ] \\]} $driver]]]
+  set cell [get_cells -of_objects [find_pin $driver]]
   set name [get_full_name $cell]
   set master [get_property $cell ref_name]
   if {[clock_cell [[sta::sta_to_db_inst $cell] getName]]} continue
   set largest [expr {![regexp {^(.*)_(\d+)$} $master -> base drive]
                      || ![llength [get_lib_cells -quiet */${base}_16]] || $drive >= 16}]
   if {!$largest && [llength $pins] < $split_min_pins} continue
-  set box [[sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $driver]]] getBBox]
+  set box [[sta::sta_to_db_pin [find_pin $driver]] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
   insert_buffer -buffer_cell $split_buffer -load_pins $pins -location [list $x $y] \
@@ -144,13 +153,13 @@ puts "route_eco: $split nets split beside their drivers"
 set eco_setup_margin 0.05
 
 # Drivers of pins over the slew or capacitance limit
-foreach pass {1 2} {
+foreach pass {1 2 3 4} {
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -violators
   set violators [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} [utl::teeStringEnd]]
   set drivers {}
   foreach {line name} $violators {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    set pin [find_pin $name]
     if {![llength $pin]} continue
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
@@ -193,7 +202,8 @@ foreach pass {1 2 3 4 5 6} {
   set seen {}
   foreach stages $path_stages {
     foreach stage [lsort -real -decreasing -index 0 $stages] {
-      set pin [get_pins [string map {[ \\[ ] \\]} [lindex $stage 1]]]
+      set pin [find_pin [lindex $stage 1]]
+      if {![llength $pin]} continue
       set cell [get_full_name [get_cells -of_objects $pin]]
       if {[dict exists $seen $cell]} continue
       dict set seen $cell 1
