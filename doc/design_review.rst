@@ -97,8 +97,9 @@ are listed below.
        cannot add a stage to the four-cycle loop.
      - After the adder, E forms the saturation test and the step shift side
        by side and ends in one select. The clamp adds a parallel comparison
-       and two select inputs that hold the limit already shifted
-       (sections 9.2 and 13.3).
+       and a two-way select between the shift and the final select, which
+       puts the limit, already shifted, in place of the shifted error. The
+       final select stays as in the base (sections 9.2 and 13.3).
      - placed timing at ss (runs/) on E's paths, and the later sign-off run
        of the clamped revision
    * - DR-7
