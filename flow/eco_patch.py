@@ -665,6 +665,9 @@ def substitute(base, new, models, base_sim, new_sim, registers, changed, prover)
         if model and model.kind == "gate":
             return {("gate", name, pin)}
         if model is None or model.kind == "box":
+            # Antenna diodes and other cells without outputs reach nothing
+            if "O" not in cell.directions.values():
+                return set()
             return {("box", name, pin)}
         return reached(name)
 

@@ -290,10 +290,13 @@ puts "route_eco: $markers markers, $antennas antenna nets after the route and $r
 # ----------------------------------------------------------------------------
 # Checks and database
 # ----------------------------------------------------------------------------
+connect_supplies
+check_supplies route_eco
+write_db $flow_dir/5_3_route_eco.odb
+
+# Extraction drops the router's patch shapes (1,684 met3 minimum-area
+# misses at sign-off, runs/r10), so the database is written before it
 source flow/route_extract.tcl
 extract_corners 5_3_route_eco
 read_corners 5_3_route_eco
 report_eco "after the ECO"
-connect_supplies
-check_supplies route_eco
-write_db $flow_dir/5_3_route_eco.odb

@@ -96,4 +96,61 @@ a buffer beside the driver for its slow loads.
 4 Full run
 ==========
 
+The frozen netlist was taken through the flow again from placement, with
+the tree fix, in ``build/flow`` on seven threads (twelve for routing).
+Placement was rebuilt first, because ``flow/settings.tcl`` had changed
+since r08 (CI's plain placement switch), and came out byte for byte equal
+to r08's. The stages from the detailed route on were then run by ``make
+signoff`` in a fresh clone of commit 8aed888 whose ``build`` links to the
+same folder, so the stages whose inputs were unchanged were taken as made.
+Setup is at ss_100C_1v60 and hold at ff_n40C_1v95, on placement
+parasitics up to the tree, on global-route parasitics after it, and on
+the kit's extraction from the route on.
+
+================================ =========== =========== ===========
+Figure                           r08         r10 first   r10
+                                             ECO         (flow)
+================================ =========== =========== ===========
+tree: WNS after repair (ns)      -0.473      -0.502      -0.502
+tree: hold after repair (ns)     +0.100      +0.099      +0.099
+global route: usage, overflow    37.1%, 0    37.0%, 0    37.0%, 0
+route repair: WNS, hold (ns)     -0.040,     +0.012,     +0.012,
+                                 +0.075      +0.060      +0.060
+first route: markers by          33,991 to   33,367,     as left
+iteration                        0 in 7      10,012,
+                                             8,204, 632,
+                                             36, 2, 2, 0
+antenna rounds to 0 nets         3           2           2
+diodes                           5,637       5,645       5,645
+extracted route: WNS, TNS (ns)   -0.150,     -0.099,     -0.099,
+                                 -0.153      -0.159      -0.159
+extracted route: hold (ns)       +0.052      +0.046      +0.046
+pins over slew or capacitance    145         50          50
+after the ECO: WNS, TNS (ns)     not run     -0.197,     +0.073, 0
+                                             -0.697
+after the ECO: hold (ns)                     +0.060      +0.046
+after the ECO: slew misses                   103         0
+ECO: cells changed or added                  129         12
+ECO: nets routed again                       283         35
+================================ =========== =========== ===========
+
+The first ECO on this route still used the resizer's ``repair_design``.
+It inserted 75 buffers, among them fanout and long-wire buffers on lane 2's
+stage M path, which once routed cost 0.9 ns there and left 103 slew
+misses. The stage now splits slow nets itself and sizes drivers. Two more
+faults came to light on the way: the clock-cell test took the timing
+graph's name where the database's was needed, which stopped the stage at
+a bracketed name, and an escaped bus index never matched a store's pin,
+so lane 3's ``din0[12]`` (0.86 ns, 41 diodes on its net) was never
+sized. With both mended the stage split 4 nets, sized 8 cells, routed 35
+nets again in one pass of the router with no antenna round, and took 12
+minutes with its extraction.
+
+The stage times were 5 minutes for the tree, 10 for global routing and
+repair, 65 for the detailed route (26 for the first route, two antenna
+rounds) and 12 for the ECO.
+
+5 Sign-off
+==========
+
 Not yet written.

@@ -30,3 +30,4 @@ r08_closure_route,2026-12-20,detail_route,,,,,0,,0 markers after 7 iterations in
 r09_route_eco,2026-12-20,route_eco,-0.150,-0.153,0.052,,,,sizing on extracted parasitics of the r08 route; 66 cells sized; route stopped with DRT-1010; not used
 eco_clamp_trial,2026-12-20,eco_route,-0.151,-0.842,0.051,,18204,,clamp ECO on the r07 capped route; 1037 cells added and 15 moved against 400; 87 open diode nets; setup on placement parasitics
 eco_clamp_trial,2026-12-20,eco_place,-0.715,,,,,,second trial on the r08 base; route stopped for time; no layout
+eco_clamp_trial,2026-12-21,eco_place,0.026,0.000,0.005,,,,lean clamp patch on the r08 snapshot; 287 patch cells; 293 added and 1 moved against 400; stage E at +0.030 ns; placement parasitics; hold at ff
