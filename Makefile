@@ -54,12 +54,13 @@ include eco/eco.mk
 include eco/eco_flow.mk
 
 # The whole flow to GDS and the hand-off views, then every sign-off check
+# with its figures recorded in runs/signoff.csv,
 # and the project's own checks on the final netlist and database, each run
 # even when an earlier one fails
 signoff:
 	$(MAKE) flow views
 	@status=0; \
-	signoff run $(CONFIG) --out build/signoff_full -j 8 || status=1; \
+	signoff run $(CONFIG) --out build/signoff_full -j 8 --record || status=1; \
 	$(MAKE) checks SCAN_NETLIST=build/flow/6_final.v BENCH_RUN=build/signoff_full || status=1; \
 	$(MAKE) check-floorplan FLOW_CHECK_DB=build/flow/6_final.odb || status=1; \
 	$(MAKE) clock-report || status=1; \
