@@ -442,3 +442,25 @@ netlist, extracted timing and the four-state simulation. E's +0.030 ns
 rests on placement parasitics, and the route may take it below zero.
 The specification's estimate of about 240 cells is missed by 47 cells
 before repair and 54 after it.
+
+9 Fourth trial: the lean patch on the r10 base
+==============================================
+
+The lean patch was applied to the signed-off base of r10 (``make eco
+ECO_DIR=build/eco`` in the clone of commit 3e11de7, with the fix that lets
+diodes reach no compare point). The patch step gave the same moves as on
+r08 (4 of 64 points given up, 60 settled) and mapped 241 and 43 cells for
+area. Placement added 304 cells and moved none, resized 2 and removed 19,
+and setup at ss on placement parasitics went from +0.083 to -0.039 ns after
+local repair, with hold unchanged (+0.069 ns at ff). Every new flop sits on
+a leaf of its own gate's tree (5 to 46 um from its estimate) and ahead of a
+flop of its own gate in a chain.
+
+The scratch route of the 456 changed nets against the held wiring of the
+other 85,346 did not converge: 5,448, 4,691, 4,737, 3,894, 3,756, 3,722 and
+3,682 markers in its first seven iterations. It was stopped there at the
+end of the working period, so this trial has no routed layout, no timing
+on extracted parasitics and no sign-off. The held wiring leaves the ECO's
+nets too little room, as on r07. Routing the ECO's nets together with
+their neighbours, or releasing the held nets of the error unit's region to
+the router, was not tried.

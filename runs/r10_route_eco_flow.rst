@@ -153,4 +153,59 @@ rounds) and 12 for the ECO.
 5 Sign-off
 ==========
 
-Not yet written.
+The first full sign-off of this layout (commit 8aed888) passed slack,
+clocks and electrical, and failed routing on 1,684 met3 minimum-area
+shapes and 3 met1 NS_Metal shapes. Its note gave the cause: "no wire has a
+patch: extract_parasitics drops them, so write the database and the DEF
+before it". The ECO stage had extracted before writing its database. It
+now writes first (commit 3e11de7), and pending lost its three base rows.
+
+``make signoff`` in a fresh clone of 3e11de7, with ``build`` linked to the
+flow's folder, reran the ECO stage, finishing, GDS and views, and then the
+sign-off and the project's own checks:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed, 3780 s
+   SIGNOFF PASS zaurak_ics-base: 29 passed; not applicable: lock, frozen,
+     rebuilt, levels, faults
+
+The lock group is not applicable in that clone because no locked limits
+lie beside it. The figures below are from the run's ``report.json``.
+
+================================== ============ ============
+Figure                             r08          r10
+================================== ============ ============
+setup at ss (ns)                   -0.153       +0.070
+hold at ff (ns)                    +0.052       +0.053
+port-register skew at ss (ns)      0.629        0.467
+clock-pin slew at tt (ps)          107          107
+slew misses                        145          0
+placed cells                       82,044       82,083
+wire length (um)                   4,403,229    4,398,114
+IR drop at ss (%)                  0.52         0.52
+power at ss (mW)                   127.6        127.6
+router markers, DRC, LVS           0, 0, clean  0, 0, clean
+================================== ============ ============
+
+The project's own checks in the same run passed: four-state (3 scenarios,
+0 unknown values), scan shift through all eight chains of the final
+netlist, bench figures (latency 267, frame 256) and the floorplan check.
+The clock report passed at ss, tt and ff (port registers on ``clk`` within
+0.466 ns of their mean at ss, 0 of 5,330 over), as did the views check
+(34 of 34). ``make signoff`` exited 0.
+
+6 Not checked
+=============
+
+The sign-off ran on the layout that ``make signoff`` finished from stages
+built earlier in the same folder (placement through the detailed route),
+whose inputs' checksums matched. A run from an empty folder was not made
+in this state; the placement rebuilt here matched r08's byte for byte.
+The stage times of a run from empty are about 52 minutes of timing-driven
+global placement, then the figures of section 4, then about an hour of
+sign-off.

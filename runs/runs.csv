@@ -31,3 +31,6 @@ r09_route_eco,2026-12-20,route_eco,-0.150,-0.153,0.052,,,,sizing on extracted pa
 eco_clamp_trial,2026-12-20,eco_route,-0.151,-0.842,0.051,,18204,,clamp ECO on the r07 capped route; 1037 cells added and 15 moved against 400; 87 open diode nets; setup on placement parasitics
 eco_clamp_trial,2026-12-20,eco_place,-0.715,,,,,,second trial on the r08 base; route stopped for time; no layout
 eco_clamp_trial,2026-12-21,eco_place,0.026,0.000,0.005,,,,lean clamp patch on the r08 snapshot; 287 patch cells; 293 added and 1 moved against 400; stage E at +0.030 ns; placement parasitics; hold at ff
+r10_route_eco_flow,2026-12-21,route_eco,0.073,0.000,0.046,0,0,,clock gates at their tree roots; ECO on extracted route: 4 nets split, 8 cells sized, 35 nets rerouted; 0 slew misses
+r10_route_eco_flow,2026-12-21,signoff,0.070,0.000,0.053,,0,680225,SIGNOFF PASS zaurak_ics-base at 3e11de7; port skew 0.467 ns; IR 0.52% at ss
+eco_clamp_trial,2026-12-21,eco_place,-0.039,-0.039,0.069,,3682,,lean clamp patch on the signed-off r10 base; 304 added 0 moved; scratch route of 456 nets stopped at 3682 markers after 7 iterations

@@ -8,7 +8,7 @@ with constrained minimum-variance weights that keep unit gain toward the donor,
 and steers the result onto four transmit elements. It is built in sky130hd with
 four MAC lanes and eight sky130_sram_1kbyte_1rw1r_32x256_8 macros.
 
-![routed layout, run r08](runs/routed.png)
+![routed layout, run r10](runs/routed.png)
 
 ## Status
 
@@ -21,36 +21,39 @@ commit. The outline was fixed at freeze from the frozen netlist: die
 from a measured starting utilization of 45.09% (runs/r05_rtl_freeze_outline.rst,
 specification section 11.1).
 
-`make flow` carries the design through clock tree, routing, fill and GDS,
-and `make views` writes the hand-off views (GDS, LEF, Liberty and SPEF at
-three corners, netlist, SDC). The first layout (r06, r07) was made with the
-detailed router stopped after four iterations. For r08 the placement was
-redesigned for routability: the lanes are placed without fences, the band's
-units spread over the band and the column space below the stores at a
-target density of 0.44 with one site of padding on every cell, every store
-read pin drives a buffer at the macro edge, and antenna repair follows the
-detailed route. The router then converged to 0 markers in seven iterations
-(23 minutes on twelve threads) and three antenna rounds left no antenna
-violation (runs/r08_closure_route.rst).
+`make flow` carries the design through clock tree, routing, a timing ECO
+on the extracted route, fill and GDS, and `make views` writes the hand-off
+views (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC). The
+placement was redesigned for routability in r08: the lanes are placed
+without fences, the band's units spread over the band and the column
+space below the stores at a target density of 0.44 with one site of
+padding on every cell, every store read pin drives a buffer at the macro
+edge, and antenna repair follows the detailed route
+(runs/r08_closure_route.rst). In r10 the clock tree stage moves each clock
+gate to the root of its tree, and the route ECO stage
+(`flow/route_extract.tcl`, `flow/route_eco.tcl`) extracts the route at ss
+and ff, splits slow nets, sizes drivers on the extracted figures, routes
+the changed nets again and repeats the antenna rounds
+(runs/r10_route_eco_flow.rst). The router converged to 0 markers in seven
+iterations (26 minutes on twelve threads) and two antenna rounds left no
+antenna violation. The ECO then took setup at ss from -0.099 to +0.073 ns
+and the pins over the slew limit from 50 to 0, with 12 cells changed and
+35 nets routed again.
 
-The full `signoff run` on that layout (commit 2bc6f79, repeated at 36dc948
-with the new pending list, runs/signoff.csv) passes routing, antennas, power and IR drop at ss, the
-bench on RTL and both netlists, equivalence, crossings, hold and the
-constraint groups, and leaves three groups open, each listed in
-`signoff/pending` with its figure and cause: setup at ss misses by
-0.153 ns on 3 of 16,449 endpoints in lane 2's stage M, 145 pins are over
-the 0.75 ns slew limit at ss (worst 1.067 ns, lane 3's clock gate output),
-and lane 3's registers arrive 0.629 ns after the port registers' mean
-behind that same gate (limit 0.5 ns). A sizing ECO on the extracted
-parasitics closes setup on the unchanged wires (+0.029 ns), but its route
-stops in this OpenROAD with DRT-1010 on wires that the routing stage wrote,
-so it is kept out of the flow (runs/r09_route_eco.rst). The design is
-**not signed off**.
-
-This run was made stage by stage from the committed scripts, with the
-stages already built taken as made (`make -o`), and route repair run in a
-session of its own after a fix to it. `make signoff` from a clean checkout,
-which rebuilds every stage, was not run in this state of the repository.
+`make signoff`, run in a fresh clone of commit 3e11de7 whose `build`
+links to the flow's folder (so that the stages whose inputs were unchanged
+were taken as made, placement rebuilt byte for byte equal), routed the ECO,
+wrote the views and gave **`SIGNOFF PASS zaurak_ics-base: 29 passed; not
+applicable: lock, frozen, rebuilt, levels, faults`**. The lock group reads
+as not applicable in that clone only because no locked limits lie beside
+it; the limits themselves are in `signoff/zaurak_ics.limits.toml`. Setup at
+ss is met with +0.070 ns, hold with +0.053 ns at ff, the port registers
+stay within 0.467 ns of their mean, and no pin is over a slew, capacitance
+or fanout limit. The base revision is **signed off** at that commit.
+`signoff/pending` holds only the clamped revision's rows. The project's own
+checks in the same `make signoff` passed: four-state, scan shift through
+all eight chains, bench figures, the floorplan check, the clock report at
+ss, tt and ff, and the views check; `make signoff` exited 0.
 
 `LANES` is set to 4. Synthesis gives 64,730 cells and eight SRAMs with four
 lanes (runs/r05), against the planned 37,000. Three lanes would remove about
@@ -73,16 +76,19 @@ the model writes with `ZaurakModel(clamp=True)` (`make eco-cases`, checked by
 revision=clamp --only lock,design,bench,mutants,coverage` passes on the
 patched RTL: 12 of 12 runs, mutants 29 of 30 and 17 of 20, coverage 489 of
 489 lines and 204 of 204 branches (verification plan, section 10). The
-physical ECO (`make eco`, scripts `flow/eco_*`) was tried only on r07's
-capped route: it added 1,037 cells and moved 15, against the 400 that the
-specification allows, because the patched RTL's netlist differs from the
-base's by about 474 cells; equivalence, the frozen rules, placement, grid
-and IR drop passed, but the ECO's nets kept 18,204 router markers against
-r07's unfinished wiring and setup in stage E missed by 0.151 ns on
-placement parasitics (runs/eco_clamp_trial.rst, 23f0eca). A second trial on
-the r08 base was stopped during its route. The clamped revision has no
-routed layout and no layout sign-off; its misses stand in `signoff/pending`
-under `zaurak_ics-clamp`.
+physical ECO (`make eco`, scripts `flow/eco_*`) first added 1,037 cells on
+r07's capped route, against the 400 that the specification allows, because
+the patch gated every term of the base's error select and synthesis rebuilt
+it (runs/eco_clamp_trial.rst, sections 1 to 7). The patch was then
+restructured so that the base's select stays as it is and a two-way select
+ahead of it takes the shifted limit (specification section 13.3), and
+`flow/eco_patch.py` learned to move loads onto changed nets under proof and
+to map the copied logic again for area. The synthesized netlists now
+differ by 300 cells in place of 474. On r08's snapshot the lean patch
+placed with 293 cells added and 1 moved, setup +0.026 ns at ss on
+placement parasitics (section 8). On the r10 base the ECO added 304 cells and moved none, with setup at -0.039 ns at ss on placement parasitics after its local repair. Its route of the 456 changed nets against the held wiring of the other 85,346 did not converge (3,722 markers after five iterations) and was stopped at the end of the working period, so the clamped revision has no routed layout yet. The clamped revision has
+no layout sign-off; its misses stand in `signoff/pending` under
+`zaurak_ics-clamp`.
 
 ## Targets and results
 
@@ -91,35 +97,32 @@ measured so far. Each figure names the run and the commit it came from.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 13.333 ns, slack >= 0 at sign-off | **not met**: -0.153 ns on 3 of 16,449 endpoints (0.168 ns in all), lane 2's stage M; +3.44 ns at tt, +4.83 ns at ff | sign-off of r08, 2bc6f79 |
-| hold at ff and ss | slack >= 0 | met in both modes at every corner, worst +0.052 ns at ff | sign-off of r08, 2bc6f79 |
-| throughput | one transmit set per 256 cycles | 256 (bench `frame_cycles`, workload) | sign-off of r08, `make bench-figures` |
-| receive to transmit latency | at most 270 cycles | 267 in every run (bench `latency_cycles`) | sign-off of r08, `make bench-figures` |
-| bench against the model | every transmit and register sample | 11 of 11 runs pass, on the RTL and on both netlists (gatesim) | sign-off of r08, 2bc6f79 |
-| mutants | 85% of all, 70% of control | 29 of 30, 17 of 20; four survivors argued equivalent (doc/verification.rst, section 8) | sign-off of r08 |
-| coverage | 90% lines and branches | 481 of 481 lines, 199 of 199 branches | sign-off of r08 |
-| cells | about 37,000 | 64,730 and 8 SRAMs at synthesis; 82,044 placed with 5,637 antenna diodes, buffers and clock cells | runs/r05, sign-off of r08 |
-| outline | about 1.6:1, 45% starting utilization, fixed at freeze | die 4,640,145 um2 as frozen, core 1.603:1, 45.09% at floorplan, 49.6% in the final database | runs/r05, floorplan check on r08 |
-| pins | samples south in the front-end order, others west | 226 sample pins in order, all others west (floorplan check, 88 of 88 items) | floorplan check on r08 |
-| scan | full scan, 8 chains, chain 7 on reg_clk | 5,377 scan flops; shift simulation passes through all eight chains of the final netlist | `make scan-shift` on r08 |
-| four-state | no control output unknown after reset | none unknown (3 scenarios, 4,546 core cycles) | `make four-state`, r08 session |
-| signals on met1 to met4 | met1 to met4 | routing check passes, no signal wire on met5 | sign-off of r08 |
-| clock-pin slew | 150 ps at tt | 107 ps worst | sign-off of r08, `make clock-report` |
-| skew at port registers | within 0.5 ns of their mean at every corner | **not met** at ss: 0.629 ns, lane 3's registers late behind its clock gate; 0.31 ns at tt, 0.16 ns at ff | sign-off of r08, `make clock-report` |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | **not met**: 145 pins over 0.75 ns at ss (worst 1.067 ns, lane 3's clock gate output); capacitance and fanout met | sign-off of r08 |
-| static IR drop | 3% per rail at ss | 0.52% (8.36 mV) worst rail at ss, fed at the met5 strap ends; 0.49% and 0.51% on r07's layout at ss, 0.40% and 0.42% at tt | sign-off of r08 and r07 |
-| DRC, LVS, antennas | clean | 0 router markers, 0 DRC violations of the kit's deck, LVS clean with the SRAMs as black boxes, 0 antenna nets | sign-off of r08, 2bc6f79 |
-| power at the check | about 112 mW estimated (specification section 12.2) | 127.6 mW at ss on the workload: SRAMs 87.2, clock 12.8 (estimate, typical-only SRAM model) | sign-off of r08 |
-| equivalence, gate simulation | pass | pass (final netlist against the synthesized one and the RTL) | sign-off of r08 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for the base; LEF and Liberty agree with the layout (views check, 34 of 34) | `make views`, `make check-views` on r08 |
+| core clock, setup at ss_100C_1v60 | 13.333 ns, slack >= 0 at sign-off | met: +0.070 ns worst in `func` and `shift`; +3.47 ns at tt, +4.70 ns at ff | sign-off of r10, 3e11de7 |
+| hold at ff and ss | slack >= 0 | met in both modes at every corner, worst +0.053 ns at ff, +0.262 ns at ss | sign-off of r10, 3e11de7 |
+| throughput | one transmit set per 256 cycles | 256 (bench `frame_cycles`, workload) | sign-off of r10, 3e11de7, `make bench-figures` |
+| receive to transmit latency | at most 270 cycles | 267 in every run (bench `latency_cycles`) | sign-off of r10, 3e11de7, `make bench-figures` |
+| bench against the model | every transmit and register sample | 11 of 11 runs pass, on the RTL and on both netlists (gatesim 22 of 22) | sign-off of r10, 3e11de7 |
+| mutants | 85% of all, 70% of control | 29 of 30, 17 of 20; four survivors argued equivalent (doc/verification.rst, section 8) | sign-off of r10, 3e11de7 |
+| coverage | 90% lines and branches | 100% of lines and branches (481 and 199 at r08, RTL unchanged since) | sign-off of r10, 3e11de7 |
+| cells | about 37,000 | 64,730 and 8 SRAMs at synthesis; 82,083 placed with 5,645 antenna diodes, buffers and clock cells | runs/r05, sign-off of r10, 3e11de7 |
+| outline | about 1.6:1, 45% starting utilization, fixed at freeze | die 4,640,145 um2 as frozen, core 1.603:1, 45.09% at floorplan, 49.6% in the final database | runs/r05, floorplan check on r10 |
+| pins | samples south in the front-end order, others west | 226 sample pins in order, all others west (floorplan check) | floorplan check on r10 |
+| scan | full scan, 8 chains, chain 7 on reg_clk | 5,377 scan flops; shift simulation passes through all eight chains of the final netlist | `make scan-shift` in `make signoff` on r10 |
+| four-state | no control output unknown after reset | none unknown (3 scenarios, 4,546 core cycles) | `make four-state` in `make signoff` on r10 |
+| signals on met1 to met4 | met1 to met4 | routing check passes, no signal wire on met5 | sign-off of r10, 3e11de7 |
+| clock-pin slew | 150 ps at tt | 107 ps worst | sign-off of r10, 3e11de7 |
+| skew at port registers | within 0.5 ns of their mean at every corner | met: 0.467 ns at ss (0.629 ns in r08, before the clock gates moved to their tree roots) | sign-off of r10, 3e11de7 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner (145 slew misses in r08, 50 before the route ECO of r10, 0 after it) | sign-off of r10, 3e11de7 |
+| static IR drop | 3% per rail at ss | 0.52% (8.36 mV) worst rail at ss, fed at the met5 strap ends | sign-off of r10, 3e11de7 |
+| DRC, LVS, antennas | clean | 0 router markers, 0 DRC violations of the kit's deck, LVS clean with the SRAMs as black boxes, 0 antenna nets | sign-off of r10, 3e11de7 |
+| power at the check | about 112 mW estimated (specification section 12.2) | 127.6 mW at ss on the workload: SRAMs 87.2, clock 12.9 (estimate, typical-only SRAM model) | sign-off of r10, 3e11de7 |
+| equivalence, gate simulation | pass | pass (final netlist against the synthesized one and the RTL) | sign-off of r10, 3e11de7 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for the base by `make views` in `make signoff` on r10 | `make check-views` in `make signoff` on r10: LEF and Liberty agree with the layout, 34 of 34 |
 
-Every miss of the sign-off run stands in `signoff/pending` with its figure
-and cause. The first run on r08 read the pending list of r07 and so ended
-`SIGNOFF FAIL` on four rows under which nothing failed any more (routing,
-antenna, DRC, LVS). Run again on the same layout with the new list (commit
-36dc948, recorded in runs/signoff.csv) it gives `SIGNOFF OPEN
-zaurak_ics-base (not signed off): 26 passed; open: slack, clocks,
-electrical`.
+The figures of r10 come from `build/signoff_full/report.json` of the run at
+3e11de7. That run did not yet record them, so `runs/signoff.csv` still
+holds the r08 run's figures (commit 36dc948, `SIGNOFF OPEN`, open slack,
+clocks and electrical). `make signoff` now records its figures there.
 
 ## Layout of the repository
 
