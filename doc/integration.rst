@@ -17,17 +17,14 @@ sees a rectangle with pins on its west and south edges, two supply nets fed
 at the ends of its met5 straps, two asynchronous clocks with a reset each,
 and eight scan chains.
 
-The block is **not signed off**. The latest layout is that of the closure
-run r08, which placed and routed the frozen RTL (commit 2829112) again until
-the detailed route converged. Its full sign-off run at commit 2bc6f79
-passed routing, antennas, the kit's DRC deck, LVS with the SRAMs as black
-boxes, static IR drop, power, the bench on the RTL and on both netlists,
-equivalence, crossings, hold and the constraint groups. The run still ended
-in a failure, because the pending rows of r07 for routing, antennas, DRC
-and LVS stood while nothing failed under them. With the pending list
-rewritten to the three groups that remain open at ss_100C_1v60 (setup,
-slew and port-register skew, section 9) the run was repeated at commit
-36dc948 and gave ``SIGNOFF OPEN`` with 26 groups passed.
+The base revision is **signed off**. Run r10 took the frozen RTL (commit
+2829112) through the flow again with the clock gates at their tree roots
+and a timing ECO on the extracted route, and ``make signoff`` at commit
+3e11de7 gave ``SIGNOFF PASS zaurak_ics-base`` with 29 groups passed and
+every check of the project's own passed too (runs/r10_route_eco_flow.rst).
+Figures in this document that name r08 come from the closure run before
+it, whose placement r10 rebuilt byte for byte; r10 changed only the clock
+gates' places, 12 cells of the ECO and the wires around them.
 
 Runs are named by their records in ``runs/``. r07 is the first full
 sign-off of the frozen RTL, recorded in commit e8a445c, and r08 is recorded
@@ -36,7 +33,7 @@ Figures that rest on the SRAM's typical-only model (its timing at ss and
 ff, its power and the drop that follows from it) are estimates.
 
 The hand-off views are built by ``make views`` into ``build/flow/handoff``.
-Those delivered are the views of r08, listed below.
+Those delivered are the views of r10, listed below.
 
 ====================================== ==========================================
 File                                   Contents
@@ -201,34 +198,35 @@ Clock       Pin edge  ``func``     ``shift``    Serves
 Port budgets count from the mean clock arrival at the block's registers, so
 the chip balances the front-end block's clock and the host's clock to the
 arrivals below. They are the means over the port registers in the sign-off
-run of r08 (commit 2bc6f79), whose tree has local clock-pin buffers. The
-worst clock-pin slew at tt_025C_1v80 is 107 ps against the limit of 150 ps.
+run of r10 (commit 3e11de7), whose tree has local clock-pin buffers and
+its clock gates at the roots of their trees. The worst clock-pin slew at
+tt_025C_1v80 is 107 ps against the limit of 150 ps.
 
 =========== ============= ============= =============
 Clock       ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =========== ============= ============= =============
-``clk``     5.593 ns      3.124 ns      2.054 ns
-``reg_clk`` 1.035 ns      0.583 ns      0.400 ns
+``clk``     5.590 ns      3.129 ns      2.060 ns
+``reg_clk`` 1.035 ns      0.582 ns      0.400 ns
 =========== ============= ============= =============
 
 The groups of ``clk`` do not arrive together. Their mean insertion delays
-at ss_100C_1v60, from ``make clock-report`` on r08, are listed below.
+at ss_100C_1v60, from ``make clock-report`` on r10, are listed below.
 
 =============== ====== ==============
 Group           Pins   Mean insertion
 =============== ====== ==============
-lane 0          327    5.469 ns
-lane 1          327    5.390 ns
-lane 2          327    5.941 ns
-lane 3          327    6.113 ns
-band            4,022  5.540 ns
-stores          16     6.103 ns
+lane 0          327    5.497 ns
+lane 1          327    5.410 ns
+lane 2          327    5.877 ns
+lane 3          327    5.831 ns
+band            4,022  5.564 ns
+stores          16     6.156 ns
 =============== ====== ==============
 
-Lane 3's registers are the latest, behind a slow clock-gate output. The
-port registers of ``clk`` therefore spread up to 0.621 ns from their mean
-at ss, against a bound of 0.5 ns, and up to 0.312 ns at tt and 0.157 ns at
-ff. The sign-off reads the same spread at ss as 0.629 ns (section 9).
+The port registers of ``clk`` spread up to 0.466 ns from their mean at ss,
+against a bound of 0.5 ns (the earliest is ``tx_valid`` in the band). In
+r08 lane 3's registers came 0.621 ns late behind a clock gate that stood
+190 um from its tree's root, which the tree stage now moves to the root.
 
 4.2 Resets
 ----------
@@ -377,10 +375,11 @@ Target                        Result
 ``make eco-signoff-layout``   the sign-off layout, logic and frozen groups
 ============================= ================================================
 
-These targets were developed on the route of r07, and no run record of
-them stands yet. The ECO has not been run on the base of r08, so the
-clamped revision has no layout on that base and no views, and its sign-off
-waits for that run.
+These targets were developed on the routes of r07 and r08. On the
+signed-off base of r10 the ECO placed 304 new cells and moved none, but its
+route of the changed nets did not converge (runs/eco_clamp_trial.rst,
+section 9), so the clamped revision has no routed layout, no views and no
+sign-off yet.
 
 9 Known limitations
 ===================
@@ -391,27 +390,18 @@ stands with its figure in the pending list of the sign-off configuration.
 =============================== ===============================================
 Limitation                      State
 =============================== ===============================================
-sign-off                        r08 (commit 2bc6f79) passed routing,
-                                antennas, DRC, LVS, IR drop, power and hold.
-                                Repeated at 36dc948 with the pending list
-                                rewritten, it gives SIGNOFF OPEN with the
-                                three rows below open.
-setup at ss                     -0.153 ns on 3 of 16,449 endpoints in
-                                ``func``, in lane 2's stage M (r08). Setup
-                                is met by +3.437 ns at tt, +4.831 ns at ff
-                                and +10.370 ns in ``shift`` at ss. Hold is
-                                met at every corner, worst +0.052 ns at ff.
-slew at ss                      145 pins over the 0.75 ns limit (r08), worst
-                                1.067 ns at the output of lane 3's clock gate
-port-register skew              0.629 ns at ss against 0.5 ns (r08), with
-                                lane 3's registers late behind the same clock
-                                gate, so the mean arrival of section 4.1 fits
-                                those registers less well
+sign-off                        r10 (commit 3e11de7): SIGNOFF PASS for the
+                                base revision, 29 groups passed
+setup and hold                  setup +0.070 ns at ss, the worst in ``func``
+                                and ``shift``; hold +0.053 ns at ff (r10)
+port-register skew              0.467 ns at ss against 0.5 ns (r10), so the
+                                mean arrival of section 4.1 holds within
+                                0.033 ns of margin
 SRAM model                      typical timing view only, used at every
                                 corner with a 10% derate. Read data follow the
                                 falling edge. SRAM timing, power and the drop
                                 are estimates.
-timing model                    checked on the views of r08 by ``make
+timing model                    checked on the views of r10 by ``make
                                 check-views``, which passes 34 of 34 items.
                                 The LEF's size and all 292 pins agree with
                                 the layout, and the setup of 8 inputs and the
@@ -429,6 +419,6 @@ power                           127.6 mW on the workload at ss_100C_1v60
 ``tx_i``, ``tx_q``              no reset. Unknown after power-up until the
                                 clear pass that follows the first core reset
                                 zeroes them.
-clamped revision                ECO not yet run on the base of r08
-                                (section 8.2)
+clamped revision                placed on the r10 base with 304 cells added,
+                                not routed (section 8.2)
 =============================== ===============================================
