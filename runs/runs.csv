@@ -34,3 +34,4 @@ eco_clamp_trial,2026-12-21,eco_place,0.026,0.000,0.005,,,,lean clamp patch on th
 r10_route_eco_flow,2026-12-21,route_eco,0.073,0.000,0.046,0,0,,clock gates at their tree roots; ECO on extracted route: 4 nets split, 8 cells sized, 35 nets rerouted; 0 slew misses
 r10_route_eco_flow,2026-12-21,signoff,0.070,0.000,0.053,,0,680225,SIGNOFF PASS zaurak_ics-base at 3e11de7; port skew 0.467 ns; IR 0.52% at ss
 eco_clamp_trial,2026-12-21,eco_place,-0.039,-0.039,0.069,,3682,,lean clamp patch on the signed-off r10 base; 304 added 0 moved; scratch route of 456 nets stopped at 3682 markers after 7 iterations
+r10_route_eco_flow,2026-12-21,signoff,0.070,0.000,0.053,,1687,,first sign-off of r10 at 8aed888: SIGNOFF FAIL on routing (1684 met3 Min_Area and 3 met1 NS_Metal: the ECO wrote its database after extraction dropped the router's patches); slack clocks electrical passed

@@ -193,5 +193,5 @@ was timing-driven global placement (runs/ci_global_place.rst). CI now places
 without timing, which takes about two minutes; its slack is not judged, and
 the plain placement is stamped apart so that `make place` never starts from
 it. A rehearsal of `.ci/run` from a fresh clone with an empty HOME at
-fdad9b4 passed in 9 min 48 s (the lock group reads as not applicable there,
+1283697 passed in 10 min 29 s (the lock group reads as not applicable there,
 because the clone had no locked limits beside it).
