@@ -53,18 +53,29 @@ include flow/backend.mk
 include eco/eco.mk
 include eco/eco_flow.mk
 
-# The whole flow to GDS and the hand-off views, then every sign-off check
-# with its figures recorded in runs/signoff.csv,
-# and the project's own checks on the final netlist and database, each run
-# even when an earlier one fails
+# Both revisions from their sources: the base's flow to GDS and its
+# hand-off views, the clamped revision's ECO on the base's routed database
+# and its views, then every sign-off check of each revision (the two runs
+# side by side, figures recorded in runs/signoff.csv) and the project's own
+# checks of each. Every check runs even when an earlier one fails.
+SIGNOFF_JOBS ?= 6
+
 signoff:
 	$(MAKE) flow views
+	$(MAKE) eco-finish eco-views eco-image
 	@status=0; \
-	signoff run $(CONFIG) --out build/signoff_full -j 8 --record || status=1; \
+	signoff run $(CONFIG) --out build/signoff_full -j $(SIGNOFF_JOBS) --record > build/signoff_full.log 2>&1 & base=$$!; \
+	signoff run $(ECO_SIGNOFF) --out build/signoff_clamp -j $(SIGNOFF_JOBS) --record > build/signoff_clamp.log 2>&1 & clamp=$$!; \
+	wait $$base || status=1; wait $$clamp || status=1; \
+	echo "== sign-off, base revision"; tail -n 60 build/signoff_full.log; \
+	echo "== sign-off, clamped revision"; tail -n 60 build/signoff_clamp.log; \
+	echo "== own checks, base revision"; \
 	$(MAKE) checks SCAN_NETLIST=build/flow/6_final.v BENCH_RUN=build/signoff_full || status=1; \
 	$(MAKE) check-floorplan FLOW_CHECK_DB=build/flow/6_final.odb || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) check-views || status=1; \
+	echo "== own checks, clamped revision"; \
+	$(MAKE) eco-checks ECO_SIGNOFF_RUN=build/signoff_clamp || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------

@@ -15,10 +15,24 @@ ECO_CASES   := tests/cases_clamp
 # Patched RTL
 # ----------------------------------------------------------------------------
 
+# The ECO's stages rerun when the checksums of their inputs change, as the
+# flow's do, and not on a touch: a fresh checkout reuses what a build folder
+# holds. The stamps lie outside the ECO's flow folder, whose own stamps the
+# flow's rules keep.
+ECO_STAMPS     := $(ECO_DIR)/stamps
+ECO_INPUTS_rtl := $(ECO_PATCH) $(sort $(wildcard rtl/*.sv))
+
+.PHONY: eco-force
+$(ECO_STAMPS)/%.md5: eco-force
+	$(if $(ECO_INPUTS_$*),,$(error eco: no inputs listed for the stamp $*))
+	@mkdir -p $(@D)
+	@md5sum $(ECO_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # The copy is remade from the committed base and the patch, and a hunk that
 # needs fuzz to apply stops the build
 eco-rtl: $(ECO_SRC)/patched.done
-$(ECO_SRC)/patched.done: $(ECO_PATCH) $(wildcard rtl/*.sv)
+$(ECO_SRC)/patched.done: $(ECO_STAMPS)/rtl.md5
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl $(ECO_SRC)/rtl

@@ -8,7 +8,6 @@ ECO_FLOW             ?= $(ECO_DIR)/flow
 ECO_BASE             ?= build/flow
 ECO_BASE_DB          ?= $(ECO_BASE)/6_final.odb
 ECO_THREADS          ?= 4
-ECO_ROUTE_ITERATIONS ?=
 ECO_SIGNOFF_OUT      ?= $(ECO_DIR)/signoff_layout
 ECO_LIBERTY          := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 ECO_OPENROAD         := FLOW_DIR=$(ECO_FLOW) ECO_THREADS=$(ECO_THREADS) $(FLOW_OPENROAD)
@@ -24,13 +23,19 @@ ECO_FLOW_MAKE        := $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) -o $(E
 ifneq ($(abspath $(FLOW_DIR)),$(abspath $(ECO_FLOW)))
 
 .PHONY: eco-synth eco-patch eco-place eco-route eco-finish eco-views eco-image eco-check-frozen \
-        eco-scan-shift eco-signoff-layout eco
+        eco-scan-shift eco-signoff-layout eco eco-checks
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL, with the base's recipe
 # ----------------------------------------------------------------------------
+ECO_INPUTS_synth   := flow/settings.tcl flow/synth.tcl flow/abc_delay.script
+ECO_INPUTS_netlist := flow/eco_netlist.tcl
+ECO_INPUTS_patch   := flow/eco_patch.py flow/settings.tcl
+ECO_INPUTS_place   := flow/eco_place.tcl $(FLOW_BACKEND)
+ECO_INPUTS_route   := flow/eco_route.tcl $(FLOW_BACKEND)
+
 eco-synth: $(ECO_FLOW)/1_synth.v
-$(ECO_FLOW)/1_synth.v: $(ECO_SRC)/patched.done $(FLOW_INPUTS_synth)
+$(ECO_FLOW)/1_synth.v: $(ECO_SRC)/patched.done $(ECO_STAMPS)/synth.md5
 	$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO_FLOW) FLOW_RTL="$(ECO_RTL)"
 
 # ----------------------------------------------------------------------------
@@ -38,7 +43,6 @@ $(ECO_FLOW)/1_synth.v: $(ECO_SRC)/patched.done $(FLOW_INPUTS_synth)
 # ----------------------------------------------------------------------------
 # The base's database is never a prerequisite, since the flow's own rules
 # would then remake the base. A stamp of its size and time stands in.
-.PHONY: eco-force
 $(ECO_FLOW)/stamps/eco_base.id: eco-force
 	@mkdir -p $(@D)
 	@test -f $(ECO_BASE_DB) || { echo "eco: no base database $(ECO_BASE_DB)"; exit 1; }
@@ -46,12 +50,12 @@ $(ECO_FLOW)/stamps/eco_base.id: eco-force
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The dump reads the views that the synthesis folder holds
-$(ECO_FLOW)/eco_base.net: $(ECO_FLOW)/stamps/eco_base.id $(ECO_FLOW)/1_synth.v flow/eco_netlist.tcl
+$(ECO_FLOW)/eco_base.net: $(ECO_FLOW)/stamps/eco_base.id $(ECO_FLOW)/1_synth.v $(ECO_STAMPS)/netlist.md5
 	@mkdir -p $(ECO_FLOW)/logs
 	ECO_DUMP_DB=$(ECO_BASE_DB) ECO_DUMP_OUT=$@ $(ECO_OPENROAD) flow/eco_netlist.tcl \
 	  > $(ECO_FLOW)/logs/eco_base_netlist.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/eco_base_netlist.log; exit 1; }
 
-$(ECO_FLOW)/eco_new.net: $(ECO_FLOW)/1_synth.v flow/eco_netlist.tcl
+$(ECO_FLOW)/eco_new.net: $(ECO_FLOW)/1_synth.v $(ECO_STAMPS)/netlist.md5
 	ECO_DUMP_VERILOG=$< ECO_DUMP_OUT=$@ $(ECO_OPENROAD) flow/eco_netlist.tcl \
 	  > $(ECO_FLOW)/logs/eco_new_netlist.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/eco_new_netlist.log; exit 1; }
 
@@ -61,7 +65,7 @@ $(ECO_FLOW)/eco_new.net: $(ECO_FLOW)/1_synth.v flow/eco_netlist.tcl
 ECO_DONT_USE         := $(shell echo 'source flow/settings.tcl; puts $$dont_use_cells' | tclsh)
 
 eco-patch: $(ECO_FLOW)/eco_patch.tcl
-$(ECO_FLOW)/eco_patch.tcl: $(ECO_FLOW)/eco_base.net $(ECO_FLOW)/eco_new.net flow/eco_patch.py
+$(ECO_FLOW)/eco_patch.tcl: $(ECO_FLOW)/eco_base.net $(ECO_FLOW)/eco_new.net $(ECO_STAMPS)/patch.md5
 	@test -n "$(ECO_DONT_USE)" || { echo "eco: no dont_use_cells in flow/settings.tcl"; exit 1; }
 	$(PYTHON) flow/eco_patch.py --base $(ECO_FLOW)/eco_base.net --new $(ECO_FLOW)/eco_new.net \
 	  --liberty $(ECO_LIBERTY) --hold scan_en=0 --inserted-port 'scan_out*' --dont-use '$(ECO_DONT_USE)' \
@@ -73,25 +77,19 @@ $(ECO_FLOW)/eco_patch.tcl: $(ECO_FLOW)/eco_base.net $(ECO_FLOW)/eco_new.net flow
 # Placement, incremental global route and local repair
 # ----------------------------------------------------------------------------
 eco-place: $(ECO_FLOW)/5_1_eco.odb
-$(ECO_FLOW)/5_1_eco.odb: $(ECO_FLOW)/eco_patch.tcl $(ECO_FLOW)/stamps/eco_base.id flow/eco_place.tcl $(FLOW_BACKEND)
+$(ECO_FLOW)/5_1_eco.odb: $(ECO_FLOW)/eco_patch.tcl $(ECO_FLOW)/stamps/eco_base.id $(ECO_STAMPS)/place.md5
 	ECO_BASE_DB=$(ECO_BASE_DB) ECO_PATCH=$< $(ECO_OPENROAD) flow/eco_place.tcl \
 	  > $(ECO_FLOW)/logs/eco_place.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/eco_place.log; exit 1; }
 	cat $(ECO_FLOW)/reports/eco_place.rpt
 
 # ----------------------------------------------------------------------------
-# Detailed route of the ECO's nets, spliced into the base's wiring
+# Detailed route of the ECO's nets in the routed base
 # ----------------------------------------------------------------------------
 eco-route: $(ECO_FLOW)/5_2_route.odb
-$(ECO_FLOW)/5_2_eco_scratch.def: $(ECO_FLOW)/5_1_eco.odb flow/eco_route.tcl
-	$(if $(ECO_ROUTE_ITERATIONS),ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)) $(ECO_OPENROAD) flow/eco_route.tcl > $(ECO_FLOW)/logs/eco_route.log 2>&1 \
+$(ECO_FLOW)/5_2_route.odb: $(ECO_FLOW)/5_1_eco.odb $(ECO_STAMPS)/route.md5
+	$(ECO_OPENROAD) flow/eco_route.tcl > $(ECO_FLOW)/logs/eco_route.log 2>&1 \
 	  || { tail -20 $(ECO_FLOW)/logs/eco_route.log; exit 1; }
 	grep '^eco_route:' $(ECO_FLOW)/logs/eco_route.log
-
-$(ECO_FLOW)/5_2_route.odb: $(ECO_FLOW)/5_2_eco_scratch.def flow/eco_splice.py flow/eco_load.tcl
-	$(PYTHON) flow/eco_splice.py --patched $(ECO_FLOW)/5_1_eco.def --routed $< \
-	  --nets $(ECO_FLOW)/eco_nets.txt --out $(ECO_FLOW)/5_2_eco.def
-	$(ECO_OPENROAD) flow/eco_load.tcl > $(ECO_FLOW)/logs/eco_load.log 2>&1 \
-	  || { tail -20 $(ECO_FLOW)/logs/eco_load.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Fill, final database, GDS and views, by the flow's rules
@@ -128,5 +126,23 @@ eco-signoff-layout: $(ECO_FLOW)/6_final.gds
 	  --out $(ECO_SIGNOFF_OUT) -j 2
 
 eco: eco-finish eco-image eco-check-frozen eco-scan-shift
+
+# The project's own checks of the clamped revision, as the base has them:
+# four-state simulation of the patched RTL, scan shift through every chain
+# of the clamped netlist, the bench figures of its sign-off run, the
+# floorplan, clock and view checks of its layout and the frozen items.
+# Each runs even when an earlier one fails.
+ECO_SIGNOFF_RUN ?= build/signoff_clamp
+
+eco-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory four-state CHECKS_DIR=$(ECO_DIR)/checks FOUR_STATE_ARGS="--rtl $(ECO_SRC)/rtl" || status=1; \
+	$(MAKE) --no-print-directory eco-scan-shift || status=1; \
+	$(MAKE) --no-print-directory bench-figures BENCH_RUN=$(ECO_SIGNOFF_RUN) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan FLOW_CHECK_DB=$(ECO_FLOW)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(ECO_FLOW)/6_final.odb CLOCK_DIR=$(ECO_DIR)/checks/clock_report || status=1; \
+	$(MAKE) --no-print-directory check-views VIEWS_FLOW=$(ECO_FLOW) VIEWS_DIR=$(ECO_DIR)/checks/views || status=1; \
+	$(MAKE) --no-print-directory eco-check-frozen || status=1; \
+	exit $$status
 
 endif

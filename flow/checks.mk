@@ -13,8 +13,10 @@ BENCH_RUN      ?= build/signoff_bench
 
 .PHONY: four-state scan-shift bench-figures checks
 
+FOUR_STATE_ARGS ?=
+
 four-state:
-	$(PYTHON) scripts/four_state.py --out $(CHECKS_DIR)/four_state
+	$(PYTHON) scripts/four_state.py --out $(CHECKS_DIR)/four_state $(FOUR_STATE_ARGS)
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --out $(CHECKS_DIR)/scan_shift

@@ -51,9 +51,8 @@ proc report_line {text} {
 # Base timing
 # ----------------------------------------------------------------------------
 
-# Before and after are both taken on placement parasitics. The global router
-# of this release does not reroute a database that already holds detailed
-# wires, and the extracted figures come from the views of both layouts.
+# Before and after are both taken on placement parasitics; the extracted
+# figures come from the route ECO stage and the sign-off of both layouts.
 remove_fillers
 set cells_before {}
 foreach inst [$block getInsts] {
@@ -62,6 +61,7 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 set timing_before [corner_slacks]
+
 
 # ----------------------------------------------------------------------------
 # Patch
@@ -357,11 +357,124 @@ foreach entry $new_flops {
 }
 spread $fixed
 
-set core [$block getCoreArea]
-foreach inst $new_insts {
-  if {![dict exists $estimate [$inst getName]]} {
-    error "eco_place: [$inst getName] connects to nothing placed"
+# ----------------------------------------------------------------------------
+# Room for the new cells
+# ----------------------------------------------------------------------------
+
+# Each new cell at the mean of its pins put two hundred of them into about
+# 60 x 100 um beside stage E, where the legalizer filled every free site and
+# the router met thousands of markers in that one window (runs/
+# eco_clamp_trial.rst, section 10). Each new cell therefore goes to the
+# nearest bin of 10 x 10 um whose row area stays under a fill limit with
+# the base's cells, its own padding counted. New flops go first, since
+# they stay near their clock leaf.
+set eco_bin_um    10.0
+set eco_bin_fill  0.62
+set eco_padding   1
+set bin   [expr {int($eco_bin_um * $units)}]
+set core  [$block getCoreArea]
+set bx0   [$core xMin]
+set by0   [$core yMin]
+set nbx   [expr {([$core xMax] - $bx0) / $bin + 1}]
+set nby   [expr {([$core yMax] - $by0) / $bin + 1}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# Area of a box in each bin that it overlaps, added to an array
+proc add_box {name x0 y0 x1 y1} {
+  upvar #0 $name area
+  for {set i [expr {max(0, ($x0 - $::bx0) / $::bin)}]} {$i <= min($::nbx - 1, ($x1 - 1 - $::bx0) / $::bin)} {incr i} {
+    set left  [expr {max($x0, $::bx0 + $i * $::bin)}]
+    set right [expr {min($x1, $::bx0 + ($i + 1) * $::bin)}]
+    for {set j [expr {max(0, ($y0 - $::by0) / $::bin)}]} {$j <= min($::nby - 1, ($y1 - 1 - $::by0) / $::bin)} {incr j} {
+      set bottom [expr {max($y0, $::by0 + $j * $::bin)}]
+      set top    [expr {min($y1, $::by0 + ($j + 1) * $::bin)}]
+      if {$right > $left && $top > $bottom} {
+        set key $i,$j
+        if {![info exists area($key)]} {
+          set area($key) 0.0
+        }
+        set area($key) [expr {$area($key) + double($right - $left) * ($top - $bottom)}]
+      }
+    }
   }
+}
+
+array set row_area {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  add_box row_area [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+array set used_area {}
+foreach inst [$block getInsts] {
+  if {[dict exists $is_new [$inst getName]]} continue
+  set box [$inst getBBox]
+  add_box used_area [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+proc bin_fill {key} {
+  if {![info exists ::row_area($key)] || $::row_area($key) <= 0} {
+    return 2.0
+  }
+  set used [expr {[info exists ::used_area($key)] ? $::used_area($key) : 0.0}]
+  return [expr {$used / $::row_area($key)}]
+}
+
+set ordered {}
+foreach entry $new_flops {
+  lappend ordered [lindex $entry 0]
+}
+foreach inst $new_insts {
+  if {[lsearch -exact $ordered $inst] < 0} {
+    lappend ordered $inst
+  }
+}
+set fill_before {}
+set moved_by {}
+foreach inst $ordered {
+  set name [$inst getName]
+  if {![dict exists $estimate $name]} {
+    error "eco_place: $name connects to nothing placed"
+  }
+  lassign [dict get $estimate $name] x y
+  set i0 [expr {max(0, min($nbx - 1, (int($x) - $bx0) / $bin))}]
+  set j0 [expr {max(0, min($nby - 1, (int($y) - $by0) / $bin))}]
+  lappend fill_before [bin_fill $i0,$j0]
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth] + 2 * $eco_padding * $site_width) * [$master getHeight]}]
+  set best ""
+  for {set ring 0} {$ring <= 40 && $best eq ""} {incr ring} {
+    for {set i [expr {$i0 - $ring}]} {$i <= $i0 + $ring} {incr i} {
+      for {set j [expr {$j0 - $ring}]} {$j <= $j0 + $ring} {incr j} {
+        if {max(abs($i - $i0), abs($j - $j0)) != $ring || $i < 0 || $j < 0 || $i >= $nbx || $j >= $nby} continue
+        if {![info exists row_area($i,$j)]} continue
+        set used [expr {[info exists used_area($i,$j)] ? $used_area($i,$j) : 0.0}]
+        if {$used + $area > $eco_bin_fill * $row_area($i,$j)} continue
+        set cx [expr {$bx0 + ($i + 0.5) * $bin}]
+        set cy [expr {$by0 + ($j + 0.5) * $bin}]
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best [list $i $j $cx $cy]
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco_place: no bin with room within 400 um of $name"
+  }
+  lassign $best i j cx cy
+  set used_area($i,$j) [expr {([info exists used_area($i,$j)] ? $used_area($i,$j) : 0.0) + $area}]
+  dict set estimate $name [list $cx $cy]
+  lappend moved_by [expr {$best_distance / double($units)}]
+}
+set fill_before [lsort -real $fill_before]
+set moved_by [lsort -real $moved_by]
+set room_report [format "bins of %.0f um, fill limit %.2f; base fill at the cells' estimates: median %.2f, worst %.2f; cells moved from their estimate by median %.1f um, worst %.1f um" \
+  $eco_bin_um $eco_bin_fill [lindex $fill_before [expr {[llength $fill_before] / 2}]] [lindex $fill_before end] \
+  [lindex $moved_by [expr {[llength $moved_by] / 2}]] [lindex $moved_by end]]
+puts "eco_place: $room_report"
+
+foreach inst $new_insts {
   lassign [dict get $estimate [$inst getName]] x y
   set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], int($x)))}]
   set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], int($y)))}]
@@ -431,8 +544,7 @@ foreach inst [$block getInsts] {
   }
 }
 # A free site on each side of every new cell keeps its pins reachable for
-# the router in the dense band
-set eco_padding 1
+# the router in the dense band (eco_padding, set with the bins above)
 set_placement_padding -instances [sta_cells $new_names] -left $eco_padding -right $eco_padding
 detailed_placement
 dict for {name status} $statuses {
@@ -567,6 +679,8 @@ foreach corner {slow fast} {
       [dict get $timing_before $corner ${check}_tns] [dict get $timing_after $corner ${check}_tns]]
   }
 }
+report_line ""
+report_line "Room: $room_report"
 report_line ""
 report_line "Clock leaves of the new flops"
 foreach line $clock_report {

@@ -1,201 +1,93 @@
 # ============================================================================
-# eco_route.tcl  Detailed route of the ECO's nets, other wiring held
+# eco_route.tcl  Detailed route of the ECO's nets on the routed base
 # ============================================================================
 
-# This session is a scratch copy read from the patched DEF. Every net that
-# the ECO did not touch becomes a special net with its wiring as special
-# wires, so that the router treats it as fixed and routes the ECO's nets
-# alone. Only those nets and any new diodes are taken back into the design.
+# The placement session left the ECO's nets without wires; every other net
+# keeps its wires. Incremental global routing gives the ECO's nets new
+# guides around the others' and the router then routes the open nets,
+# moving neighbouring wires on met1 to met4 where it needs room. met5 (the
+# grid) is not a routing layer.
+
 source flow/open.tcl
 source flow/backend_settings.tcl
-set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 4}]
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-read_def $flow_dir/5_1_eco.def
-set block [ord::get_db_block]
-# The held wiring already takes its own tracks from the router, so the
-# flow's layer adjustments are left out here
+read_db $flow_dir/5_1_eco.odb
+set_thread_count $route_threads
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
 
-set handle [open $flow_dir/eco_nets.txt r]
-set routed {}
-foreach name [split [string trim [read $handle]] "\n"] {
-  dict set routed $name 1
-}
-close $handle
-
-# ----------------------------------------------------------------------------
-# Held wiring
-# ----------------------------------------------------------------------------
-# The global router does not count special wires of signal nets, so each
-# held metal shape also becomes an obstruction while it runs, and its
-# guides avoid the full tracks. The obstructions go before the detailed
-# route, which sees the special wires themselves.
-set held 0
-set shapes 0
-set obstructions {}
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $routed [$net getName]]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set special [odb::dbSWire_create $net ROUTED]
-    set iterator [odb::dbWirePathItr]
-    $iterator begin $wire
-    while {[$iterator getNextPath $path]} {
-      while {[$iterator getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set point [$path_shape cget -point]
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
-        } else {
-          odb::dbSBox_create $special [$shape getTechLayer] \
-            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-          lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] \
-            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
-        incr shapes
-      }
-    }
-    odb::dbWire_destroy $wire
-  }
-  $net setSpecial
-  incr held
-}
-puts "eco_route: $held nets held with $shapes shapes, [dict size $routed] nets to route"
-
-# Cells stay where the placement stage put them; only diodes are placed here
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-
-# ----------------------------------------------------------------------------
-# Route
-# ----------------------------------------------------------------------------
-# The router cannot move held wiring, so markers that the base already had
-# stay in every iteration. On a base that is not clean, ECO_ROUTE_ITERATIONS
-# stops each route early and allows one antenna round; the markers are then
-# counted by the sign-off's checks.
-set eco_iterations $route_end_iteration
-set eco_antenna_rounds $antenna_route_rounds
-if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
-  set eco_iterations $::env(ECO_ROUTE_ITERATIONS)
-  set eco_antenna_rounds 1
-}
 set drc_report $flow_dir/reports/eco_route_drc.rpt
-set route_args [list -output_drc $drc_report -droute_end_iter $eco_iterations -verbose 1]
+set route_args [list -output_drc $drc_report -droute_end_iter $route_end_iteration \
+  -drc_report_iter_step 10 -verbose 1]
 
-# Markers in the router's report, in all and on the ECO's own nets
 proc route_markers {path} {
   if {![file exists $path]} {
     error "eco_route: no report $path"
   }
   set handle [open $path r]
-  set text [read $handle]
+  set count [regexp -all -line {^violation type:} [read $handle]]
   close $handle
-  set count 0
-  set own 0
-  foreach line [split $text "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr count
-    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source $sources {
-        if {[string match net:* $source] && [dict exists $::routed [string range $source 4 end]]} {
-          incr own
-          break
-        }
-      }
-    }
-  }
-  return [list $count $own]
+  return $count
 }
 
-global_route -allow_congestion -verbose
-foreach obstruction $obstructions {
-  odb::dbObstruction_destroy $obstruction
+# Global routing follows the edits below. Repair in the placement session
+# ran without it, since every move that repair tried and took back there
+# cost its nets their wires (448 more nets to route, runs/
+# eco_clamp_trial.rst, section 10). Each ECO net is marked for a new guide
+# by taking one of its pins off and on again.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
+set handle [open $flow_dir/eco_nets.txt r]
+set eco_nets [split [string trim [read $handle]] "\n"]
+close $handle
+global_route -start_incremental
+set marked 0
+foreach name $eco_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_route: no net $name"
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm eq ""} continue
+  $iterm disconnect
+  $iterm connect $net
+  incr marked
+}
+global_route -end_incremental -congestion_report_file $flow_dir/reports/eco_congestion.rpt
+puts "eco_route: [llength $eco_nets] ECO nets, $marked given new guides"
+
+# Nets without wires before the route: the ECO's own
+set open_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr open_nets
+  }
+}
+puts "eco_route: $open_nets nets to route"
+
 detailed_route {*}$route_args
-lassign [route_markers $drc_report] markers own_markers
-puts "eco_route: $markers markers after the first route, $own_markers on the ECO's nets"
-write_def $flow_dir/5_2_eco_scratch.def
+set markers [route_markers $drc_report]
+puts "eco_route: $markers markers after the route"
 
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-# Pins over the ratio, from the checker's report: net, cell and pin
-proc antenna_pins {path} {
-  set handle [open $path r]
-  set pins {}
-  set net ""
-  set pin ""
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
-      set pin ""
-    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
-    } elseif {$pin ne "" && [string match *VIOLATED* $line]} {
-      regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-      dict set pins "$net $pin" [list $net $inst_name $pin_name]
-    }
-  }
-  close $handle
-  return [dict values $pins]
-}
-
-# repair_antennas stopped with a segmentation fault in this session, whose
-# other nets are special, so each pin over the ratio gets a diode of its
-# own beside its cell here. Only the diodes move in the legalization.
-set diode_master [[ord::get_db] findMaster $diode_cell]
+# Rerouted nets can break the antenna ratio again
 set round 0
-set diodes 0
-while {[check_antennas -report_file $flow_dir/reports/eco_antennas_$round.rpt] && $round < $eco_antenna_rounds} {
+while {[check_antennas -report_file $flow_dir/reports/eco_antennas_$round.rpt] && $round < $antenna_route_rounds} {
   incr round
-  set added {}
-  set diode_nets {}
-  global_route -start_incremental
-  foreach entry [antenna_pins $flow_dir/reports/eco_antennas_[expr {$round - 1}].rpt] {
-    lassign $entry net_name inst_name pin_name
-    set net [$block findNet $net_name]
-    set inst [$block findInst $inst_name]
-    if {$net eq "NULL" || $inst eq "NULL"} {
-      error "eco_route: antenna report names $net_name and $inst_name, which the design lacks"
-    }
-    set diode [odb::dbInst_create $block $diode_master "eco_antenna_${round}_[incr diodes]"]
-    [$diode findITerm DIODE] connect $net
-    dict set diode_nets $net_name 1
-    lassign [$inst getLocation] x y
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    lappend added [$diode getName]
-  }
-  detailed_placement
-  connect_supplies
-  foreach name $added {
-    [$block findInst $name] setPlacementStatus LOCKED
-  }
-
-  # A net with a new diode needs new guides, or the router leaves the
-  # diode unconnected, so it loses its wires and is routed again whole
-  foreach name [dict keys $diode_nets] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
+  repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
   detailed_route {*}$route_args
-  lassign [route_markers $drc_report] markers own_markers
-  puts "eco_route: $markers markers after antenna round $round, $own_markers on the ECO's nets, [llength $added] diodes"
+  set markers [route_markers $drc_report]
+  puts "eco_route: $markers markers after antenna round $round"
 }
 set antennas [check_antennas -report_file $flow_dir/reports/eco_antennas.rpt]
-puts "eco_route: $markers markers, $own_markers on the ECO's nets, $antennas antenna nets, $round antenna rounds, $diodes diodes"
 
-write_def $flow_dir/5_2_eco_scratch.def
+connect_supplies
+check_supplies eco_route
+puts "eco_route: $markers markers, $antennas antenna nets, $round antenna rounds"
+write_db $flow_dir/5_2_route.odb
+if {$markers > 0} {
+  puts "eco_route: WARNING $markers markers left, see $drc_report"
+}
