@@ -68,8 +68,8 @@ core                        2,698.36 x 1,683.68 um at (10.12, 10.88) um
 signal and clock routing    met1 to met4
 power grid                  met4 straps north to south, met5 straps
                             east to west over the whole core
-utilization                 49.6% of the core, cells and SRAMs (r08)
-placed cells                82,044, of which 5,637 antenna diodes (r08)
+utilization                 49.6% of the core, cells and SRAMs (r10)
+placed cells                82,083, of which 5,645 antenna diodes (r10)
 =========================== ===========================================
 
 Met1 to met5 are all in use over the outline, so chip-level signals are

@@ -13,9 +13,10 @@ ECO_LIBERTY          := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_
 ECO_OPENROAD         := FLOW_DIR=$(ECO_FLOW) ECO_THREADS=$(ECO_THREADS) $(FLOW_OPENROAD)
 ECO_SIGNOFF          := signoff/zaurak_ics.toml -D revision=clamp -D eco_flow=$(ECO_FLOW) -D eco_base=$(ECO_BASE)
 
-# The flow's own finishing, stream and view rules run on the ECO's folder,
-# with its routed database taken as made
+# The flow's own route ECO, finishing, stream and view rules run on the
+# ECO's folder, with its routed (then repaired) database taken as made
 ECO_FLOW_MAKE        := $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/5_2_route.odb
+ECO_FINISH_MAKE      := $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/5_3_route_eco.odb
 
 # The ECO's recipes call the flow's own rules with FLOW_DIR set to the ECO
 # folder; the rules below stand aside in those calls, where the same files
@@ -94,13 +95,34 @@ $(ECO_FLOW)/5_2_route.odb: $(ECO_FLOW)/5_1_eco.odb $(ECO_STAMPS)/route.md5
 # ----------------------------------------------------------------------------
 # Fill, final database, GDS and views, by the flow's rules
 # ----------------------------------------------------------------------------
+# The flow's route ECO stage on the ECO's route, kept as the first pass
+$(ECO_FLOW)/5_3_route_eco_first.odb: $(ECO_FLOW)/5_2_route.odb
+	rm -f $(ECO_FLOW)/5_3_route_eco.odb
+	$(ECO_FLOW_MAKE) route_eco
+	mv $(ECO_FLOW)/5_3_route_eco.odb $@
+	for corner in slow fast; do \
+	  cp $(ECO_FLOW)/reports/5_3_route_eco_$$corner.spef $(ECO_FLOW)/reports/5_3_route_eco_first_$$corner.spef; done
+
+# The last slew and capacitance misses, in two rounds, each sized on the
+# extraction of the one before
+ECO_INPUTS_repair  := flow/eco_repair.tcl flow/route_extract.tcl $(FLOW_BACKEND)
+$(ECO_FLOW)/5_3_repair_1.odb: $(ECO_FLOW)/5_3_route_eco_first.odb $(ECO_STAMPS)/repair.md5
+	ECO_REPAIR_FROM=5_3_route_eco_first ECO_REPAIR_TO=5_3_repair_1 $(ECO_OPENROAD) flow/eco_repair.tcl \
+	  > $(ECO_FLOW)/logs/5_3_repair_1.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/5_3_repair_1.log; exit 1; }
+	grep '^eco_repair:' $(ECO_FLOW)/logs/5_3_repair_1.log
+
+$(ECO_FLOW)/5_3_route_eco.odb: $(ECO_FLOW)/5_3_repair_1.odb
+	ECO_REPAIR_FROM=5_3_repair_1 ECO_REPAIR_TO=5_3_route_eco $(ECO_OPENROAD) flow/eco_repair.tcl \
+	  > $(ECO_FLOW)/logs/5_3_repair_2.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/5_3_repair_2.log; exit 1; }
+	grep '^eco_repair:' $(ECO_FLOW)/logs/5_3_repair_2.log
+
 eco-finish: $(ECO_FLOW)/6_final.gds
-$(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/5_2_route.odb
+$(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/5_3_route_eco.odb
 	rm -f $(ECO_FLOW)/6_final.*
-	$(ECO_FLOW_MAKE) gds
+	$(ECO_FINISH_MAKE) gds
 
 eco-views: $(ECO_FLOW)/6_final.gds
-	$(ECO_FLOW_MAKE) views
+	$(ECO_FINISH_MAKE) views
 
 # The picture is cut to 96 colours to stay small enough to commit
 eco-image: $(ECO_FLOW)/6_final.gds

@@ -62,6 +62,18 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 set timing_before [corner_slacks]
 
+# Global routing follows the patch and its placement, so that the nets
+# that the patch makes and changes get guides around the base's. The
+# global router takes up only nets that it has seen made, or that have
+# guides: marked again in a later session, 306 of the 468 ECO nets got no
+# guide and were left unrouted without a marker (runs/eco_clamp_trial.rst,
+# section 10). Repair runs after global routing has ended, since each move
+# that it tries and takes back while routing follows cost that net its
+# wires (about 500 more nets to route, whose route then stood at 8,564
+# markers); its cells are sized, not buffered, so that every net it
+# changes has a guide to be marked again in the route session.
+global_route -start_incremental
+
 
 # ----------------------------------------------------------------------------
 # Patch
@@ -553,6 +565,7 @@ dict for {name status} $statuses {
 check_placement -verbose
 connect_supplies
 check_supplies eco_place
+global_route -end_incremental -congestion_report_file $flow_dir/reports/eco_congestion.rpt
 
 estimate_parasitics -placement
 set timing_after [corner_slacks]
@@ -576,7 +589,7 @@ foreach inst [$block getInsts] {
 if {$repair_setup || $repair_hold} {
   if {$repair_setup} {
     repair_timing -setup -setup_margin 0 -max_utilization $repair_max_util \
-      -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+      -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
   }
   if {$repair_hold} {
     repair_timing -hold -hold_margin 0 -max_buffer_percent $hold_max_buffer_percent \

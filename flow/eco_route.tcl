@@ -2,11 +2,12 @@
 # eco_route.tcl  Detailed route of the ECO's nets on the routed base
 # ============================================================================
 
-# The placement session left the ECO's nets without wires; every other net
-# keeps its wires. Incremental global routing gives the ECO's nets new
-# guides around the others' and the router then routes the open nets,
-# moving neighbouring wires on met1 to met4 where it needs room. met5 (the
-# grid) is not a routing layer.
+# The placement session left the ECO's nets without wires and gave them
+# guides by incremental global routing; every other net keeps its wires.
+# The router routes the open nets, moving neighbouring wires on met1 to
+# met4 where it needs room. met5 (the grid) is not a routing layer. A net
+# without wire and without guide would be left open without a marker, so
+# the stage stops on one.
 
 source flow/open.tcl
 source flow/backend_settings.tcl
@@ -32,11 +33,10 @@ proc route_markers {path} {
   return $count
 }
 
-# Global routing follows the edits below. Repair in the placement session
-# ran without it, since every move that repair tried and took back there
-# cost its nets their wires (448 more nets to route, runs/
-# eco_clamp_trial.rst, section 10). Each ECO net is marked for a new guide
-# by taking one of its pins off and on again.
+# The nets that repair changed after the placement session's global
+# routing get new guides here; each ECO net is marked by taking one of its
+# pins off and on again, which the global router follows for nets that
+# have guides
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -56,8 +56,8 @@ foreach name $eco_nets {
   $iterm connect $net
   incr marked
 }
-global_route -end_incremental -congestion_report_file $flow_dir/reports/eco_congestion.rpt
-puts "eco_route: [llength $eco_nets] ECO nets, $marked given new guides"
+global_route -end_incremental -congestion_report_file $flow_dir/reports/eco_route_congestion.rpt
+puts "eco_route: [llength $eco_nets] ECO nets, $marked marked for new guides"
 
 # Nets without wires before the route: the ECO's own
 set open_nets 0
@@ -68,6 +68,16 @@ foreach net [$block getNets] {
   }
 }
 puts "eco_route: $open_nets nets to route"
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "eco_route: [llength $unguided] nets have neither wire nor guide, first [lrange $unguided 0 4]"
+}
 
 detailed_route {*}$route_args
 set markers [route_markers $drc_report]
@@ -83,6 +93,17 @@ while {[check_antennas -report_file $flow_dir/reports/eco_antennas_$round.rpt] &
   puts "eco_route: $markers markers after antenna round $round"
 }
 set antennas [check_antennas -report_file $flow_dir/reports/eco_antennas.rpt]
+
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "eco_route: [llength $unrouted] nets left without wire, first [lrange $unrouted 0 4]"
+}
 
 connect_supplies
 check_supplies eco_route
