@@ -14,6 +14,8 @@ import sys
 from collections import defaultdict
 
 WIDTH = 8192
+# Drives an output of a remapped part that ABC gave as a plain connection
+ALIAS_BUFFER = "sky130_fd_sc_hd__buf_1"
 MASK = (1 << WIDTH) - 1
 
 # Cells that only pass a value on, ranked behind logic when several nets of
@@ -459,6 +461,12 @@ class Prover:
         """Base cells of a region again, as tag "sub", with the moved pins
         reading nets of the new netlist instead."""
         base = self.netlists["base"]
+        # A call starts from the base: signals of an earlier call's region
+        # would otherwise stand in for cells outside this one, with the
+        # earlier call's moves in them (58 registers of the clamped layout
+        # proved equal on moves that a second round had given up)
+        for key in [key for key in self.ids if key[0] == "sub"]:
+            del self.ids[key]
         outputs = {}
         for name in region:
             cell = base.cells[name]
@@ -620,6 +628,28 @@ def fanin_cone(netlist, models, nets):
     return cone
 
 
+def fanout_nets(netlist, models, cells):
+    """Nets that the given cells drive, and the nets that combinational
+    logic carries them into, up to registers and other free points."""
+    nets = set()
+    seen = set()
+    stack = list(cells)
+    while stack:
+        name = stack.pop()
+        if name in seen:
+            continue
+        seen.add(name)
+        cell = netlist.cells[name]
+        model = models.get(cell.master)
+        if model is None or model.kind != "comb":
+            continue
+        for pin, net in cell.pins.items():
+            if cell.directions[pin] == "O" and net != "-":
+                nets.add(net)
+                stack.extend(load[0] for load in netlist.loads.get(net, []) if load[0] != "port")
+    return nets
+
+
 # ============================================================================
 # Moved loads
 # ============================================================================
@@ -725,7 +755,7 @@ def substitute(base, new, models, base_sim, new_sim, registers, changed, prover)
     for moves in candidates.values():
         moved.update(moves)
     if not moved:
-        return [], set()
+        return [], set(), set()
     region = closure([name for name, _ in moved])
     downstream = sorted(net for net in candidates if base.driver[net][0] in region)
     prover.substituted(region, moved)
@@ -748,20 +778,22 @@ def substitute(base, new, models, base_sim, new_sim, registers, changed, prover)
         moved.update(moves)
         print("eco_patch: changed net %s gets %d loads" % (net, len(moves)))
 
-    # Points that the moves leave unequal give up every move that reaches
-    # them, and the rest is proved again
-    while moved:
-        region = closure([name for name, _ in moved])
-        points = sorted(set().union(*(load_points(load) for load in moved)))
-        prover.substituted(region, moved)
-        proved = prover.prove([(prover.sub_point(point), prover.point("new", point), False) for point in points],
-                              "moves")
-        failed = {point for index, point in enumerate(points) if index not in proved}
-        if not failed:
-            return [(name, pin, net) for (name, pin), net in sorted(moved.items())], set(points)
-        print("eco_patch: moved loads leave %d of %d points unequal" % (len(failed), len(points)))
-        moved = {load: net for load, net in moved.items() if not load_points(load) & failed}
-    return [], set()
+    # The moves settle the points that they leave equal. A point that they
+    # leave unequal is not settled: the caller builds its input again from
+    # the new netlist, which replaces whatever the moves gave it. Giving up
+    # the moves that reach such a point instead took the error select's
+    # shared terms with it, and the rounds that followed proved the rest on
+    # the earlier round's moves (58 registers of the clamped layout).
+    if not moved:
+        return [], set(), set()
+    region = closure([name for name, _ in moved])
+    points = sorted(set().union(*(load_points(load) for load in moved)))
+    prover.substituted(region, moved)
+    proved = prover.prove([(prover.sub_point(point), prover.point("new", point), False) for point in points],
+                          "moves")
+    failed = {point for index, point in enumerate(points) if index not in proved}
+    print("eco_patch: moved loads leave %d of %d points unequal, which are built again" % (len(failed), len(points)))
+    return [(name, pin, net) for (name, pin), net in sorted(moved.items())], set(points) - failed, failed
 
 
 # ============================================================================
@@ -829,7 +861,11 @@ class Patch:
             cell = self.new.cells[driver[0]]
             model = self.models.get(cell.master)
             if model and model.kind == "ff":
-                result = ("new", self.flop_output(cell, driver[1]))
+                base_register = self.base_register(cell.name, driver[1])
+                if base_register:
+                    result = ("base", base_register)
+                else:
+                    result = ("new", self.flop_output(cell, driver[1]))
             elif model is None or model.kind != "comb":
                 raise RuntimeError("new net %s comes from %s, which the base lacks" % (net, cell.name))
             elif opposite:
@@ -840,6 +876,21 @@ class Patch:
                 result = ("new", self.copy(cell, driver[1], target))
         self.memo[net] = result
         return result
+
+    def base_register(self, name, pin):
+        """Output net of the base's register of the same name, where the
+        cut points near it were given up (a register that the new netlist
+        only shares with the base must not get a second, undriven output)."""
+        if not hasattr(self, "registers"):
+            self.registers = {}
+            for other in self.base.cells.values():
+                model = self.models.get(other.master)
+                if model and model.kind == "ff":
+                    self.registers[register_key(other.name)] = other
+        other = self.registers.get(register_key(name))
+        if other is None or other.pins.get(pin, "-") == "-":
+            return None
+        return other.pins[pin]
 
     def inverter(self, source, prefix):
         if source not in self.inverters:
@@ -979,14 +1030,24 @@ def blif_tables(cells, models, names):
 
 def read_mapped(path):
     """Cells of a mapped BLIF as (master, [(pin, signal)]), or None where it
-    holds anything but kit cells."""
+    holds anything but kit cells and plain connections. A connection (a
+    one-input table that copies its input) renames its output to its input;
+    where an output of the part is so renamed, a buffer drives it."""
     constants = {"$false", "$true", "$undef"}
     mapped = []
+    aliases = {}
     table = False
+    alias = None
     with open(path) as handle:
         text = handle.read().replace("\\\n", " ")
     for line in text.splitlines():
         fields = line.split()
+        if alias is not None:
+            if fields != ["1", "1"]:
+                return None
+            aliases[alias[1]] = alias[0]
+            alias = None
+            continue
         if not fields or fields[0].startswith("#") or fields[0] in (".model", ".inputs", ".outputs", ".end"):
             table = False
             continue
@@ -995,6 +1056,10 @@ def read_mapped(path):
             continue
         if table and fields == ["1"]:
             continue
+        if fields[0] == ".names" and len(fields) == 3 and fields[1] not in constants:
+            table = False
+            alias = (fields[1], fields[2])
+            continue
         if fields[0] != ".subckt":
             return None
         table = False
@@ -1002,7 +1067,25 @@ def read_mapped(path):
         if any(signal in constants for _, signal in pins):
             return None
         mapped.append((fields[1], pins))
-    return mapped
+    if alias is not None:
+        return None
+
+    def source(signal):
+        seen = set()
+        while signal in aliases and signal not in seen:
+            seen.add(signal)
+            signal = aliases[signal]
+        return signal
+
+    driven = {signal for master, pins in mapped for pin, signal in pins if pin in ("X", "Y", "Q", "Q_N")}
+    result = []
+    for master, pins in mapped:
+        result.append((master, [(pin, signal if pin in ("X", "Y", "Q", "Q_N") else source(signal))
+                                for pin, signal in pins]))
+    for name in sorted(aliases):
+        if name.startswith("o") and name not in driven:
+            result.append((ALIAS_BUFFER, [("A", source(name)), ("X", name)]))
+    return result
 
 
 def remap_part(cells, outputs, models, liberty, dont_use, path):
@@ -1270,11 +1353,13 @@ def check_drivers(patch, models):
     for name, (kind, net) in patch.port_reconnect:
         if kind == "new":
             readers[net].append("port %s" % name)
+    carried = {reference[1]: net for net, reference in patch.memo.items() if reference[0] == "new"}
     problems = []
     for net in sorted(readers):
         if len(drivers.get(net, [])) != 1:
-            problems.append("new net %s is read by %s and driven by %d outputs (%s)"
-                            % (net, readers[net][0], len(drivers.get(net, [])), ", ".join(drivers.get(net, []))))
+            problems.append("new net %s (the new netlist's %s) is read by %s and driven by %d outputs (%s)"
+                            % (net, carried.get(net, "?"), readers[net][0], len(drivers.get(net, [])),
+                               ", ".join(drivers.get(net, []))))
     for net in sorted(drivers):
         if len(drivers[net]) > 1:
             problems.append("new net %s has %d drivers" % (net, len(drivers[net])))
@@ -1282,6 +1367,67 @@ def check_drivers(patch, models):
         for line in problems[:20]:
             print("eco_patch: " + line)
         sys.exit("eco_patch: %d new nets are undriven or multiply driven" % len(problems))
+
+
+def patched_netlist(base, models, patch, removed):
+    """The base with the patch applied, as the ECO stage builds it."""
+    result = Netlist.__new__(Netlist)
+    result.ports = dict(base.ports)
+    result.cells = {}
+    for name, cell in base.cells.items():
+        if name in removed:
+            continue
+        copy = Cell(name, cell.master, "-", "-")
+        copy.location = cell.location
+        copy.pins = dict(cell.pins)
+        copy.directions = dict(cell.directions)
+        result.cells[name] = copy
+    added = [(name, master, connections) for name, master, connections in patch.cells]
+    added += [(name, master, connections) for name, master, connections, _ in patch.flops]
+    for name, master, connections in added:
+        cell = Cell(name, master, "-", "-")
+        outputs = output_pins(models[master]) if master in models else set()
+        for pin, (_, net) in connections:
+            cell.pins[pin] = net
+            cell.directions[pin] = "O" if pin in outputs else "I"
+        result.cells[name] = cell
+    for inst, pin, (_, net) in patch.reconnect:
+        result.cells[inst].pins[pin] = net
+    for port, (_, net) in patch.port_reconnect:
+        result.ports[port] = (result.ports[port][0], net)
+    result.driver = {}
+    result.loads = defaultdict(list)
+    for name, (direction, net) in result.ports.items():
+        if net == "-":
+            continue
+        if direction == "INPUT":
+            result.driver[net] = ("port", name)
+        else:
+            result.loads[net].append(("port", name))
+    for cell in result.cells.values():
+        for pin, net in cell.pins.items():
+            if net == "-":
+                continue
+            if cell.directions[pin] == "O":
+                result.driver[net] = (cell.name, pin)
+            else:
+                result.loads[net].append((cell.name, pin))
+    return result
+
+
+def check_patch(base, models, held, patch, removed, new_points, inserted_ports):
+    """Every compare point of the patched base, simulated, against the new
+    netlist's; the patch stops on any point that differs."""
+    patched = patched_netlist(base, models, patch, removed)
+    points = Simulation(patched, models, held).sinks(inserted_ports)
+    missing = sorted(point for point in new_points if point not in points)
+    differ = sorted(point for point in new_points if point in points and points[point] != new_points[point])
+    for point in (missing + differ)[:20]:
+        print("eco_patch: patched base differs at %s %s %s" % point)
+    if missing or differ:
+        sys.exit("eco_patch: the patched base differs from the new netlist at %d compare points "
+                 "(%d missing)" % (len(missing) + len(differ), len(missing)))
+    return len(new_points)
 
 
 def write_patch(path, patch, removed, chain_removed):
@@ -1423,11 +1569,20 @@ def main():
 
     # Loads of changed named nets moved where the base's logic beyond them
     # still serves
-    moves, settled = substitute(base, new, models, base_sim, new_sim, registers, changed, prover)
+    moves, settled, broken = substitute(base, new, models, base_sim, new_sim, registers, changed, prover)
+
+    # Base nets beyond a moved load carry another function once the load
+    # moves, so they serve no longer as cut points: a point that the moves
+    # leave unequal would otherwise be built from the very net it had
+    tainted = fanout_nets(base, models, [name for name, _, _ in moves])
+    patch.verified = {net: [item for item in items if item[0] not in tainted]
+                      for net, items in patch.verified.items()}
     for name, pin, net in moves:
         patch.reconnect.append((name, pin, patch.resolve(net, base.cells[name].location)))
 
-    for kind, name, pin in changed:
+    # Points that the RTL change left alone but the moves reach and leave
+    # unequal are built again with the changed ones
+    for kind, name, pin in sorted(set(changed) | broken):
         if (kind, name, pin) in settled:
             continue
         if kind == "reg":
@@ -1464,6 +1619,9 @@ def main():
 
     removed_flops = {base_registers[key] for key in removed_registers}
     dead = sweep(base, models, patch, removed_flops)
+
+    checked = check_patch(base, models, held, patch, dead, new_points, args.inserted_port)
+    print("eco_patch: the patched base equals the new netlist at all %d compare points in simulation" % checked)
 
     write_patch(args.patch, patch, dead - removed_flops, removed_flops)
 
