@@ -3,16 +3,19 @@
 # ============================================================================
 
 # The placement session left the ECO's nets without wires and gave them
-# guides by incremental global routing; every other net keeps its wires.
-# The router routes the open nets, moving neighbouring wires on met1 to
-# met4 where it needs room. met5 (the grid) is not a routing layer. A net
-# without wire and without guide would be left open without a marker, so
-# the stage stops on one.
+# guides by incremental global routing. The base's signal nets that the
+# release mode names (below) lose their wires and keep their guides; every
+# other net keeps its wires. The router routes the open nets, moving
+# neighbouring wires on met1 to met4 where it needs room. met5 (the grid) is
+# not a routing layer. A net without wire and without guide would be left
+# open without a marker, so the stage stops on one.
 
 source flow/open.tcl
 source flow/backend_settings.tcl
 read_db $flow_dir/5_1_eco.odb
-set_thread_count $route_threads
+# Pinned, so that the route repeats exactly; two trials fit side by side
+set eco_route_threads 7
+set_thread_count $eco_route_threads
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -43,6 +46,88 @@ foreach {layer adjustment} $route_adjustments {
 set handle [open $flow_dir/eco_nets.txt r]
 set eco_nets [split [string trim [read $handle]] "\n"]
 close $handle
+
+# Release of the base's wiring. Against the base's held wires the ECO's
+# 471 nets stood at 2,061 markers after six iterations (runs/
+# eco_clamp_trial.rst, section 10), so signal nets of the base are
+# released to the router with them: their wires are removed and their
+# guides kept, and the router routes them again together with the ECO's
+# nets. "region" releases the nets of the base's cells within
+# region_margin_um of an ECO cell, "all" every signal net, "none" nothing.
+# Clock nets keep their wires in every case.
+set release_mode [expr {[info exists ::env(ECO_ROUTE_RELEASE)] ? $::env(ECO_ROUTE_RELEASE) : "region"}]
+set region_margin_um 15.0
+if {$release_mode ni {none region all}} {
+  error "eco_route: unknown release mode $release_mode"
+}
+set handle [open $flow_dir/eco_cells.txt r]
+set eco_cells [split [string trim [read $handle]] "\n"]
+close $handle
+set units [$block getDbUnitsPerMicron]
+set margin [expr {int($region_margin_um * $units)}]
+set boxes {}
+foreach name $eco_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+proc near_eco {inst} {
+  if {$::release_mode eq "all"} {
+    return 1
+  }
+  if {$::release_mode eq "none"} {
+    return 0
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach area $::boxes {
+    lassign $area x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+set is_eco_net {}
+foreach name $eco_nets {
+  dict set is_eco_net $name 1
+}
+set released {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![near_eco $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[string match clknet* [$net getName]] || [dict exists $is_eco_net [$net getName]]
+        || [dict exists $released [$net getName]]} continue
+    set clock 0
+    foreach other [$net getITerms] {
+      if {[$other isClocked]} {
+        set clock 1
+        break
+      }
+    }
+    if {!$clock} {
+      dict set released [$net getName] 1
+    }
+  }
+}
+set unguided_release 0
+foreach name [dict keys $released] {
+  set net [$block findNet $name]
+  if {[llength [$net getGuides]] == 0} {
+    incr unguided_release
+    lappend eco_nets $name
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco_route: release mode $release_mode, [dict size $released] base nets released to the router, $unguided_release of them without guides"
+
 global_route -start_incremental
 set marked 0
 foreach name $eco_nets {
