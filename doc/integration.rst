@@ -22,6 +22,10 @@ The base revision is **signed off**. Run r10 took the frozen RTL (commit
 and a timing ECO on the extracted route, and ``make signoff`` at commit
 3e11de7 gave ``SIGNOFF PASS zaurak_ics-base`` with 29 groups passed and
 every check of the project's own passed too (runs/r10_route_eco_flow.rst).
+The layout was built again from its committed sources on a new machine
+(``make flow views``) with the same figures, and its sign-off at commit
+61e1919 (``build/signoff_base_r12``, ``--record``, the locked limits
+checked) gave ``SIGNOFF PASS zaurak_ics-base`` with 29 groups passed.
 Figures in this document that name r08 come from the closure run before
 it, whose placement r10 rebuilt byte for byte; r10 changed only the clock
 gates' places, 12 cells of the ECO and the wires around them.
@@ -138,39 +142,41 @@ VPWR   61             38.08 to 1,670.08              27.2 um
 
 The block's supply current and static drop are judged at ss_100C_1v60 with
 the activity of the sustained workload, and the supplies are fed at the
-met5 strap ends. The first column below is the full sign-off run of r08
-(commit 2bc6f79). The second is the same check on the layout of r07
-(``signoff run --only power,ir`` at commit 784ab2e), kept for comparison.
-The SRAMs have a typical-only model, and each counts at the specification's
-8 mW plus its Liberty power, so every figure here is an estimate.
+met5 strap ends. The first column below is the full sign-off run of the
+signed-off layout (r10, rebuilt from its sources and signed off again at
+commit 61e1919, ``build/signoff_base_r12``). The second is the full sign-off
+run of r08 (commit 2bc6f79), kept for comparison. The SRAMs have a
+typical-only model, and each counts at the specification's 8 mW plus its
+Liberty power, so every figure here is an estimate.
 
 ================================ ================== ==================
-Item                             r08                r07
-                                 (2bc6f79)          (784ab2e)
+Item                             r10                r08
+                                 (61e1919)          (2bc6f79)
 ================================ ================== ==================
 corner                           ss_100C_1v60       ss_100C_1v60
 supply                           1.60 V             1.60 V
 power, whole block               127.6 mW           127.6 mW
-of which SRAMs                   87.2 mW            87.3 mW
-of which clock network           12.8 mW            11.3 mW
-internal power                   42.8 mW            41.9 mW
-switching power                  20.2 mW            21.2 mW
+of which SRAMs                   87.2 mW            87.2 mW
+of which clock network           12.9 mW            12.8 mW
+internal power                   42.8 mW            42.8 mW
+switching power                  20.2 mW            20.2 mW
 leakage power                    0.49 mW            0.49 mW
 current per net                  80 mA              80 mA
-worst static drop, VPWR          8.10 mV, 0.506%    7.82 mV, 0.489%
-worst static drop, VGND          8.36 mV, 0.523%    8.12 mV, 0.507%
-largest current in one segment   3.8 mA             3.7 mA
+worst static drop, VPWR          8.09 mV, 0.506%    8.10 mV, 0.506%
+worst static drop, VGND          8.36 mV, 0.522%    8.36 mV, 0.523%
+largest current in one segment   3.8 mA             3.8 mA
 ================================ ================== ==================
 
 The current per net is the block's power over the supply. The largest
 segment current is the greater of the two nets' figures in the drop
-analysis logs. The internal, switching and leakage rows are the Liberty
+analysis's segment currents (``ir/VPWR.current.csv`` and
+``ir/VGND.current.csv`` of the run; 3.1 and 3.8 mA in r10). The internal, switching and leakage rows are the Liberty
 power of the cells and SRAMs together, and the specification's 8 mW for
 each of the eight stores (64 mW) adds to their sum to give the total.
 
 The block's drop counts from the strap ends, and the chip's drop up to those
 ends adds to it. Of a 3% budget from the chip's supply to the cells, the
-block takes 0.52% at ss on its worse net (VGND, r08), so 2.48% (39.6 mV at
+block takes 0.52% at ss on its worse net (VGND, r10), so 2.48% (39.6 mV at
 1.60 V) remains for the chip's grid up to the strap ends. The block's own limit is
 3%, so the chip must budget against the measured figure and take the new
 one from each sign-off run.
@@ -366,20 +372,37 @@ Target                        Result
 ``make eco-place``            the new cells placed with every base cell
                               locked, new flops on existing clock-gate leaves
                               and scan chains
-``make eco-route``            the ECO's nets routed and spliced into the
-                              base's wiring
-``make eco-finish``           fill, final database and GDS, by the flow's rules
+``make eco-route``            the ECO's nets routed in the base's wiring,
+                              which the router may move on met1 to met4
+``make eco-finish``           the flow's route ECO stage, two rounds of
+                              ``flow/eco_repair.tcl`` on the extracted route
+                              (slew, capacitance, fanout and hold), fill,
+                              final database and GDS by the flow's rules
 ``make eco-views``            the clamped revision's hand-off views
 ``make eco``                  the layout, its picture, the frozen-item check
                               and the scan shift simulation
+``make eco-checks``           the project's own checks of the clamped
+                              revision: four-state simulation of the patched
+                              RTL, scan shift, bench figures, floorplan,
+                              clock report, views and frozen items
 ``make eco-signoff-layout``   the sign-off layout, logic and frozen groups
 ============================= ================================================
 
+``make signoff`` builds both revisions and runs the full sign-off of each
+side by side (``build/signoff_full`` for the base, ``build/signoff_clamp``
+for the clamped revision), then the own checks of each.
+
 These targets were developed on the routes of r07 and r08. On the
-signed-off base of r10 the ECO placed 304 new cells and moved none, but its
-route of the changed nets did not converge (runs/eco_clamp_trial.rst,
-section 9), so the clamped revision has no routed layout, no views and no
-sign-off yet.
+signed-off base, rebuilt at commit 61e1919, the ECO with the mended patch
+stage adds 308 cells and moves 12 (27 resized, 37 removed), and its placed
+database passes structure, equivalence with the synthesized netlist and
+with the patched RTL, and the frozen items. Its route has not converged
+yet (runs/eco_clamp_trial.rst, section 10), so the clamped revision has no
+routed layout, no views and no sign-off yet.
+
+``make eco-route`` releases the base's signal nets within 15 um of an ECO
+cell to the router with the ECO's nets (``ECO_ROUTE_RELEASE`` selects
+``none``, ``region`` or ``all``; clock nets keep their wires in every case).
 
 9 Known limitations
 ===================
@@ -390,8 +413,9 @@ stands with its figure in the pending list of the sign-off configuration.
 =============================== ===============================================
 Limitation                      State
 =============================== ===============================================
-sign-off                        r10 (commit 3e11de7): SIGNOFF PASS for the
-                                base revision, 29 groups passed
+sign-off                        r10 (commit 3e11de7, and rebuilt at
+                                61e1919): SIGNOFF PASS for the base
+                                revision, 29 groups passed
 setup and hold                  setup +0.070 ns at ss, the worst in ``func``
                                 and ``shift``; hold +0.053 ns at ff (r10)
 port-register skew              0.467 ns at ss against 0.5 ns (r10), so the
@@ -411,14 +435,17 @@ timing model                    checked on the views of r10 by ``make
                                 level's sign-off takes 5%. Hold arcs and the
                                 other corners were not compared.
 cell count                      64,730 cells at synthesis against an estimate
-                                of 37,000, and 82,044 placed on r08 with
-                                5,637 antenna diodes
+                                of 37,000, and 82,083 placed in r10's final
+                                database (5,645 antenna diodes, buffers and
+                                clock cells counted in it)
 power                           127.6 mW on the workload at ss_100C_1v60
-                                (r08) against the specification's estimate
+                                (r10) against the specification's estimate
                                 of about 112 mW
 ``tx_i``, ``tx_q``              no reset. Unknown after power-up until the
                                 clear pass that follows the first core reset
                                 zeroes them.
-clamped revision                placed on the r10 base with 304 cells added,
-                                not routed (section 8.2)
+clamped revision                placed on the r10 base with 308 cells added
+                                and 12 moved, equivalent to its RTL on the
+                                placed database; not routed, no views, no
+                                sign-off (section 8.2)
 =============================== ===============================================

@@ -464,3 +464,151 @@ on extracted parasitics and no sign-off. The held wiring leaves the ECO's
 nets too little room, as on r07. Routing the ECO's nets together with
 their neighbours, or releasing the held nets of the error unit's region to
 the router, was not tried.
+
+10 Fifth trial: the clamp ECO routed in the base's wiring (r11)
+===============================================================
+
+The fourth trial's route held every other net's wiring and never
+converged. This trial lets the router move the neighbouring wires, and
+it found and fixed six faults on the way, each listed below with the run
+that showed it. The base is r10's signed-off ``build/flow/6_final.odb``
+throughout; the make targets are ``make eco-finish eco-views eco-image
+ECO_DIR=build/eco``.
+
+10.1 What each attempt showed
+-----------------------------
+
+``eco_route.tcl`` was rewritten to route the ECO's nets by incremental
+global routing and the detailed router in ECO mode, which keeps every
+other net's wires but may move them (signals stay on met1 to met4; met5
+carries only the grid, and the ``[frozen]`` table holds it). The
+held-wiring scratch route and its splice (``eco_splice.py``,
+``eco_load.tcl``) were dropped.
+
+1. With incremental global routing running through the placement
+   session, 904 nets had to be routed (456 changed by the patch and 448
+   whose wires repair's tried-and-undone moves had cost), and one router
+   window at the error unit stayed busy for 7.5 minutes with 3,750
+   markers. The 304 new cells stood where the mean of their pins put
+   them: about 200 of them in 60 x 100 um beside stage E, 28 in one
+   10 um bin, so the legalizer had filled every free site there.
+   Stopped. ``eco_place.tcl`` now gives each new cell the nearest 10 um
+   bin whose row area stays under a fill of 0.62 with the base's cells
+   and the new cell's padding (median 13 um from its estimate, at most
+   55 to 65 um).
+2. With the cells spread, and the ECO nets marked for new guides in the
+   route session in place of the placement session, the router reported
+   0 markers and 0 antenna nets after one antenna round (476 nets to
+   route). As item 6 shows, 306 of those nets had in fact been left
+   without a route. The flow's route ECO stage then split 36 nets and
+   sized 6 cells, and its final extraction showed 18 pins over the slew
+   limit and one over the capacitance limit, all on the patch's weakest
+   cells (an ``o21ai_0`` driving 40 fF reads 2.4 ns, past the end of its
+   table). ``flow/eco_repair.tcl`` was added after it, as an ECO stage on
+   the extracted route.
+3. A first ``eco_repair`` that sized only the drivers over a limit left
+   four pins over behind a ``nor4_4`` that cannot grow; with a buffer for
+   such drivers it reached 0 before its route, but 32 pins were over
+   after it, since the sized cells loaded their own drivers. The stage
+   now first gives every patch cell of drive 0 the next drive (unless its
+   hold slack is under 0.05 ns), runs twice, each round on the extraction
+   of the one before, and mends hold under 0.02 ns with a delay cell where
+   setup leaves 1.5 ns.
+4. A sign-off of that layout (``signoff run ... -D revision=clamp``
+   on a copy, stopped after the logic, timing and routing groups) failed
+   in ways the flow had not shown: ``structure`` found nine undriven
+   pins, ``equiv`` and ``rtl`` 69 registers whose next state differed,
+   gate simulation failed every run, ``electrical`` found ten drivers
+   over the fanout limit of 20 (36 at most), and ``routing`` 292 open
+   nets with ``parasitics`` 284 nets without extraction.
+5. The undriven pins came from ``flow/eco_patch.py``: the new registers'
+   outputs were named after the loads that the patch moves had already
+   resolved, so a register's output got a second name and the logic that
+   the moves had built hung on the first, which nothing drove. The
+   registers are now named first, and a new check ``check_drivers``
+   stops the patch when any new net it reads has no driver or more than
+   one. It was seen to fail on the old order (a copy of the script with
+   the two steps swapped back): ``eco_patch: 9 new nets are undriven or
+   multiply driven``, exit 1, naming ``u_error_unit/clamp_error[3]`` to
+   ``[8]`` and the three others.
+6. The open nets had neither wire nor guide: the global router, started
+   in the route session, took up only nets that already had guides, so
+   the 306 nets that the patch had made were never routed, and the
+   router reports no marker for a net it was never given.
+   ``eco_route.tcl`` now stops when a net has neither wire nor guide
+   before the route, or no wire after it. With global routing started in
+   the placement session before the patch and run to its end, every net
+   had a guide, but 965 nets were to be routed (repair's tried and undone
+   moves cost about 500 nets their wires) and the router stood at 8,564
+   markers after its first iteration; stopped. Global routing now ends in
+   the placement session before repair, and repair sizes cells only
+   (``-skip_buffering``), so that every net that it changes already has
+   a guide and is marked again in the route session. The fanout misses
+   are mended in ``eco_repair`` by giving the loads with the most setup
+   slack, the patch's own first, to a buffer beside the driver until it
+   keeps 16.
+7. The machine that held the earlier layouts was replaced, so the base
+   was built again from its committed sources (``make flow views``,
+   about two hours) and gave r10's figures again: setup +0.073 ns and
+   hold +0.046 ns after the route ECO, 0 markers, 0 antenna nets. Its
+   sign-off at this state (``signoff run signoff/zaurak_ics.toml
+   --record``) gave ``SIGNOFF PASS zaurak_ics-base: 29 passed`` with the
+   lock checked.
+8. A sign-off of the ECO's placed database alone (``--only
+   equiv,rtl,structure,frozen,goals`` with ``eco_flow`` pointing at a
+   folder whose ``6_final.odb`` is ``5_1_eco.odb``) passed structure and
+   frozen but failed ``equiv`` and ``rtl``: 58 registers, the error ring's
+   ``scaled_error_i``/``_q`` bits 0 to 14 and ``scaled_i``/``_q`` bits 48
+   to 62, had other next states than the patched RTL. The patch stage's
+   own simulation, run again with the placed database as its base,
+   showed the same 58 points, and the placed database equalled the base
+   with the patch applied, pin for pin. The fault was in
+   ``flow/eco_patch.py``: when the moved loads left 4 of 64 points
+   unequal, a second round gave up every move that reached them (the
+   error select's shared ``in_range`` terms among them) and proved the
+   rest again, but the prover's model of the moves kept the first
+   round's signals for cells outside the second round's region, so the
+   second round proved the select on moves it no longer made. The
+   prover now starts each model from the base; the moves are kept and
+   the points that they leave unequal are built again from the new
+   netlist (bit 15 of each ring, which the RTL change leaves alone but
+   the moved ``in_range`` loads reach); base nets beyond a moved load are
+   no longer taken as cut points; a register that both netlists have
+   keeps its own output where its cut points were given up; and ABC's
+   plain connections are read in the area mapping, which had otherwise
+   kept 349 copied cells where 247 mapped ones serve. A final simulation
+   of the patched base against the new netlist at all 6,021 compare
+   points (8,192 random states, scan enable held low) now stops the
+   patch on any difference. It was seen to fail on the old prover (a
+   copy of the script without the reset): ``eco_patch: the patched base
+   differs from the new netlist at 58 compare points (0 missing)``,
+   exit 1. The patch is now 290 cells and 18 flops, 37 base cells swept.
+9. With the mended patch placed, two routes ran side by side at seven
+   threads each (``flow/eco_route.tcl``, ``ECO_ROUTE_RELEASE``), both on
+   the same ``5_1_eco.odb``:
+
+   ============================== ================== ==================
+   Router markers after           region (15 um)     all signal nets
+   ============================== ================== ==================
+   nets to route                  3,130              84,442
+   iteration 0                    10,406             42,288
+   iteration 1                    5,716              15,935
+   iteration 2                    4,570              12,393
+   iteration 3                    3,561              4,602
+   iteration 4                    3,378              3,445
+   ============================== ================== ==================
+
+   The base's own first route on the same guides fell from 33,367 to 632
+   markers by its fourth iteration and to 0 by its eighth. The route with
+   every net released follows it for three iterations and then stays
+   about 3,000 higher, so the markers that remain are local to the ECO's
+   cells, and releasing the region's wiring does not free them. The ECO
+   places its cells in 10 um bins up to a fill of 0.62 with one site of
+   padding, where the base placed its band at a density of 0.44; that
+   local density, and the pin access of the new cells in it, is the
+   likely cause. A fill limit of 0.50 had not helped the held-wiring
+   route on the earlier patch (3,903, 2,394 and 2,128 markers after three
+   iterations), so the next step is to read the markers' places before
+   another placement. Neither route had ended when the working period closed, each
+   iteration taking 7 to 15 minutes, and no marker report was written, so
+   the markers' kinds and places were not read.

@@ -35,3 +35,7 @@ r10_route_eco_flow,2026-12-21,route_eco,0.073,0.000,0.046,0,0,,clock gates at th
 r10_route_eco_flow,2026-12-21,signoff,0.070,0.000,0.053,,0,680225,SIGNOFF PASS zaurak_ics-base at 3e11de7; port skew 0.467 ns; IR 0.52% at ss
 eco_clamp_trial,2026-12-21,eco_place,-0.039,-0.039,0.069,,3682,,lean clamp patch on the signed-off r10 base; 304 added 0 moved; scratch route of 456 nets stopped at 3682 markers after 7 iterations
 r10_route_eco_flow,2026-12-21,signoff,0.070,0.000,0.053,,1687,,first sign-off of r10 at 8aed888: SIGNOFF FAIL on routing (1684 met3 Min_Area and 3 met1 NS_Metal: the ECO wrote its database after extraction dropped the router's patches); slack clocks electrical passed
+r10_rebuild,2026-12-21,route_eco,0.073,0.000,0.046,0,0,,r10 built again from its sources on a new machine by make flow views; same figures as r10
+r10_rebuild,2026-12-21,signoff,0.070,0.000,0.053,,0,680225,SIGNOFF PASS zaurak_ics-base at 61e1919 on the rebuilt layout; lock checked; runs/signoff.csv unchanged
+eco_clamp_trial,2026-12-21,eco_place,-0.034,-0.037,0.020,,,,patch of 54cf3ee on the rebuilt base; 287 added 3 moved; sign-off equiv and rtl failed on the placed database (58 registers of the error ring)
+eco_clamp_trial,2026-12-21,eco_place,-0.043,-0.157,0.020,,,,mended patch (61e1919); 308 added 12 moved 27 resized 37 removed; structure equiv rtl frozen pass on the placed database; placement parasitics; hold at ff

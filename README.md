@@ -43,17 +43,23 @@ and the pins over the slew limit from 50 to 0, with 12 cells changed and
 `make signoff`, run in a fresh clone of commit 3e11de7 whose `build`
 links to the flow's folder (so that the stages whose inputs were unchanged
 were taken as made, placement rebuilt byte for byte equal), routed the ECO,
-wrote the views and gave **`SIGNOFF PASS zaurak_ics-base: 29 passed; not
-applicable: lock, frozen, rebuilt, levels, faults`**. The lock group reads
-as not applicable in that clone only because no locked limits lie beside
-it; the limits themselves are in `signoff/zaurak_ics.limits.toml`. Setup at
-ss is met with +0.070 ns, hold with +0.053 ns at ff, the port registers
-stay within 0.467 ns of their mean, and no pin is over a slew, capacitance
-or fanout limit. The base revision is **signed off** at that commit.
-`signoff/pending` holds only the clamped revision's rows. The project's own
-checks in the same `make signoff` passed: four-state, scan shift through
-all eight chains, bench figures, the floorplan check, the clock report at
-ss, tt and ff, and the views check; `make signoff` exited 0.
+wrote the views and gave **`SIGNOFF PASS zaurak_ics-base: 29 passed`**.
+Setup at ss is met with +0.070 ns, hold with +0.053 ns at ff, the port
+registers stay within 0.467 ns of their mean, and no pin is over a slew,
+capacitance or fanout limit. The project's own checks in the same `make
+signoff` passed: four-state, scan shift through all eight chains, bench
+figures, the floorplan check, the clock report at ss, tt and ff, and the
+views check.
+
+The machine that held that layout was later replaced. `make flow views`
+built the base again from its committed sources into an empty folder
+(about two hours) and gave the same figures: setup +0.073 ns and hold
++0.046 ns after the route ECO, 0 router markers, 0 antenna nets. Its
+sign-off at commit 61e1919 (`signoff run signoff/zaurak_ics.toml
+--record`, the locked limits checked) gave **`SIGNOFF PASS
+zaurak_ics-base: 29 passed`** with the figures above, unchanged in
+`runs/signoff.csv`. The base revision is **signed off**; its release run is
+in the release section below.
 
 `LANES` is set to 4. Synthesis gives 64,730 cells and eight SRAMs with four
 lanes (runs/r05), against the planned 37,000. Three lanes would remove about
@@ -86,14 +92,40 @@ ahead of it takes the shifted limit (specification section 13.3), and
 to map the copied logic again for area. The synthesized netlists now
 differ by 300 cells in place of 474. On r08's snapshot the lean patch
 placed with 293 cells added and 1 moved, setup +0.026 ns at ss on
-placement parasitics (section 8). On the r10 base the ECO added 304 cells and moved none, with setup at -0.039 ns at ss on placement parasitics after its local repair. Its route of the 456 changed nets against the held wiring of the other 85,346 did not converge (3,722 markers after five iterations) and was stopped at the end of the working period, so the clamped revision has no routed layout yet. The clamped revision has
-no layout sign-off; its misses stand in `signoff/pending` under
-`zaurak_ics-clamp`.
+placement parasitics (section 8).
+
+On the signed-off base, rebuilt at 61e1919, a sign-off of the ECO's placed
+database (`--only equiv,rtl,structure,frozen,goals`) first failed
+equivalence: 58 registers of the error ring differed from the patched RTL.
+`flow/eco_patch.py` had proved the error select on moves that a second
+round had given up (runs/eco_clamp_trial.rst, section 10, item 8). With the
+prover mended and a final simulation of the whole patch against the new
+netlist (seen to fail on the old prover at the same 58 points), the ECO
+adds 308 cells (290 patch cells and 18 flops) and moves 12, against the 400
+allowed, resizes 27 and removes 37, with setup at -0.043 ns at ss on
+placement parasitics. The same groups then passed on the placed database:
+structure, equivalence with the synthesized netlist, equivalence with the
+RTL, and all seven frozen items.
+
+The route of the ECO is not done. Held against the base's wiring, the
+ECO's nets did not converge (2,061 markers after six iterations on the
+earlier patch). Two ways now run on the mended patch: the base's nets
+within 15 um of an ECO cell released to the router with the ECO's (3,130
+nets), and every signal net released with its guides kept (84,442 nets, as
+the base's own route). After five iterations each they stood at 3,378 and
+3,445 markers, where the base's own route had 36 (runs/eco_clamp_trial.rst,
+section 10, item 9). The clamped revision has therefore no routed layout, no
+hand-off views and no layout sign-off; its misses stand in
+`signoff/pending` under `zaurak_ics-clamp`.
 
 ## Targets and results
 
-The table below holds the specification's targets against what has been
+The tables below hold the specification's targets against what has been
 measured so far. Each figure names the run and the commit it came from.
+The base revision's figures were measured again at 61e1919 on the layout
+rebuilt from its sources, with the same values.
+
+### Base revision
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -120,9 +152,28 @@ measured so far. Each figure names the run and the commit it came from.
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written for the base by `make views` in `make signoff` on r10 | `make check-views` in `make signoff` on r10: LEF and Liberty agree with the layout, 34 of 34 |
 
 The figures of r10 come from `build/signoff_full/report.json` of the run at
-3e11de7. That run did not yet record them, so `runs/signoff.csv` still
-holds the r08 run's figures (commit 36dc948, `SIGNOFF OPEN`, open slack,
-clocks and electrical). `make signoff` now records its figures there.
+3e11de7 and were recorded in `runs/signoff.csv` at 9a6b709; the sign-off
+of the rebuilt layout at 61e1919 (`build/signoff_base_r12`) gave the same.
+
+### Clamped revision
+
+| target | specification | measured | source |
+|---|---|---|---|
+| bench against the clamped model | every transmit and register sample, at most twelve runs | 12 of 12 runs pass on the patched RTL | `signoff run --release -D revision=clamp` at 61e1919 (function groups) |
+| mutants, coverage | as the base | mutants and coverage pass on the patched RTL | same run |
+| ECO size | `cells_added + cells_moved` at most 400 | 308 added and 12 moved on the placed database (27 resized, 37 removed); not final, since the route is not done | `make eco-place` at 61e1919, runs/eco_clamp_trial.rst section 10 |
+| equivalence | layout equal to the patched RTL and its netlist | pass on the placed database (structure 6 of 6, frozen 7 of 7 too); no final layout | `signoff run --only equiv,rtl,structure,frozen,goals` on `5_1_eco.odb` at 61e1919 |
+| setup at ss | slack >= 0 | -0.043 ns on placement parasitics; not extracted | `make eco-place` at 61e1919 |
+| routing, DRC, LVS, antennas, power, IR, clocks | as the base | open: the ECO's route has not converged | `signoff/pending` |
+
+## Release
+
+Release 1.0 is not made: the base revision is signed off and passes
+`signoff run --release` (`SIGNOFF PASS zaurak_ics-base`, 30 groups, at
+61e1919), and the clamped revision fails it (`SIGNOFF FAIL
+zaurak_ics-clamp`, 6 groups passed, the rest without a layout). The release
+candidate, both verdicts and every pending row with its figure are in
+doc/release.rst.
 
 ## Layout of the repository
 
@@ -159,7 +210,7 @@ counts as signed off.
 | `make flow` | the flow to the routed, filled GDS |
 | `make views` | the hand-off views under `build/flow/handoff` |
 | `make checks` | the project's own four-state, scan shift and bench-figure checks |
-| `make signoff` | the flow, the views and the full `signoff run` |
+| `make signoff` | both revisions built (the base's flow and views, the ECO and its views), the full `signoff run` of each side by side, and the own checks of each |
 
 ## Continuous integration
 
