@@ -596,12 +596,13 @@ held-wiring scratch route and its splice (``eco_splice.py``,
    iteration 2                    4,570              12,393
    iteration 3                    3,561              4,602
    iteration 4                    3,378              3,445
+   iteration 5                    3,315              3,019
    ============================== ================== ==================
 
    The base's own first route on the same guides fell from 33,367 to 632
    markers by its fourth iteration and to 0 by its eighth. The route with
    every net released follows it for three iterations and then stays
-   about 3,000 higher, so the markers that remain are local to the ECO's
+   about 3,000 markers above it, so the markers that remain are local to the ECO's
    cells, and releasing the region's wiring does not free them. The ECO
    places its cells in 10 um bins up to a fill of 0.62 with one site of
    padding, where the base placed its band at a density of 0.44; that

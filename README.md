@@ -112,8 +112,8 @@ ECO's nets did not converge (2,061 markers after six iterations on the
 earlier patch). Two ways now run on the mended patch: the base's nets
 within 15 um of an ECO cell released to the router with the ECO's (3,130
 nets), and every signal net released with its guides kept (84,442 nets, as
-the base's own route). After five iterations each they stood at 3,378 and
-3,445 markers, where the base's own route had 36 (runs/eco_clamp_trial.rst,
+the base's own route). After six iterations each they stood at 3,315 and
+3,019 markers, where the base's own route had 2 (runs/eco_clamp_trial.rst,
 section 10, item 9). The clamped revision has therefore no routed layout, no
 hand-off views and no layout sign-off; its misses stand in
 `signoff/pending` under `zaurak_ics-clamp`.
@@ -244,5 +244,5 @@ was timing-driven global placement (runs/ci_global_place.rst). CI now places
 without timing, which takes about two minutes; its slack is not judged, and
 the plain placement is stamped apart so that `make place` never starts from
 it. A rehearsal of `.ci/run` from a fresh clone with an empty HOME at
-1283697 passed in 10 min 29 s (the lock group reads as not applicable there,
+b858021 passed in 7 min 27 s (the lock group reads as not applicable there,
 because the clone had no locked limits beside it).
