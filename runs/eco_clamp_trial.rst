@@ -602,14 +602,17 @@ held-wiring scratch route and its splice (``eco_splice.py``,
    The base's own first route on the same guides fell from 33,367 to 632
    markers by its fourth iteration and to 0 by its eighth. The route with
    every net released follows it for three iterations and then stays
-   about 3,000 markers above it, so the markers that remain are local to the ECO's
-   cells, and releasing the region's wiring does not free them. The ECO
-   places its cells in 10 um bins up to a fill of 0.62 with one site of
-   padding, where the base placed its band at a density of 0.44; that
-   local density, and the pin access of the new cells in it, is the
-   likely cause. A fill limit of 0.50 had not helped the held-wiring
-   route on the earlier patch (3,903, 2,394 and 2,128 markers after three
-   iterations), so the next step is to read the markers' places before
-   another placement. Neither route had ended when the working period closed, each
-   iteration taking 7 to 15 minutes, and no marker report was written, so
-   the markers' kinds and places were not read.
+   about 3,000 markers above it, which suggests that the markers that
+   remain sit where the ECO changed the layout, and that releasing the
+   region's wiring does not free them. The ECO places its cells in 10 um
+   bins up to a fill of 0.62 with one site of padding, and the placement
+   report gives the base's own fill in the bins where the new cells were
+   estimated as 0.58 at the median and 0.74 at worst, against the band's
+   target density of 0.44: the new cells go where the base is already
+   dense. That density, and the pin access of the new cells in it, is a
+   likely cause, not a proven one. A fill limit of 0.50 had not helped the
+   held-wiring route on the earlier patch (3,903, 2,394 and 2,128 markers
+   after three iterations). Neither route had ended when the working
+   period closed, each iteration taking 7 to 15 minutes, and no marker
+   report was written, so the markers' kinds and places were not read;
+   reading them is the next step, before another placement.
