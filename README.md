@@ -187,7 +187,7 @@ doc/release.rst.
 | `flow/` | per-stage Tcl flow for Yosys and OpenROAD, driven by make |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the specification's limits |
-| `doc/` | specification, interface, design review, verification plan, integration notes |
+| `doc/` | specification, interface, design review, verification plan, integration notes, release notes |
 | `runs/` | table of runs, run records, layout picture and report excerpts |
 
 ## Tools
