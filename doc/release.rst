@@ -49,7 +49,7 @@ figures of the mended patch. All are the clamped revision's; the base
 revision has none.
 
 - ``zaurak_ics-clamp:goals``: no routed clamped layout; the ECO's placed database adds 308 cells and moves 12 against the 400 allowed (27 resized, 37 removed), before the route's antenna diodes and the routed repair's buffers (runs/eco_clamp_trial.rst section 10)
-- ``zaurak_ics-clamp:routing``: the ECO's route has not converged: with the base's nets within 15 um released, 3,315 router markers after six iterations; with every signal net released, 3,019 after six; held wiring had left 2,061 after six on the earlier patch
+- ``zaurak_ics-clamp:routing``: the ECO's route has not converged: with the base's nets within 15 um released, 3,165 router markers after eight iterations; with every signal net released, 2,772 after nine; held wiring had left 2,061 after six on the earlier patch
 - ``zaurak_ics-clamp:antenna``: not checked on a routed clamped layout; the first trial left 253 nets over the ratio on r07
 - ``zaurak_ics-clamp:slack``: setup at ss on placement parasitics -0.043 ns after the ECO's local repair on the rebuilt r10 base (hold at ff +0.020 ns); not extracted
 - ``zaurak_ics-clamp:drc``: not run on a clamped layout

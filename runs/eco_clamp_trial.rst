@@ -597,6 +597,9 @@ held-wiring scratch route and its splice (``eco_splice.py``,
    iteration 3                    3,561              4,602
    iteration 4                    3,378              3,445
    iteration 5                    3,315              3,019
+   iteration 6                    3,173              2,873
+   iteration 7                    3,165              2,838
+   iteration 8                    not reached        2,772
    ============================== ================== ==================
 
    The base's own first route on the same guides fell from 33,367 to 632

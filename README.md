@@ -112,8 +112,8 @@ ECO's nets did not converge (2,061 markers after six iterations on the
 earlier patch). Two ways now run on the mended patch: the base's nets
 within 15 um of an ECO cell released to the router with the ECO's (3,130
 nets), and every signal net released with its guides kept (84,442 nets, as
-the base's own route). After six iterations each they stood at 3,315 and
-3,019 markers, where the base's own route had 2 (runs/eco_clamp_trial.rst,
+the base's own route). They stood at 3,165 markers after eight iterations and
+2,772 after nine, where the base's own route had 0 after eight (runs/eco_clamp_trial.rst,
 section 10, item 9). The clamped revision has therefore no routed layout, no
 hand-off views and no layout sign-off; its misses stand in
 `signoff/pending` under `zaurak_ics-clamp`.
