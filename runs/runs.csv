@@ -39,3 +39,7 @@ r10_rebuild,2026-12-21,route_eco,0.073,0.000,0.046,0,0,,r10 built again from its
 r10_rebuild,2026-12-21,signoff,0.070,0.000,0.053,,0,680225,SIGNOFF PASS zaurak_ics-base at 61e1919 on the rebuilt layout; lock checked; runs/signoff.csv unchanged
 eco_clamp_trial,2026-12-21,eco_place,-0.034,-0.037,0.020,,,,patch of 54cf3ee on the rebuilt base; 287 added 3 moved; sign-off equiv and rtl failed on the placed database (58 registers of the error ring)
 eco_clamp_trial,2026-12-21,eco_place,-0.043,-0.157,0.020,,,,mended patch (61e1919); 308 added 12 moved 27 resized 37 removed; structure equiv rtl frozen pass on the placed database; placement parasitics; hold at ff
+eco_clamp_trial,2026-12-21,eco_route,,,,,3165,,region release (3130 nets) on the mended patch; stopped at the close of the working period after eight iterations; not converged
+eco_clamp_trial,2026-12-21,eco_route,,,,,2772,,every signal net released (84442 nets) on the mended patch; stopped at the close of the working period after nine iterations; not converged
+r10_rebuild,2026-12-21,release,0.070,0.000,0.053,,0,680225,signoff run --release at 61e1919: SIGNOFF PASS zaurak_ics-base (30 groups)
+eco_clamp_trial,2026-12-21,release,,,,,,,signoff run --release -D revision=clamp at 61e1919: SIGNOFF FAIL; 6 function groups pass; 24 groups without a layout; no record row
