@@ -88,7 +88,10 @@ $(ECO_FLOW)/5_1_eco.odb: $(ECO_FLOW)/eco_patch.tcl $(ECO_FLOW)/stamps/eco_base.i
 # ----------------------------------------------------------------------------
 eco-route: $(ECO_FLOW)/5_2_route.odb
 $(ECO_FLOW)/5_2_route.odb: $(ECO_FLOW)/5_1_eco.odb $(ECO_STAMPS)/route.md5
-	$(ECO_OPENROAD) flow/eco_route.tcl > $(ECO_FLOW)/logs/eco_route.log 2>&1 \
+	ECO_ROUTE_STEP=guides $(ECO_OPENROAD) flow/eco_route.tcl > $(ECO_FLOW)/logs/eco_guides.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW)/logs/eco_guides.log; exit 1; }
+	grep '^eco_route:' $(ECO_FLOW)/logs/eco_guides.log
+	ECO_ROUTE_STEP=route $(ECO_OPENROAD) flow/eco_route.tcl > $(ECO_FLOW)/logs/eco_route.log 2>&1 \
 	  || { tail -20 $(ECO_FLOW)/logs/eco_route.log; exit 1; }
 	grep '^eco_route:' $(ECO_FLOW)/logs/eco_route.log
 

@@ -379,9 +379,19 @@ spread $fixed
 # eco_clamp_trial.rst, section 10). Each new cell therefore goes to the
 # nearest bin of 10 x 10 um whose row area stays under a fill limit with
 # the base's cells, its own padding counted. New flops go first, since
-# they stay near their clock leaf.
+# they stay near their clock leaf. A single limit does not serve: at 0.62
+# the window around stage E still held about 240 new cells and the router
+# stalled there at about 3,000 markers, and at 0.50 setup fell to -5.7 ns
+# before repair (-1.39 ns after), since stage E's loop path (DR-6) was
+# spread with the rest. Each cell's setup slack is therefore taken with
+# every new cell at its estimate: cells under eco_critical_slack go next,
+# worst first, up to eco_bin_fill; the others, about half of the patch
+# with slack of 1 ns or more at their estimates, go last and only where
+# the fill stays under eco_spare_fill.
 set eco_bin_um    10.0
-set eco_bin_fill  0.62
+set eco_bin_fill       0.62
+set eco_spare_fill     0.45
+set eco_critical_slack 1.0
 set eco_padding   1
 set bin   [expr {int($eco_bin_um * $units)}]
 set core  [$block getCoreArea]
@@ -431,13 +441,47 @@ proc bin_fill {key} {
   return [expr {$used / $::row_area($key)}]
 }
 
+# Setup slack of each new cell with every new cell at its estimate, its
+# flops on their leaves
+foreach inst $new_insts {
+  lassign [dict get $estimate [$inst getName]] x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+foreach entry $new_flops {
+  lassign $entry inst root
+  connect_pin $inst CLK [$block findNet [lindex [dict get $flop_leaves [$inst getName]] 0]]
+}
+estimate_parasitics -placement
+set cell_slack {}
+foreach inst $new_insts {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [sta_cells [list [$inst getName]]]] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  dict set cell_slack [$inst getName] $worst
+}
+
 set ordered {}
+set is_ordered {}
 foreach entry $new_flops {
   lappend ordered [lindex $entry 0]
+  dict set is_ordered [[lindex $entry 0] getName] 1
 }
+set by_slack {}
 foreach inst $new_insts {
-  if {[lsearch -exact $ordered $inst] < 0} {
-    lappend ordered $inst
+  if {![dict exists $is_ordered [$inst getName]]} {
+    lappend by_slack [list [dict get $cell_slack [$inst getName]] $inst]
+  }
+}
+set critical_count 0
+foreach entry [lsort -real -index 0 $by_slack] {
+  lappend ordered [lindex $entry 1]
+  if {[lindex $entry 0] < $eco_critical_slack} {
+    incr critical_count
   }
 }
 set fill_before {}
@@ -453,6 +497,8 @@ foreach inst $ordered {
   lappend fill_before [bin_fill $i0,$j0]
   set master [$inst getMaster]
   set area [expr {double([$master getWidth] + 2 * $eco_padding * $site_width) * [$master getHeight]}]
+  set limit [expr {[dict get $cell_slack $name] < $eco_critical_slack || [dict exists $is_ordered $name]
+                   ? $eco_bin_fill : $eco_spare_fill}]
   set best ""
   for {set ring 0} {$ring <= 40 && $best eq ""} {incr ring} {
     for {set i [expr {$i0 - $ring}]} {$i <= $i0 + $ring} {incr i} {
@@ -460,7 +506,7 @@ foreach inst $ordered {
         if {max(abs($i - $i0), abs($j - $j0)) != $ring || $i < 0 || $j < 0 || $i >= $nbx || $j >= $nby} continue
         if {![info exists row_area($i,$j)]} continue
         set used [expr {[info exists used_area($i,$j)] ? $used_area($i,$j) : 0.0}]
-        if {$used + $area > $eco_bin_fill * $row_area($i,$j)} continue
+        if {$used + $area > $limit * $row_area($i,$j)} continue
         set cx [expr {$bx0 + ($i + 0.5) * $bin}]
         set cy [expr {$by0 + ($j + 0.5) * $bin}]
         set distance [expr {abs($cx - $x) + abs($cy - $y)}]
@@ -481,8 +527,10 @@ foreach inst $ordered {
 }
 set fill_before [lsort -real $fill_before]
 set moved_by [lsort -real $moved_by]
-set room_report [format "bins of %.0f um, fill limit %.2f; base fill at the cells' estimates: median %.2f, worst %.2f; cells moved from their estimate by median %.1f um, worst %.1f um" \
-  $eco_bin_um $eco_bin_fill [lindex $fill_before [expr {[llength $fill_before] / 2}]] [lindex $fill_before end] \
+set room_report [format "bins of %.0f um, fill limit %.2f for the %d flops and %d cells under %.1f ns of setup slack, %.2f for the other %d; base fill at the cells' estimates: median %.2f, worst %.2f; cells moved from their estimate by median %.1f um, worst %.1f um" \
+  $eco_bin_um $eco_bin_fill [llength $new_flops] $critical_count $eco_critical_slack $eco_spare_fill \
+  [expr {[llength $new_insts] - [llength $new_flops] - $critical_count}] \
+  [lindex $fill_before [expr {[llength $fill_before] / 2}]] [lindex $fill_before end] \
   [lindex $moved_by [expr {[llength $moved_by] / 2}]] [lindex $moved_by end]]
 puts "eco_place: $room_report"
 

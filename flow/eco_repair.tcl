@@ -354,6 +354,17 @@ proc route_markers {path} {
   close $handle
   return $count
 }
+# The antenna repair names its diodes ANTENNA_<n> from 0 in every session
+# and crashes on a name that the base's diodes hold already; as in
+# eco_route.tcl the base's diodes are named aside before the session's
+# first detailed route and the names settled after its last
+set aside {}
+foreach inst [$block getInsts] {
+  if {[string match ANTENNA_* [$inst getName]]} {
+    dict set aside [$inst getName] $inst
+    $inst rename "eco_base_[$inst getName]"
+  }
+}
 detailed_route {*}$route_args
 set markers [route_markers $drc_report]
 set round 0
@@ -365,6 +376,16 @@ while {[check_antennas -report_file $flow_dir/reports/${repair_to}_antennas_$rou
 }
 set antennas [check_antennas -report_file $flow_dir/reports/${repair_to}_antennas.rpt]
 puts "eco_repair: $markers markers, $antennas antenna nets after the route and $round antenna rounds"
+set added 0
+foreach inst [$block getInsts] {
+  if {[string match ANTENNA_* [$inst getName]]} {
+    $inst rename "eco_antenna_${repair_to}_[incr added]"
+  }
+}
+dict for {name inst} $aside {
+  $inst rename $name
+}
+puts "eco_repair: $added diodes added by the antenna rounds"
 
 connect_supplies
 check_supplies eco_repair

@@ -3,18 +3,29 @@
 # ============================================================================
 
 # The placement session left the ECO's nets without wires and gave them
-# guides by incremental global routing. The base's signal nets that the
-# release mode names (below) lose their wires and keep their guides; every
-# other net keeps its wires. The router routes the open nets, moving
-# neighbouring wires on met1 to met4 where it needs room. met5 (the grid) is
-# not a routing layer. A net without wire and without guide would be left
-# open without a marker, so the stage stops on one.
+# guides by incremental global routing. The base's signal nets near the
+# ECO's cells (the release mode, below) lose their wires, every net gets
+# new guides from one global route (the guide mode), and the clock nets
+# and all other signal nets keep the base's wires. The router routes the
+# open nets on met1 to met4; met5 (the grid) is not a routing layer. A net
+# without wire and without guide would be left open without a marker, so
+# the stage stops on one.
+
+# Two sessions, as the base's global and detailed routing have: step
+# "guides" releases the wiring and routes globally into 5_2_eco_guides.odb,
+# step "route" routes in detail into 5_2_route_first.odb and repairs
+# antennas. Step "antennas" starts again from 5_2_route_first.odb with the
+# antenna rounds, for a route whose antenna rounds stopped.
+set route_step [expr {[info exists ::env(ECO_ROUTE_STEP)] ? $::env(ECO_ROUTE_STEP) : ""}]
+if {$route_step ni {guides route antennas}} {
+  error "eco_route: ECO_ROUTE_STEP must be guides, route or antennas, not '$route_step'"
+}
 
 source flow/open.tcl
 source flow/backend_settings.tcl
-read_db $flow_dir/5_1_eco.odb
-# Pinned, so that the route repeats exactly; two trials fit side by side
-set eco_route_threads 7
+read_db $flow_dir/[dict get {guides 5_1_eco.odb route 5_2_eco_guides.odb antennas 5_2_route_first.odb} $route_step]
+# Pinned, so that the route repeats exactly (the base's count)
+set eco_route_threads $route_threads
 set_thread_count $eco_route_threads
 set ::clock_tree_built 1
 read_constraints
@@ -24,7 +35,7 @@ set block [ord::get_db_block]
 
 set drc_report $flow_dir/reports/eco_route_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter $route_end_iteration \
-  -drc_report_iter_step 10 -verbose 1]
+  -drc_report_iter_step 1 -verbose 1]
 
 proc route_markers {path} {
   if {![file exists $path]} {
@@ -35,6 +46,38 @@ proc route_markers {path} {
   close $handle
   return $count
 }
+
+# The antenna repair names its diodes ANTENNA_0, ANTENNA_1 and so on from
+# 0 in every session, and crashes (signal 11 in RepairAntennas::setDiodeLoc)
+# when the name is the base's already. The base's diodes are named aside
+# before the session's first detailed route, and the names are settled
+# after its last, since the router keeps the names it has read: a diode
+# renamed between two routes of one session had no access point for it
+# (DRT-1231). New diodes end as eco_antenna_<n>.
+proc diodes_aside {} {
+  set aside {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ANTENNA_* [$inst getName]]} {
+      dict set aside [$inst getName] $inst
+      $inst rename "eco_base_[$inst getName]"
+    }
+  }
+  return $aside
+}
+proc diodes_back {aside} {
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ANTENNA_* [$inst getName]]} {
+      $inst rename "eco_antenna_[incr added]"
+    }
+  }
+  dict for {name inst} $aside {
+    $inst rename $name
+  }
+  puts "eco_route: $added diodes added by the antenna rounds"
+}
+
+if {$route_step eq "guides"} {
 
 # The nets that repair changed after the placement session's global
 # routing get new guides here; each ECO net is marked by taking one of its
@@ -50,15 +93,27 @@ close $handle
 # Release of the base's wiring. Against the base's held wires the ECO's
 # 471 nets stood at 2,061 markers after six iterations (runs/
 # eco_clamp_trial.rst, section 10), so signal nets of the base are
-# released to the router with them: their wires are removed and their
-# guides kept, and the router routes them again together with the ECO's
-# nets. "region" releases the nets of the base's cells within
-# region_margin_um of an ECO cell, "all" every signal net, "none" nothing.
-# Clock nets keep their wires in every case.
+# released to the router with them: their wires are removed, and the
+# router routes them again together with the ECO's nets. "region"
+# releases the nets of the base's cells within region_margin_um of an ECO
+# cell, "all" every signal net, "none" nothing. Clock nets keep their
+# wires in every case.
+#
+# ECO_ROUTE_GUIDES "fresh" gives every net new guides by one global route
+# from the start, which sees the new cells' demand; "incremental" keeps
+# the released nets' guides and routes only the ECO's nets again.
+# Released nets with the base's guides stalled at about 3,000 markers in
+# the window around stage E whether the new cells stood there or were
+# spread up to 90 um; with new guides the region's route converged in six
+# iterations (runs/eco_clamp_trial.rst, section 10).
 set release_mode [expr {[info exists ::env(ECO_ROUTE_RELEASE)] ? $::env(ECO_ROUTE_RELEASE) : "region"}]
+set guide_mode [expr {[info exists ::env(ECO_ROUTE_GUIDES)] ? $::env(ECO_ROUTE_GUIDES) : "fresh"}]
 set region_margin_um 15.0
 if {$release_mode ni {none region all}} {
   error "eco_route: unknown release mode $release_mode"
+}
+if {$guide_mode ni {fresh incremental}} {
+  error "eco_route: unknown guide mode $guide_mode"
 }
 set handle [open $flow_dir/eco_cells.txt r]
 set eco_cells [split [string trim [read $handle]] "\n"]
@@ -128,21 +183,42 @@ foreach name [dict keys $released] {
 }
 puts "eco_route: release mode $release_mode, [dict size $released] base nets released to the router, $unguided_release of them without guides"
 
-global_route -start_incremental
-set marked 0
-foreach name $eco_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "eco_route: no net $name"
+# Overflow left by a global route, from the last of the router's summaries
+proc route_overflow {text} {
+  set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $text]
+  if {![llength $totals]} {
+    error "eco_route: no total line in the congestion summary"
   }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm eq ""} continue
-  $iterm disconnect
-  $iterm connect $net
-  incr marked
+  return [lindex $totals end]
 }
-global_route -end_incremental -congestion_report_file $flow_dir/reports/eco_route_congestion.rpt
-puts "eco_route: [llength $eco_nets] ECO nets, $marked marked for new guides"
+
+if {$guide_mode eq "fresh"} {
+  utl::teeStringBegin
+  global_route -congestion_report_file $flow_dir/reports/eco_route_congestion.rpt -allow_congestion -verbose
+  set overflow [route_overflow [utl::teeStringEnd]]
+  # With every signal net released, the global router left an overflow
+  # of 458 in gcells beside the stores' pins (capacity 0 or 16), none at
+  # the ECO's cells, since the base's global route ran before the stores'
+  # read buffers were added; the detailed router routed those nets. So an
+  # overflow is reported and the detailed route's markers judge it.
+  puts "eco_route: global route from the start, overflow $overflow (see $flow_dir/reports/eco_route_congestion.rpt)"
+} else {
+  global_route -start_incremental
+  set marked 0
+  foreach name $eco_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_route: no net $name"
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} continue
+    $iterm disconnect
+    $iterm connect $net
+    incr marked
+  }
+  global_route -end_incremental -congestion_report_file $flow_dir/reports/eco_route_congestion.rpt
+  puts "eco_route: [llength $eco_nets] ECO nets, $marked marked for new guides"
+}
 
 # Nets without wires before the route: the ECO's own
 set open_nets 0
@@ -164,9 +240,20 @@ if {[llength $unguided]} {
   error "eco_route: [llength $unguided] nets have neither wire nor guide, first [lrange $unguided 0 4]"
 }
 
-detailed_route {*}$route_args
-set markers [route_markers $drc_report]
-puts "eco_route: $markers markers after the route"
+write_db $flow_dir/5_2_eco_guides.odb
+exit
+}
+
+set base_diodes [diodes_aside]
+if {$route_step eq "route"} {
+  detailed_route {*}$route_args
+  set markers [route_markers $drc_report]
+  puts "eco_route: $markers markers after the route"
+  write_db $flow_dir/5_2_route_first.odb
+} else {
+  set markers [route_markers $drc_report]
+  puts "eco_route: $markers markers in the route of 5_2_route_first.odb"
+}
 
 # Rerouted nets can break the antenna ratio again
 set round 0
@@ -190,6 +277,7 @@ if {[llength $unrouted]} {
   error "eco_route: [llength $unrouted] nets left without wire, first [lrange $unrouted 0 4]"
 }
 
+diodes_back $base_diodes
 connect_supplies
 check_supplies eco_route
 puts "eco_route: $markers markers, $antennas antenna nets, $round antenna rounds"

@@ -619,3 +619,79 @@ held-wiring scratch route and its splice (``eco_splice.py``,
    period closed, each iteration taking 7 to 15 minutes, and no marker
    report was written, so the markers' kinds and places were not read;
    reading them is the next step, before another placement.
+
+10. The markers were read at last, from a copy of the region route with
+    a report after every iteration (``-drc_report_iter_step 1``, now the
+    stage's setting). After iteration 1 (5,716 markers) 3,490 were met1
+    shorts, and 3,800 of all markers sat in one window of 100 x 100 um
+    at x = 1,150 to 1,250 um, y = 550 to 650 um, beside stage E, where
+    about 240 of the 308 new cells stood. The pairs were base with ECO
+    net 1,888, base with base 1,826 and ECO with ECO 1,709, spread over
+    many cells rather than a few bad pins.
+11. Spreading every new cell did not clear that window and broke timing.
+    With a fill limit of 0.50 the cells moved from their estimates by
+    27.6 um at the median and 90 um at worst, setup at the slow corner
+    fell to -5.701 ns before repair and -1.393 ns after it (251 cells
+    sized up), and the route still had 4,682 markers after iteration 1,
+    2,878 of them in the same window, where the fill per 25 um square was
+    then only 0.35 to 0.51. A limit of 0.45 gave -1.475 ns after repair
+    and was stopped before its route. So the window's markers did not come
+    from the new cells' density.
+12. Marking the released nets for new guides in the incremental global
+    route left the detailed route exactly as before (10,406 markers after
+    iteration 0 in both): the incremental router gave them their old
+    guides again. That change was dropped.
+13. ``eco_place.tcl`` now takes each new cell's setup slack with every new
+    cell at its estimate and places the 18 flops and the 149 cells under
+    1.0 ns of slack first, worst first, up to a fill of 0.62, and the other
+    141 only where the fill stays under 0.45. Setup after repair was
+    -0.006 ns (TNS -0.010 ns) on placement parasitics, against -0.043 ns
+    with one limit, with 25 cells resized and 11 moved. Its region route
+    still had 4,347 markers after iteration 1, about 2,500 of them in the
+    window.
+14. Every signal net released and given new guides by one global route
+    from the start (``ECO_ROUTE_RELEASE=fresh``, now the default; the
+    clock nets keep the base's wires) routed like the base: 36,271,
+    5,484, 3,497, 169, 10 and 0 markers in six iterations on 12 threads,
+    with the markers of iteration 1 spread over 716 squares of 50 um and
+    at most 51 in one. The window's markers thus came from the released
+    nets' old guides, which left no room for the ECO's nets; the global
+    router, routing every net again, found that room. Its congestion
+    report gave an overflow of 458, all in gcells beside the stores'
+    pins (capacity 0 or 16), none at the ECO: the base's global route ran
+    before the stores' read buffers were added, and the detailed router
+    had routed those nets in the base. This no longer is an incremental
+    route of the ECO's nets: every signal wire of the clamped layout is
+    new, while its placement, clock tree and grid are the base's.
+15. The first fresh route found 469 nets over the antenna ratio after the
+    route, and the antenna repair then crashed (signal 11 in the global
+    router's diode placement, ``RepairAntennas::setDiodeLoc``) in the
+    session that had run the global route, losing the route with it. The
+    stage now runs in two sessions, as the base's global and detailed
+    routing do (``ECO_ROUTE_STEP=guides``, then ``route``), and writes
+    ``5_2_route_first.odb`` right after the detailed route.
+16. Only the region's nets released (15 um around the new cells, 2,762
+    base nets and the ECO's 530, 3,292 nets to route), but every net
+    given new guides by one global route (``ECO_ROUTE_RELEASE=region``
+    with ``ECO_ROUTE_GUIDES=fresh``, now the defaults), routed in 11
+    minutes on 12 threads: 6,824, 1,040, 739, 98, 5 and 0 markers in six
+    iterations, global overflow 0. Its guides and route steps ran from a
+    working copy of ``flow/eco_route.tcl`` that named this mode
+    differently and was otherwise the committed script; the steps after
+    them ran from the committed script. It left 96 nets (38 of the ECO,
+    58 of the base) over the antenna ratio, at 120 gate pins, against 469
+    nets with every signal net released. This is the clamped layout's
+    route.
+17. The antenna repair's crash came from names: it names its diodes
+    ``ANTENNA_0``, ``ANTENNA_1`` and on from 0 in every session, the
+    base's 4,655 diodes hold those names, and a diode that cannot be made
+    under a taken name left a null cell that the diode placement read.
+    With the base's diodes named aside during the repair, the first round
+    found 141 violations and added 337 diodes (ratio margin 30%, as the
+    base), and the route after it went 2,341, 503, 351, 96, 3, 0. A second
+    round's diodes, renamed between two routes of one session, had no
+    access point for the router (``DRT-1231``), so the names are now set
+    aside before the session's first route and settled after its last.
+    Repair with jumpers only (``repair_antennas -jumper_only``) left all
+    141 violations; with a ratio margin of 0 the repair would have added
+    159 diodes.
