@@ -372,8 +372,10 @@ Target                        Result
 ``make eco-place``            the new cells placed with every base cell
                               locked, new flops on existing clock-gate leaves
                               and scan chains
-``make eco-route``            the ECO's nets routed in the base's wiring,
-                              which the router may move on met1 to met4
+``make eco-route``            the ECO's nets and the base's nets near the
+                              new cells routed again on met1 to met4 with
+                              new guides, in two sessions (guides, then
+                              detailed route and antenna rounds)
 ``make eco-finish``           the flow's route ECO stage, two rounds of
                               ``flow/eco_repair.tcl`` on the extracted route
                               (slew, capacitance, fanout and hold), fill,
@@ -393,16 +395,25 @@ side by side (``build/signoff_full`` for the base, ``build/signoff_clamp``
 for the clamped revision), then the own checks of each.
 
 These targets were developed on the routes of r07 and r08. On the
-signed-off base, rebuilt at commit 61e1919, the ECO with the mended patch
-stage adds 308 cells and moves 12 (27 resized, 37 removed), and its placed
-database passes structure, equivalence with the synthesized netlist and
-with the patched RTL, and the frozen items. Its route has not converged
-yet (runs/eco_clamp_trial.rst, section 10), so the clamped revision has no
-routed layout, no views and no sign-off yet.
+signed-off base, rebuilt at commit 61e1919, the ECO places 308 cells (290
+logic cells and 18 flops), removes 37, moves 11 and resizes 25; its cells
+under 1 ns of setup slack stay beside stage E and the others go where the
+fill stays under 0.45 (setup -0.006 ns on placement parasitics).
 
 ``make eco-route`` releases the base's signal nets within 15 um of an ECO
-cell to the router with the ECO's nets (``ECO_ROUTE_RELEASE`` selects
-``none``, ``region`` or ``all``; clock nets keep their wires in every case).
+cell (``ECO_ROUTE_RELEASE``: ``none``, ``region`` or ``all``), gives every
+net new guides by one global route (``ECO_ROUTE_GUIDES``: ``fresh`` or
+``incremental``) and routes the released and the ECO's nets in detail;
+clock nets and all other signal nets keep the base's wires. It routed to 0
+markers in six iterations and, after two antenna rounds that added 341
+diodes, 0 antenna nets (runs/eco_clamp_trial.rst, sections 10 and 11).
+The clamped revision is not ready to hand off: ``make eco-finish`` stops in
+the flow's route ECO stage, whose incremental route of the 685 nets it
+changes does not converge, and the ECO's route finished without it misses
+setup by 5.305 ns at ss at stage E's patch cells, with 900 pins over the
+slew limit. It passes the size goal (308 cells added and 16 moved, 324
+against 400), routing, DRC, LVS, antennas, equivalence and the frozen
+items. Its sign-off is in doc/release.rst; it has no hand-off views.
 
 9 Known limitations
 ===================
@@ -444,8 +455,10 @@ power                           127.6 mW on the workload at ss_100C_1v60
 ``tx_i``, ``tx_q``              no reset. Unknown after power-up until the
                                 clear pass that follows the first core reset
                                 zeroes them.
-clamped revision                placed on the r10 base with 308 cells added
-                                and 12 moved, equivalent to its RTL on the
-                                placed database; not routed, no views, no
-                                sign-off (section 8.2)
+clamped revision                routed on the r10 base (0 markers, 0
+                                antenna nets, 324 cells added or moved)
+                                but not finished: setup -5.305 ns at ss
+                                at stage E's patch cells, 900 slew
+                                misses; no views (section 8.2,
+                                doc/release.rst)
 =============================== ===============================================

@@ -10,16 +10,20 @@ zaurak-ics release 1.0
 1 State
 =======
 
-Release 1.0 is **not made**. The base revision is signed off; the clamped
-revision, which the statement of work's second revision asks for, has a
-placed ECO that is equivalent to its RTL but no routed layout, so it has no
-hand-off views and no sign-off. A release needs both.
+Release 1.0 is **not made**. The base revision is signed off. The
+clamped revision, which the statement of work's second revision asks for,
+is routed as an ECO on the base but misses setup and slew at the slow
+corner, so it has no hand-off views and is not signed off. A release needs
+both.
 
-The release runs below were made in a fresh clone of the candidate commit
-**61e1919** under the project's parent folder, so that the locked limits
-were compared, with ``build`` linked to the folder that holds both
-revisions' stages (``signoff run ... --release``, which admits nothing
-open).
+The base's release runs were made in a fresh clone of **61e1919** under
+the project's parent folder, so that the locked limits were compared, with
+``build`` linked to the folder that holds both revisions' stages
+(``signoff run ... --release``, which admits nothing open). The base's
+sources and scripts are unchanged since. The clamped revision's full
+sign-off was run at **3fa905c** in the working checkout, with the pending
+list of section 3 but for the size goal's row (see below); no ``--release``
+run was made at 3fa905c for either revision.
 
 2 Verdicts
 ==========
@@ -32,54 +36,42 @@ Base revision
    ``SIGNOFF PASS zaurak_ics-base: 29 passed``.
 
 Clamped revision
-   ``signoff run --release`` at 61e1919: ``SIGNOFF FAIL zaurak_ics-clamp``.
-   6 groups passed (lock, design, size, bench, coverage, mutants); 24 failed
-   because ``build/eco/flow/6_final.odb`` does not exist; ``record`` failed,
-   since ``runs/signoff.csv`` has no row for the clamped revision. No full
-   sign-off was run, as there is no routed layout.
+   ``signoff run signoff/zaurak_ics.toml -D revision=clamp -D
+   eco_flow=build/eco_raw/flow -D eco_base=build/flow --record`` at
+   3fa905c (``build/signoff_clamp_r12``), on the ECO's route finished
+   without the route ECO stage (runs/eco_clamp_trial.rst, section 11):
+   ``SIGNOFF FAIL zaurak_ics-clamp (not signed off): 27 passed; failed:
+   goals; open: slack, electrical``. The goal itself passed
+   (``cells_added + cells_moved`` = 308 + 16 = 324, at most 400); the
+   group failed only on its pending row, which that run still held and
+   which said the goal would fail. The row was removed after the run. A
+   run of the frozen and goals groups alone with the list as it now stands
+   (``--only frozen,goals``, ``build/signoff_clamp_r12_goals``) passed the
+   frozen items and the size goal (324) with no pending row left over; it
+   could not judge the bench and outline goals, whose figures come from
+   groups it did not run. The full run was not repeated with that list. ``--record`` wrote the clamped
+   revision's 20 figures to ``runs/signoff.csv``. The earlier
+   ``signoff run --release -D revision=clamp`` at 61e1919 gave ``SIGNOFF
+   FAIL`` with no layout (6 groups passed).
 
 3 Pending rows
 ==============
 
-The release run of the clamped revision at 61e1919 read the six rows of
-that commit (goals, routing, antenna, slack, drc and lvs, with the figures
-of the earlier patch). The list below replaced them after those runs, with
-a row for every group that the clamped revision does not pass and the
-figures of the mended patch. All are the clamped revision's; the base
-revision has none.
+Every row of ``signoff/pending`` with its figure. All are the clamped
+revision's; the base revision has none.
 
-- ``zaurak_ics-clamp:goals``: no routed clamped layout; the ECO's placed database adds 308 cells and moves 12 against the 400 allowed (27 resized, 37 removed), before the route's antenna diodes and the routed repair's buffers (runs/eco_clamp_trial.rst section 10)
-- ``zaurak_ics-clamp:routing``: the ECO's route has not converged: with the base's nets within 15 um released, 3,165 router markers after eight iterations; with every signal net released, 2,772 after nine; held wiring had left 2,061 after six on the earlier patch
-- ``zaurak_ics-clamp:antenna``: not checked on a routed clamped layout; the first trial left 253 nets over the ratio on r07
-- ``zaurak_ics-clamp:slack``: setup at ss on placement parasitics -0.043 ns after the ECO's local repair on the rebuilt r10 base (hold at ff +0.020 ns); not extracted
-- ``zaurak_ics-clamp:drc``: not run on a clamped layout
-- ``zaurak_ics-clamp:lvs``: not run on a clamped layout
-- ``zaurak_ics-clamp:equiv``: no final clamped layout; on the ECO's placed database equivalence with the synthesized netlist passed at 61e1919 (it had failed at 58 registers before the patch stage was mended)
-- ``zaurak_ics-clamp:rtl``: no final clamped layout; on the ECO's placed database equivalence with the patched RTL passed at 61e1919
-- ``zaurak_ics-clamp:structure``: no final clamped layout; 6 of 6 items passed on the ECO's placed database at 61e1919
-- ``zaurak_ics-clamp:frozen``: no final clamped layout; 7 of 7 items passed on the ECO's placed database at 61e1919
-- ``zaurak_ics-clamp:gatesim``: no final clamped layout, so no final netlist to simulate
-- ``zaurak_ics-clamp:crossings``: no final clamped layout
-- ``zaurak_ics-clamp:placement``: no final clamped layout
-- ``zaurak_ics-clamp:macros``: no final clamped layout; the ECO moves no store (own frozen check)
-- ``zaurak_ics-clamp:grid``: no final clamped layout; the ECO keeps the base's grid
-- ``zaurak_ics-clamp:power``: no final clamped layout
-- ``zaurak_ics-clamp:ir``: no final clamped layout
-- ``zaurak_ics-clamp:corners``: no final clamped layout
-- ``zaurak_ics-clamp:parasitics``: no final clamped layout, so no extraction
-- ``zaurak_ics-clamp:clocks``: no final clamped layout
-- ``zaurak_ics-clamp:electrical``: no final clamped layout
-- ``zaurak_ics-clamp:sdc``: no final clamped layout
-- ``zaurak_ics-clamp:constrained``: no final clamped layout
-- ``zaurak_ics-clamp:exceptions``: no final clamped layout
-- ``zaurak_ics-clamp:record``: the clamped revision has no full sign-off to record in runs/signoff.csv
+- ``zaurak_ics-clamp:slack``: setup at ss on the extracted route -5.305 ns, 65 of 16,503 endpoints, 117.4 ns in all, from u_error_unit/step_error[1] to scaled_error_i[8] through stage E's patch cells, whose weak drivers carry the released region's new wires and up to ten antenna diodes each; the flow's route ECO stage that splits and sizes them did not route (11,481 markers after its first iteration) and was stopped, so the signed-off layout is the ECO's route without it (runs/eco_clamp_trial.rst section 11)
+- ``zaurak_ics-clamp:electrical``: 900 pins over the 0.75 ns slew limit at ss (worst 5.221 ns at u_error_unit/eco_1093/Y), 44 over the capacitance limit (worst 122.6 fF at u_control_registers/eco_1342/Y), 10 drivers over the fanout limit of 20 (worst 35 at u_error_unit/place14846/X); 284 slew misses at tt; same cause as the slack row
 
 4 What closes the release
 =========================
 
-The clamped revision's route must converge (section 10 of
-runs/eco_clamp_trial.rst gives the attempts and their figures), then
-``make signoff`` in a clean checkout builds both revisions and signs both
-off, after which the pending rows above are removed, both revisions are
-recorded with ``--record``, and ``signoff run --release`` is run again on
-both at the commit that this document then names.
+The clamped revision's slow nets at stage E must be sized and split on the
+extracted route and routed again: the flow's route ECO stage does that,
+but its incremental route of the 685 nets it changes keeps the released
+region's old guides and did not converge (11,481 markers after one
+iteration), as the ECO's own route did before it took new guides
+(runs/eco_clamp_trial.rst, section 10, items 14 to 18). Then ``make
+signoff`` in a clean checkout builds both revisions and signs both off,
+the pending rows are removed, and ``signoff run --release`` is run on both
+at the commit that this document then names.

@@ -650,8 +650,9 @@ held-wiring scratch route and its splice (``eco_splice.py``,
     still had 4,347 markers after iteration 1, about 2,500 of them in the
     window.
 14. Every signal net released and given new guides by one global route
-    from the start (``ECO_ROUTE_RELEASE=fresh``, now the default; the
-    clock nets keep the base's wires) routed like the base: 36,271,
+    from the start (then a mode of its own, now ``ECO_ROUTE_RELEASE=all``
+    with ``ECO_ROUTE_GUIDES=fresh``; the clock nets keep the base's wires)
+    routed like the base: 36,271,
     5,484, 3,497, 169, 10 and 0 markers in six iterations on 12 threads,
     with the markers of iteration 1 spread over 716 squares of 50 um and
     at most 51 in one. The window's markers thus came from the released
@@ -660,9 +661,8 @@ held-wiring scratch route and its splice (``eco_splice.py``,
     report gave an overflow of 458, all in gcells beside the stores'
     pins (capacity 0 or 16), none at the ECO: the base's global route ran
     before the stores' read buffers were added, and the detailed router
-    had routed those nets in the base. This no longer is an incremental
-    route of the ECO's nets: every signal wire of the clamped layout is
-    new, while its placement, clock tree and grid are the base's.
+    had routed those nets in the base. That route would have made every
+    signal wire new; item 16 keeps all but the region's.
 15. The first fresh route found 469 nets over the antenna ratio after the
     route, and the antenna repair then crashed (signal 11 in the global
     router's diode placement, ``RepairAntennas::setDiodeLoc``) in the
@@ -695,3 +695,86 @@ held-wiring scratch route and its splice (``eco_splice.py``,
     Repair with jumpers only (``repair_antennas -jumper_only``) left all
     141 violations; with a ratio margin of 0 the repair would have added
     159 diodes.
+18. The flow's route ECO stage (``flow/route_eco.tcl``, the first step of
+    ``make eco-finish``) read 944 slew and capacitance misses and setup
+    at -5.305 ns (TNS -117.3 ns) at ss on the extraction of that route,
+    at stage E's patch cells: drive-0 and drive-1 cells now carry the
+    region's new wires, and up to ten of the new diodes each (slew up to
+    5.22 ns against 0.75 ns). It split 193 nets beside their drivers and
+    sized 130 cells (setup 0 endpoints under 0.05 ns on its own
+    estimate), but its incremental route of the 685 nets it changed met
+    the released region's old problem, 11,481 markers after its first
+    iteration, and was stopped. ``eco_repair`` never ran.
+
+11 The clamped layout (r12)
+===========================
+
+For lack of time in the working period, the clamped layout that was
+signed off is the ECO's route itself, without the route ECO and repair
+stages: ``5_2_route.odb`` taken as ``5_3_route_eco.odb`` in a folder of its
+own and finished by the flow's own rules (``make FLOW_DIR=build/eco_raw/flow
+-o build/eco_raw/flow/5_3_route_eco.odb gds``: fill, final database, GDS).
+Its timing and slew misses are those of item 18, so it is not a layout
+to hand off; its other groups show where the ECO stands.
+
+.. code-block:: text
+
+   Stage                     Figure
+   eco_place                 308 cells added (290 logic, 18 flops), 37 removed,
+                             11 moved, 25 resized; 539 nets to route;
+                             setup -0.006 ns (TNS -0.010) on placement
+                             parasitics, hold at ff +0.020 ns
+   eco_route guides          2,762 base nets released (15 um), every net
+                             given new guides; global overflow 0
+   eco_route route           3,292 nets routed: 6,824 / 1,040 / 739 / 98 /
+                             5 / 0 markers; 96 nets over the antenna ratio
+   eco_route antennas        341 diodes in two rounds; 0 markers, 0
+                             antenna nets
+   route ECO stage           stopped (item 18); setup -5.305 ns and 944
+                             slew and capacitance misses before it
+
+The layout was signed off in full at 3fa905c (``signoff run
+signoff/zaurak_ics.toml -D revision=clamp -D eco_flow=build/eco_raw/flow -D
+eco_base=build/flow --out build/signoff_clamp_r12 -j 6 --record``, 55
+minutes). Its groups are below, with the run's own lines where it failed.
+
+.. code-block:: text
+
+   PASS  lock design size bench structure coverage crossings equiv antenna
+         placement parasitics corners grid macros frozen clocks constrained
+         exceptions sdc power routing gatesim rtl mutants ir lvs drc
+   OPEN  electrical   1 of 19 items passed
+         fail slew/func/ss_100C_1v60: 900 pins over; worst u_error_unit/eco_1093/Y 5.221 ns (at most 0.75)
+         fail capacitance/func/ss_100C_1v60: 44 pins over; worst u_control_registers/eco_1342/Y 122.6 fF (at most 42.12)
+         fail fanout/func/ss_100C_1v60: 10 pins over; worst u_error_unit/place14846/X 35 (at most 20)
+   OPEN  slack        38 of 39 items passed
+         fail setup/func/ss_100C_1v60: -5.3054 ns (at least 0), u_error_unit/step_error[1]$_DFFE_PP_/Q
+              to u_error_unit/scaled_error_i[8]$_DFF_P_/D; 65 of 16503 endpoints miss, by 117.4 ns in all
+   FAIL  goals        5 of 6 items passed
+         fail pending/*: nothing fails under the pending row zaurak_ics-clamp:goals: remove the row
+   SIGNOFF FAIL zaurak_ics-clamp (not signed off): 27 passed; failed: goals; open: slack, electrical;
+         not applicable: rebuilt, levels, faults, record
+   figures: ... power_mw=127.93 setup_slack_ns=-5.3054 hold_slack_ns=0.034452
+         eco_cells_added_or_moved=324 eco_cells_resized=25 eco_cells_removed=36
+
+The run held a pending row for the size goal, written before it on the
+guess that the 341 diodes count as added cells; they do not, the goal
+passed with 308 cells added and 16 moved, and the group failed only on
+that row, which was then removed. IR drop at ss was 0.506% on VPWR and
+0.523% on VGND (8.36 mV), as on the base. The own checks on the same
+layout passed: ``make eco-scan-shift`` (8 chains, 5,395 flops, each
+shifts with a delay of exactly its length) and ``make eco-check-frozen``
+(8 stores, 48,316 grid shapes on met4 and met5, the 18 new flops on their
+leaves and in the chains, 5,395 of 5,395 scan flops), both run with
+``ECO_FLOW=build/eco_raw/flow`` and the layout taken as made.
+
+The ECO's changed cells are marked in ``runs/eco_changes.png`` (the 308
+cells of the patch; the diodes are not marked), drawn by
+``flow/eco_image.tcl`` on this layout.
+
+What closes the clamped revision: the slow nets at stage E sized and split
+on the extracted route and routed with new guides for the nets they
+change, as ``eco_route.tcl`` now gives its own; ``flow/route_eco.tcl`` is
+the base's stage and keeps its incremental global route, so the ECO needs
+its repair stage (``flow/eco_repair.tcl``) to release and re-guide the
+same way, and ``make eco-finish`` to use it in place of the base's stage.

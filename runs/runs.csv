@@ -43,3 +43,11 @@ eco_clamp_trial,2026-12-21,eco_route,,,,,3165,,region release (3130 nets) on the
 eco_clamp_trial,2026-12-21,eco_route,,,,,2772,,every signal net released (84442 nets) on the mended patch; stopped at the close of the working period after nine iterations; not converged
 r10_rebuild,2026-12-21,release,0.070,0.000,0.053,,0,680225,signoff run --release at 61e1919: SIGNOFF PASS zaurak_ics-base (30 groups)
 eco_clamp_trial,2026-12-21,release,,,,,,,signoff run --release -D revision=clamp at 61e1919: SIGNOFF FAIL; 6 function groups pass; 24 groups without a layout; no record row
+eco_clamp_trial,2026-12-21,eco_place,-1.411,-10.323,0.017,,,,fill limit 0.50 for every new cell: cells moved 27.6 um median and 90 um worst; -5.701 ns before repair; 47 moved 118 resized; route stopped after iteration 1 at 4682 markers (2878 in the stage E window)
+eco_clamp_trial,2026-12-21,eco_place,-1.475,-52.267,0.069,,,,fill limit 0.45 for every new cell: moved 38.2 um median and 112 um worst; stopped before its route
+eco_clamp_trial,2026-12-21,eco_place,-0.006,-0.010,0.020,,,,new cells placed by setup slack (fill 0.62 for flops and the 149 cells under 1 ns; 0.45 for the other 141); 308 added 11 moved 25 resized 37 removed; placement parasitics; hold at ff
+eco_clamp_trial,2026-12-21,eco_route,,,,,4347,,region release with the base's guides on the slack-ordered placement; stopped after iteration 1 (about 2500 markers in the stage E window)
+eco_clamp_trial,2026-12-21,eco_route,,,,458,0,,every signal net released with new guides from one global route: 36271 5484 3497 169 10 0 markers; 469 antenna nets; antenna repair crashed on the base's diode names; not used
+eco_clamp_trial,2026-12-21,eco_route,,,,0,0,,region release (2762 base nets) with new guides from one global route: 6824 1040 739 98 5 0 markers in 11 min on 12 threads; 96 antenna nets; two antenna rounds with 341 diodes left 0 antenna nets and 0 markers
+eco_clamp_trial,2026-12-21,route_eco,-5.305,-117.340,0.036,,11481,,flow route ECO stage on the clamped route (figures before it on the extraction at ss/ff): 193 nets split and 130 cells sized; its route of 685 nets stopped after iteration 0
+eco_clamp_trial,2026-12-21,signoff,-5.305,-117.4,0.034,,0,683469,signoff run -D revision=clamp --record at 3fa905c on the ECO route without the route ECO stage: SIGNOFF FAIL (27 passed; goals failed only on a stale pending row; slack and electrical open); 324 cells added or moved

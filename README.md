@@ -101,22 +101,39 @@ equivalence: 58 registers of the error ring differed from the patched RTL.
 round had given up (runs/eco_clamp_trial.rst, section 10, item 8). With the
 prover mended and a final simulation of the whole patch against the new
 netlist (seen to fail on the old prover at the same 58 points), the ECO
-adds 308 cells (290 patch cells and 18 flops) and moves 12, against the 400
-allowed, resizes 27 and removes 37, with setup at -0.043 ns at ss on
-placement parasitics. The same groups then passed on the placed database:
-structure, equivalence with the synthesized netlist, equivalence with the
-RTL, and all seven frozen items.
+adds 308 cells (290 patch cells and 18 flops) and removes 37.
 
-The route of the ECO is not done. Held against the base's wiring, the
-ECO's nets did not converge (2,061 markers after six iterations on the
-earlier patch). Two ways now run on the mended patch: the base's nets
-within 15 um of an ECO cell released to the router with the ECO's (3,130
-nets), and every signal net released with its guides kept (84,442 nets, as
-the base's own route). They stood at 3,165 markers after eight iterations and
-2,772 after nine, where the base's own route had 0 after eight (runs/eco_clamp_trial.rst,
-section 10, item 9). The clamped revision has therefore no routed layout, no
-hand-off views and no layout sign-off; its misses stand in
-`signoff/pending` under `zaurak_ics-clamp`.
+The ECO's route now converges. Reading the router's markers showed that
+routes which kept the released nets' old guides stalled at about 3,000
+markers in one 100 um window beside stage E, whether the new cells stood
+there or were spread up to 90 um (which cost 1.4 ns of setup). With the
+base's nets within 15 um of an ECO cell released and every net given new
+guides by one global route, 3,292 nets routed to 0 markers in six
+iterations (11 minutes on twelve threads), and two antenna rounds left 0
+antenna nets after adding 341 diodes; the antenna repair had crashed on
+the base's diode names until they were set aside. The new cells are
+placed by setup slack, those under 1 ns beside stage E and the rest where
+the fill stays under 0.45 (-0.006 ns on placement parasitics, 11 cells
+moved, 25 resized). runs/eco_clamp_trial.rst, section 10, items 10 to 18,
+and section 11.
+
+The clamped layout is not finished. The flow's route ECO stage, which
+splits and sizes the slow nets on the extracted route, changed 685 nets
+and its incremental route stood at 11,481 markers after one iteration, so
+it was stopped. The layout signed off below is the ECO's route finished
+without it (fill and GDS by the flow's rules, `build/eco_raw/flow`). Its
+full sign-off at 3fa905c (`signoff run signoff/zaurak_ics.toml -D
+revision=clamp ... --record`, `build/signoff_clamp_r12`) passed 27 groups,
+among them routing, DRC, LVS, antennas, equivalence with the patched RTL
+and its netlist, gate simulation, the frozen items, clocks, power and IR,
+and the ECO size goal: 308 cells added and 16 moved, 324 against the 400
+allowed (25 resized, 36 removed; the 341 antenna diodes are not in the
+sign-off's count of added cells). It misses setup at ss by 5.305 ns at
+stage E's patch cells, whose weak drivers carry the region's new wires and
+up to ten diodes each, with 900 pins over the slew limit. Its verdict was
+`SIGNOFF FAIL`, since the pending list still held a row for the size goal,
+which passed; that row is removed, and the list now holds the two open
+groups, slack and electrical. The layout has no hand-off views.
 
 ## Targets and results
 
@@ -157,21 +174,34 @@ of the rebuilt layout at 61e1919 (`build/signoff_base_r12`) gave the same.
 
 ### Clamped revision
 
+Figures from the full sign-off of the clamped layout (the ECO's route
+without the route ECO stage) at 3fa905c, `build/signoff_clamp_r12`,
+unless named otherwise.
+
 | target | specification | measured | source |
 |---|---|---|---|
-| bench against the clamped model | every transmit and register sample, at most twelve runs | 12 of 12 runs pass on the patched RTL | `signoff run --release -D revision=clamp` at 61e1919 (function groups) |
-| mutants, coverage | as the base | mutants and coverage pass on the patched RTL | same run |
-| ECO size | `cells_added + cells_moved` at most 400 | 308 added and 12 moved on the placed database (27 resized, 37 removed); not final, since the route is not done | `make eco-place` at 61e1919, runs/eco_clamp_trial.rst section 10 |
-| equivalence | layout equal to the patched RTL and its netlist | pass on the placed database (structure 6 of 6, frozen 7 of 7 too); no final layout | `signoff run --only equiv,rtl,structure,frozen,goals` on `5_1_eco.odb` at 61e1919 |
-| setup at ss | slack >= 0 | -0.043 ns on placement parasitics; not extracted | `make eco-place` at 61e1919 |
-| routing, DRC, LVS, antennas, power, IR, clocks | as the base | open: the ECO's route has not converged | `signoff/pending` |
+| bench against the clamped model | every transmit and register sample, at most twelve runs | 12 of 12 runs pass on the patched RTL; gate simulation of the final netlist passes | clamp sign-off r12 |
+| mutants, coverage | as the base | pass on the patched RTL | clamp sign-off r12 |
+| ECO size | `cells_added + cells_moved` at most 400 | met: 308 added, 16 moved (324); 25 resized, 36 removed; 341 antenna diodes not counted | clamp sign-off r12 |
+| equivalence | layout equal to the patched RTL and its netlist | pass (equiv, rtl, structure) | clamp sign-off r12 |
+| frozen items | ports, pins, outline, clock tree, met5, stores, grid | pass (7 of 7; own check of stores, grid, new flops' leaves and chains passes) | clamp sign-off r12; `make eco-check-frozen` on the same layout |
+| scan | new flops in existing chains | 8 chains, 5,395 flops, shift passes | `make eco-scan-shift` on the same layout |
+| setup at ss | slack >= 0 | **missed: -5.305 ns**, 65 of 16,503 endpoints, TNS -117.4 ns (stage E's patch cells) | clamp sign-off r12 |
+| hold | slack >= 0 | met, worst +0.034 ns | clamp sign-off r12 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | **missed**: 900 slew, 44 capacitance, 10 fanout pins at ss | clamp sign-off r12 |
+| routing, DRC, LVS, antennas | clean | 0 router markers, DRC clean, LVS clean, 0 antenna nets | clamp sign-off r12 |
+| clocks | as the base | pass (tree, port skew, clock-pin slew) | clamp sign-off r12 |
+| power, IR | as the base | 127.9 mW at ss (estimate, typical-only SRAM model); 0.52% worst rail | clamp sign-off r12 |
+| hand-off views | as the base | not written | |
 
 ## Release
 
 Release 1.0 is not made: the base revision is signed off and passes
 `signoff run --release` (`SIGNOFF PASS zaurak_ics-base`, 30 groups, at
-61e1919), and the clamped revision fails it (`SIGNOFF FAIL
-zaurak_ics-clamp`, 6 groups passed, the rest without a layout). The release
+61e1919), and the clamped revision is routed but misses setup and slew
+(full sign-off at 3fa905c: 27 groups passed, slack and electrical open,
+verdict `SIGNOFF FAIL` because of a stale pending row for the size goal,
+which passed). No `--release` run was made at 3fa905c. The release
 candidate, both verdicts and every pending row with its figure are in
 doc/release.rst.
 
