@@ -133,7 +133,9 @@ stage E's patch cells, whose weak drivers carry the region's new wires and
 up to ten diodes each, with 900 pins over the slew limit. Its verdict was
 `SIGNOFF FAIL`, since the pending list still held a row for the size goal,
 which passed; that row is removed, and the list now holds the two open
-groups, slack and electrical. The layout has no hand-off views.
+groups, slack and electrical. The layout has no hand-off views, and
+`make signoff` does not yet complete for the clamped revision, since its
+`make eco-finish` step runs that route ECO stage.
 
 ## Targets and results
 
@@ -274,5 +276,5 @@ was timing-driven global placement (runs/ci_global_place.rst). CI now places
 without timing, which takes about two minutes; its slack is not judged, and
 the plain placement is stamped apart so that `make place` never starts from
 it. A rehearsal of `.ci/run` from a fresh clone with an empty HOME at
-47dcdc5 passed in 8 min 6 s (the lock group reads as not applicable there,
+a440c18 passed in 8 min 6 s (the lock group reads as not applicable there,
 because the clone had no locked limits beside it).
