@@ -51,3 +51,4 @@ eco_clamp_trial,2026-12-21,eco_route,,,,458,0,,every signal net released with ne
 eco_clamp_trial,2026-12-21,eco_route,,,,0,0,,region release (2762 base nets) with new guides from one global route: 6824 1040 739 98 5 0 markers in 11 min on 12 threads; 96 antenna nets; two antenna rounds with 341 diodes left 0 antenna nets and 0 markers
 eco_clamp_trial,2026-12-21,route_eco,-5.305,-117.340,0.036,,11481,,flow route ECO stage on the clamped route (figures before it on the extraction at ss/ff): 193 nets split and 130 cells sized; its route of 685 nets stopped after iteration 0
 eco_clamp_trial,2026-12-21,signoff,-5.305,-117.4,0.034,,0,683469,signoff run -D revision=clamp --record at 3fa905c on the ECO route without the route ECO stage: SIGNOFF FAIL (27 passed; goals failed only on a stale pending row; slack and electrical open); 324 cells added or moved
+eco_clamp_trial,2026-12-21,signoff,,,,,,,signoff run -D revision=clamp --only frozen,goals at a440c18 with the corrected pending list: frozen 7 of 7; size goal passes (324); bench and outline goals not judged without their groups; no pending row left over
