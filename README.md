@@ -59,7 +59,9 @@ sign-off at commit 61e1919 (`signoff run signoff/zaurak_ics.toml
 --record`, the locked limits checked) gave **`SIGNOFF PASS
 zaurak_ics-base: 29 passed`** with the figures above, unchanged in
 `runs/signoff.csv`. The base revision is **signed off**; its release run is
-in the release section below.
+in the release section below. The clamped revision is routed but **not
+signed off**: its full sign-off at 3fa905c passed 27 groups and leaves
+setup (-5.305 ns at ss) and slew open (section "Clamped revision" below).
 
 `LANES` is set to 4. Synthesis gives 64,730 cells and eight SRAMs with four
 lanes (runs/r05), against the planned 37,000. Three lanes would remove about
