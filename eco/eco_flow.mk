@@ -13,9 +13,8 @@ ECO_LIBERTY          := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_
 ECO_OPENROAD         := FLOW_DIR=$(ECO_FLOW) ECO_THREADS=$(ECO_THREADS) $(FLOW_OPENROAD)
 ECO_SIGNOFF          := signoff/zaurak_ics.toml -D revision=clamp -D eco_flow=$(ECO_FLOW) -D eco_base=$(ECO_BASE)
 
-# The flow's own route ECO, finishing, stream and view rules run on the
-# ECO's folder, with its routed (then repaired) database taken as made
-ECO_FLOW_MAKE        := $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/5_2_route.odb
+# The flow's own finishing, stream and view rules run on the ECO's folder,
+# with its repaired route taken as made
 ECO_FINISH_MAKE      := $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/5_3_route_eco.odb
 
 # The ECO's recipes call the flow's own rules with FLOW_DIR set to the ECO
@@ -23,7 +22,7 @@ ECO_FINISH_MAKE      := $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) -o $(E
 # are the flow's targets
 ifneq ($(abspath $(FLOW_DIR)),$(abspath $(ECO_FLOW)))
 
-.PHONY: eco-synth eco-patch eco-place eco-route eco-finish eco-views eco-image eco-check-frozen \
+.PHONY: eco-synth eco-patch eco-place eco-route eco-repair-report eco-finish eco-views eco-image eco-check-frozen \
         eco-scan-shift eco-signoff-layout eco eco-checks
 
 # ----------------------------------------------------------------------------
@@ -98,26 +97,53 @@ $(ECO_FLOW)/5_2_route.odb: $(ECO_FLOW)/5_1_eco.odb $(ECO_STAMPS)/route.md5
 # ----------------------------------------------------------------------------
 # Fill, final database, GDS and views, by the flow's rules
 # ----------------------------------------------------------------------------
-# The flow's route ECO stage on the ECO's route, kept as the first pass
-$(ECO_FLOW)/5_3_route_eco_first.odb: $(ECO_FLOW)/5_2_route.odb
-	rm -f $(ECO_FLOW)/5_3_route_eco.odb
-	$(ECO_FLOW_MAKE) route_eco
-	mv $(ECO_FLOW)/5_3_route_eco.odb $@
-	for corner in slow fast; do \
-	  cp $(ECO_FLOW)/reports/5_3_route_eco_$$corner.spef $(ECO_FLOW)/reports/5_3_route_eco_first_$$corner.spef; done
+# Extraction of a routed database of the ECO's folder, by the flow's own
+# script, into reports/NAME_slow.spef and NAME_fast.spef
+ECO_INPUTS_extract := flow/route_extract.tcl $(FLOW_BACKEND)
+$(ECO_FLOW)/reports/%_slow.spef: $(ECO_FLOW)/%.odb $(ECO_STAMPS)/extract.md5
+	ROUTE_EXTRACT_DB=$* $(ECO_OPENROAD) flow/route_extract.tcl > $(ECO_FLOW)/logs/$*_extract.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW)/logs/$*_extract.log; rm -f $@; exit 1; }
 
-# The last slew and capacitance misses, in two rounds, each sized on the
-# extraction of the one before
-ECO_INPUTS_repair  := flow/eco_repair.tcl flow/route_extract.tcl $(FLOW_BACKEND)
-$(ECO_FLOW)/5_3_repair_1.odb: $(ECO_FLOW)/5_3_route_eco_first.odb $(ECO_STAMPS)/repair.md5
-	ECO_REPAIR_FROM=5_3_route_eco_first ECO_REPAIR_TO=5_3_repair_1 $(ECO_OPENROAD) flow/eco_repair.tcl \
-	  > $(ECO_FLOW)/logs/5_3_repair_1.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/5_3_repair_1.log; exit 1; }
-	grep '^eco_repair:' $(ECO_FLOW)/logs/5_3_repair_1.log
+# Repair on the extracted route (flow/eco_repair.tcl): sizing on the
+# extraction, base cells that grow moved where their row has no room,
+# buffers for fanout and for drivers that cannot grow, setup to a margin.
+# Its changed nets are routed by the ECO's route stage with the base's
+# nets near them released and new guides, and antennas repaired. A second
+# round that only sized (base cells where they stand) made the route
+# slower once its released nets were routed again (-0.683 against -0.527
+# ns), so there is one (runs/eco_clamp_trial.rst, section 12). The flow's
+# route ECO stage, whose incremental route of 685 nets did not converge
+# here, is not used.
+ECO_INPUTS_repair  := flow/eco_repair.tcl $(FLOW_BACKEND)
 
-$(ECO_FLOW)/5_3_route_eco.odb: $(ECO_FLOW)/5_3_repair_1.odb
-	ECO_REPAIR_FROM=5_3_repair_1 ECO_REPAIR_TO=5_3_route_eco $(ECO_OPENROAD) flow/eco_repair.tcl \
-	  > $(ECO_FLOW)/logs/5_3_repair_2.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/5_3_repair_2.log; exit 1; }
-	grep '^eco_repair:' $(ECO_FLOW)/logs/5_3_repair_2.log
+# eco_repair_size,FROM,TO,SETTINGS and eco_repair_route,TO
+define eco_repair_size
+	$(3) ECO_REPAIR_STEP=size ECO_REPAIR_FROM=$(1) ECO_REPAIR_TO=$(2) $(ECO_OPENROAD) flow/eco_repair.tcl \
+	  > $(ECO_FLOW)/logs/$(2)_size.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/$(2)_size.log; exit 1; }
+	grep '^eco_repair:' $(ECO_FLOW)/logs/$(2)_size.log | grep -v 'fanout of\|slew split of'
+endef
+define eco_repair_route
+	ECO_ROUTE_FROM=$(1)_sized ECO_ROUTE_TO=$(1) ECO_ROUTE_CELLS=$(1)_cells.txt ECO_ROUTE_NETS=$(1)_nets.txt \
+	  ECO_ROUTE_STEP=guides $(ECO_OPENROAD) flow/eco_route.tcl > $(ECO_FLOW)/logs/$(1)_guides.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW)/logs/$(1)_guides.log; exit 1; }
+	grep '^eco_route:' $(ECO_FLOW)/logs/$(1)_guides.log
+	ECO_ROUTE_FROM=$(1)_sized ECO_ROUTE_TO=$(1) ECO_ROUTE_CELLS=$(1)_cells.txt ECO_ROUTE_NETS=$(1)_nets.txt \
+	  ECO_ROUTE_STEP=route $(ECO_OPENROAD) flow/eco_route.tcl > $(ECO_FLOW)/logs/$(1)_route.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW)/logs/$(1)_route.log; exit 1; }
+	grep '^eco_route:' $(ECO_FLOW)/logs/$(1)_route.log
+endef
+
+$(ECO_FLOW)/5_3_route_eco_sized.odb: $(ECO_FLOW)/5_2_route.odb $(ECO_FLOW)/reports/5_2_route_slow.spef $(ECO_STAMPS)/repair.md5
+	$(call eco_repair_size,5_2_route,5_3_route_eco,ECO_REPAIR_BASE_MOVE=1 ECO_REPAIR_SPLIT=1)
+$(ECO_FLOW)/5_3_route_eco.odb: $(ECO_FLOW)/5_3_route_eco_sized.odb $(ECO_STAMPS)/route.md5
+	$(call eco_repair_route,5_3_route_eco)
+
+# Timing and limits of the repaired route on its extraction
+eco-repair-report: $(ECO_FLOW)/reports/5_3_route_eco_repair.rpt
+$(ECO_FLOW)/reports/5_3_route_eco_repair.rpt: $(ECO_FLOW)/reports/5_3_route_eco_slow.spef
+	ECO_REPAIR_STEP=report ECO_REPAIR_FROM=5_3_route_eco $(ECO_OPENROAD) flow/eco_repair.tcl \
+	  > $(ECO_FLOW)/logs/5_3_route_eco_report.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/5_3_route_eco_report.log; exit 1; }
+	grep '^eco_repair:' $(ECO_FLOW)/logs/5_3_route_eco_report.log
 
 eco-finish: $(ECO_FLOW)/6_final.gds
 $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/5_3_route_eco.odb

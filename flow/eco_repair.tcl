@@ -1,31 +1,50 @@
 # ============================================================================
-# eco_repair.tcl  Last slew and capacitance misses of the ECO, on its route
+# eco_repair.tcl  Setup, slew, capacitance and fanout misses of the ECO,
+#                 sized on its extracted route
 # ============================================================================
 
-# The flow's route ECO stage judges the nets that it changes on placement
-# estimates. On the clamped revision it left 18 pins over the slew limit
-# and one over the capacitance limit once its route was extracted, all on
-# the patch's own smallest cells (an o21ai_0 driving 40 fF: past the end of
-# its Liberty table the slew grows to 2.4 ns). A first version of this
-# stage sized only the drivers over a limit; sizing them raised their input
-# load, and after the route 32 other pins were over (runs/
-# eco_clamp_trial.rst, section 10). So every patch cell of the weakest
-# drive (_0) is first given the next drive of its function; then each
-# driver still over a limit on the extraction grows one step at a time, or
-# gives its loads to a buffer when it cannot grow. The changed nets are
-# routed again. The stage runs twice (make), each round on the extraction
-# of the one before, since the router cannot run after an extraction in
-# one session (DRT-1010). Cells of the clock trees and the flops are not
-# touched.
+# The ECO's route left stage E's patch cells driving the released region's
+# new wires: at sign-off of that route setup was -5.305 ns at ss and 900
+# pins were over the slew limit, on patch cells of the weakest drive
+# (an a2111oi_0 carrying 44 fF: 5.2 ns of slew) and on wires that the
+# crowded window beside stage E made up to four times their pins' span
+# (runs/eco_clamp_trial.rst, section 11). The flow's route ECO stage, which
+# splits such nets with large buffers, took 193 buffers and its
+# incremental route of 685 nets stood at 11,481 markers after one
+# iteration, so the ECO sizes first and buffers only what sizing cannot
+# mend, and its changed nets are routed by the ECO's route stage
+# (eco_route.tcl), with the nets near them released and new guides.
 #
-# ECO_REPAIR_FROM names the database it reads, with reports/FROM_slow.spef
-# and reports/FROM_fast.spef; ECO_REPAIR_TO the database that it writes and
-# extracts.
+# Every patch cell of the weakest drive (_0) first gets the next drive of
+# its function, but for those on short paths, whose hold slack a faster
+# cell would take; drivers over the fanout limit give their loads with the
+# most slack to a buffer; each driver over the slew or capacitance limit
+# grows a step at a time; one that cannot grow (a base flop, the largest
+# drive of its function) gives its loads but the most critical to a
+# buffer; and on the worst path to each endpoint under the setup margin the
+# stages are tried a step up, largest delay first, and a step is kept only
+# where the endpoint gains. Cells of the clock trees and the base's flops
+# are not sized. A sized cell keeps the extracted wires of its nets, so
+# each pass sees their real loads. Cells change by the database's own
+# calls: the resizer's repair commands run on read parasitics (repair_design
+# added 83 buffers here, over the ECO's size goal), but stop with EST-0104
+# once a cell has changed in the session.
+#
+# ECO_REPAIR_STEP "size" reads ECO_REPAIR_FROM.odb with reports/
+# FROM_slow.spef and FROM_fast.spef, legalizes the changed cells with all
+# others locked and writes ECO_REPAIR_TO_sized.odb, with the changed cells
+# in TO_cells.txt and their nets, whose wires it removes, in TO_nets.txt.
+# Step "report" reads ECO_REPAIR_FROM.odb and its extraction and reports
+# timing and the limits into reports/FROM_repair.rpt.
 
+set repair_step [expr {[info exists ::env(ECO_REPAIR_STEP)] ? $::env(ECO_REPAIR_STEP) : ""}]
+if {$repair_step ni {size report}} {
+  error "eco_repair: ECO_REPAIR_STEP must be size or report, not '$repair_step'"
+}
 source flow/open.tcl
 source flow/backend_settings.tcl
 set repair_from $::env(ECO_REPAIR_FROM)
-set repair_to   $::env(ECO_REPAIR_TO)
+set repair_to   [expr {$repair_step eq "size" ? $::env(ECO_REPAIR_TO) : ""}]
 read_db $flow_dir/$repair_from.odb
 set_thread_count $route_threads
 set ::clock_tree_built 1
@@ -67,6 +86,19 @@ proc report_repair {label} {
 }
 report_repair "before"
 
+if {$repair_step eq "report"} {
+  utl::redirectFileBegin $flow_dir/reports/${repair_from}_repair.rpt
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3
+  report_checks -path_delay min -corner fast -group_path_count 5 -digits 3
+  utl::redirectFileEnd
+  exit
+}
+
 # Pins by their reported names; only the instance part is escaped
 proc find_pin {name} {
   if {![regexp {^(.*)/([^/]+)$} $name -> inst_part pin_part]} {
@@ -82,89 +114,134 @@ proc tree_cell {inst_name} {
                 || [string match *dlclkp* $master]}]
 }
 
-# Cells that are not sized: the trees' and the flops, the trees' sinks
+# Cells that are not sized: the trees' and the base's flops, the trees'
+# sinks. The ECO's own flops (the CLAMP register and the clamped error's
+# pipeline) may grow: each drives up to 13 patch cells, and their clock
+# pins load the leaves alike at every drive.
+set handle [open $flow_dir/eco_cells.txt r]
+set eco_flops {}
+foreach name [split [string trim [read $handle]] "\n"] {
+  dict set eco_flops $name 1
+}
+close $handle
 proc clock_cell {inst_name} {
   set master [[[[ord::get_db_block] findInst $inst_name] getMaster] getName]
-  return [expr {[tree_cell $inst_name] || [string match *df* $master]}]
+  return [expr {[tree_cell $inst_name] || ([string match *df* $master] && ![dict exists $::eco_flops $inst_name])}]
+}
+
+# The goal counts moved cells with the added ones, so a base cell that
+# grows is held where it stands when its row has room for it there (the gap
+# to the next cell on its right, or to the end of its row). One without
+# room grows and is moved by the legalizer: held to its place, 57 drivers
+# stayed over a limit and setup at -1.28 ns before the route, against 39
+# and +0.228 ns when they may move (42 base cells moved, 33 buffers added).
+# ECO_REPAIR_BASE_MOVE=0 holds them all.
+set base_may_move [expr {![info exists ::env(ECO_REPAIR_BASE_MOVE)] || $::env(ECO_REPAIR_BASE_MOVE)}]
+set is_eco_cell $eco_flops
+set next_x {}
+set rows {}
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  dict lappend rows [$row_box yMin] [list [$row_box xMax] ""]
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    dict for {y members} $rows {
+      if {$y >= [$box yMin] && $y < [$box yMax]} {
+        dict lappend rows $y [list [$box xMin] ""]
+      }
+    }
+    continue
+  }
+  dict lappend rows [$box yMin] [list [$box xMin] [$inst getName]]
+}
+dict for {y members} $rows {
+  set members [lsort -integer -index 0 $members]
+  for {set k 0} {$k < [llength $members] - 1} {incr k} {
+    set name [lindex $members $k 1]
+    if {$name ne ""} {
+      dict set next_x $name [lindex $members $k+1 0]
+    }
+  }
+}
+unset rows
+set grown_in_place {}
+set grown_moving {}
+
+proc fits_here {inst master} {
+  set name [$inst getName]
+  if {![dict exists $::next_x $name]} {
+    return 0
+  }
+  set box [$inst getBBox]
+  return [expr {[$box xMin] + [$master getWidth] <= [dict get $::next_x $name]}]
+}
+proc fits_in_place {inst master} {
+  return [expr {[dict exists $::is_eco_cell [$inst getName]] || $::base_may_move || [fits_here $inst $master]}]
+}
+
+# A base cell that grew where it stands is held there while the legalizer
+# runs; one that grew without room (ECO_REPAIR_BASE_MOVE) moves
+proc note_grown {inst} {
+  dict set ::resized [$inst getName] 1
+  if {![dict exists $::is_eco_cell [$inst getName]] && [fits_here $inst [$inst getMaster]]} {
+    dict set ::grown_in_place [$inst getName] 1
+  } else {
+    dict unset ::grown_in_place [$inst getName]
+  }
 }
 
 set resized {}
 proc size_up {inst_name} {
-  set cell [get_cells [string map {[ \\[ ] \\]} $inst_name]]
-  set master [get_property $cell ref_name]
-  if {![regexp {^(.*)_(\d+)$} $master -> base drive] || [clock_cell [[sta::sta_to_db_inst $cell] getName]]} {
-    return 0
+  set cell [get_cells -quiet [string map {\\ "" [ ? ] ?} $inst_name]]
+  if {[llength $cell] != 1} {
+    error "eco_repair: no single cell $inst_name"
   }
-  foreach size {1 2 4 6 8 12 16} {
-    set bigger [get_lib_cells -quiet */${base}_$size]
-    if {$size > $drive && [llength $bigger]} {
-      replace_cell $cell [lindex $bigger 0]
-      dict set ::resized [[sta::sta_to_db_inst $cell] getName] 1
-      return 1
-    }
-  }
-  return 0
+  return [size_up_cell $cell]
 }
 
-# Global routing follows the edits, so only the changed nets get new guides
+# The next drive of the cell's own function that it may take, or ""
+proc bigger_master {cell} {
+  set master [get_property $cell ref_name]
+  set inst [sta::sta_to_db_inst $cell]
+  if {![regexp {^(.*)_(\d+)$} $master -> base drive] || [clock_cell [$inst getName]]} {
+    return ""
+  }
+  foreach size {1 2 4 6 8 12 16} {
+    if {$size > $drive && [llength [get_lib_cells -quiet */${base}_$size]]} {
+      set bigger [[ord::get_db] findMaster ${base}_$size]
+      if {![fits_in_place $inst $bigger]} {
+        return ""
+      }
+      return $bigger
+    }
+  }
+  return ""
+}
+
+proc size_up_cell {cell} {
+  set bigger [bigger_master $cell]
+  if {$bigger eq ""} {
+    return 0
+  }
+  # The database's own swap: after the resizer's replace_cell on read
+  # parasitics its later commands stop (EST-0104)
+  set inst [sta::sta_to_db_inst $cell]
+  $inst swapMaster $bigger
+  note_grown $inst
+  return 1
+}
+
+# Each cell's place and master before any edit
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 
-# A driver that cannot grow (a flop or the largest of its kind) keeps the
-# load with the least setup slack and gives its other loads to a buffer
-# beside it. The buffer is made in the database directly, since the
-# resizer's own commands stop once replace_cell has run on read parasitics
-# (EST-0104, as in the route ECO stage).
+set split_drivers {}
 proc can_grow {cell} {
-  set master [get_property $cell ref_name]
-  if {![regexp {^(.*)_(\d+)$} $master -> base drive] || [clock_cell [[sta::sta_to_db_inst $cell] getName]]} {
-    return 0
-  }
-  foreach size {1 2 4 6 8 12 16} {
-    if {$size > $drive && [llength [get_lib_cells -quiet */${base}_$size]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set split_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
-set split 0
-proc split_loads {driver} {
-  set db_driver [sta::sta_to_db_pin $driver]
-  set net [$db_driver getNet]
-  set loads {}
-  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
-    lappend loads [list [get_property $pin slack_max] $pin]
-  }
-  if {[llength $loads] < 2} {
-    return 0
-  }
-  set loads [lrange [lsort -real -index 0 $loads] 1 end]
-  set name eco_split_$::split
-  while {[$::block findInst $name] ne "NULL"} {
-    set name ${name}_
-  }
-  set buffer [odb::dbInst_create $::block $::split_buffer $name]
-  set output [odb::dbNet_create $::block ${name}_net]
-  foreach load $loads {
-    set iterm [sta::sta_to_db_pin [lindex $load 1]]
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  set box [[$db_driver getInst] getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  incr ::split
-  return 1
+  return [expr {[bigger_master $cell] ne ""}]
 }
 
 # The patch's cells of the weakest drive, but for those on short paths,
@@ -186,9 +263,11 @@ foreach inst [$block getInsts] {
 puts "eco_repair: $weakest patch cells of drive 0 sized up, $kept_for_hold kept for hold"
 
 # Fanout: the patch gave some base nets new loads, and ten drivers came
-# over the limit of 20 (36 at most). The loads with the most setup slack,
-# the patch's own first, move to a buffer beside the driver until the
-# driver keeps 16.
+# over the limit of 20 (35 at most). Diodes are not loads here, as the
+# sign-off counts them; the timing view counts them and shows 49 drivers
+# over. The loads with the most setup slack, the patch's own first, move
+# to a buffer beside the driver until the driver keeps 16.
+set fanout_limit 20
 set fanout_keep 16
 set fanout_split 0
 foreach {line name} [fanout_violators] {
@@ -205,13 +284,19 @@ foreach {line name} [fanout_violators] {
     lappend loads [list $own [expr {-[get_property $pin slack_max]}] $pin]
   }
   set count [llength $loads]
-  if {$count <= $fanout_keep} continue
+  set cells {}
+  foreach load $loads {
+    dict set cells [get_full_name [get_cells -of_objects [lindex $load 2]]] 1
+  }
+  puts "eco_repair: fanout of $name: $count loads on [dict size $cells] cells, diodes left out"
+  if {$count <= $fanout_limit} continue
   set moved [lrange [lsort -index 0 -integer [lsort -real -index 1 $loads]] 0 [expr {$count - $fanout_keep}]]
   set cell_name eco_fanout_$fanout_split
   while {[$block findInst $cell_name] ne "NULL"} {
     set cell_name ${cell_name}_
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_6] $cell_name]
+  dict set is_eco_cell $cell_name 1
   set output [odb::dbNet_create $block ${cell_name}_net]
   foreach load $moved {
     set iterm [sta::sta_to_db_pin [lindex $load 2]]
@@ -224,7 +309,6 @@ foreach {line name} [fanout_violators] {
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
   incr fanout_split
-  incr split
 }
 puts "eco_repair: $fanout_split drivers over the fanout limit given a buffer"
 
@@ -242,18 +326,136 @@ foreach pass {1 2 3 4 5 6} {
     }
   }
   set sized 0
-  set buffered 0
   dict for {name driver} $drivers {
     set cell [get_cells -of_objects $driver]
     if {[can_grow $cell]} {
-      incr sized [size_up [get_full_name $cell]]
-    } elseif {![tree_cell [[sta::sta_to_db_inst $cell] getName]]} {
-      incr buffered [split_loads $driver]
+      incr sized [size_up_cell $cell]
     }
   }
-  puts "eco_repair: pass $pass, [dict size $drivers] drivers of pins over a limit, $sized sized up, $buffered given a buffer"
-  if {$sized + $buffered == 0} break
+  puts "eco_repair: pass $pass, [dict size $drivers] drivers of pins over a limit, $sized sized up"
+  if {$sized == 0} break
 }
+# Drivers still over a limit that cannot grow (flops of the base, the
+# largest drive of a function, or a base cell without room beside it)
+# keep the load with the least setup slack and give the others to a
+# buffer beside them, once each: the driver's net keeps its extracted wire
+# until the route, so a split does not show in this session's slews.
+# Diodes stay on the driver's net. The buffer is made in the database
+# directly, since the resizer's own commands stop once a cell has changed
+# on read parasitics (EST-0104).
+# ECO_REPAIR_SPLIT=0 leaves them as they are, for a round that may only
+# size.
+set split_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set slew_split 0
+set may_split [expr {![info exists ::env(ECO_REPAIR_SPLIT)] || $::env(ECO_REPAIR_SPLIT)}]
+# The drivers are listed before any split, so that a new buffer, whose
+# loads are still listed over the limit, is not split in its turn
+set split_candidates {}
+foreach {line name} [violators] {
+  set pin [find_pin $name]
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    dict set split_candidates [get_full_name $driver] 1
+  }
+}
+foreach driver_name [dict keys $split_candidates] {
+  foreach driver [get_pins -quiet $driver_name] {
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
+    if {!$may_split || [can_grow $cell] || [tree_cell [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    set db_driver [sta::sta_to_db_pin $driver]
+    if {[dict exists $split_drivers [$db_driver getName]]} continue
+    dict set split_drivers [$db_driver getName] 1
+    set loads {}
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      if {[string match *diode* [get_property [get_cells -of_objects $load] ref_name]]} continue
+      lappend loads [list [get_property $load slack_max] $load]
+    }
+    if {[llength $loads] < 2} continue
+    set cell_name eco_split_$slew_split
+    while {[$block findInst $cell_name] ne "NULL"} {
+      set cell_name ${cell_name}_
+    }
+    puts "eco_repair: slew split of [$db_driver getName] ([[$inst getMaster] getName]), [llength $loads] loads"
+    set buffer [odb::dbInst_create $block $split_buffer $cell_name]
+    dict set is_eco_cell $cell_name 1
+    set output [odb::dbNet_create $block ${cell_name}_net]
+    foreach load [lrange [lsort -real -index 0 $loads] 1 end] {
+      set iterm [sta::sta_to_db_pin [lindex $load 1]]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect [$db_driver getNet]
+    [$buffer findITerm X] connect $output
+    set box [[$db_driver getInst] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr slew_split
+  }
+}
+puts "eco_repair: $slew_split drivers that cannot grow given a buffer"
+
+# Setup: on the worst path to each endpoint under the margin, the stages
+# are tried largest delay first, a step up each; a step is kept only when
+# the endpoint's slack improves, and a cell is tried once a pass. The
+# margin leaves room for the route of the changed nets, whose wires the
+# sizing cannot see. A cell whose output has less than hold_guard of hold
+# slack at the fast corner is left alone.
+set setup_margin_eco 0.3
+set setup_tries 4
+foreach pass {1 2 3 4 5 6} {
+  set paths [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 \
+    -slack_max $setup_margin_eco -sort_by_slack]
+  set path_list {}
+  foreach path $paths {
+    set stages {}
+    set previous_arrival ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[get_property $pin direction] eq "output" && $previous_arrival ne ""} {
+        lappend stages [list [expr {$arrival - $previous_arrival}] [get_full_name $pin]]
+      }
+      set previous_arrival $arrival
+    }
+    lappend path_list [list [get_full_name [get_property $path endpoint]] $stages]
+  }
+  # The paths are read in full first: a resize rebuilds the search and
+  # leaves the path objects dangling
+  set sized 0
+  set seen {}
+  foreach entry $path_list {
+    lassign $entry endpoint_name stages
+    set endpoint [get_pins -quiet $endpoint_name]
+    if {![llength $endpoint]} continue
+    set slack [get_property $endpoint slack_max]
+    if {$slack >= $setup_margin_eco} continue
+    set tries 0
+    foreach stage [lsort -real -decreasing -index 0 $stages] {
+      if {$tries >= $setup_tries} break
+      set pin [get_pins -quiet [lindex $stage 1]]
+      if {![llength $pin]} continue
+      set cell [get_cells -of_objects $pin]
+      set cell_name [get_full_name $cell]
+      if {[dict exists $seen $cell_name]} continue
+      dict set seen $cell_name 1
+      set bigger [bigger_master $cell]
+      if {$bigger eq "" || [get_property $pin slack_min] < $hold_guard} continue
+      incr tries
+      set inst [sta::sta_to_db_inst $cell]
+      set old [$inst getMaster]
+      $inst swapMaster $bigger
+      if {[get_property $endpoint slack_max] > $slack + 0.005} {
+        note_grown $inst
+        incr sized
+        break
+      }
+      $inst swapMaster $old
+    }
+  }
+  puts "eco_repair: setup pass $pass, [llength $path_list] endpoints under $setup_margin_eco ns, $sized cells sized up, worst [format %.3f [path_slack max]] ns"
+  if {$sized == 0} break
+}
+
 # Hold: an endpoint under the margin at any corner gets a delay cell ahead
 # of its data pin, made in the database like the buffers above, where its
 # setup slack leaves room for it
@@ -300,12 +502,12 @@ report_repair "after sizing, before the route"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 3
 
-# Sized cells are legalized with every other cell locked
+# Sized and new cells are legalized with every other cell locked
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before $name] && ([lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+      || [dict exists $grown_in_place $name]) && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -316,8 +518,13 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# The check takes the padding as set; the base's cells were placed with
+# their own, which the tie cells' padding here does not describe
+set_placement_padding -masters $tie_cell -left 0 -right 0
+check_placement -verbose
 connect_supplies
 
+# Changed cells and their nets, whose wires go, for the route stage
 set touched $resized
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -334,69 +541,45 @@ foreach name [dict keys $touched] {
     }
   }
 }
+# The ECO's own diodes on those nets go too: they were placed for the old
+# wires, and the route stage's antenna rounds place what the new wires need
+set diodes_removed 0
 foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-}
-puts "eco_repair: [dict size $resized] cells sized up, $split buffers and $delayed delay cells added, [dict size $touched] changed or moved, [dict size $nets] nets routed again"
-global_route -end_incremental -congestion_report_file $flow_dir/reports/${repair_to}_congestion.rpt
-
-set drc_report $flow_dir/reports/${repair_to}_drc.rpt
-set route_args [list -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1]
-proc route_markers {path} {
-  if {![file exists $path]} {
-    error "eco_repair: no report $path"
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match eco_antenna* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+      incr diodes_removed
+    }
   }
-  set handle [open $path r]
-  set count [regexp -all -line {^violation type:} [read $handle]]
-  close $handle
-  return $count
 }
-# The antenna repair names its diodes ANTENNA_<n> from 0 in every session
-# and crashes on a name that the base's diodes hold already; as in
-# eco_route.tcl the base's diodes are named aside before the session's
-# first detailed route and the names settled after its last
-set aside {}
+puts "eco_repair: $diodes_removed of the ECO's diodes removed from the nets to route again"
+set handle [open $flow_dir/${repair_to}_cells.txt w]
+puts $handle [join [lsort [dict keys $touched]] "\n"]
+close $handle
+set handle [open $flow_dir/${repair_to}_nets.txt w]
+puts $handle [join [lsort [dict keys $nets]] "\n"]
+close $handle
+set new_cells 0
+set sized_cells 0
+set moved_cells 0
 foreach inst [$block getInsts] {
-  if {[string match ANTENNA_* [$inst getName]]} {
-    dict set aside [$inst getName] $inst
-    $inst rename "eco_base_[$inst getName]"
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr new_cells
+    continue
+  }
+  lassign [dict get $before $name] location master
+  if {$master ne [[$inst getMaster] getName]} {
+    incr sized_cells
+  }
+  if {$location ne [$inst getLocation]} {
+    incr moved_cells
   }
 }
-detailed_route {*}$route_args
-set markers [route_markers $drc_report]
-set round 0
-while {[check_antennas -report_file $flow_dir/reports/${repair_to}_antennas_$round.rpt] && $round < $antenna_route_rounds} {
-  incr round
-  repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
-  detailed_route {*}$route_args
-  set markers [route_markers $drc_report]
-}
-set antennas [check_antennas -report_file $flow_dir/reports/${repair_to}_antennas.rpt]
-puts "eco_repair: $markers markers, $antennas antenna nets after the route and $round antenna rounds"
-set added 0
-foreach inst [$block getInsts] {
-  if {[string match ANTENNA_* [$inst getName]]} {
-    $inst rename "eco_antenna_${repair_to}_[incr added]"
-  }
-}
-dict for {name inst} $aside {
-  $inst rename $name
-}
-puts "eco_repair: $added diodes added by the antenna rounds"
-
-connect_supplies
-check_supplies eco_repair
-write_db $flow_dir/$repair_to.odb
-
-# The database is written before extraction, which drops the router's
-# patch shapes; the figures after the stage come from its own extraction
-source flow/route_extract.tcl
-extract_corners $repair_to
-foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/reports/${repair_to}_$corner.spef
-}
-report_repair "after the route"
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts "eco_repair: $new_cells cells added ($fanout_split fanout buffers, $slew_split buffers of drivers that cannot grow, $delayed delay cells), $sized_cells sized, $moved_cells moved (new cells included), [dict size $touched] changed or moved, [dict size $nets] nets to route again"
+write_db $flow_dir/${repair_to}_sized.odb

@@ -12,18 +12,30 @@
 # the stage stops on one.
 
 # Two sessions, as the base's global and detailed routing have: step
-# "guides" releases the wiring and routes globally into 5_2_eco_guides.odb,
-# step "route" routes in detail into 5_2_route_first.odb and repairs
-# antennas. Step "antennas" starts again from 5_2_route_first.odb with the
+# "guides" releases the wiring and routes globally into TO_guides.odb,
+# step "route" routes in detail into TO_first.odb and repairs antennas
+# into TO.odb. Step "antennas" starts again from TO_first.odb with the
 # antenna rounds, for a route whose antenna rounds stopped.
+#
+# The ECO's own route reads 5_1_eco.odb (ECO_ROUTE_FROM) and writes
+# 5_2_route.odb (ECO_ROUTE_TO), with the patch's cells and nets from
+# eco_cells.txt and eco_nets.txt (ECO_ROUTE_CELLS, ECO_ROUTE_NETS); the
+# repair stage's route reads its sized database and lists.
 set route_step [expr {[info exists ::env(ECO_ROUTE_STEP)] ? $::env(ECO_ROUTE_STEP) : ""}]
 if {$route_step ni {guides route antennas}} {
   error "eco_route: ECO_ROUTE_STEP must be guides, route or antennas, not '$route_step'"
 }
+proc env_or {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+set route_from  [env_or ECO_ROUTE_FROM 5_1_eco]
+set route_to    [env_or ECO_ROUTE_TO 5_2_route]
+set route_cells [env_or ECO_ROUTE_CELLS eco_cells.txt]
+set route_nets  [env_or ECO_ROUTE_NETS eco_nets.txt]
 
 source flow/open.tcl
 source flow/backend_settings.tcl
-read_db $flow_dir/[dict get {guides 5_1_eco.odb route 5_2_eco_guides.odb antennas 5_2_route_first.odb} $route_step]
+read_db $flow_dir/[dict get [list guides $route_from.odb route ${route_to}_guides.odb antennas ${route_to}_first.odb] $route_step]
 # Pinned, so that the route repeats exactly (the base's count)
 set eco_route_threads $route_threads
 set_thread_count $eco_route_threads
@@ -33,7 +45,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-set drc_report $flow_dir/reports/eco_route_drc.rpt
+set drc_report $flow_dir/reports/${route_to}_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter $route_end_iteration \
   -drc_report_iter_step 1 -verbose 1]
 
@@ -53,7 +65,7 @@ proc route_markers {path} {
 # before the session's first detailed route, and the names are settled
 # after its last, since the router keeps the names it has read: a diode
 # renamed between two routes of one session had no access point for it
-# (DRT-1231). New diodes end as eco_antenna_<n>.
+# (DRT-1231). New diodes end as eco_antenna_<n>, the first free numbers.
 proc diodes_aside {} {
   set aside {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -66,9 +78,13 @@ proc diodes_aside {} {
 }
 proc diodes_back {aside} {
   set added 0
-  foreach inst [[ord::get_db_block] getInsts] {
+  set number 0
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
     if {[string match ANTENNA_* [$inst getName]]} {
-      $inst rename "eco_antenna_[incr added]"
+      while {[$block findInst "eco_antenna_[incr number]"] ne "NULL"} {}
+      $inst rename "eco_antenna_$number"
+      incr added
     }
   }
   dict for {name inst} $aside {
@@ -86,7 +102,7 @@ if {$route_step eq "guides"} {
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set handle [open $flow_dir/eco_nets.txt r]
+set handle [open $flow_dir/$route_nets r]
 set eco_nets [split [string trim [read $handle]] "\n"]
 close $handle
 
@@ -115,7 +131,7 @@ if {$release_mode ni {none region all}} {
 if {$guide_mode ni {fresh incremental}} {
   error "eco_route: unknown guide mode $guide_mode"
 }
-set handle [open $flow_dir/eco_cells.txt r]
+set handle [open $flow_dir/$route_cells r]
 set eco_cells [split [string trim [read $handle]] "\n"]
 close $handle
 set units [$block getDbUnitsPerMicron]
@@ -194,14 +210,14 @@ proc route_overflow {text} {
 
 if {$guide_mode eq "fresh"} {
   utl::teeStringBegin
-  global_route -congestion_report_file $flow_dir/reports/eco_route_congestion.rpt -allow_congestion -verbose
+  global_route -congestion_report_file $flow_dir/reports/${route_to}_congestion.rpt -allow_congestion -verbose
   set overflow [route_overflow [utl::teeStringEnd]]
   # With every signal net released, the global router left an overflow
   # of 458 in gcells beside the stores' pins (capacity 0 or 16), none at
   # the ECO's cells, since the base's global route ran before the stores'
   # read buffers were added; the detailed router routed those nets. So an
   # overflow is reported and the detailed route's markers judge it.
-  puts "eco_route: global route from the start, overflow $overflow (see $flow_dir/reports/eco_route_congestion.rpt)"
+  puts "eco_route: global route from the start, overflow $overflow (see $flow_dir/reports/${route_to}_congestion.rpt)"
 } else {
   global_route -start_incremental
   set marked 0
@@ -216,7 +232,7 @@ if {$guide_mode eq "fresh"} {
     $iterm connect $net
     incr marked
   }
-  global_route -end_incremental -congestion_report_file $flow_dir/reports/eco_route_congestion.rpt
+  global_route -end_incremental -congestion_report_file $flow_dir/reports/${route_to}_congestion.rpt
   puts "eco_route: [llength $eco_nets] ECO nets, $marked marked for new guides"
 }
 
@@ -240,7 +256,7 @@ if {[llength $unguided]} {
   error "eco_route: [llength $unguided] nets have neither wire nor guide, first [lrange $unguided 0 4]"
 }
 
-write_db $flow_dir/5_2_eco_guides.odb
+write_db $flow_dir/${route_to}_guides.odb
 exit
 }
 
@@ -249,22 +265,22 @@ if {$route_step eq "route"} {
   detailed_route {*}$route_args
   set markers [route_markers $drc_report]
   puts "eco_route: $markers markers after the route"
-  write_db $flow_dir/5_2_route_first.odb
+  write_db $flow_dir/${route_to}_first.odb
 } else {
   set markers [route_markers $drc_report]
-  puts "eco_route: $markers markers in the route of 5_2_route_first.odb"
+  puts "eco_route: $markers markers in the route of ${route_to}_first.odb"
 }
 
 # Rerouted nets can break the antenna ratio again
 set round 0
-while {[check_antennas -report_file $flow_dir/reports/eco_antennas_$round.rpt] && $round < $antenna_route_rounds} {
+while {[check_antennas -report_file $flow_dir/reports/${route_to}_antennas_$round.rpt] && $round < $antenna_route_rounds} {
   incr round
   repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
   detailed_route {*}$route_args
   set markers [route_markers $drc_report]
   puts "eco_route: $markers markers after antenna round $round"
 }
-set antennas [check_antennas -report_file $flow_dir/reports/eco_antennas.rpt]
+set antennas [check_antennas -report_file $flow_dir/reports/${route_to}_antennas.rpt]
 
 set unrouted {}
 foreach net [$block getNets] {
@@ -281,7 +297,7 @@ diodes_back $base_diodes
 connect_supplies
 check_supplies eco_route
 puts "eco_route: $markers markers, $antennas antenna nets, $round antenna rounds"
-write_db $flow_dir/5_2_route.odb
+write_db $flow_dir/$route_to.odb
 if {$markers > 0} {
   puts "eco_route: WARNING $markers markers left, see $drc_report"
 }
