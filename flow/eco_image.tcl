@@ -1,28 +1,38 @@
 # ============================================================================
-# eco_image.tcl  Picture of the ECO layout, added cells marked
+# eco_image.tcl  Picture of the ECO layout, changed cells marked
 # ============================================================================
 
 source flow/settings.tcl
 read_db $flow_dir/6_final.odb
 set block [ord::get_db_block]
 
-# Cells are highlighted only in the interactive viewer, so each added cell
-# gets a met1 obstruction 8 um wider than itself, which the picture draws.
+# Cells are highlighted only in the interactive viewer, so each marked
+# cell gets an obstruction 8 um wider than itself, which the picture
+# draws: on met1 for the patch's cells, on met2 for the cells that the
+# repair on the extracted route added, moved or resized besides them.
 # This session writes no database.
-set layer [[[ord::get_db] getTech] findLayer met1]
+set tech [[ord::get_db] getTech]
 set margin [expr {8 * [$block getDbUnitsPerMicron]}]
-set handle [open $flow_dir/eco_cells.txt r]
-set marked 0
-foreach name [split [string trim [read $handle]] "\n"] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} continue
-  set box [$inst getBBox]
-  odb::dbObstruction_create $block $layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
-  incr marked
+proc mark {list_file layer_name skip} {
+  set layer [$::tech findLayer $layer_name]
+  set handle [open $::flow_dir/$list_file r]
+  set marked {}
+  foreach name [split [string trim [read $handle]] "\n"] {
+    if {[dict exists $skip $name]} continue
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
+    odb::dbObstruction_create $::block $layer [expr {[$box xMin] - $::margin}] [expr {[$box yMin] - $::margin}] \
+      [expr {[$box xMax] + $::margin}] [expr {[$box yMax] + $::margin}]
+    dict set marked $name 1
+  }
+  close $handle
+  return $marked
 }
-close $handle
-puts "eco_image: $marked cells marked"
+set patch [mark eco_cells.txt met1 {}]
+puts "eco_image: [dict size $patch] patch cells marked"
+set repair [mark 5_3_route_eco_cells.txt met2 $patch]
+puts "eco_image: [dict size $repair] other cells of the repair marked"
 
 save_image -width 900 \
   -display_option {{Nets/Power} false} \

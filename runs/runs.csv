@@ -52,3 +52,7 @@ eco_clamp_trial,2026-12-21,eco_route,,,,0,0,,region release (2762 base nets) wit
 eco_clamp_trial,2026-12-21,route_eco,-5.305,-117.340,0.036,,11481,,flow route ECO stage on the clamped route (figures before it on the extraction at ss/ff): 193 nets split and 130 cells sized; its route of 685 nets stopped after iteration 0
 eco_clamp_trial,2026-12-21,signoff,-5.305,-117.4,0.034,,0,683469,signoff run -D revision=clamp --record at 3fa905c on the ECO route without the route ECO stage: SIGNOFF FAIL (27 passed; goals failed only on a stale pending row; slack and electrical open); 324 cells added or moved
 eco_clamp_trial,2026-12-21,signoff,,,,,,,signoff run -D revision=clamp --only frozen,goals at a440c18 with the corrected pending list: frozen 7 of 7; size goal passes (324); bench and outline goals not judged without their groups; no pending row left over
+eco_clamp_trial,2026-12-22,eco_repair,0.228,,0.035,,,,repair on the extraction of the ECO route (before: -5.305 ns; 944 slew and capacitance misses): 34 drive-0 cells and 262 drivers sized; 7 fanout and 26 cannot-grow buffers; setup steps kept only where the endpoint gains; 33 cells added and 42 base cells moved; figures on the old wires
+eco_clamp_trial,2026-12-22,eco_route,-0.527,-8.367,0.027,0,0,,route of the repair's 806 nets with the region released (6408 base nets; 7196 nets): 12712 1714 1171 59 2 2 0 markers; three antenna rounds with 430 diodes left 0 antenna nets; figures on its extraction; this is the clamped layout's route
+eco_clamp_trial,2026-12-22,eco_route,-9.123,-255.258,0.031,315,0,,same repair routed with no base net released: 0 markers in five iterations and 150 diodes but the changed nets routed far round; not used
+eco_clamp_trial,2026-12-22,eco_repair,-0.683,,0.011,0,0,,second round on the repaired route that only sized (123 cells; +0.034 ns before its route): its region route (4637 base nets released) made setup and slew worse (474 misses); not used
