@@ -376,10 +376,14 @@ Target                        Result
                               new cells routed again on met1 to met4 with
                               new guides, in two sessions (guides, then
                               detailed route and antenna rounds)
-``make eco-finish``           the flow's route ECO stage, two rounds of
-                              ``flow/eco_repair.tcl`` on the extracted route
-                              (slew, capacitance, fanout and hold), fill,
-                              final database and GDS by the flow's rules
+``make eco-finish``           the route's extraction, the repair on it
+                              (``flow/eco_repair.tcl``: sizing, fanout and
+                              cannot-grow buffers, setup steps, hold), the
+                              route of its changed nets by
+                              ``flow/eco_route.tcl``, then fill, final
+                              database and GDS by the flow's rules
+``make eco-repair-report``    timing and limits of the repaired route on
+                              its extraction
 ``make eco-views``            the clamped revision's hand-off views
 ``make eco``                  the layout, its picture, the frozen-item check
                               and the scan shift simulation
@@ -407,13 +411,20 @@ net new guides by one global route (``ECO_ROUTE_GUIDES``: ``fresh`` or
 clock nets and all other signal nets keep the base's wires. It routed to 0
 markers in six iterations and, after two antenna rounds that added 341
 diodes, 0 antenna nets (runs/eco_clamp_trial.rst, sections 10 and 11).
-The clamped revision is not ready to hand off: ``make eco-finish`` stops in
-the flow's route ECO stage, whose incremental route of the 685 nets it
-changes does not converge, and the ECO's route finished without it misses
-setup by 5.305 ns at ss at stage E's patch cells, with 900 pins over the
-slew limit. It passes the size goal (308 cells added and 16 moved, 324
-against 400), routing, DRC, LVS, antennas, equivalence and the frozen
-items. Its sign-off is in doc/release.rst; it has no hand-off views.
+``make eco-finish`` then repairs on that route's extraction and routes the
+806 nets that the repair changed the same way (7,196 nets with the region,
+0 markers, 430 diodes, 0 antenna nets): setup at ss went from -5.305 ns to
+-0.527 ns (runs/eco_clamp_trial.rst, section 12).
+
+The clamped revision is not ready to hand off. Its sign-off at 056899f
+passes 27 groups, among them routing, DRC, LVS, antennas, equivalence and
+the frozen items, but misses setup by 0.527 ns at ss (32 endpoints, stage
+E's patch compare), leaves 417 pins over the slew limit at ss, 5 over the
+capacitance limit and 2 drivers at a fanout of 21, and misses the size
+goal by one cell (401 added or moved against 400). Its hand-off views are
+written and pass the view check (34 of 34), with the same coverage as the base's
+(the timing model row of section 9). Its sign-off and release runs are in
+doc/release.rst.
 
 9 Known limitations
 ===================
@@ -456,9 +467,10 @@ power                           127.6 mW on the workload at ss_100C_1v60
                                 clear pass that follows the first core reset
                                 zeroes them.
 clamped revision                routed on the r10 base (0 markers, 0
-                                antenna nets, 324 cells added or moved)
-                                but not finished: setup -5.305 ns at ss
-                                at stage E's patch cells, 900 slew
-                                misses; no views (section 8.2,
-                                doc/release.rst)
+                                antenna nets) and repaired on its
+                                extraction, but not signed off: setup
+                                -0.527 ns at ss at stage E's patch
+                                compare, 417 slew misses, 2 fanout misses
+                                and 401 cells added or moved against 400
+                                (section 8.2, doc/release.rst)
 =============================== ===============================================

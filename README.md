@@ -60,8 +60,10 @@ sign-off at commit 61e1919 (`signoff run signoff/zaurak_ics.toml
 zaurak_ics-base: 29 passed`** with the figures above, unchanged in
 `runs/signoff.csv`. The base revision is **signed off**; its release run is
 in the release section below. The clamped revision is routed but **not
-signed off**: its full sign-off at 3fa905c passed 27 groups and leaves
-setup (-5.305 ns at ss) and slew open (section "Clamped revision" below).
+signed off**: its full sign-off at 056899f passed 27 groups and leaves
+setup (-0.527 ns at ss) and slew (417 pins at ss) open and misses the ECO
+size goal by one cell (401 added or moved against 400; section "Clamped
+revision" below).
 
 `LANES` is set to 4. Synthesis gives 64,730 cells and eight SRAMs with four
 lanes (runs/r05), against the planned 37,000. Three lanes would remove about
@@ -119,25 +121,42 @@ the fill stays under 0.45 (-0.006 ns on placement parasitics, 11 cells
 moved, 25 resized). runs/eco_clamp_trial.rst, section 10, items 10 to 18,
 and section 11.
 
-The clamped layout is not finished. The flow's route ECO stage, which
-splits and sizes the slow nets on the extracted route, changed 685 nets
-and its incremental route stood at 11,481 markers after one iteration, so
-it was stopped. The layout signed off below is the ECO's route finished
-without it (fill and GDS by the flow's rules, `build/eco_raw/flow`). Its
-full sign-off at 3fa905c (`signoff run signoff/zaurak_ics.toml -D
-revision=clamp ... --record`, `build/signoff_clamp_r12`) passed 27 groups,
-among them routing, DRC, LVS, antennas, equivalence with the patched RTL
-and its netlist, gate simulation, the frozen items, clocks, power and IR,
-and the ECO size goal: 308 cells added and 16 moved, 324 against the 400
-allowed (25 resized, 36 removed; the 341 antenna diodes are not in the
-sign-off's count of added cells). It misses setup at ss by 5.305 ns at
-stage E's patch cells, whose weak drivers carry the region's new wires and
-up to ten diodes each, with 900 pins over the slew limit. Its verdict was
-`SIGNOFF FAIL`, since the pending list still held a row for the size goal,
-which passed; that row is removed, and the list now holds the two open
-groups, slack and electrical. The layout has no hand-off views, and
-`make signoff` does not yet complete for the clamped revision, since its
-`make eco-finish` step runs that route ECO stage.
+The flow's route ECO stage, which splits and sizes the slow nets on the
+extracted route, changed 685 nets there and its incremental route stood at
+11,481 markers after one iteration, so the ECO has a repair stage of its
+own (`flow/eco_repair.tcl`, run by `make eco-finish`). On the extraction
+of the ECO's route it sizes the patch's drive-0 cells and every driver
+over a slew or capacitance limit, gives fanout over 20 and drivers that
+cannot grow a buffer, and sizes stages of the failing paths a step at a
+time, keeping a step only where the endpoint gains; base cells grow where
+they stand when their row has room, and are moved by the legalizer when
+not. Its changed nets are routed by the ECO's route stage with the base's
+nets within 15 um released and new guides (7,196 nets, 0 markers in six
+iterations, three antenna rounds, 430 diodes, 0 antenna nets). Setup at ss
+on the extraction went from -5.305 ns to -0.527 ns and the timing view's
+slew and capacitance misses from 944 to 422. A second sizing round, and the
+same repair routed without releasing the base's nets, were both worse
+(runs/eco_clamp_trial.rst, section 12).
+
+Its full sign-off (`signoff run signoff/zaurak_ics.toml -D revision=clamp
+-D eco_flow=build/eco/flow -D eco_base=build/flow --record`,
+`build/signoff_clamp_r13`, at 056899f, whose scripts made the layout)
+passed 27 groups, among them routing, DRC, LVS, antennas, equivalence with
+the patched RTL and its netlist, gate simulation, the frozen items,
+clocks, power and IR. It leaves open setup at ss (-0.527 ns, 32 of 16,503
+endpoints, stage E's patch compare, whose nets are routed round the
+crowded window beside stage E at up to five times their span), 417 pins
+over the slew limit at ss (99 at tt, 6 at ff), 5 over the capacitance
+limit and 2 drivers at a fanout of 21 against 20, and it misses the ECO
+size goal by one: 401 cells added or moved against 400 (147 resized, 36
+removed; the repair stage's own count had given 399). Verdict: `SIGNOFF
+FAIL zaurak_ics-clamp`, since the size goal had no pending row then; the
+list now holds rows for slack, electrical and the goal. The hand-off views
+of the clamped revision are written (`make eco-views`) and pass the view
+check (34 of 34); scan shift through its 8 chains and the frozen-item check
+pass. A known weakness of the repair stage: it reads the timing report's
+violators by a pattern that missed fanout lines with no slack figure,
+which is how the two drivers at 21 were left.
 
 ## Targets and results
 
@@ -178,25 +197,24 @@ of the rebuilt layout at 61e1919 (`build/signoff_base_r12`) gave the same.
 
 ### Clamped revision
 
-Figures from the full sign-off of the clamped layout (the ECO's route
-without the route ECO stage) at 3fa905c, `build/signoff_clamp_r12`,
-unless named otherwise.
+Figures from the full sign-off of the clamped layout at 056899f,
+`build/signoff_clamp_r13` (clamp sign-off r13), unless named otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| bench against the clamped model | every transmit and register sample, at most twelve runs | 12 of 12 runs pass on the patched RTL; gate simulation of the final netlist passes | clamp sign-off r12 |
-| mutants, coverage | as the base | pass on the patched RTL | clamp sign-off r12 |
-| ECO size | `cells_added + cells_moved` at most 400 | met: 308 added, 16 moved (324); 25 resized, 36 removed; 341 antenna diodes not counted | clamp sign-off r12 |
-| equivalence | layout equal to the patched RTL and its netlist | pass (equiv, rtl, structure) | clamp sign-off r12 |
-| frozen items | ports, pins, outline, clock tree, met5, stores, grid | pass (7 of 7; own check of stores, grid, new flops' leaves and chains passes) | clamp sign-off r12; `make eco-check-frozen` on the same layout |
+| bench against the clamped model | every transmit and register sample, at most twelve runs | 12 of 12 runs pass on the patched RTL; gate simulation of the final netlist passes | clamp sign-off r13 |
+| mutants, coverage | as the base | pass on the patched RTL | clamp sign-off r13 |
+| ECO size | `cells_added + cells_moved` at most 400 | **missed: 401**; 147 resized, 36 removed; the ECO's 622 antenna diodes not counted | clamp sign-off r13 |
+| equivalence | layout equal to the patched RTL and its netlist | pass (equiv, rtl, structure) | clamp sign-off r13 |
+| frozen items | ports, pins, outline, clock tree, met5, stores, grid | pass (7 of 7; own check of stores, grid, new flops' leaves and chains passes) | clamp sign-off r13; `make eco-check-frozen` on the same layout |
 | scan | new flops in existing chains | 8 chains, 5,395 flops, shift passes | `make eco-scan-shift` on the same layout |
-| setup at ss | slack >= 0 | **missed: -5.305 ns**, 65 of 16,503 endpoints, TNS -117.4 ns (stage E's patch cells) | clamp sign-off r12 |
-| hold | slack >= 0 | met, worst +0.034 ns | clamp sign-off r12 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | **missed**: 900 slew, 44 capacitance, 10 fanout pins at ss | clamp sign-off r12 |
-| routing, DRC, LVS, antennas | clean | 0 router markers, DRC clean, LVS clean, 0 antenna nets | clamp sign-off r12 |
-| clocks | as the base | pass (tree, port skew, clock-pin slew) | clamp sign-off r12 |
-| power, IR | as the base | 127.9 mW at ss (estimate, typical-only SRAM model); 0.52% worst rail | clamp sign-off r12 |
-| hand-off views | as the base | not written | |
+| setup at ss | slack >= 0 | **missed: -0.527 ns**, 32 of 16,503 endpoints, TNS -8.38 ns (stage E's patch compare) | clamp sign-off r13 |
+| hold | slack >= 0 | met, worst +0.026 ns | clamp sign-off r13 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | **missed**: 417 slew, 5 capacitance, 2 fanout (21 of 20) pins at ss; 99 slew at tt | clamp sign-off r13 |
+| routing, DRC, LVS, antennas | clean | 0 router markers, DRC clean, LVS clean, 0 antenna nets | clamp sign-off r13 |
+| clocks | as the base | pass (tree, port skew 0.484 ns of 0.5, clock-pin slew 106.8 ps) | clamp sign-off r13 |
+| power, IR | as the base | 128.1 mW at ss (estimate, typical-only SRAM model); 0.523% worst rail | clamp sign-off r13 |
+| hand-off views | as the base | written by `make eco-views`; view check 34 of 34 | `make check-views VIEWS_FLOW=build/eco/flow` on the same layout |
 
 ## Release
 
