@@ -56,3 +56,4 @@ eco_clamp_trial,2026-12-22,eco_repair,0.228,,0.035,,,,repair on the extraction o
 eco_clamp_trial,2026-12-22,eco_route,-0.527,-8.367,0.027,0,0,,route of the repair's 806 nets with the region released (6408 base nets; 7196 nets): 12712 1714 1171 59 2 2 0 markers; three antenna rounds with 430 diodes left 0 antenna nets; figures on its extraction; this is the clamped layout's route
 eco_clamp_trial,2026-12-22,eco_route,-9.123,-255.258,0.031,315,0,,same repair routed with no base net released: 0 markers in five iterations and 150 diodes but the changed nets routed far round; not used
 eco_clamp_trial,2026-12-22,eco_repair,-0.683,,0.011,0,0,,second round on the repaired route that only sized (123 cells; +0.034 ns before its route): its region route (4637 base nets released) made setup and slew worse (474 misses); not used
+release_r13,2026-12-22,signoff,,,,,,,signoff run --release at d19bd16 in a fresh clone: base SIGNOFF PASS (30 groups); clamp SIGNOFF FAIL (28 passed; slack -0.527 ns, electrical 417 slew pins and goals 401 of 400 failed)

@@ -218,13 +218,11 @@ Figures from the full sign-off of the clamped layout at 056899f,
 
 ## Release
 
-Release 1.0 is not made: the base revision is signed off and passes
-`signoff run --release` (`SIGNOFF PASS zaurak_ics-base`, 30 groups, at
-61e1919), and the clamped revision is routed but misses setup and slew
-(full sign-off at 3fa905c: 27 groups passed, slack and electrical open,
-verdict `SIGNOFF FAIL` because of a stale pending row for the size goal,
-which passed). No `--release` run was made at 3fa905c. The release
-candidate, both verdicts and every pending row with its figure are in
+Release 1.0 is not made. The release candidate is d19bd16: `signoff run
+--release` there gave `SIGNOFF PASS zaurak_ics-base` (30 groups) for the base revision and `SIGNOFF FAIL zaurak_ics-clamp` (28 groups passed; slack, electrical and goals failed, as the release bars admit nothing open)
+for the clamped revision, whose full sign-off at 056899f passed 27 groups
+and leaves setup (-0.527 ns), slew (417 pins) and the size goal (401 of
+400) open. The verdicts and every pending row with its figure are in
 doc/release.rst.
 
 ## Layout of the repository
@@ -262,6 +260,7 @@ counts as signed off.
 | `make flow` | the flow to the routed, filled GDS |
 | `make views` | the hand-off views under `build/flow/handoff` |
 | `make checks` | the project's own four-state, scan shift and bench-figure checks |
+| `make eco-finish`, `make eco-views` | the clamped revision: the ECO on the base's routed database, its repair on the extracted route, fill and GDS in `build/eco/flow`; its hand-off views under `build/eco/flow/handoff` (doc/integration.rst, section 8.2) |
 | `make signoff` | both revisions built (the base's flow and views, the ECO and its views), the full `signoff run` of each side by side, and the own checks of each |
 
 ## Continuous integration
