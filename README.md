@@ -295,5 +295,5 @@ was timing-driven global placement (runs/ci_global_place.rst). CI now places
 without timing, which takes about two minutes; its slack is not judged, and
 the plain placement is stamped apart so that `make place` never starts from
 it. A rehearsal of `.ci/run` from a fresh clone with an empty HOME at
-a440c18 passed in 8 min 6 s (the lock group reads as not applicable there,
+39b90bc passed in 7 min 38 s (the lock group reads as not applicable there,
 because the clone had no locked limits beside it).
