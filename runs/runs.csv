@@ -57,3 +57,4 @@ eco_clamp_trial,2026-12-22,eco_route,-0.527,-8.367,0.027,0,0,,route of the repai
 eco_clamp_trial,2026-12-22,eco_route,-9.123,-255.258,0.031,315,0,,same repair routed with no base net released: 0 markers in five iterations and 150 diodes but the changed nets routed far round; not used
 eco_clamp_trial,2026-12-22,eco_repair,-0.683,,0.011,0,0,,second round on the repaired route that only sized (123 cells; +0.034 ns before its route): its region route (4637 base nets released) made setup and slew worse (474 misses); not used
 release_r13,2026-12-22,signoff,,,,,,,signoff run --release at d19bd16 in a fresh clone: base SIGNOFF PASS (30 groups); clamp SIGNOFF FAIL (28 passed; slack -0.527 ns, electrical 417 slew pins and goals 401 of 400 failed)
+eco_clamp_trial,2026-12-22,signoff,-0.527,-8.379,0.026,,0,686263,signoff run -D revision=clamp --record at 056899f on the repaired clamped layout (build/signoff_clamp_r13): SIGNOFF FAIL (27 passed; slack and electrical open: 417 slew 5 capacitance 2 fanout pins at ss; goals failed: 401 cells added or moved against 400)
