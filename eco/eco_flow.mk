@@ -134,7 +134,7 @@ define eco_repair_route
 endef
 
 $(ECO_FLOW)/5_3_route_eco_sized.odb: $(ECO_FLOW)/5_2_route.odb $(ECO_FLOW)/reports/5_2_route_slow.spef $(ECO_STAMPS)/repair.md5
-	$(call eco_repair_size,5_2_route,5_3_route_eco,ECO_REPAIR_BASE_MOVE=1 ECO_REPAIR_SPLIT=1)
+	$(call eco_repair_size,5_2_route,5_3_route_eco,ECO_REPAIR_BASE_MOVE=1 ECO_REPAIR_SPLIT=1 ECO_REPAIR_BASE_DB=$(ECO_BASE_DB))
 $(ECO_FLOW)/5_3_route_eco.odb: $(ECO_FLOW)/5_3_route_eco_sized.odb $(ECO_STAMPS)/route.md5
 	$(call eco_repair_route,5_3_route_eco)
 

@@ -644,6 +644,60 @@ if {$repair_setup || $repair_hold} {
       -max_utilization $repair_max_util -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
   }
 
+  # A base cell that repair sized is held where it stands when its row
+  # has room for the new size there (the gap to the next cell on its
+  # right, or to the row's end), and gets its old size back when not:
+  # the size goal counts every moved base cell, and these sizes rest on
+  # placement parasitics, which the route changes (setup -0.006 ns here,
+  # -5.305 ns on the route's extraction). In the layout of commit 056899f
+  # the legalizer moved 11 base cells that this repair had sized. The
+  # ECO's repair stage sizes again on the extracted route.
+  set next_x {}
+  set rows {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} continue
+    dict lappend rows [$box yMin] [list [$box xMin] [$inst getName]]
+  }
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    dict lappend rows [$row_box yMin] [list [$row_box xMax] ""]
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict for {y members} $rows {
+      if {$y >= [$box yMin] && $y < [$box yMax]} {
+        dict lappend rows $y [list [$box xMin] ""]
+      }
+    }
+  }
+  dict for {y members} $rows {
+    set members [lsort -integer -index 0 $members]
+    for {set k 0} {$k < [llength $members] - 1} {incr k} {
+      set name [lindex $members $k 1]
+      if {$name ne ""} {
+        dict set next_x $name [lindex $members $k+1 0]
+      }
+    }
+  }
+  set sized_in_place {}
+  set sizes_undone 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict exists $is_new $name]} continue
+    set old_master [dict get $masters_before $name]
+    if {$old_master eq [[$inst getMaster] getName]} continue
+    set box [$inst getBBox]
+    if {[dict exists $next_x $name] && [$box xMin] + [[$inst getMaster] getWidth] <= [dict get $next_x $name]} {
+      dict set sized_in_place $name 1
+    } else {
+      replace_cell [sta_cells [list $name]] [lindex [get_lib_cells */$old_master] 0]
+      incr sizes_undone
+    }
+  }
+  report_line "base cells sized in place by placement repair: [dict size $sized_in_place], sizes undone for want of room: $sizes_undone"
+
   # New repair cells and resized cells are legalized, everything else held
   set statuses {}
   foreach inst [$block getInsts] {
@@ -653,7 +707,7 @@ if {$repair_setup || $repair_hold} {
       dict set is_new $name 1
       continue
     }
-    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+    if {[dict get $masters_before $name] ne [[$inst getMaster] getName] && ![dict exists $sized_in_place $name]} continue
     if {[dict exists $is_new $name]} continue
     set status [$inst getPlacementStatus]
     if {$status ni {LOCKED FIRM COVER}} {

@@ -59,18 +59,33 @@ foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/reports/${repair_from}_$corner.spef
 }
 
+# Violator lines of report_check_types, as {line name} pairs. OpenSTA
+# leaves the slack column blank for a fanout one over its limit ("20 21
+# (VIOLATED)"), and a pattern that wanted the figure skipped two such
+# drivers without a word (runs/eco_clamp_trial.rst, section 12), so the
+# slack is optional and a VIOLATED line that the pattern does not read
+# stops the stage.
+proc parse_violators {text} {
+  set pairs [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+(?:-[\d.]+\s+)?\(VIOLATED\)$} $text]
+  set lines [regexp -all -line {\(VIOLATED\)} $text]
+  if {[llength $pairs] / 2 != $lines} {
+    error "eco_repair: read [expr {[llength $pairs] / 2}] of $lines violator lines"
+  }
+  return $pairs
+}
+
 # Pins over the slew or capacitance limit, as {line name} pairs
 proc violators {} {
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -violators
-  return [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} [utl::teeStringEnd]]
+  return [parse_violators [utl::teeStringEnd]]
 }
 
 # Driver pins over the fanout limit, as {line name} pairs
 proc fanout_violators {} {
   utl::teeStringBegin
   report_check_types -max_fanout -violators
-  return [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} [utl::teeStringEnd]]
+  return [parse_violators [utl::teeStringEnd]]
 }
 
 # Worst slack by a full path search; worst_slack read -7.3 ns here after
@@ -337,17 +352,27 @@ foreach pass {1 2 3 4 5 6} {
 }
 # Drivers still over a limit that cannot grow (flops of the base, the
 # largest drive of a function, or a base cell without room beside it)
-# keep the load with the least setup slack and give the others to a
-# buffer beside them, once each: the driver's net keeps its extracted wire
-# until the route, so a split does not show in this session's slews.
-# Diodes stay on the driver's net. The buffer is made in the database
-# directly, since the resizer's own commands stop once a cell has changed
-# on read parasitics (EST-0104).
+# get a buffer beside them, once each, which takes every load of the net
+# and its diodes, so that the driver sees only the buffer's input: the
+# driver's net keeps its extracted wire until the route, so a split does
+# not show in this session's slews. A split that kept the load with the
+# least setup slack on the driver left that load at the end of the long
+# wire: at sign-off of commit 056899f the a2111oi_4 eco_1093 drove its
+# critical load over 524 um at 2.73 ns of slew, on the worst path
+# (runs/eco_clamp_trial.rst, section 13). A driver of one load is left
+# to the sizing, as before: the size goal has no room for a buffer each.
+# The buffer is made in the database directly, since the resizer's own
+# commands stop once a cell has changed on read parasitics (EST-0104).
 # ECO_REPAIR_SPLIT=0 leaves them as they are, for a round that may only
 # size.
 set split_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 set slew_split 0
-set may_split [expr {![info exists ::env(ECO_REPAIR_SPLIT)] || $::env(ECO_REPAIR_SPLIT)}]
+# ECO_REPAIR_SPLIT=budget gives no buffer here: every driver that cannot
+# grow, of one load or more, waits for the size goal's room below, as a
+# later round on a repaired route needs.
+set split_mode [expr {[info exists ::env(ECO_REPAIR_SPLIT)] ? $::env(ECO_REPAIR_SPLIT) : 1}]
+set may_split [expr {$split_mode ne "budget" && $split_mode}]
+set budget_split [expr {$split_mode eq "budget"}]
 # The drivers are listed before any split, so that a new buffer, whose
 # loads are still listed over the limit, is not split in its turn
 set split_candidates {}
@@ -366,9 +391,11 @@ foreach driver_name [dict keys $split_candidates] {
     if {[dict exists $split_drivers [$db_driver getName]]} continue
     dict set split_drivers [$db_driver getName] 1
     set loads {}
+    set moving {}
     foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      lappend moving $load
       if {[string match *diode* [get_property [get_cells -of_objects $load] ref_name]]} continue
-      lappend loads [list [get_property $load slack_max] $load]
+      lappend loads $load
     }
     if {[llength $loads] < 2} continue
     set cell_name eco_split_$slew_split
@@ -379,8 +406,8 @@ foreach driver_name [dict keys $split_candidates] {
     set buffer [odb::dbInst_create $block $split_buffer $cell_name]
     dict set is_eco_cell $cell_name 1
     set output [odb::dbNet_create $block ${cell_name}_net]
-    foreach load [lrange [lsort -real -index 0 $loads] 1 end] {
-      set iterm [sta::sta_to_db_pin [lindex $load 1]]
+    foreach load $moving {
+      set iterm [sta::sta_to_db_pin $load]
       $iterm disconnect
       $iterm connect $output
     }
@@ -523,6 +550,119 @@ foreach inst $locked {
 set_placement_padding -masters $tie_cell -left 0 -right 0
 check_placement -verbose
 connect_supplies
+
+# The size goal's remaining room goes to drivers of one load (of any
+# number with ECO_REPAIR_SPLIT=budget) that are
+# still over a limit and cannot grow, worst slew first: each gets a buffer
+# beside it that takes its load and diodes, as the split above does for
+# two loads or more. The CLAMP read-back selects (o211ai_4, the largest
+# of their function) drove about 505 um to the read-data flops with up
+# to 19 diodes at sign-off of commit 056899f (runs/eco_clamp_trial.rst,
+# section 13). The room is counted as the sign-off counts it, against the
+# base's database (ECO_REPAIR_BASE_DB): cells added and cells moved, with
+# diodes, fill and taps left out, against eco_goal_cells.
+set eco_goal_cells 400
+proc goal_kind {master_name} {
+  return [expr {![regexp {diode|fill|decap|tap} $master_name]}]
+}
+proc goal_count {base_block} {
+  set added 0
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![goal_kind [[$inst getMaster] getName]]} continue
+    set base_inst [$base_block findInst [$inst getName]]
+    if {$base_inst eq "NULL"} {
+      incr added
+    } elseif {[$base_inst getLocation] ne [$inst getLocation] || [$base_inst getOrient] ne [$inst getOrient]} {
+      incr moved
+    }
+  }
+  return [list $added $moved]
+}
+set single_buffers 0
+if {[info exists ::env(ECO_REPAIR_BASE_DB)] && ($may_split || $budget_split)} {
+  set base_db [odb::dbDatabase_create]
+  odb::read_db $base_db $::env(ECO_REPAIR_BASE_DB)
+  set base_block [[$base_db getChip] getBlock]
+  lassign [goal_count $base_block] goal_added goal_moved
+  set room [expr {$eco_goal_cells - $goal_added - $goal_moved}]
+  puts "eco_repair: against the base, $goal_added cells added and $goal_moved moved, room for $room"
+  set singles {}
+  foreach {line name} [violators] {
+    regexp {^\S+\s+([\d.]+)\s+([\d.]+)} $line -> limit actual
+    set value [expr {$actual / max($limit, 1e-9)}]
+    set pin [find_pin $name]
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set driver_name [get_full_name $driver]
+      set cell [get_cells -of_objects $driver]
+      set inst [sta::sta_to_db_inst $cell]
+      if {[can_grow $cell] || [tree_cell [$inst getName]] || [[$inst getMaster] isBlock]} continue
+      if {[dict exists $split_drivers [[sta::sta_to_db_pin $driver] getName]]} continue
+      if {![dict exists $singles $driver_name] || [dict get $singles $driver_name] < $value} {
+        dict set singles $driver_name $value
+      }
+    }
+  }
+  set ordered {}
+  dict for {driver_name value} $singles {
+    lappend ordered [list $value $driver_name]
+  }
+  set new_buffers {}
+  foreach entry [lsort -real -decreasing -index 0 $ordered] {
+    if {$single_buffers >= $room} break
+    set driver [get_pins [lindex $entry 1]]
+    set db_driver [sta::sta_to_db_pin $driver]
+    set moving {}
+    set loads 0
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      lappend moving $load
+      if {![string match *diode* [get_property [get_cells -of_objects $load] ref_name]]} {
+        incr loads
+      }
+    }
+    if {$loads < 1 || ($loads > 1 && !$budget_split)} continue
+    set cell_name eco_single_$single_buffers
+    while {[$block findInst $cell_name] ne "NULL"} {
+      set cell_name ${cell_name}_
+    }
+    puts "eco_repair: buffer for [$db_driver getName] ([[[$db_driver getInst] getMaster] getName]), [format %.2f [lindex $entry 0]] times its limit"
+    set buffer [odb::dbInst_create $block $split_buffer $cell_name]
+    dict set is_eco_cell $cell_name 1
+    set output [odb::dbNet_create $block ${cell_name}_net]
+    foreach load $moving {
+      set iterm [sta::sta_to_db_pin $load]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect [$db_driver getNet]
+    [$buffer findITerm X] connect $output
+    set box [[$db_driver getInst] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    lappend new_buffers $buffer
+    incr single_buffers
+  }
+  if {[llength $new_buffers]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $new_buffers $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    set_placement_padding -masters $tie_cell -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set_placement_padding -masters $tie_cell -left 0 -right 0
+    check_placement -verbose
+    connect_supplies
+  }
+  lassign [goal_count $base_block] goal_added goal_moved
+  puts "eco_repair: $single_buffers drivers of one load given a buffer; against the base, $goal_added cells added and $goal_moved moved ([expr {$goal_added + $goal_moved}] of $eco_goal_cells)"
+  odb::dbDatabase_destroy $base_db
+}
 
 # Changed cells and their nets, whose wires go, for the route stage
 set touched $resized

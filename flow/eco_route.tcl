@@ -271,11 +271,34 @@ if {$route_step eq "route"} {
   puts "eco_route: $markers markers in the route of ${route_to}_first.odb"
 }
 
-# Rerouted nets can break the antenna ratio again
+# Rerouted nets can break the antenna ratio again.
+#
+# The antenna repair legalizes its diodes, and the legalizer made room
+# for them by moving the cells around them: in the clamped layout of
+# commit 056899f the two routes' antenna rounds moved 9 base cells that
+# nothing had changed (buffers, flops, a clock load) and 34 of the base's
+# diodes, by up to 8 um, and the size goal counts each moved cell
+# (runs/eco_clamp_trial.rst, section 13). Every cell that stands when a
+# round starts is therefore locked while it runs, so that the new diodes
+# take free sites only, and gets its own status back afterwards.
+proc repair_antennas_locked {} {
+  set statuses {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set status [$inst getPlacementStatus]
+    if {$status eq "PLACED"} {
+      dict set statuses $inst $status
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  repair_antennas $::diode_cell -iterations $::antenna_iterations -ratio_margin $::antenna_margin
+  dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+}
 set round 0
 while {[check_antennas -report_file $flow_dir/reports/${route_to}_antennas_$round.rpt] && $round < $antenna_route_rounds} {
   incr round
-  repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+  repair_antennas_locked
   detailed_route {*}$route_args
   set markers [route_markers $drc_report]
   puts "eco_route: $markers markers after antenna round $round"
