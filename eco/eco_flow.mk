@@ -189,7 +189,7 @@ eco-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory four-state CHECKS_DIR=$(ECO_DIR)/checks FOUR_STATE_ARGS="--rtl $(ECO_SRC)/rtl" || status=1; \
 	$(MAKE) --no-print-directory eco-scan-shift || status=1; \
-	$(MAKE) --no-print-directory bench-figures BENCH_RUN=$(ECO_SIGNOFF_RUN) || status=1; \
+	$(MAKE) --no-print-directory bench-figures BENCH_RUN=$(ECO_SIGNOFF_RUN) BENCH_FIGURES_ARGS="--design eco/design.json" || status=1; \
 	$(MAKE) --no-print-directory check-floorplan FLOW_CHECK_DB=$(ECO_FLOW)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(ECO_FLOW)/6_final.odb CLOCK_DIR=$(ECO_DIR)/checks/clock_report || status=1; \
 	$(MAKE) --no-print-directory check-views VIEWS_FLOW=$(ECO_FLOW) VIEWS_DIR=$(ECO_DIR)/checks/views || status=1; \

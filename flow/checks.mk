@@ -22,7 +22,7 @@ scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --out $(CHECKS_DIR)/scan_shift
 
 bench-figures:
-	$(PYTHON) scripts/bench_figures.py $(BENCH_RUN)
+	$(PYTHON) scripts/bench_figures.py $(BENCH_RUN) $(BENCH_FIGURES_ARGS)
 
 CHECKS_MAKE    := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 

@@ -34,11 +34,18 @@ def goal_limit(limits, figure):
     raise CheckError(f"{LIMITS.name} has no maximum for {figure}")
 
 
+def run_name_part(argument):
+    # A value that is a path is named by its last component, as the sign-off
+    # command names it (+cases=tests/cases_clamp gives cases=cases_clamp)
+    key, equals, value = argument.lstrip("+").partition("=")
+    return key + equals + value.rstrip("/").rsplit("/", 1)[-1]
+
+
 def run_names(design):
     # A run is named after its plusargs, as the sign-off command names it
     names = []
     for plusargs in design["bench"]["plusargs"]:
-        names.append(",".join(argument.lstrip("+") for argument in plusargs.split()))
+        names.append(",".join(run_name_part(argument) for argument in plusargs.split()))
     if not names:
         raise CheckError("design.json lists no bench runs")
     return names
@@ -70,13 +77,15 @@ def main():
     parser = argparse.ArgumentParser(description="Check the bench's latency and throughput figures.")
     parser.add_argument("run", nargs="?", type=Path, default=DEFAULT_RUN,
                         help="output folder of a signoff run with the bench group")
+    parser.add_argument("--design", type=Path, default=DESIGN,
+                        help="design file whose bench runs the run holds (default: design.json)")
     args = parser.parse_args()
 
     try:
         limits = tomllib.loads(LIMITS.read_text())
         latency_limit = goal_limit(limits, LATENCY_GOAL)
         frame_limit = goal_limit(limits, FRAME_GOAL)
-        names = run_names(json.loads(DESIGN.read_text()))
+        names = run_names(json.loads(args.design.read_text()))
         workload = next((name for name in names if "workload" in name), names[0])
 
         report_path = args.run / "report.json"
