@@ -400,31 +400,34 @@ for the clamped revision), then the own checks of each.
 
 These targets were developed on the routes of r07 and r08. On the
 signed-off base, rebuilt at commit 61e1919, the ECO places 308 cells (290
-logic cells and 18 flops), removes 37, moves 11 and resizes 25; its cells
-under 1 ns of setup slack stay beside stage E and the others go where the
-fill stays under 0.45 (setup -0.006 ns on placement parasitics).
+logic cells and 18 flops) and removes 37; its cells under 1 ns of setup
+slack stay beside stage E and the others go where the fill stays under
+0.45. Base cells that the placement's local repair sizes keep their place
+where their row has room and their old size where not, so the placement
+moves no base cell (r14: 13 sized in place, 12 sizes undone).
 
 ``make eco-route`` releases the base's signal nets within 15 um of an ECO
 cell (``ECO_ROUTE_RELEASE``: ``none``, ``region`` or ``all``), gives every
 net new guides by one global route (``ECO_ROUTE_GUIDES``: ``fresh`` or
 ``incremental``) and routes the released and the ECO's nets in detail;
-clock nets and all other signal nets keep the base's wires. It routed to 0
-markers in six iterations and, after two antenna rounds that added 341
-diodes, 0 antenna nets (runs/eco_clamp_trial.rst, sections 10 and 11).
-``make eco-finish`` then repairs on that route's extraction and routes the
-806 nets that the repair changed the same way (7,196 nets with the region,
-0 markers, 430 diodes, 0 antenna nets): setup at ss went from -5.305 ns to
--0.527 ns (runs/eco_clamp_trial.rst, section 12).
+clock nets and all other signal nets keep the base's wires. Every standing
+cell is locked while the antenna repair places its diodes. In r14 it
+routed 3,290 nets to 0 markers in seven iterations, and three antenna
+rounds added 362 diodes and left 0 antenna nets. ``make eco-finish`` then
+repairs on that route's extraction (setup -5.564 ns before it) and routes
+the 854 nets that the repair changed the same way (7,406 nets with the
+region, 0 markers, 406 diodes, 0 antenna nets); setup at ss came to
+-0.419 ns at sign-off (runs/eco_clamp_trial.rst, sections 12 and 13).
 
-The clamped revision is not ready to hand off. Its sign-off at 056899f
-passes 27 groups, among them routing, DRC, LVS, antennas, equivalence and
-the frozen items, but misses setup by 0.527 ns at ss (32 endpoints, stage
-E's patch compare), leaves 417 pins over the slew limit at ss, 5 over the
-capacitance limit and 2 drivers at a fanout of 21, and misses the size
-goal by one cell (401 added or moved against 400). Its hand-off views are
-written and pass the view check (34 of 34), with the same coverage as the base's
-(the timing model row of section 9). Its sign-off and release runs are in
-doc/release.rst.
+The clamped revision is not ready to hand off. Its sign-off in run r14
+passes 28 groups, among them routing, DRC, LVS, antennas, equivalence, the
+frozen items and the size goal (395 cells added or moved against 400),
+but misses setup by 0.419 ns at ss (14 endpoints, stage E's loop path
+through the patch's select) and leaves 358 pins over the slew limit at ss
+(70 at tt) and 1 over the capacitance limit. Its hand-off views are
+written and pass the view check (34 of 34), with the same coverage as the
+base's (the timing model row of section 9). Its sign-off and release runs
+are in doc/release.rst.
 
 9 Known limitations
 ===================
@@ -469,8 +472,9 @@ power                           127.6 mW on the workload at ss_100C_1v60
 clamped revision                routed on the r10 base (0 markers, 0
                                 antenna nets) and repaired on its
                                 extraction, but not signed off: setup
-                                -0.527 ns at ss at stage E's patch
-                                compare, 417 slew misses, 2 fanout misses
-                                and 401 cells added or moved against 400
-                                (section 8.2, doc/release.rst)
+                                -0.419 ns at ss on stage E's loop path,
+                                358 slew misses at ss and 1 capacitance
+                                miss; size goal met, 395 cells added or
+                                moved against 400 (section 8.2,
+                                doc/release.rst)
 =============================== ===============================================

@@ -58,3 +58,16 @@ eco_clamp_trial,2026-12-22,eco_route,-9.123,-255.258,0.031,315,0,,same repair ro
 eco_clamp_trial,2026-12-22,eco_repair,-0.683,,0.011,0,0,,second round on the repaired route that only sized (123 cells; +0.034 ns before its route): its region route (4637 base nets released) made setup and slew worse (474 misses); not used
 release_r13,2026-12-22,signoff,,,,,,,signoff run --release at d19bd16 in a fresh clone: base SIGNOFF PASS (30 groups); clamp SIGNOFF FAIL (28 passed; slack -0.527 ns, electrical 417 slew pins and goals 401 of 400 failed)
 eco_clamp_trial,2026-12-22,signoff,-0.527,-8.379,0.026,,0,686263,signoff run -D revision=clamp --record at 056899f on the repaired clamped layout (build/signoff_clamp_r13): SIGNOFF FAIL (27 passed; slack and electrical open: 417 slew 5 capacitance 2 fanout pins at ss; goals failed: 401 cells added or moved against 400)
+eco_clamp_trial,2026-12-22,global_route,-0.277,-1.549,,0,,,repair route guides at layer adjustments 0.35/0.25/0.05/0.05 (r13: -0.378 ns on global-route parasitics); the first route at those adjustments stalled at 435 markers after seven iterations in the window beside stage E; stopped
+eco_clamp_trial,2026-12-22,global_route,-0.505,-5.747,0.056,0,,,repair route guides with global_route -critical_nets_percentage 30 (10%: the same guides as r13); not used
+eco_clamp_trial,2026-12-22,global_route,-2.326,-95.983,0.002,441,,,repair route guides with every signal net released; overflow at the stores' pins; not used
+eco_clamp_trial,2026-12-22,global_route,-7.506,-177.743,,0,,,patch placed at fill limits 0.50/0.40 (placement parasitics -0.826 ns after its repair); first route guides; r13 placement gives -5.735 ns; not used
+eco_clamp_trial,2026-12-22,global_route,-3.383,-78.305,,0,,,patch placed at fill limits 0.55/0.40 with two sites of padding (placement parasitics -1.721 ns); first route guides; not used
+eco_clamp_r14,2026-12-22,eco_route,-5.564,,0.050,0,0,,make eco-finish at 5fa922d: placement moves no base cell; first route 3290 nets 0 markers 0 antenna nets 362 diodes; extraction before repair (991 slew and capacitance misses)
+eco_clamp_r14,2026-12-22,eco_repair,-0.417,-1.992,0.024,0,0,,repair route 7406 nets 0 markers 0 antenna nets 406 diodes; 395 of 400 cells against the base; 359 slew and capacitance misses in the timing view
+eco_clamp_trial,2026-12-22,eco_repair,-0.828,,0.026,0,0,,second repair round on r14 (73 sized in place and 5 single-load buffers; 400 of 400) routed with the region released; 379 misses; not used
+eco_clamp_trial,2026-12-22,eco_repair,-2.670,,0.018,55,0,,the same second round routed with nothing released (global overflow 55); 268 misses; not used
+eco_clamp_r14,2026-12-22,signoff,-0.419,-2.015,0.022,,0,686280,signoff run -D revision=clamp --record in run r14 (build/signoff_clamp_r14): SIGNOFF OPEN (28 passed; slack open; electrical open: 358 slew and 1 capacitance pins at ss and 70 slew at tt); goals met with 395 cells added or moved
+release_r14,2026-12-22,signoff,,,,,,,signoff run --release in a fresh clone of the commit that recorded r14 (made on another machine, its history not kept): base SIGNOFF PASS (30 groups); clamp SIGNOFF FAIL (29 passed; slack -0.419 ns and electrical 358 slew pins at ss failed; goals and record passed)
+r15_make_signoff,2026-12-22,signoff,0.070,0.000,0.053,,0,680225,make signoff at 15b03ae in a clean checkout on a new machine: base rebuilt from its sources SIGNOFF PASS zaurak_ics-base (29 passed); figures equal to the recorded ones
+r15_make_signoff,2026-12-22,signoff,-0.322,-1.185,0.024,,0,686390,same make signoff: clamped ECO 348 added 64 moved (412 of 400) 161 resized 36 removed; repair 8 fanout and 29 split buffers; 0 markers 407 diodes; SIGNOFF FAIL zaurak_ics-clamp (27 passed; goals failed; slack and electrical open: 431 slew 4 capacitance pins at ss and eco_fanout_0 at 22 of 20); own check bench-figures failed on a base run name (mended in de3b089)

@@ -60,10 +60,12 @@ sign-off at commit 61e1919 (`signoff run signoff/zaurak_ics.toml
 zaurak_ics-base: 29 passed`** with the figures above, unchanged in
 `runs/signoff.csv`. The base revision is **signed off**; its release run is
 in the release section below. The clamped revision is routed but **not
-signed off**: its full sign-off at 056899f passed 27 groups and leaves
-setup (-0.527 ns at ss) and slew (417 pins at ss) open and misses the ECO
-size goal by one cell (401 added or moved against 400; section "Clamped
-revision" below).
+signed off**: `make signoff` in a clean checkout of 15b03ae (run r15)
+passed 27 of its groups and failed the ECO size goal (412 cells added or
+moved against 400), with setup (-0.322 ns at ss) and slew (431 pins at
+ss) open (section "Clamped revision" below). An earlier run of the same
+scripts on another machine (r14) had met the size goal with 395; r15 did
+not repeat it, and the cause is not yet found.
 
 `LANES` is set to 4. Synthesis gives 64,730 cells and eight SRAMs with four
 lanes (runs/r05), against the planned 37,000. Three lanes would remove about
@@ -138,25 +140,43 @@ slew and capacitance misses from 944 to 422. A second sizing round, and the
 same repair routed without releasing the base's nets, were both worse
 (runs/eco_clamp_trial.rst, section 12).
 
-Its full sign-off (`signoff run signoff/zaurak_ics.toml -D revision=clamp
+The full sign-off of that layout (r13, at 056899f) left setup at -0.527 ns
+and 417 slew pins, and missed the size goal by one cell (401). Reading it
+showed where the cells and the time went (runs/eco_clamp_trial.rst,
+section 13): 9 base cells and 34 base diodes had been moved by the
+legalizer that the antenna repair runs for its diodes, 11 base cells by the
+placement's local repair, and the repair's split of a driver that cannot
+grow had left the critical load on the driver, at the end of a 524 um
+wire. Four ways to route the window beside stage E more directly were
+tried at global route (other layer adjustments, timing-driven global
+routing, every net released, a wider spread of the patch) and none was
+better. The r14 layout therefore changes the cells, not the routes: every
+standing cell is locked during the antenna rounds, the placement keeps a
+base cell's new size only where its row has room, a driver that cannot
+grow gives all its loads to the buffer beside it, the repair reads the
+fanout lines with a blank slack, and any room left under the size goal
+goes to single-load drivers over a limit, counted against the base as the
+sign-off counts.
+
+Run r14 was made step by step on another machine; its full sign-off
+(`signoff run signoff/zaurak_ics.toml -D revision=clamp
 -D eco_flow=build/eco/flow -D eco_base=build/flow --record`,
-`build/signoff_clamp_r13`, at 056899f, whose scripts made the layout)
-passed 27 groups, among them routing, DRC, LVS, antennas, equivalence with
-the patched RTL and its netlist, gate simulation, the frozen items,
-clocks, power and IR. It leaves open setup at ss (-0.527 ns, 32 of 16,503
-endpoints, stage E's patch compare, whose nets are routed round the
-crowded window beside stage E at up to five times their span), 417 pins
-over the slew limit at ss (99 at tt, 6 at ff), 5 over the capacitance
-limit and 2 drivers at a fanout of 21 against 20, and it misses the ECO
-size goal by one: 401 cells added or moved against 400 (147 resized, 36
-removed; the repair stage's own count had given 399). Verdict: `SIGNOFF
-FAIL zaurak_ics-clamp`, since the size goal had no pending row then; the
-list now holds rows for slack, electrical and the goal. The hand-off views
+`build/signoff_clamp_r14`, on the scripts of 5fa922d)
+passed 28 groups, among them routing, DRC, LVS, antennas, equivalence with
+the patched RTL and its netlist, gate simulation, the frozen items, clocks,
+power, IR and the size goal: 395 cells added or moved against 400 (346
+added, 49 moved). It leaves open setup at ss (-0.419 ns, 14 of 16,503
+endpoints, 2.02 ns in all, stage E's loop path through the patch's
+select), 358 pins over the slew limit at ss (70 at tt, none at ff) and 1
+over the capacitance limit; no driver is over the fanout limit. Verdict:
+`SIGNOFF OPEN zaurak_ics-clamp (not signed off): 28 passed; open: slack,
+electrical`, both under rows of the pending list. A second repair round on this layout,
+which spent the goal's last five cells, was worse in setup whether its
+nets were routed with the region released (-0.828 ns) or with nothing
+released (-2.670 ns), and was not kept (section 13.4). The hand-off views
 of the clamped revision are written (`make eco-views`) and pass the view
 check (34 of 34); scan shift through its 8 chains and the frozen-item check
-pass. A known weakness of the repair stage: it reads the timing report's
-violators by a pattern that missed fanout lines with no slack figure,
-which is how the two drivers at 21 were left.
+pass.
 
 ## Targets and results
 
@@ -197,32 +217,35 @@ of the rebuilt layout at 61e1919 (`build/signoff_base_r12`) gave the same.
 
 ### Clamped revision
 
-Figures from the full sign-off of the clamped layout at 056899f,
-`build/signoff_clamp_r13` (clamp sign-off r13), unless named otherwise.
+Figures from `make signoff` in a clean checkout of 15b03ae (run r15,
+`build/signoff_clamp`), unless named otherwise. Run r14 of the same
+scripts, made step by step on another machine, gave 395 cells added or
+moved (346 added, 49 moved), setup -0.419 ns, hold +0.022 ns and 358 slew
+pins at ss; r15 did not repeat it (runs/eco_clamp_trial.rst, section 14).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| bench against the clamped model | every transmit and register sample, at most twelve runs | 12 of 12 runs pass on the patched RTL; gate simulation of the final netlist passes | clamp sign-off r13 |
-| mutants, coverage | as the base | pass on the patched RTL | clamp sign-off r13 |
-| ECO size | `cells_added + cells_moved` at most 400 | **missed: 401**; 147 resized, 36 removed; the ECO's 622 antenna diodes not counted | clamp sign-off r13 |
-| equivalence | layout equal to the patched RTL and its netlist | pass (equiv, rtl, structure) | clamp sign-off r13 |
-| frozen items | ports, pins, outline, clock tree, met5, stores, grid | pass (7 of 7; own check of stores, grid, new flops' leaves and chains passes) | clamp sign-off r13; `make eco-check-frozen` on the same layout |
-| scan | new flops in existing chains | 8 chains, 5,395 flops, shift passes | `make eco-scan-shift` on the same layout |
-| setup at ss | slack >= 0 | **missed: -0.527 ns**, 32 of 16,503 endpoints, TNS -8.38 ns (stage E's patch compare) | clamp sign-off r13 |
-| hold | slack >= 0 | met, worst +0.026 ns | clamp sign-off r13 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | **missed**: 417 slew, 5 capacitance, 2 fanout (21 of 20) pins at ss; 99 slew at tt | clamp sign-off r13 |
-| routing, DRC, LVS, antennas | clean | 0 router markers, DRC clean, LVS clean, 0 antenna nets | clamp sign-off r13 |
-| clocks | as the base | pass (tree, port skew 0.484 ns of 0.5, clock-pin slew 106.8 ps) | clamp sign-off r13 |
-| power, IR | as the base | 128.1 mW at ss (estimate, typical-only SRAM model); 0.523% worst rail | clamp sign-off r13 |
-| hand-off views | as the base | written by `make eco-views`; view check 34 of 34 | `make check-views VIEWS_FLOW=build/eco/flow` on the same layout |
+| bench against the clamped model | every transmit and register sample, at most twelve runs | 12 of 12 runs pass on the patched RTL; gate simulation of the final netlist passes | r15 |
+| mutants, coverage | as the base | pass on the patched RTL | r15 |
+| ECO size | `cells_added + cells_moved` at most 400 | **missed: 412** (348 added, 64 moved); 161 resized, 36 removed; the ECO's antenna diodes not counted | r15 |
+| equivalence | layout equal to the patched RTL and its netlist | pass (equiv, rtl, structure) | r15 |
+| frozen items | ports, pins, outline, clock tree, met5, stores, grid | pass (7 of 7; own check of stores, grid, new flops' leaves and chains passes) | r15 and its own checks |
+| scan | new flops in existing chains | 8 chains, 5,395 flops, shift passes | r15 own checks |
+| setup at ss | slack >= 0 | **missed: -0.322 ns**, 12 of 16,503 endpoints, TNS -1.185 ns (worst a lane path, g_lane[2] coefficient_new[9] to product_i_sum[16]) | r15 |
+| hold | slack >= 0 | met, worst +0.024 ns | r15 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | **missed**: 431 slew and 4 capacitance pins at ss, 75 slew at tt; eco_fanout_0 at fanout 22 of 20 | r15 |
+| routing, DRC, LVS, antennas | clean | 0 router markers, DRC clean, LVS clean, 0 antenna nets | r15 |
+| clocks | as the base | pass (clocks group; own clock report passes) | r15 |
+| power, IR | as the base | 128.1 mW at ss (estimate, typical-only SRAM model); IR group passes | r15 |
+| hand-off views | as the base | written by `make eco-views`; view check 34 of 34 | r15 own checks |
 
 ## Release
 
-Release 1.0 is not made. The release candidate is d19bd16: `signoff run
---release` there gave `SIGNOFF PASS zaurak_ics-base` (30 groups) for the base revision and `SIGNOFF FAIL zaurak_ics-clamp` (28 groups passed; slack, electrical and goals failed, as the release bars admit nothing open)
-for the clamped revision, whose full sign-off at 056899f passed 27 groups
-and leaves setup (-0.527 ns), slew (417 pins) and the size goal (401 of
-400) open. The verdicts and every pending row with its figure are in
+Release 1.0 is not made. `make signoff` in a clean checkout of 15b03ae
+(run r15) gave `SIGNOFF PASS zaurak_ics-base` (29 groups) and `SIGNOFF
+FAIL zaurak_ics-clamp` (27 passed; goals failed at 412 of 400; slack and
+electrical open). `signoff run --release` was not run on r15's layouts.
+The verdicts and every pending row with its figure are in
 doc/release.rst.
 
 ## Layout of the repository
@@ -235,7 +258,7 @@ doc/release.rst.
 | `tests/` | scenarios, generated test cases, model tests |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | per-stage Tcl flow for Yosys and OpenROAD, driven by make |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks; `scripts/probe/`, the measurement scripts of the ECO trials (runs/eco_clamp_trial.rst, section 13), which no check or flow stage runs |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, design review, verification plan, integration notes, release notes |
 | `runs/` | table of runs, run records, layout picture and report excerpts |
@@ -295,5 +318,6 @@ was timing-driven global placement (runs/ci_global_place.rst). CI now places
 without timing, which takes about two minutes; its slack is not judged, and
 the plain placement is stamped apart so that `make place` never starts from
 it. A rehearsal of `.ci/run` from a fresh clone with an empty HOME at
-39b90bc passed in 7 min 38 s (the lock group reads as not applicable there,
+an earlier commit of the same CI scripts passed in 7 min 39 s (13 min 31 s
+with two sign-off runs beside it) (the lock group reads as not applicable there,
 because the clone had no locked limits beside it).
