@@ -419,15 +419,18 @@ the 854 nets that the repair changed the same way (7,406 nets with the
 region, 0 markers, 406 diodes, 0 antenna nets); setup at ss came to
 -0.419 ns at sign-off (runs/eco_clamp_trial.rst, sections 12 and 13).
 
-The clamped revision is not ready to hand off. Its sign-off in run r14
-passes 28 groups, among them routing, DRC, LVS, antennas, equivalence, the
-frozen items and the size goal (395 cells added or moved against 400),
-but misses setup by 0.419 ns at ss (14 endpoints, stage E's loop path
-through the patch's select) and leaves 358 pins over the slew limit at ss
-(70 at tt) and 1 over the capacitance limit. Its hand-off views are
-written and pass the view check (34 of 34), with the same coverage as the
-base's (the timing model row of section 9). Its sign-off and release runs
-are in doc/release.rst.
+The clamped revision is not ready to hand off. ``make signoff`` in a
+clean checkout of 15b03ae (run r15) passes 27 of its groups, among them
+routing, DRC, LVS, antennas, equivalence and the frozen items, but fails
+the size goal (412 cells added or moved against 400; 348 added, 64
+moved), misses setup by 0.322 ns at ss (12 endpoints) and leaves 431 pins
+over the slew limit at ss (75 at tt), 4 over the capacitance limit and
+one driver at a fanout of 22 against 20. Run r14 of the same scripts, on
+another machine, gave 395 cells and -0.419 ns; r15 did not repeat it and
+the cause is not yet found (runs/eco_clamp_trial.rst, section 14). Its
+hand-off views are written and pass the view check (34 of 34), with the
+same coverage as the base's (the timing model row of section 9). Its
+sign-off runs are in doc/release.rst.
 
 9 Known limitations
 ===================
@@ -472,9 +475,9 @@ power                           127.6 mW on the workload at ss_100C_1v60
 clamped revision                routed on the r10 base (0 markers, 0
                                 antenna nets) and repaired on its
                                 extraction, but not signed off: setup
-                                -0.419 ns at ss on stage E's loop path,
-                                358 slew misses at ss and 1 capacitance
-                                miss; size goal met, 395 cells added or
-                                moved against 400 (section 8.2,
-                                doc/release.rst)
+                                -0.322 ns at ss, 431 slew, 4
+                                capacitance and 1 fanout misses; size goal
+                                missed, 412 cells added or moved against
+                                400 in run r15 (395 in run r14, not
+                                repeated; section 8.2, doc/release.rst)
 =============================== ===============================================

@@ -12,9 +12,9 @@ zaurak-ics release 1.0
 
 Release 1.0 is **not made**. The base revision is signed off. The
 clamped revision, which the statement of work's second revision asks for,
-is routed as an ECO on the base, repaired on its extracted route, meets
-the ECO size goal (395 cells added or moved against 400) and has its
-hand-off views, but misses setup and slew at the slow corner, so it is
+is routed as an ECO on the base, repaired on its extracted route and has
+its hand-off views, but misses the ECO size goal (412 cells added or moved
+against 400 in run r15) and setup and slew at the slow corner, so it is
 not signed off. A release needs both.
 
 There is no release candidate yet. ``make signoff`` was run as one
