@@ -318,6 +318,5 @@ was timing-driven global placement (runs/ci_global_place.rst). CI now places
 without timing, which takes about two minutes; its slack is not judged, and
 the plain placement is stamped apart so that `make place` never starts from
 it. A rehearsal of `.ci/run` from a fresh clone with an empty HOME at
-an earlier commit of the same CI scripts passed in 7 min 39 s (13 min 31 s
-with two sign-off runs beside it) (the lock group reads as not applicable there,
+22018ee passed in 4 min 58 s on an idle machine (the lock group reads as not applicable there,
 because the clone had no locked limits beside it).
