@@ -183,7 +183,8 @@ pass.
 The tables below hold the specification's targets against what has been
 measured so far. Each figure names the run and the commit it came from.
 The base revision's figures were measured again at 61e1919 on the layout
-rebuilt from its sources, with the same values.
+rebuilt from its sources, and again by `make signoff` in a clean checkout
+of 15b03ae (run r15, SIGNOFF PASS, 29 groups), with the same values.
 
 ### Base revision
 
