@@ -291,19 +291,36 @@ foreach inst [$block getInsts] {
 # Positions
 # ----------------------------------------------------------------------------
 
-# Each new cell goes to the mean of the pins it connects to, new cells
-# counted at their last estimate, over a few sweeps. Cells in fixed keep
-# their estimate.
+# Each new cell goes to the median, in x and in y apart, of the centres of
+# its nets, each net's centre taken over its other pins, new cells counted at
+# their last estimate, over a few sweeps. Cells in fixed keep their
+# estimate. The mean of all the pins let a net of many loads outweigh the
+# others: the CLAMP read-back selects, whose read-select input and output
+# lie beside the read-data flops, were drawn about 470 um toward the nine
+# loads of their shared read strobe and the CLAMP flops, and stage E's
+# compare cells about 200 um from their resolvers, so that the base's
+# short nets into them grew by up to 650 um in the ECO's route.
+proc median {values} {
+  set sorted [lsort -real $values]
+  set count [llength $sorted]
+  set middle [expr {$count / 2}]
+  if {$count % 2} {
+    return [lindex $sorted $middle]
+  }
+  return [expr {([lindex $sorted $middle-1] + [lindex $sorted $middle]) / 2.0}]
+}
 proc spread {fixed} {
   for {set sweep 0} {$sweep < 20} {incr sweep} {
     foreach inst $::new_insts {
       if {[dict exists $fixed [$inst getName]]} continue
-      set sum_x 0.0
-      set sum_y 0.0
-      set count 0
+      set centres_x {}
+      set centres_y {}
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] in {POWER GROUND CLOCK}} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
         foreach other [$net getITerms] {
           set other_inst [$other getInst]
           set other_name [$other_inst getName]
@@ -318,9 +335,13 @@ proc spread {fixed} {
           set sum_y [expr {$sum_y + $y}]
           incr count
         }
+        if {$count} {
+          lappend centres_x [expr {$sum_x / $count}]
+          lappend centres_y [expr {$sum_y / $count}]
+        }
       }
-      if {$count} {
-        dict set ::estimate [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      if {[llength $centres_x]} {
+        dict set ::estimate [$inst getName] [list [median $centres_x] [median $centres_y]]
       }
     }
   }
