@@ -71,3 +71,6 @@ eco_clamp_r14,2026-12-22,signoff,-0.419,-2.015,0.022,,0,686280,signoff run -D re
 release_r14,2026-12-22,signoff,,,,,,,signoff run --release in a fresh clone of the commit that recorded r14 (made on another machine, its history not kept): base SIGNOFF PASS (30 groups); clamp SIGNOFF FAIL (29 passed; slack -0.419 ns and electrical 358 slew pins at ss failed; goals and record passed)
 r15_make_signoff,2026-12-22,signoff,0.070,0.000,0.053,,0,680225,make signoff at 15b03ae in a clean checkout on a new machine: base rebuilt from its sources SIGNOFF PASS zaurak_ics-base (29 passed); figures equal to the recorded ones
 r15_make_signoff,2026-12-22,signoff,-0.322,-1.185,0.024,,0,686390,same make signoff: clamped ECO 348 added 64 moved (412 of 400) 161 resized 36 removed; repair 8 fanout and 29 split buffers; 0 markers 407 diodes; SIGNOFF FAIL zaurak_ics-clamp (27 passed; goals failed; slack and electrical open: 431 slew 4 capacitance pins at ss and eco_fanout_0 at 22 of 20); own check bench-figures failed on a base run name (mended in de3b089)
+r16_rebuild,2026-12-22,signoff,0.070,0.000,0.053,,0,680225,base rebuilt by make flow views from fa48583 on a new machine (about 2 h 25 min) and signed off with --record: SIGNOFF PASS zaurak_ics-base (29 passed); figures equal to the recorded ones; own checks pass
+r16_eco_mean,2026-12-22,eco_repair,-0.530,,0.026,,0,,ECO chain of r15's scripts on the r16 base: every recorded stage figure equal to r15 (patch 293+18; repair 8 fanout 29 split 349 sized; 348 added 64 moved = 412 of 400; repair route 0 markers 407 diodes); patch byte-identical under PYTHONHASHSEED 0 1 7; sign-off stopped after 8 min
+r16_eco_median,2026-12-22,eco_repair,0.233,,0.052,,,,new cells placed at the median of their nets' centres (d7d241c): ECO nets span 52261 um (was 61377); first route setup -3.145 ns (was -9.823) 755 misses (was 1015); after sizing before the repair route +0.233 ns 20 misses; 334 added 34 moved = 368 of 400
