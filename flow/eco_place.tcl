@@ -354,8 +354,25 @@ spread {}
 # its clock wire stays as short as its neighbours'. A leaf with one sink is a
 # local buffer for a slow pin, and serves only when no other leaf does. A
 # leaf takes new sinks up to a few more than the tree's cluster size, so
-# that its slew stays near the others'.
+# that its slew stays near the others', and never past the fanout limit of
+# 20: with the median placement eight of E's copy flops joined one leaf,
+# which came to 25 loads, and the repair's fanout buffer then split that
+# clock net, which the frozen clock tree forbids (runs/eco_clamp_trial.rst,
+# section 15).
+# The fanout counts every load of the leaf's net, its buffers and
+# inverters too.
+set eco_leaf_fanout 20
 set leaf_limit [expr {$cts_cluster_size + 4}]
+set leaf_loads {}
+foreach name [dict keys $leaves] {
+  set loads 0
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isInputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+      incr loads
+    }
+  }
+  dict set leaf_loads $name $loads
+}
 set flop_leaves {}
 set fixed {}
 set leaf_added {}
@@ -370,7 +387,8 @@ foreach entry $new_flops {
     dict for {name data} $leaves {
       lassign $data source count sum_x sum_y
       set added [expr {[dict exists $leaf_added $name] ? [dict get $leaf_added $name] : 0}]
-      if {$source ne $root || $count < $minimum || $count + $added >= $limit} continue
+      if {$source ne $root || $count < $minimum || $count + $added >= $limit
+          || [dict get $leaf_loads $name] + $added >= $eco_leaf_fanout} continue
       set distance [expr {abs($sum_x / $count - $x) + abs($sum_y / $count - $y)}]
       if {$best eq "" || $distance < $best_distance} {
         set best $name

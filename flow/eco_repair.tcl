@@ -291,6 +291,12 @@ foreach {line name} [fanout_violators] {
     error "eco_repair: no pin $name"
   }
   set db_driver [sta::sta_to_db_pin $driver]
+  # The clock trees are frozen: a leaf over the limit is left to the
+  # sign-off, since a buffer here would change the tree
+  if {[tree_cell [[$db_driver getInst] getName]]} {
+    puts "eco_repair: fanout of $name is a clock tree's, left as it is"
+    continue
+  }
   set net [$db_driver getNet]
   set loads {}
   foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
