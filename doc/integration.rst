@@ -420,17 +420,19 @@ region, 0 markers, 406 diodes, 0 antenna nets); setup at ss came to
 -0.419 ns at sign-off (runs/eco_clamp_trial.rst, sections 12 and 13).
 
 The clamped revision is not ready to hand off. ``make signoff`` in a
-clean checkout of 15b03ae (run r15) passes 27 of its groups, among them
-routing, DRC, LVS, antennas, equivalence and the frozen items, but fails
-the size goal (412 cells added or moved against 400; 348 added, 64
-moved), misses setup by 0.322 ns at ss (12 endpoints) and leaves 431 pins
-over the slew limit at ss (75 at tt), 4 over the capacitance limit and
-one driver at a fanout of 22 against 20. Run r14 of the same scripts, on
-another machine, gave 395 cells and -0.419 ns; r15 did not repeat it and
-the cause is not yet found (runs/eco_clamp_trial.rst, section 14). Its
-hand-off views are written and pass the view check (34 of 34), with the
-same coverage as the base's (the timing model row of section 9). Its
-sign-off runs are in doc/release.rst.
+clean checkout of 15b03ae (run r15) failed the size goal (412 cells added
+or moved against 400) and left setup at -0.322 ns and 431 slew pins at ss;
+run r16 repeated that chain stage for stage on another machine. With the
+new cells placed at the median of their nets' centres (commit d7d241c,
+run r16) the size goal is met (368: 334 added, 34 moved), setup at ss is
+-0.144 ns (4 endpoints) and 176 pins are over the slew limit at ss, and
+routing, antennas, LVS, equivalence and gate simulation pass; but the
+repair's fanout stage gave a buffer to a clock leaf that E's copy flops
+had taken to 25 loads, so the frozen clock tree failed. The placement and
+the repair were mended after that run and have not yet been run through
+the route (runs/eco_clamp_trial.rst, section 15). Its hand-off views are
+written, with the same coverage as the base's (the timing model row of
+section 9). Its sign-off runs are in doc/release.rst.
 
 9 Known limitations
 ===================
@@ -474,10 +476,11 @@ power                           127.6 mW on the workload at ss_100C_1v60
                                 zeroes them.
 clamped revision                routed on the r10 base (0 markers, 0
                                 antenna nets) and repaired on its
-                                extraction, but not signed off: setup
-                                -0.322 ns at ss, 431 slew, 4
-                                capacitance and 1 fanout misses; size goal
-                                missed, 412 cells added or moved against
-                                400 in run r15 (395 in run r14, not
-                                repeated; section 8.2, doc/release.rst)
+                                extraction, but not signed off: in run
+                                r16 setup -0.144 ns at ss, 176 slew, 1
+                                capacitance and 1 fanout misses, and one
+                                clock leaf of the frozen tree buffered by
+                                the repair; size goal met, 368 cells
+                                added or moved against 400 (412 in r15;
+                                section 8.2, doc/release.rst)
 =============================== ===============================================

@@ -74,3 +74,4 @@ r15_make_signoff,2026-12-22,signoff,-0.322,-1.185,0.024,,0,686390,same make sign
 r16_rebuild,2026-12-22,signoff,0.070,0.000,0.053,,0,680225,base rebuilt by make flow views from fa48583 on a new machine (about 2 h 25 min) and signed off with --record: SIGNOFF PASS zaurak_ics-base (29 passed); figures equal to the recorded ones; own checks pass
 r16_eco_mean,2026-12-22,eco_repair,-0.530,,0.026,,0,,ECO chain of r15's scripts on the r16 base: every recorded stage figure equal to r15 (patch 293+18; repair 8 fanout 29 split 349 sized; 348 added 64 moved = 412 of 400; repair route 0 markers 407 diodes); patch byte-identical under PYTHONHASHSEED 0 1 7; sign-off stopped after 8 min
 r16_eco_median,2026-12-22,eco_repair,0.233,,0.052,,,,new cells placed at the median of their nets' centres (d7d241c): ECO nets span 52261 um (was 61377); first route setup -3.145 ns (was -9.823) 755 misses (was 1015); after sizing before the repair route +0.233 ns 20 misses; 334 added 34 moved = 368 of 400
+r16_eco_median_signoff,2026-12-22,signoff,-0.144,-0.264,0.035,,0,684964,full sign-off of the median-placement layout at d7d241c with --record: SIGNOFF FAIL zaurak_ics-clamp (26 passed; failed frozen and goals; open slack and electrical); size goal met 368 of 400 (334 added 34 moved; 109 resized 36 removed) and goals failed only on r15's stale pending row; frozen clock_tree failed on a fanout buffer of clkbuf_leaf_45 (mended in 7a223eb); 176 slew 1 capacitance pins at ss 2 slew at tt; DRC LVS routing antennas equivalence gatesim pass

@@ -60,12 +60,19 @@ sign-off at commit 61e1919 (`signoff run signoff/zaurak_ics.toml
 zaurak_ics-base: 29 passed`** with the figures above, unchanged in
 `runs/signoff.csv`. The base revision is **signed off**; its release run is
 in the release section below. The clamped revision is routed but **not
-signed off**: `make signoff` in a clean checkout of 15b03ae (run r15)
-passed 27 of its groups and failed the ECO size goal (412 cells added or
-moved against 400), with setup (-0.322 ns at ss) and slew (431 pins at
-ss) open (section "Clamped revision" below). An earlier run of the same
-scripts on another machine (r14) had met the size goal with 395; r15 did
-not repeat it, and the cause is not yet found.
+signed off**. `make signoff` in a clean checkout of 15b03ae (run r15)
+failed its size goal (412 cells added or moved against 400), with setup
+(-0.322 ns at ss) and slew (431 pins at ss) open; run r16 repeated that
+chain stage for stage on another machine. With the ECO's new cells placed
+at the median of their nets' centres (commit d7d241c, run r16) the size
+goal is met (368 of 400), setup at ss is -0.144 ns (4 endpoints) and 176
+pins are over the slew limit at ss, but the repair's fanout stage buffered
+a clock leaf that the new flops had taken past 20 loads, which the frozen
+clock tree forbids; the scripts were mended in 7a223eb and have not yet
+been run through the route. That run's verdict: `SIGNOFF FAIL
+zaurak_ics-clamp (not signed off): 26 passed; failed: frozen, goals; open:
+slack, electrical`, goals failing only on r15's stale pending row for the
+size goal, since removed (section "Clamped revision" below).
 
 `LANES` is set to 4. Synthesis gives 64,730 cells and eight SRAMs with four
 lanes (runs/r05), against the planned 37,000. Three lanes would remove about
@@ -218,36 +225,36 @@ of the rebuilt layout at 61e1919 (`build/signoff_base_r12`) gave the same.
 
 ### Clamped revision
 
-Figures from `make signoff` in a clean checkout of 15b03ae (run r15,
-`build/signoff_clamp`), unless named otherwise. Run r14 of the same
-scripts, made step by step on another machine, gave 395 cells added or
-moved (346 added, 49 moved), setup -0.419 ns, hold +0.022 ns and 358 slew
-pins at ss; r15 did not repeat it (runs/eco_clamp_trial.rst, section 14).
+Figures from run r16 (the median placement of commit d7d241c on the base
+rebuilt from fa48583: `make eco-finish eco-views eco-image`, then
+`signoff run signoff/zaurak_ics.toml -D revision=clamp -D
+eco_flow=build/eco/flow -D eco_base=build/flow --record`,
+`build/signoff_clamp`), unless named otherwise. Run r15 (`make signoff` at
+15b03ae, mean placement) gave 412 cells added or moved, setup -0.322 ns
+and 431 slew pins at ss; r16 repeated it exactly with the same scripts
+(runs/eco_clamp_trial.rst, sections 14 and 15).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| bench against the clamped model | every transmit and register sample, at most twelve runs | 12 of 12 runs pass on the patched RTL; gate simulation of the final netlist passes | r15 |
-| mutants, coverage | as the base | pass on the patched RTL | r15 |
-| ECO size | `cells_added + cells_moved` at most 400 | **missed: 412** (348 added, 64 moved); 161 resized, 36 removed; the ECO's antenna diodes not counted | r15 |
-| equivalence | layout equal to the patched RTL and its netlist | pass (equiv, rtl, structure) | r15 |
-| frozen items | ports, pins, outline, clock tree, met5, stores, grid | pass (7 of 7; own check of stores, grid, new flops' leaves and chains passes) | r15 and its own checks |
-| scan | new flops in existing chains | 8 chains, 5,395 flops, shift passes | r15 own checks |
-| setup at ss | slack >= 0 | **missed: -0.322 ns**, 12 of 16,503 endpoints, TNS -1.185 ns (worst a lane path, g_lane[2] coefficient_new[9] to product_i_sum[16]) | r15 |
-| hold | slack >= 0 | met, worst +0.024 ns | r15 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | **missed**: 431 slew and 4 capacitance pins at ss, 75 slew at tt; eco_fanout_0 at fanout 22 of 20 | r15 |
-| routing, DRC, LVS, antennas | clean | 0 router markers, DRC clean, LVS clean, 0 antenna nets | r15 |
-| clocks | as the base | pass (clocks group; own clock report passes) | r15 |
-| power, IR | as the base | 128.1 mW at ss (estimate, typical-only SRAM model); IR group passes | r15 |
-| hand-off views | as the base | written by `make eco-views`; view check 34 of 34 | r15 own checks |
+| bench against the clamped model | every transmit and register sample, at most twelve runs | 12 of 12 runs pass on the patched RTL; gate simulation of the final netlist passes | r16 |
+| mutants, coverage | as the base | pass on the patched RTL | r16 |
+| ECO size | `cells_added + cells_moved` at most 400 | met: 368 (334 added, 34 moved); the ECO's antenna diodes not counted | r16 |
+| equivalence | layout equal to the patched RTL and its netlist | pass (equiv, rtl, structure) | r16 |
+| frozen items | ports, pins, outline, clock tree, met5, stores, grid | **failed: clock tree** (6 of 7): the repair's fanout buffer eco_fanout_3 took sinks of the leaf clkbuf_leaf_45 of the error unit's gate; scripts mended in 7a223eb, placed again (that leaf at 20 loads), not yet routed | r16 |
+| setup at ss | slack >= 0 | **missed: -0.144 ns**, 4 of 16,503 endpoints, TNS -0.264 ns (worst a lane path, g_lane[2] coefficient_new[5] to product_i_sum[16]) | r16 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | **missed**: 176 slew pins and 1 capacitance pin at ss, 2 slew pins at tt; eco_fanout_0 at fanout 22 of 20 | r16 |
+| routing, DRC, LVS, antennas | clean | 0 router markers, DRC clean, LVS clean, 0 antenna nets (276 diodes) | r16 |
+| hold | slack >= 0 | met, worst +0.035 ns | r16 |
+| clocks, power, IR | as the base | clocks, power and IR groups pass; 127.9 mW at ss (estimate, typical-only SRAM model) | r16 |
+| hand-off views | as the base | written by `make eco-views` | r16 |
 
 ## Release
 
-Release 1.0 is not made. `make signoff` in a clean checkout of 15b03ae
-(run r15) gave `SIGNOFF PASS zaurak_ics-base` (29 groups) and `SIGNOFF
-FAIL zaurak_ics-clamp` (27 passed; goals failed at 412 of 400; slack and
-electrical open). `signoff run --release` was not run on r15's layouts.
-The verdicts and every pending row with its figure are in
-doc/release.rst.
+Release 1.0 is not made. The base is signed off (`SIGNOFF PASS
+zaurak_ics-base`, 29 groups, again in run r16); the clamped revision is
+not (run r16: goals met, frozen failed on the clock tree, slack and
+electrical open). `signoff run --release` was not run. The verdicts and
+every pending row with its figure are in doc/release.rst.
 
 ## Layout of the repository
 
