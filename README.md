@@ -326,5 +326,6 @@ was timing-driven global placement (runs/ci_global_place.rst). CI now places
 without timing, which takes about two minutes; its slack is not judged, and
 the plain placement is stamped apart so that `make place` never starts from
 it. A rehearsal of `.ci/run` from a fresh clone with an empty HOME at
-22018ee passed in 4 min 58 s on an idle machine (the lock group reads as not applicable there,
-because the clone had no locked limits beside it).
+3c84714 passed in 6 min 52 s on a machine busy with other runs (the lock
+group reads as not applicable there, because the clone had no locked
+limits beside it).
