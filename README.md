@@ -58,7 +58,7 @@ built the base again from its committed sources into an empty folder
 sign-off at commit 61e1919 (`signoff run signoff/zaurak_ics.toml
 --record`, the locked limits checked) gave **`SIGNOFF PASS
 zaurak_ics-base: 29 passed`** with the figures above, unchanged in
-`runs/signoff.csv`. The base revision is **signed off**; its release run is
+`runs/signoff.csv`. The base revision is **signed off**; the release state is
 in the release section below. The clamped revision is routed but **not
 signed off**. `make signoff` in a clean checkout of 15b03ae (run r15)
 failed its size goal (412 cells added or moved against 400), with setup
@@ -191,7 +191,9 @@ The tables below hold the specification's targets against what has been
 measured so far. Each figure names the run and the commit it came from.
 The base revision's figures were measured again at 61e1919 on the layout
 rebuilt from its sources, and again by `make signoff` in a clean checkout
-of 15b03ae (run r15, SIGNOFF PASS, 29 groups), with the same values.
+of 15b03ae (run r15, SIGNOFF PASS, 29 groups), and again on a new machine
+by `make flow views` from fa48583 and `signoff run --record` (run r16,
+SIGNOFF PASS, 29 groups, own checks passed), with the same values.
 
 ### Base revision
 
