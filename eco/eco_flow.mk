@@ -111,32 +111,52 @@ $(ECO_FLOW)/reports/%_slow.spef: $(ECO_FLOW)/%.odb $(ECO_STAMPS)/extract.md5
 # nets near them released and new guides, and antennas repaired. A second
 # round that only sized (base cells where they stand) made the route
 # slower once its released nets were routed again (-0.683 against -0.527
-# ns), so there is one (runs/eco_clamp_trial.rst, section 12). The flow's
-# route ECO stage, whose incremental route of 685 nets did not converge
-# here, is not used.
+# ns, runs/eco_clamp_trial.rst, section 12). The flow's route ECO stage,
+# whose incremental route of 685 nets did not converge here, is not used.
+#
+# The first round's route (5_3_repair) is extracted again, and a second
+# round on it mends what that route took back: on run r16 it left 37
+# drivers over the slew limit, base buffers whose released nets came back
+# longer and patch nets whose new guides went round the crowded window
+# (a net of 85 um between its pins routed in 334 um), and setup -0.137 ns
+# on a lane path (runs/eco_clamp_trial.rst, section 16). The second round
+# sizes, buffers within the size goal's room, and routes only its own
+# changed nets, with their guides made again incrementally and every other
+# wire kept, so that it takes nothing back elsewhere.
 ECO_INPUTS_repair  := flow/eco_repair.tcl $(FLOW_BACKEND)
 
-# eco_repair_size,FROM,TO,SETTINGS and eco_repair_route,TO
+# eco_repair_size,FROM,TO,SETTINGS and eco_repair_route,TO,SETTINGS
 define eco_repair_size
 	$(3) ECO_REPAIR_STEP=size ECO_REPAIR_FROM=$(1) ECO_REPAIR_TO=$(2) $(ECO_OPENROAD) flow/eco_repair.tcl \
 	  > $(ECO_FLOW)/logs/$(2)_size.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/$(2)_size.log; exit 1; }
 	grep '^eco_repair:' $(ECO_FLOW)/logs/$(2)_size.log | grep -v 'fanout of\|slew split of'
 endef
 define eco_repair_route
-	ECO_ROUTE_FROM=$(1)_sized ECO_ROUTE_TO=$(1) ECO_ROUTE_CELLS=$(1)_cells.txt ECO_ROUTE_NETS=$(1)_nets.txt \
+	$(2) ECO_ROUTE_FROM=$(1)_sized ECO_ROUTE_TO=$(1) ECO_ROUTE_CELLS=$(1)_cells.txt ECO_ROUTE_NETS=$(1)_nets.txt \
 	  ECO_ROUTE_STEP=guides $(ECO_OPENROAD) flow/eco_route.tcl > $(ECO_FLOW)/logs/$(1)_guides.log 2>&1 \
 	  || { tail -20 $(ECO_FLOW)/logs/$(1)_guides.log; exit 1; }
 	grep '^eco_route:' $(ECO_FLOW)/logs/$(1)_guides.log
-	ECO_ROUTE_FROM=$(1)_sized ECO_ROUTE_TO=$(1) ECO_ROUTE_CELLS=$(1)_cells.txt ECO_ROUTE_NETS=$(1)_nets.txt \
+	$(2) ECO_ROUTE_FROM=$(1)_sized ECO_ROUTE_TO=$(1) ECO_ROUTE_CELLS=$(1)_cells.txt ECO_ROUTE_NETS=$(1)_nets.txt \
 	  ECO_ROUTE_STEP=route $(ECO_OPENROAD) flow/eco_route.tcl > $(ECO_FLOW)/logs/$(1)_route.log 2>&1 \
 	  || { tail -20 $(ECO_FLOW)/logs/$(1)_route.log; exit 1; }
 	grep '^eco_route:' $(ECO_FLOW)/logs/$(1)_route.log
 endef
 
-$(ECO_FLOW)/5_3_route_eco_sized.odb: $(ECO_FLOW)/5_2_route.odb $(ECO_FLOW)/reports/5_2_route_slow.spef $(ECO_STAMPS)/repair.md5
-	$(call eco_repair_size,5_2_route,5_3_route_eco,ECO_REPAIR_BASE_MOVE=1 ECO_REPAIR_SPLIT=1 ECO_REPAIR_BASE_DB=$(ECO_BASE_DB))
+# First round: 5_2_route to 5_3_repair
+$(ECO_FLOW)/5_3_repair_sized.odb: $(ECO_FLOW)/5_2_route.odb $(ECO_FLOW)/reports/5_2_route_slow.spef $(ECO_STAMPS)/repair.md5
+	$(call eco_repair_size,5_2_route,5_3_repair,ECO_REPAIR_BASE_MOVE=1 ECO_REPAIR_SPLIT=1 ECO_REPAIR_BASE_DB=$(ECO_BASE_DB))
+$(ECO_FLOW)/5_3_repair.odb: $(ECO_FLOW)/5_3_repair_sized.odb $(ECO_STAMPS)/route.md5
+	$(call eco_repair_route,5_3_repair,)
+
+# Second round: 5_3_repair to 5_3_route_eco, the database that the flow's
+# finishing reads
+ECO_ROUND2_MARGIN  ?= 0.2
+ECO_ROUND2_SIZE    := ECO_REPAIR_BASE_MOVE=1 ECO_REPAIR_SPLIT=budget ECO_REPAIR_SETUP_MARGIN=$(ECO_ROUND2_MARGIN) ECO_REPAIR_BASE_DB=$(ECO_BASE_DB)
+ECO_ROUND2_ROUTE   := ECO_ROUTE_RELEASE=none ECO_ROUTE_GUIDES=incremental
+$(ECO_FLOW)/5_3_route_eco_sized.odb: $(ECO_FLOW)/5_3_repair.odb $(ECO_FLOW)/reports/5_3_repair_slow.spef $(ECO_STAMPS)/repair.md5
+	$(call eco_repair_size,5_3_repair,5_3_route_eco,$(ECO_ROUND2_SIZE))
 $(ECO_FLOW)/5_3_route_eco.odb: $(ECO_FLOW)/5_3_route_eco_sized.odb $(ECO_STAMPS)/route.md5
-	$(call eco_repair_route,5_3_route_eco)
+	$(call eco_repair_route,5_3_route_eco,$(ECO_ROUND2_ROUTE))
 
 # Timing and limits of the repaired route on its extraction
 eco-repair-report: $(ECO_FLOW)/reports/5_3_route_eco_repair.rpt

@@ -311,25 +311,39 @@ foreach {line name} [fanout_violators] {
   }
   puts "eco_repair: fanout of $name: $count loads on [dict size $cells] cells, diodes left out"
   if {$count <= $fanout_limit} continue
-  set moved [lrange [lsort -index 0 -integer [lsort -real -index 1 $loads]] 0 [expr {$count - $fanout_keep}]]
-  set cell_name eco_fanout_$fanout_split
-  while {[$block findInst $cell_name] ne "NULL"} {
-    set cell_name ${cell_name}_
+  # Each buffer takes at most fanout_keep + 2 loads, so that it stays
+  # under the limit itself: in r16 one buffer took 22 of 37 loads and
+  # failed the limit in its turn (runs/eco_clamp_trial.rst, section 16).
+  # A driver that keeps more than the limit, its buffers counted, gets
+  # another buffer.
+  set ordered [lsort -index 0 -integer [lsort -real -index 1 $loads]]
+  set kept $count
+  set buffers 0
+  while {$kept + $buffers > $fanout_limit} {
+    set take [expr {min($kept + $buffers + 1 - $fanout_keep, $fanout_keep + 2)}]
+    set moved [lrange $ordered 0 [expr {$take - 1}]]
+    set ordered [lrange $ordered $take end]
+    set kept [expr {$kept - $take}]
+    incr buffers
+    set cell_name eco_fanout_$fanout_split
+    while {[$block findInst $cell_name] ne "NULL"} {
+      set cell_name ${cell_name}_
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_6] $cell_name]
+    dict set is_eco_cell $cell_name 1
+    set output [odb::dbNet_create $block ${cell_name}_net]
+    foreach load $moved {
+      set iterm [sta::sta_to_db_pin [lindex $load 2]]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set box [[$db_driver getInst] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr fanout_split
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_6] $cell_name]
-  dict set is_eco_cell $cell_name 1
-  set output [odb::dbNet_create $block ${cell_name}_net]
-  foreach load $moved {
-    set iterm [sta::sta_to_db_pin [lindex $load 2]]
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  set box [[$db_driver getInst] getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  incr fanout_split
 }
 puts "eco_repair: $fanout_split drivers over the fanout limit given a buffer"
 
@@ -433,7 +447,8 @@ puts "eco_repair: $slew_split drivers that cannot grow given a buffer"
 # margin leaves room for the route of the changed nets, whose wires the
 # sizing cannot see. A cell whose output has less than hold_guard of hold
 # slack at the fast corner is left alone.
-set setup_margin_eco 0.3
+# ECO_REPAIR_SETUP_MARGIN sets the margin (0.3 ns by default).
+set setup_margin_eco [expr {[info exists ::env(ECO_REPAIR_SETUP_MARGIN)] ? $::env(ECO_REPAIR_SETUP_MARGIN) : 0.3}]
 set setup_tries 4
 foreach pass {1 2 3 4 5 6} {
   set paths [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 \
@@ -586,6 +601,12 @@ proc goal_count {base_block} {
   return [list $added $moved]
 }
 set single_buffers 0
+# A load further than this from its driver is far (below)
+set far_load_um 100.0
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
 if {[info exists ::env(ECO_REPAIR_BASE_DB)] && ($may_split || $budget_split)} {
   set base_db [odb::dbDatabase_create]
   odb::read_db $base_db $::env(ECO_REPAIR_BASE_DB)
@@ -614,24 +635,69 @@ if {[info exists ::env(ECO_REPAIR_BASE_DB)] && ($may_split || $budget_split)} {
     lappend ordered [list $value $driver_name]
   }
   set new_buffers {}
+  set far_dbu [expr {int($far_load_um * [$block getDbUnitsPerMicron])}]
   foreach entry [lsort -real -decreasing -index 0 $ordered] {
     if {$single_buffers >= $room} break
     set driver [get_pins [lindex $entry 1]]
     set db_driver [sta::sta_to_db_pin $driver]
-    set moving {}
-    set loads 0
+    lassign [$db_driver getAvgXY] - driver_x driver_y
+    # Loads and diodes split by their distance from the driver
+    set near {}
+    set far {}
+    set near_loads 0
+    set far_loads 0
+    set far_x {}
+    set far_y {}
     foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
-      lappend moving $load
-      if {![string match *diode* [get_property [get_cells -of_objects $load] ref_name]]} {
-        incr loads
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] - x y
+      set is_load [expr {![string match *diode* [get_property [get_cells -of_objects $load] ref_name]]}]
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $far_dbu} {
+        lappend far $load
+        incr far_loads $is_load
+        if {$is_load} {
+          lappend far_x $x
+          lappend far_y $y
+        }
+      } else {
+        lappend near $load
+        incr near_loads $is_load
       }
     }
+    set loads [expr {$near_loads + $far_loads}]
     if {$loads < 1 || ($loads > 1 && !$budget_split)} continue
+    # A strong driver (drive 4 or more) whose net has loads both near it
+    # and far from it gives the far ones to a buffer among them, so that
+    # it sees one input at the end of the long wire; in r16's second round
+    # a buffer beside a buf_16 that took all of its loads 650 um away drove
+    # them at 1.01 ns of slew and made the worst path (runs/
+    # eco_clamp_trial.rst, section 16). A strong driver whose loads are all
+    # far gets its buffer half way; any other driver gets its buffer beside
+    # it, taking every load, as before.
+    set driver_master [[[$db_driver getInst] getMaster] getName]
+    set strong [regexp {_(4|6|8|12|16)$} $driver_master]
+    if {$strong && $near_loads >= 1 && $far_loads >= 1} {
+      set mode far
+      set moving $far
+      set place_x [median $far_x]
+      set place_y [median $far_y]
+    } elseif {$strong && $far_loads >= 1 && $near_loads == 0} {
+      set mode half
+      set moving [concat $near $far]
+      set place_x [expr {($driver_x + [median $far_x]) / 2}]
+      set place_y [expr {($driver_y + [median $far_y]) / 2}]
+    } else {
+      set mode beside
+      set moving [concat $near $far]
+      set box [[$db_driver getInst] getBBox]
+      set place_x [$box xMin]
+      set place_y [$box yMin]
+    }
     set cell_name eco_single_$single_buffers
     while {[$block findInst $cell_name] ne "NULL"} {
       set cell_name ${cell_name}_
     }
-    puts "eco_repair: buffer for [$db_driver getName] ([[[$db_driver getInst] getMaster] getName]), [format %.2f [lindex $entry 0]] times its limit"
+    puts "eco_repair: buffer for [$db_driver getName] ($driver_master), [format %.2f [lindex $entry 0]] times its limit,\
+$loads loads ($far_loads far), placed $mode"
     set buffer [odb::dbInst_create $block $split_buffer $cell_name]
     dict set is_eco_cell $cell_name 1
     set output [odb::dbNet_create $block ${cell_name}_net]
@@ -642,8 +708,7 @@ if {[info exists ::env(ECO_REPAIR_BASE_DB)] && ($may_split || $budget_split)} {
     }
     [$buffer findITerm A] connect [$db_driver getNet]
     [$buffer findITerm X] connect $output
-    set box [[$db_driver getInst] getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setLocation [expr {int($place_x)}] [expr {int($place_y)}]
     $buffer setPlacementStatus PLACED
     lappend new_buffers $buffer
     incr single_buffers
@@ -666,7 +731,7 @@ if {[info exists ::env(ECO_REPAIR_BASE_DB)] && ($may_split || $budget_split)} {
     connect_supplies
   }
   lassign [goal_count $base_block] goal_added goal_moved
-  puts "eco_repair: $single_buffers drivers of one load given a buffer; against the base, $goal_added cells added and $goal_moved moved ([expr {$goal_added + $goal_moved}] of $eco_goal_cells)"
+  puts "eco_repair: $single_buffers drivers given a buffer in the room; against the base, $goal_added cells added and $goal_moved moved ([expr {$goal_added + $goal_moved}] of $eco_goal_cells)"
   odb::dbDatabase_destroy $base_db
 }
 

@@ -219,13 +219,43 @@ if {$guide_mode eq "fresh"} {
   # overflow is reported and the detailed route's markers judge it.
   puts "eco_route: global route from the start, overflow $overflow (see $flow_dir/reports/${route_to}_congestion.rpt)"
 } else {
-  global_route -start_incremental
-  set marked 0
+  # The global router takes up only nets that have guides or that it has
+  # seen made (eco_place.tcl): a net that the repair made, such as a new
+  # buffer's output, is therefore made again here, once the incremental
+  # route has started, with the same name and pins
+  set unguided_nets {}
   foreach name $eco_nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "eco_route: no net $name"
     }
+    if {[llength [$net getGuides]] == 0} {
+      set pins {}
+      foreach iterm [$net getITerms] {
+        lappend pins $iterm
+      }
+      if {[llength [$net getBTerms]]} {
+        error "eco_route: net $name without guides has ports"
+      }
+      foreach iterm $pins {
+        $iterm disconnect
+      }
+      odb::dbNet_destroy $net
+      dict set unguided_nets $name $pins
+    }
+  }
+  global_route -start_incremental
+  dict for {name pins} $unguided_nets {
+    set net [odb::dbNet_create $block $name]
+    $net setSigType SIGNAL
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+  }
+  set marked 0
+  foreach name $eco_nets {
+    set net [$block findNet $name]
+    if {[dict exists $unguided_nets $name]} continue
     set iterm [lindex [$net getITerms] 0]
     if {$iterm eq ""} continue
     $iterm disconnect
@@ -233,7 +263,7 @@ if {$guide_mode eq "fresh"} {
     incr marked
   }
   global_route -end_incremental -congestion_report_file $flow_dir/reports/${route_to}_congestion.rpt
-  puts "eco_route: [llength $eco_nets] ECO nets, $marked marked for new guides"
+  puts "eco_route: [llength $eco_nets] ECO nets, $marked marked for new guides, [dict size $unguided_nets] made again"
 }
 
 # Nets without wires before the route: the ECO's own
