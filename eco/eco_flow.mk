@@ -114,12 +114,12 @@ $(ECO_FLOW)/reports/%_slow.spef: $(ECO_FLOW)/%.odb $(ECO_STAMPS)/extract.md5
 # ns, runs/eco_clamp_trial.rst, section 12). The flow's route ECO stage,
 # whose incremental route of 685 nets did not converge here, is not used.
 #
-# The first round's route (5_3_repair) is extracted again, and a second
-# round on it mends what that route took back: on run r16 it left 37
+# The first round's route (5_3_repair) is extracted again, and later
+# rounds on it mend what that route took back: on run r16 it left 37
 # drivers over the slew limit, base buffers whose released nets came back
 # longer and patch nets whose new guides went round the crowded window
 # (a net of 85 um between its pins routed in 334 um), and setup -0.137 ns
-# on a lane path (runs/eco_clamp_trial.rst, section 16). The second round
+# on a lane path (runs/eco_clamp_trial.rst, section 16). A later round
 # sizes, buffers within the size goal's room, and routes only its own
 # changed nets, with their guides made again incrementally and every other
 # wire kept, so that it takes nothing back elsewhere.
@@ -148,13 +148,23 @@ $(ECO_FLOW)/5_3_repair_sized.odb: $(ECO_FLOW)/5_2_route.odb $(ECO_FLOW)/reports/
 $(ECO_FLOW)/5_3_repair.odb: $(ECO_FLOW)/5_3_repair_sized.odb $(ECO_STAMPS)/route.md5
 	$(call eco_repair_route,5_3_repair,)
 
-# Second round: 5_3_repair to 5_3_route_eco, the database that the flow's
-# finishing reads
+# Second and third rounds: 5_3_repair to 5_3_repair_2, and 5_3_repair_2
+# to 5_3_route_eco, the database that the flow's finishing reads. They
+# may also shorten the base's hold delay cells on failing paths where the
+# hold slack allows (ECO_REPAIR_DELAY_CELLS). In r17 the first round left
+# 190 misses and -0.068 ns; one more round left 15 and +0.216 ns, its
+# leftovers drivers whose new wires its own route made longer
+# (runs/eco_clamp_trial.rst, section 16).
 ECO_ROUND2_MARGIN  ?= 0.2
-ECO_ROUND2_SIZE    := ECO_REPAIR_BASE_MOVE=1 ECO_REPAIR_SPLIT=budget ECO_REPAIR_SETUP_MARGIN=$(ECO_ROUND2_MARGIN) ECO_REPAIR_BASE_DB=$(ECO_BASE_DB)
+ECO_ROUND2_SIZE    := ECO_REPAIR_BASE_MOVE=1 ECO_REPAIR_SPLIT=budget ECO_REPAIR_DELAY_CELLS=1 \
+                      ECO_REPAIR_SETUP_MARGIN=$(ECO_ROUND2_MARGIN) ECO_REPAIR_BASE_DB=$(ECO_BASE_DB)
 ECO_ROUND2_ROUTE   := ECO_ROUTE_RELEASE=none ECO_ROUTE_GUIDES=incremental
-$(ECO_FLOW)/5_3_route_eco_sized.odb: $(ECO_FLOW)/5_3_repair.odb $(ECO_FLOW)/reports/5_3_repair_slow.spef $(ECO_STAMPS)/repair.md5
-	$(call eco_repair_size,5_3_repair,5_3_route_eco,$(ECO_ROUND2_SIZE))
+$(ECO_FLOW)/5_3_repair_2_sized.odb: $(ECO_FLOW)/5_3_repair.odb $(ECO_FLOW)/reports/5_3_repair_slow.spef $(ECO_STAMPS)/repair.md5
+	$(call eco_repair_size,5_3_repair,5_3_repair_2,$(ECO_ROUND2_SIZE))
+$(ECO_FLOW)/5_3_repair_2.odb: $(ECO_FLOW)/5_3_repair_2_sized.odb $(ECO_STAMPS)/route.md5
+	$(call eco_repair_route,5_3_repair_2,$(ECO_ROUND2_ROUTE))
+$(ECO_FLOW)/5_3_route_eco_sized.odb: $(ECO_FLOW)/5_3_repair_2.odb $(ECO_FLOW)/reports/5_3_repair_2_slow.spef $(ECO_STAMPS)/repair.md5
+	$(call eco_repair_size,5_3_repair_2,5_3_route_eco,$(ECO_ROUND2_SIZE))
 $(ECO_FLOW)/5_3_route_eco.odb: $(ECO_FLOW)/5_3_route_eco_sized.odb $(ECO_STAMPS)/route.md5
 	$(call eco_repair_route,5_3_route_eco,$(ECO_ROUND2_ROUTE))
 

@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 # Cells are highlighted only in the interactive viewer, so each marked
 # cell gets an obstruction 8 um wider than itself, which the picture
 # draws: on met1 for the patch's cells, on met2 for the cells that the
-# two rounds of repair on the extracted route added, moved or resized
+# three rounds of repair on the extracted route added, moved or resized
 # besides them.
 # This session writes no database.
 set tech [[ord::get_db] getTech]
@@ -32,9 +32,11 @@ proc mark {list_file layer_name skip} {
 }
 set patch [mark eco_cells.txt met1 {}]
 puts "eco_image: [dict size $patch] patch cells marked"
-set repair [mark 5_3_repair_cells.txt met2 $patch]
-set repair [dict merge $repair [mark 5_3_route_eco_cells.txt met2 [dict merge $patch $repair]]]
-puts "eco_image: [dict size $repair] other cells of the two repair rounds marked"
+set repair {}
+foreach round {5_3_repair 5_3_repair_2 5_3_route_eco} {
+  set repair [dict merge $repair [mark ${round}_cells.txt met2 [dict merge $patch $repair]]]
+}
+puts "eco_image: [dict size $repair] other cells of the three repair rounds marked"
 
 save_image -width 900 \
   -display_option {{Nets/Power} false} \

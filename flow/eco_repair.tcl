@@ -450,6 +450,24 @@ puts "eco_repair: $slew_split drivers that cannot grow given a buffer"
 # ECO_REPAIR_SETUP_MARGIN sets the margin (0.3 ns by default).
 set setup_margin_eco [expr {[info exists ::env(ECO_REPAIR_SETUP_MARGIN)] ? $::env(ECO_REPAIR_SETUP_MARGIN) : 0.3}]
 set setup_tries 4
+set delays_shortened 0
+# ECO_REPAIR_DELAY_CELLS=1 lets the setup passes shorten hold delay cells
+set shorten_delays [expr {[info exists ::env(ECO_REPAIR_DELAY_CELLS)] && $::env(ECO_REPAIR_DELAY_CELLS)}]
+# The next shorter hold delay cell (dlygate4sd3 to sd2 to sd1), or "": the
+# base's hold repair put some on paths that the ECO's route made critical
+# (lane 2's coefficient_new[24] through hold26406, 1.25 ns, in r17)
+proc faster_delay_master {cell} {
+  set master [get_property $cell ref_name]
+  set inst [sta::sta_to_db_inst $cell]
+  if {![regexp {^(.*)dlygate4sd([23])_1$} $master -> prefix level] || [tree_cell [$inst getName]]} {
+    return ""
+  }
+  set faster [[ord::get_db] findMaster ${prefix}dlygate4sd[expr {$level - 1}]_1]
+  if {$faster eq "NULL" || ![fits_in_place $inst $faster]} {
+    return ""
+  }
+  return $faster
+}
 foreach pass {1 2 3 4 5 6} {
   set paths [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 \
     -slack_max $setup_margin_eco -sort_by_slack]
@@ -487,6 +505,23 @@ foreach pass {1 2 3 4 5 6} {
       if {[dict exists $seen $cell_name]} continue
       dict set seen $cell_name 1
       set bigger [bigger_master $cell]
+      set faster [expr {$bigger eq "" && $shorten_delays ? [faster_delay_master $cell] : ""}]
+      if {$faster ne ""} {
+        # A hold delay cell of the base on the path gives way to a shorter
+        # one where the hold slack through it stays over hold_guard
+        incr tries
+        set inst [sta::sta_to_db_inst $cell]
+        set old [$inst getMaster]
+        $inst swapMaster $faster
+        if {[get_property $endpoint slack_max] > $slack + 0.005 && [get_property $pin slack_min] >= $hold_guard} {
+          note_grown $inst
+          incr sized
+          incr delays_shortened
+          break
+        }
+        $inst swapMaster $old
+        continue
+      }
       if {$bigger eq "" || [get_property $pin slack_min] < $hold_guard} continue
       incr tries
       set inst [sta::sta_to_db_inst $cell]
@@ -500,7 +535,7 @@ foreach pass {1 2 3 4 5 6} {
       $inst swapMaster $old
     }
   }
-  puts "eco_repair: setup pass $pass, [llength $path_list] endpoints under $setup_margin_eco ns, $sized cells sized up, worst [format %.3f [path_slack max]] ns"
+  puts "eco_repair: setup pass $pass, [llength $path_list] endpoints under $setup_margin_eco ns, $sized cells sized up ($delays_shortened delay cells shortened so far), worst [format %.3f [path_slack max]] ns"
   if {$sized == 0} break
 }
 
@@ -675,14 +710,35 @@ if {[info exists ::env(ECO_REPAIR_BASE_DB)] && ($may_split || $budget_split)} {
     # it, taking every load, as before.
     set driver_master [[[$db_driver getInst] getMaster] getName]
     set strong [regexp {_(4|6|8|12|16)$} $driver_master]
+    regexp {_(\d+)$} $driver_master -> driver_drive
+    # The buffer is at least as strong as its place asks: one half way
+    # drives half the wire and every load, as its driver did, so it takes
+    # the driver's drive and at least 8 (a buf_4 half way from a
+    # clkbuf_16 drove its six loads at 1.13 ns in r17's first try); one
+    # among the far loads drives a buf_8 for more than four of them
+    # (in budget mode, which the later rounds use; the first round keeps
+    # buf_4)
+    set buffer_master $split_buffer
     if {$strong && $near_loads >= 1 && $far_loads >= 1} {
       set mode far
       set moving $far
+      if {$budget_split && $far_loads > 4} {
+        set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+      }
       set place_x [median $far_x]
       set place_y [median $far_y]
     } elseif {$strong && $far_loads >= 1 && $near_loads == 0} {
       set mode half
       set moving [concat $near $far]
+      set half_drive 8
+      foreach size {12 16} {
+        if {$driver_drive >= $size} {
+          set half_drive $size
+        }
+      }
+      if {$budget_split} {
+        set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_$half_drive]
+      }
       set place_x [expr {($driver_x + [median $far_x]) / 2}]
       set place_y [expr {($driver_y + [median $far_y]) / 2}]
     } else {
@@ -697,8 +753,8 @@ if {[info exists ::env(ECO_REPAIR_BASE_DB)] && ($may_split || $budget_split)} {
       set cell_name ${cell_name}_
     }
     puts "eco_repair: buffer for [$db_driver getName] ($driver_master), [format %.2f [lindex $entry 0]] times its limit,\
-$loads loads ($far_loads far), placed $mode"
-    set buffer [odb::dbInst_create $block $split_buffer $cell_name]
+$loads loads ($far_loads far), placed $mode, [$buffer_master getName]"
+    set buffer [odb::dbInst_create $block $buffer_master $cell_name]
     dict set is_eco_cell $cell_name 1
     set output [odb::dbNet_create $block ${cell_name}_net]
     foreach load $moving {
