@@ -75,3 +75,7 @@ r16_rebuild,2026-12-22,signoff,0.070,0.000,0.053,,0,680225,base rebuilt by make 
 r16_eco_mean,2026-12-22,eco_repair,-0.530,,0.026,,0,,ECO chain of r15's scripts on the r16 base: every recorded stage figure equal to r15 (patch 293+18; repair 8 fanout 29 split 349 sized; 348 added 64 moved = 412 of 400; repair route 0 markers 407 diodes); patch byte-identical under PYTHONHASHSEED 0 1 7; sign-off stopped after 8 min
 r16_eco_median,2026-12-22,eco_repair,0.233,,0.052,,,,new cells placed at the median of their nets' centres (d7d241c): ECO nets span 52261 um (was 61377); first route setup -3.145 ns (was -9.823) 755 misses (was 1015); after sizing before the repair route +0.233 ns 20 misses; 334 added 34 moved = 368 of 400
 r16_eco_median_signoff,2026-12-22,signoff,-0.144,-0.264,0.035,,0,684964,full sign-off of the median-placement layout at d7d241c with --record: SIGNOFF FAIL zaurak_ics-clamp (26 passed; failed frozen and goals; open slack and electrical); size goal met 368 of 400 (334 added 34 moved; 109 resized 36 removed) and goals failed only on r15's stale pending row; frozen clock_tree failed on a fanout buffer of clkbuf_leaf_45 (mended in 7a223eb); 176 slew 1 capacitance pins at ss 2 slew at tt; DRC LVS routing antennas equivalence gatesim pass
+r17_round2_trial_r16,2026-12-23,eco_repair,-0.026,-0.033,0.035,,0,,second repair round (sizing; buffers within the size goal's room with far loads given a buffer among them; only its own 113 nets routed with incremental guides) on r16's repaired route in a scratch folder: 177 slew and capacitance misses to 9; setup -0.137 to -0.026 ns; 389 of 400; 0 markers
+r17a_eco,2026-12-23,eco_repair,-0.051,-0.111,0.055,,0,,make eco-finish at 04e8df5 from the placement of 7a223eb: first round 361 of 400 and -0.068 ns 190 misses on its route; second round 379 of 400 (13 buffers 32 sized 112 nets) -0.051 ns 37 misses on the repair report; 0 markers both routes
+r17a_signoff,2026-12-23,signoff,-0.053,-0.116,0.057,,0,684910,sign-off of r17a (not recorded; r16 pending rows): SIGNOFF FAIL zaurak_ics-clamp 27 passed; frozen failed only on r16's stale pending row (clock tree holds); record failed on figures not recorded; slack open (3 endpoints lane 2) and electrical open (38 slew pins at ss worst 1.129 ns at a second-round buffer's load; none at tt ff; no capacitance or fanout miss); 379 of 400 added or moved 113 resized 36 removed; power 127.84 mW
+r17_round2_trial_r17a,2026-12-23,eco_repair,0.216,0.000,0.054,,0,,second round of d18910e (half-way buffers of the driver's drive; buf_8 among more than four far loads; base hold delay cells on failing paths shortened where hold stays over 0.05 ns) on r17a's first round in a scratch folder: +0.219 ns before its route; +0.216 ns and 15 slew pins (worst 0.94 ns) on its extraction; 379 of 400; 0 markers

@@ -60,19 +60,15 @@ sign-off at commit 61e1919 (`signoff run signoff/zaurak_ics.toml
 zaurak_ics-base: 29 passed`** with the figures above, unchanged in
 `runs/signoff.csv`. The base revision is **signed off**; the release state is
 in the release section below. The clamped revision is routed but **not
-signed off**. `make signoff` in a clean checkout of 15b03ae (run r15)
-failed its size goal (412 cells added or moved against 400), with setup
-(-0.322 ns at ss) and slew (431 pins at ss) open; run r16 repeated that
-chain stage for stage on another machine. With the ECO's new cells placed
-at the median of their nets' centres (commit d7d241c, run r16) the size
-goal is met (368 of 400), setup at ss is -0.144 ns (4 endpoints) and 176
-pins are over the slew limit at ss, but the repair's fanout stage buffered
-a clock leaf that the new flops had taken past 20 loads, which the frozen
-clock tree forbids; the scripts were mended in 7a223eb and have not yet
-been run through the route. That run's verdict: `SIGNOFF FAIL
-zaurak_ics-clamp (not signed off): 26 passed; failed: frozen, goals; open:
-slack, electrical`, goals failing only on r15's stale pending row for the
-size goal, since removed (section "Clamped revision" below).
+signed off**. Run r17 (runs/eco_clamp_trial.rst, section 16) ran the ECO
+with the clock-leaf limit of 7a223eb and a second repair round on the
+repaired route (04e8df5): its sign-off (r17a) holds the frozen clock tree
+and every capacitance and fanout limit and meets the size goal (379 of
+400), with setup at ss -0.053 ns (3 endpoints of lane 2) and 38 pins over
+the slew limit at ss open. Commit d18910e adds a third round, stronger
+buffers and shorter hold delay cells on failing paths; a layout made with
+it is not yet signed off, and the clamped table below gives the figures
+of r16.
 
 `LANES` is set to 4. Synthesis gives 64,730 cells and eight SRAMs with four
 lanes (runs/r05), against the planned 37,000. Three lanes would remove about
@@ -328,6 +324,6 @@ was timing-driven global placement (runs/ci_global_place.rst). CI now places
 without timing, which takes about two minutes; its slack is not judged, and
 the plain placement is stamped apart so that `make place` never starts from
 it. A rehearsal of `.ci/run` from a fresh clone with an empty HOME at
-3c84714 passed in 6 min 52 s on a machine busy with other runs (the lock
+d18910e passed in 10 min 9 s on a machine busy with other runs (the lock
 group reads as not applicable there, because the clone had no locked
 limits beside it).
