@@ -419,18 +419,17 @@ the 854 nets that the repair changed the same way (7,406 nets with the
 region, 0 markers, 406 diodes, 0 antenna nets); setup at ss came to
 -0.419 ns at sign-off (runs/eco_clamp_trial.rst, sections 12 and 13).
 
-The clamped revision is not ready to hand off. ``make signoff`` in a
-clean checkout of 15b03ae (run r15) failed the size goal (412 cells added
-or moved against 400) and left setup at -0.322 ns and 431 slew pins at ss;
-run r16 repeated that chain stage for stage on another machine. With the
-new cells placed at the median of their nets' centres (commit d7d241c,
-run r16) the size goal is met (368: 334 added, 34 moved), setup at ss is
--0.144 ns (4 endpoints) and 176 pins are over the slew limit at ss, and
-routing, antennas, LVS, equivalence and gate simulation pass; but the
-repair's fanout stage gave a buffer to a clock leaf that E's copy flops
-had taken to 25 loads, so the frozen clock tree failed. The placement and
-the repair were mended after that run and have not yet been run through
-the route (runs/eco_clamp_trial.rst, section 15). Its hand-off views are
+The clamped revision is not ready to hand off. In run r17 (commit
+d18910e) the ECO's route is repaired in three rounds: the first on the
+first route's extraction, routed with the base's nets near its changed
+cells released; the second and third on the previous round's extraction,
+routing only their own changed nets with incremental guides. Its sign-off
+passes every group but electrical: setup +0.215 ns at ss, hold +0.057
+ns, the frozen clock tree, the size goal (381 cells added or moved
+against 400), routing, antennas, LVS, equivalence and gate simulation;
+8 pins stay over the 0.75 ns slew limit at ss (worst 0.792 ns, seven on
+the net of the scan flop ``u_error_unit/error_i[2]``), none at tt or ff
+(runs/eco_clamp_trial.rst, section 16). Its hand-off views are
 written, with the same coverage as the base's (the timing model row of
 section 9). Its sign-off runs are in doc/release.rst.
 
@@ -475,12 +474,10 @@ power                           127.6 mW on the workload at ss_100C_1v60
                                 clear pass that follows the first core reset
                                 zeroes them.
 clamped revision                routed on the r10 base (0 markers, 0
-                                antenna nets) and repaired on its
-                                extraction, but not signed off: in run
-                                r16 setup -0.144 ns at ss, 176 slew, 1
-                                capacitance and 1 fanout misses, and one
-                                clock leaf of the frozen tree buffered by
-                                the repair; size goal met, 368 cells
-                                added or moved against 400 (412 in r15;
-                                section 8.2, doc/release.rst)
+                                antenna nets) and repaired in three rounds
+                                on its extraction, but not signed off: in
+                                run r17 8 pins over the slew limit at ss
+                                (worst 0.792 ns against 0.75); setup, hold,
+                                frozen items and the size goal (381 of 400)
+                                met (section 8.2, doc/release.rst)
 =============================== ===============================================

@@ -10,65 +10,67 @@ zaurak-ics release 1.0
 1 State
 =======
 
-Release 1.0 is **not made**. The base revision is signed off. The
-clamped revision, which the statement of work's second revision asks for,
-is routed as an ECO on the base, repaired on its extracted route and has
-its hand-off views, but it is not signed off: in run r16 it meets the ECO
-size goal (368 cells added or moved against 400) but misses setup and
-slew at the slow corner and changed one clock leaf of the frozen tree. A
-release needs both revisions signed off.
+Release 1.0 is **not made**. The base revision is signed off and
+passes the release bars (``signoff run --release``). The clamped revision,
+which the statement of work's second revision asks for, is routed as an
+ECO on the base with three repair rounds on its extracted route and has
+its hand-off views; it
+passes every sign-off group but electrical, where 8 pins at the slow
+corner stay over the slew limit by at most 0.042 ns. A release needs both
+revisions signed off.
 
-There is no release candidate yet. ``make signoff`` was last run as one
-command in a clean checkout at 15b03ae (run r15). Run r16 rebuilt the
-base from fa48583 on a new machine (``make flow views``, then the base's
-sign-off with ``--record`` and its own checks), repeated r15's ECO chain
-stage for stage, and made the clamped layout with the median placement of
-d7d241c (runs/eco_clamp_trial.rst section 15). ``signoff run --release``
-was not run.
+The release candidate is commit d18910e: its sources made both layouts of
+run r17 (the base as rebuilt in r16 from fa48583, whose flow is unchanged
+since; the clamped revision by ``make eco-finish eco-views eco-image
+eco-repair-report`` at d18910e, whose ECO scripts are unchanged since).
+Later commits change only documents, the pending list, the recorded
+figures and the picture. ``make signoff`` as one command in a clean
+checkout was last run at 15b03ae (run r15); in r17 its parts were run one
+by one on the build folder, as listed in the run record, section 16.
 
 2 Verdicts
 ==========
 
 Base revision
-   run r16 (``build/signoff_full``, base rebuilt from fa48583):
-   ``SIGNOFF PASS zaurak_ics-base: 29 passed``, every recorded figure
-   equal to the earlier ones; its own checks passed.
+   run r16 (``build/signoff_full``, ``--record``): ``SIGNOFF PASS
+   zaurak_ics-base: 29 passed``. Release run of r17
+   (``build/signoff_base_release``, ``--release``): ``SIGNOFF PASS
+   zaurak_ics-base: 30 passed; not applicable: frozen, rebuilt, levels,
+   faults``, every recorded figure equal (setup +0.070 ns at ss, hold
+   +0.053 ns, 127.56 mW). Its own checks passed in r16.
 
 Clamped revision
-   run r16 (``build/signoff_clamp``, median placement of d7d241c):
-   ``SIGNOFF FAIL zaurak_ics-clamp (not signed off): 26 passed;
-   failed: frozen, goals; open: slack, electrical``. The size goal itself
-   is met (368 of 400; 109 resized, 36 removed); goals failed only on the
-   stale pending row of r15 for it ("nothing fails under the pending row
-   zaurak_ics-clamp:goals: remove the row"), which is now removed. Frozen
-   failed on the clock tree (pending row below). Hold +0.035 ns, power
-   127.9 mW at ss. DRC, LVS, routing, antennas, equivalence, gate
-   simulation, clocks, power and IR passed. Its own checks are in the run
-   record, section 15.5.
+   run r17 (``build/signoff_clamp``, ``--record``): ``SIGNOFF OPEN
+   zaurak_ics-clamp (not signed off): 29 passed; open: electrical; not
+   applicable: rebuilt, levels, faults, record``. Setup +0.215 ns at ss,
+   hold +0.057 ns at ff, size goal 381 of 400 (346 added, 35 moved; 119
+   resized, 36 removed), frozen items, DRC, LVS, routing, antennas,
+   equivalence, gate simulation, clocks, power (127.84 mW at ss) and IR
+   pass; its figures are the recorded ones in runs/signoff.csv.
+   Release run of r17 (``build/signoff_clamp_release``, ``--release``):
+   ``SIGNOFF FAIL
+   zaurak_ics-clamp (not signed off): 29 passed; failed: electrical,
+   record``: the open electrical group fails under the release bars, and
+   the record group compared this run's figures with r16's, since it ran
+   beside the recording run and read the record before that run wrote it. Its own checks passed (run record, section 16.5).
 
 3 Pending rows
 ==============
 
 Every row of ``signoff/pending`` with its figure. All are the clamped
-revision's; the base revision has none. The goals row of r15 (412 of 400)
-was removed, since r16 meets the goal.
+revision's; the base revision has none. r16's frozen row (a clock leaf
+buffered by the repair) and r17a's slack row were removed, since r17
+passes both.
 
-- ``zaurak_ics-clamp:slack``: setup at ss on the extracted route -0.144 ns, 4 of 16,503 endpoints, 0.264 ns in all (run r16, the median placement of d7d241c), worst from g_lane[2].u_lane/coefficient_new[5] to g_lane[2].u_lane/product_i_sum[16], a lane path whose nets the ECO's region route released; r15 with the mean placement gave -0.322 ns; the repair stage's sizing reached +0.233 ns before its route, which the route of its 668 changed nets and the 6,555 base nets released beside them took back; the size goal leaves 32 cells of room for a further repair (runs/eco_clamp_trial.rst sections 12 to 15)
-- ``zaurak_ics-clamp:electrical``: 176 pins over the 0.75 ns slew limit at ss (worst 1.564 ns at u_error_unit/eco_1107/B, driven by eco_1105), 2 at tt, 1 over the capacitance limit at ss (u_error_unit/eco_1105/Y 87.02 fF against 82.41 fF), and eco_fanout_0/X at a fanout of 22 against 20 at every corner (run r16); r15 gave 431 slew pins at ss; the repair's route leaves stage E's patch nets longer than the sizing saw (runs/eco_clamp_trial.rst sections 13 to 15)
-- ``zaurak_ics-clamp:frozen``: clock_tree: the leaf clkbuf_leaf_45 of the error unit's gate took eight of E's copy flops under the median placement, came to 25 loads, and the repair's fanout stage gave ten of its sinks to a buffer (eco_fanout_3), which changes the frozen tree (run r16); the placement now stops a leaf at the fanout limit of 20 and the repair leaves a clock tree's driver alone (commit 7a223eb; placed again, that leaf has 20 loads), not yet run through the route and sign-off (runs/eco_clamp_trial.rst section 15)
+- ``zaurak_ics-clamp:electrical``: 8 pins over the 0.75 ns slew limit at ss, in func and shift (run r17, commit d18910e): seven on the net of the scan flop u_error_unit/error_i[2] (sdfxtp_4, the largest drive; worst 0.792 ns at eco_single_1_/A), which drives four loads near it and a third-round buffer among its far load, and u_beamformer/g_unit[3].u_unit/_4164_/B2 at 0.750012 ns; none at tt or ff, none over the capacitance or fanout limits. Cause: the ECO's first repair route released the base's nets near its changed cells and routed them again longer; three repair rounds took the slew misses from 190 to 15 to 7 on the repair report (r16 176 pins at sign-off with one round, r17a 38 with two). A buffer beside the flop that takes every load fits the size goal's room (19 cells) but was not run (runs/eco_clamp_trial.rst sections 15 and 16)
 
 4 What closes the release
 =========================
 
-Run the ECO chain again with the mended leaf limit and fanout stage
-(commit 7a223eb), which keeps E's copy flops on leaves of at most 20
-loads and leaves the clock trees alone, so that the frozen group passes.
-Setup and slew then rest on stage E's patch nets and a lane path whose
-nets the region route released: the repair stage reached +0.233 ns and
-20 slew misses before its own route, which took them to -0.144 ns and
-176 pins at sign-off, and the size goal leaves 32 cells of room for a
-repair on the routed database. Then ``make signoff`` in a clean checkout
-builds both revisions and signs both off, the pending rows are removed,
-and ``signoff run --release`` is run on both at the commit that this
+The electrical row: give the scan flop ``u_error_unit/error_i[2]`` a
+buffer beside it that takes every load, within the size goal's room (19
+cells), as a further repair round, and route its nets alone; then
+``make signoff`` in a clean checkout builds both revisions and signs both
+off, the row is removed, and ``signoff run --release`` is run on each, in
+a run of its own after the recording run, at the commit that this
 document then names.
-

@@ -79,3 +79,6 @@ r17_round2_trial_r16,2026-12-23,eco_repair,-0.026,-0.033,0.035,,0,,second repair
 r17a_eco,2026-12-23,eco_repair,-0.051,-0.111,0.055,,0,,make eco-finish at 04e8df5 from the placement of 7a223eb: first round 361 of 400 and -0.068 ns 190 misses on its route; second round 379 of 400 (13 buffers 32 sized 112 nets) -0.051 ns 37 misses on the repair report; 0 markers both routes
 r17a_signoff,2026-12-23,signoff,-0.053,-0.116,0.057,,0,684910,sign-off of r17a (not recorded; r16 pending rows): SIGNOFF FAIL zaurak_ics-clamp 27 passed; frozen failed only on r16's stale pending row (clock tree holds); record failed on figures not recorded; slack open (3 endpoints lane 2) and electrical open (38 slew pins at ss worst 1.129 ns at a second-round buffer's load; none at tt ff; no capacitance or fanout miss); 379 of 400 added or moved 113 resized 36 removed; power 127.84 mW
 r17_round2_trial_r17a,2026-12-23,eco_repair,0.216,0.000,0.054,,0,,second round of d18910e (half-way buffers of the driver's drive; buf_8 among more than four far loads; base hold delay cells on failing paths shortened where hold stays over 0.05 ns) on r17a's first round in a scratch folder: +0.219 ns before its route; +0.216 ns and 15 slew pins (worst 0.94 ns) on its extraction; 379 of 400; 0 markers
+r17_eco,2026-12-23,eco_repair,0.219,0.000,0.052,,0,,make eco-finish eco-views eco-image eco-repair-report at d18910e: first round byte-identical to r17a's; second round +0.216 ns 15 misses (4 delay cells shortened 13 buffers 36 sized 123 nets); third round 2 buffers 3 sized 15 nets; repair report +0.219 ns 7 slew pins on one net; 346 added 35 moved = 381 of 400; 0 markers every route
+r17_signoff,2026-12-23,signoff,0.215,0.000,0.057,,0,685010,sign-off of r17 with --record: SIGNOFF OPEN zaurak_ics-clamp 29 passed; open electrical (8 slew pins at ss worst 0.792 ns; seven on u_error_unit/error_i[2]'s net); slack frozen goals DRC LVS routing antenna equiv gatesim pass; 381 of 400 119 resized 36 removed; power 127.84 mW; own checks pass
+r17_release,2026-12-23,signoff,0.215,0.000,0.057,,0,685010,release runs (--release; a release run may not also record): base SIGNOFF PASS zaurak_ics-base 30 passed; clamped SIGNOFF FAIL 29 passed failed electrical and record (it ran beside the recording run and compared with r16's figures)

@@ -60,15 +60,15 @@ sign-off at commit 61e1919 (`signoff run signoff/zaurak_ics.toml
 zaurak_ics-base: 29 passed`** with the figures above, unchanged in
 `runs/signoff.csv`. The base revision is **signed off**; the release state is
 in the release section below. The clamped revision is routed but **not
-signed off**. Run r17 (runs/eco_clamp_trial.rst, section 16) ran the ECO
-with the clock-leaf limit of 7a223eb and a second repair round on the
-repaired route (04e8df5): its sign-off (r17a) holds the frozen clock tree
-and every capacitance and fanout limit and meets the size goal (379 of
-400), with setup at ss -0.053 ns (3 endpoints of lane 2) and 38 pins over
-the slew limit at ss open. Commit d18910e adds a third round, stronger
-buffers and shorter hold delay cells on failing paths; a layout made with
-it is not yet signed off, and the clamped table below gives the figures
-of r16.
+signed off**. Run r17 (runs/eco_clamp_trial.rst, section 16, commit
+d18910e) made it with the clock-leaf limit of 7a223eb and three repair
+rounds on the extracted route, the later two routing only their own nets.
+Its sign-off passes every group but one: setup at ss is met (+0.215 ns),
+hold (+0.057 ns), the frozen clock tree, the size goal (381 of 400),
+routing, DRC, LVS, antennas, equivalence and gate simulation all pass,
+and 8 pins stay over the 0.75 ns slew limit at ss (worst 0.792 ns), seven
+of them on one scan flop's net. Verdict: `SIGNOFF OPEN zaurak_ics-clamp
+(not signed off): 29 passed; open: electrical`.
 
 `LANES` is set to 4. Synthesis gives 64,730 cells and eight SRAMs with four
 lanes (runs/r05), against the planned 37,000. Three lanes would remove about
@@ -223,36 +223,42 @@ of the rebuilt layout at 61e1919 (`build/signoff_base_r12`) gave the same.
 
 ### Clamped revision
 
-Figures from run r16 (the median placement of commit d7d241c on the base
-rebuilt from fa48583: `make eco-finish eco-views eco-image`, then
+Figures from run r17 (commit d18910e on the base rebuilt in r16 from
+fa48583: `make eco-finish eco-views eco-image eco-repair-report`, then
 `signoff run signoff/zaurak_ics.toml -D revision=clamp -D
 eco_flow=build/eco/flow -D eco_base=build/flow --record`,
-`build/signoff_clamp`), unless named otherwise. Run r15 (`make signoff` at
-15b03ae, mean placement) gave 412 cells added or moved, setup -0.322 ns
-and 431 slew pins at ss; r16 repeated it exactly with the same scripts
-(runs/eco_clamp_trial.rst, sections 14 and 15).
+`build/signoff_clamp`), unless named otherwise. Earlier runs: r15 (`make
+signoff` at 15b03ae) 412 cells added or moved, setup -0.322 ns, 431 slew
+pins at ss; r16 (median placement, one repair round) 368, -0.144 ns, 176
+pins and a buffered clock leaf; r17a (two rounds) 379, -0.053 ns, 38 pins
+(runs/eco_clamp_trial.rst, sections 14 to 16).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| bench against the clamped model | every transmit and register sample, at most twelve runs | 12 of 12 runs pass on the patched RTL; gate simulation of the final netlist passes | r16 |
-| mutants, coverage | as the base | pass on the patched RTL | r16 |
-| ECO size | `cells_added + cells_moved` at most 400 | met: 368 (334 added, 34 moved); the ECO's antenna diodes not counted | r16 |
-| equivalence | layout equal to the patched RTL and its netlist | pass (equiv, rtl, structure) | r16 |
-| frozen items | ports, pins, outline, clock tree, met5, stores, grid | **failed: clock tree** (6 of 7): the repair's fanout buffer eco_fanout_3 took sinks of the leaf clkbuf_leaf_45 of the error unit's gate; scripts mended in 7a223eb, placed again (that leaf at 20 loads), not yet routed | r16 |
-| setup at ss | slack >= 0 | **missed: -0.144 ns**, 4 of 16,503 endpoints, TNS -0.264 ns (worst a lane path, g_lane[2] coefficient_new[5] to product_i_sum[16]) | r16 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | **missed**: 176 slew pins and 1 capacitance pin at ss, 2 slew pins at tt; eco_fanout_0 at fanout 22 of 20 | r16 |
-| routing, DRC, LVS, antennas | clean | 0 router markers, DRC clean, LVS clean, 0 antenna nets (276 diodes) | r16 |
-| hold | slack >= 0 | met, worst +0.035 ns | r16 |
-| clocks, power, IR | as the base | clocks, power and IR groups pass; 127.9 mW at ss (estimate, typical-only SRAM model) | r16 |
-| hand-off views | as the base | written by `make eco-views` | r16 |
+| bench against the clamped model | every transmit and register sample, at most twelve runs | 12 of 12 runs pass on the patched RTL; gate simulation of the final netlist passes | r17 |
+| mutants, coverage | as the base | pass on the patched RTL | r17 |
+| ECO size | `cells_added + cells_moved` at most 400 | met: 381 (346 added, 35 moved); the ECO's antenna diodes not counted | r17 |
+| equivalence | layout equal to the patched RTL and its netlist | pass (equiv, rtl, structure) | r17 |
+| frozen items | ports, pins, outline, clock tree, met5, stores, grid | pass (the 18 new flops on existing leaves and chains, as listed) | r17 |
+| setup at ss | slack >= 0 | met: +0.215 ns in `func` (+10.3 ns in `shift`) | r17 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | **missed: 8 slew pins at ss** (worst 0.792 ns against 0.75; seven on the net of u_error_unit/error_i[2]); none at tt or ff; capacitance and fanout met | r17 |
+| routing, DRC, LVS, antennas | clean | 0 router markers, DRC clean, LVS clean, 0 antenna nets | r17 |
+| hold | slack >= 0 | met, worst +0.057 ns at ff | r17 |
+| clocks, power, IR | as the base | clocks, power and IR groups pass; 127.84 mW at ss (estimate, typical-only SRAM model) | r17 |
+| hand-off views | as the base | written by `make eco-views`; views check 34 of 34 | r17 |
 
 ## Release
 
-Release 1.0 is not made. The base is signed off (`SIGNOFF PASS
-zaurak_ics-base`, 29 groups, again in run r16); the clamped revision is
-not (run r16: goals met, frozen failed on the clock tree, slack and
-electrical open). `signoff run --release` was not run. The verdicts and
-every pending row with its figure are in doc/release.rst.
+Release 1.0 is not made: the release bars need both revisions signed
+off, and the clamped revision has one open group. Release runs of r17
+(`signoff run --release`, each a run of its own, since a release run may
+not also record): base `SIGNOFF PASS zaurak_ics-base: 30 passed` (release
+bars applied, figures equal to the record); clamped revision
+`SIGNOFF FAIL zaurak_ics-clamp: 29 passed; failed: electrical, record`
+(the open slew pins fail under the release bars; its record group
+compared with r16's figures, since it ran beside the recording run). The release candidate is commit d18910e, whose
+sources made both layouts; the verdicts and every pending row with its
+figure are in doc/release.rst.
 
 ## Layout of the repository
 
