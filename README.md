@@ -189,7 +189,9 @@ The base revision's figures were measured again at 61e1919 on the layout
 rebuilt from its sources, and again by `make signoff` in a clean checkout
 of 15b03ae (run r15, SIGNOFF PASS, 29 groups), and again on a new machine
 by `make flow views` from fa48583 and `signoff run --record` (run r16,
-SIGNOFF PASS, 29 groups, own checks passed), with the same values.
+SIGNOFF PASS, 29 groups, own checks passed), and by its release run in
+r17 (`signoff run --release`, SIGNOFF PASS, 30 groups), with the same
+values.
 
 ### Base revision
 
@@ -256,8 +258,9 @@ not also record): base `SIGNOFF PASS zaurak_ics-base: 30 passed` (release
 bars applied, figures equal to the record); clamped revision
 `SIGNOFF FAIL zaurak_ics-clamp: 29 passed; failed: electrical, record`
 (the open slew pins fail under the release bars; its record group
-compared with r16's figures, since it ran beside the recording run). The release candidate is commit d18910e, whose
-sources made both layouts; the verdicts and every pending row with its
+compared with r16's figures, since it ran beside the recording run).
+The release candidate is commit d18910e, whose sources made both
+layouts; the verdicts and every pending row with its
 figure are in doc/release.rst.
 
 ## Layout of the repository
@@ -330,6 +333,6 @@ was timing-driven global placement (runs/ci_global_place.rst). CI now places
 without timing, which takes about two minutes; its slack is not judged, and
 the plain placement is stamped apart so that `make place` never starts from
 it. A rehearsal of `.ci/run` from a fresh clone with an empty HOME at
-d18910e passed in 10 min 9 s on a machine busy with other runs (the lock
+085db70 passed in 8 min 3 s on a machine busy with other runs (the lock
 group reads as not applicable there, because the clone had no locked
 limits beside it).
