@@ -154,10 +154,15 @@ $(ECO_FLOW)/5_3_repair.odb: $(ECO_FLOW)/5_3_repair_sized.odb $(ECO_STAMPS)/route
 # hold slack allows (ECO_REPAIR_DELAY_CELLS). In r17 the first round left
 # 190 misses and -0.068 ns; one more round left 15 and +0.216 ns, its
 # leftovers drivers whose new wires its own route made longer
-# (runs/eco_clamp_trial.rst, section 16).
+# (runs/eco_clamp_trial.rst, section 16). The third round left one base
+# flop driving a 435 um wire to the second round's buffer at 0.79 ns, and
+# another flop's far loads at 0.750012 ns at sign-off, so the later rounds
+# give a base flop's far loads to a buf_8 beside it and mend slews over
+# 0.73 ns (section 17).
 ECO_ROUND2_MARGIN  ?= 0.2
 ECO_ROUND2_SIZE    := ECO_REPAIR_BASE_MOVE=1 ECO_REPAIR_SPLIT=budget ECO_REPAIR_DELAY_CELLS=1 \
-                      ECO_REPAIR_SETUP_MARGIN=$(ECO_ROUND2_MARGIN) ECO_REPAIR_BASE_DB=$(ECO_BASE_DB)
+                      ECO_REPAIR_SETUP_MARGIN=$(ECO_ROUND2_MARGIN) ECO_REPAIR_BASE_DB=$(ECO_BASE_DB) \
+                      ECO_REPAIR_FLOP_BUFFER=8 ECO_REPAIR_SLEW_LIMIT=0.73
 ECO_ROUND2_ROUTE   := ECO_ROUTE_RELEASE=none ECO_ROUTE_GUIDES=incremental
 $(ECO_FLOW)/5_3_repair_2_sized.odb: $(ECO_FLOW)/5_3_repair.odb $(ECO_FLOW)/reports/5_3_repair_slow.spef $(ECO_STAMPS)/repair.md5
 	$(call eco_repair_size,5_3_repair,5_3_repair_2,$(ECO_ROUND2_SIZE))

@@ -59,6 +59,17 @@ foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/reports/${repair_from}_$corner.spef
 }
 
+# ECO_REPAIR_SLEW_LIMIT (ns) sets a tighter slew limit for the size step
+# of a later round, so that it also mends pins that meet the sign-off's
+# limit by less than the route of its own nets may take: in r17 a flop's
+# far loads stood at 0.7499 ns in the round's extraction and at 0.750012
+# ns at sign-off (runs/eco_clamp_trial.rst, section 17). The report step
+# keeps the constraints' limit.
+if {$repair_step eq "size" && [info exists ::env(ECO_REPAIR_SLEW_LIMIT)]} {
+  set_max_transition $::env(ECO_REPAIR_SLEW_LIMIT) [current_design]
+  puts "eco_repair: slew limit of this round $::env(ECO_REPAIR_SLEW_LIMIT) ns"
+}
+
 # Violator lines of report_check_types, as {line name} pairs. OpenSTA
 # leaves the slack column blank for a fanout one over its limit ("20 21
 # (VIOLATED)"), and a pattern that wanted the figure skipped two such
@@ -719,7 +730,28 @@ if {[info exists ::env(ECO_REPAIR_BASE_DB)] && ($may_split || $budget_split)} {
     # (in budget mode, which the later rounds use; the first round keeps
     # buf_4)
     set buffer_master $split_buffer
-    if {$strong && $near_loads >= 1 && $far_loads >= 1} {
+    # A base flop with far loads (ECO_REPAIR_FLOP_BUFFER=DRIVE, later
+    # rounds) gets a buffer of that drive beside it that takes the far
+    # loads (all of them when none is near), so that the flop drives its
+    # near loads and one input over a short wire and the buffer drives the
+    # long wire. In r17 a buf_4 at the far loads of the sdfxtp_4 that
+    # holds error_i[2] left the flop driving 435 um of wire (0.17 pF) at
+    # 0.79 ns of slew, and the third round's buffer beside that buffer
+    # changed nothing (runs/eco_clamp_trial.rst, section 17).
+    set flop_drive [expr {[info exists ::env(ECO_REPAIR_FLOP_BUFFER)] ? $::env(ECO_REPAIR_FLOP_BUFFER) : 0}]
+    set flop_driver [string match *df* $driver_master]
+    if {$budget_split && $flop_drive && $flop_driver && $far_loads >= 1} {
+      set mode "beside, far loads"
+      set moving $far
+      if {$near_loads == 0} {
+        set moving [concat $near $far]
+        set mode "beside, all loads"
+      }
+      set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_$flop_drive]
+      set box [[$db_driver getInst] getBBox]
+      set place_x [$box xMin]
+      set place_y [$box yMin]
+    } elseif {$strong && $near_loads >= 1 && $far_loads >= 1} {
       set mode far
       set moving $far
       if {$budget_split && $far_loads > 4} {
