@@ -20,19 +20,19 @@ zaurak_ics-clamp,bench_frame_cycles,256
 zaurak_ics-clamp,bench_latency_cycles,267
 zaurak_ics-clamp,bench_traffic_end_ns,454593
 zaurak_ics-clamp,bench_traffic_start_ns,10677
-zaurak_ics-clamp,cell_area_um2,685006
+zaurak_ics-clamp,cell_area_um2,685186
 zaurak_ics-clamp,core_area_um2,4.54317e+06
 zaurak_ics-clamp,die_area_um2,4.64014e+06
-zaurak_ics-clamp,eco_cells_added_or_moved,381
+zaurak_ics-clamp,eco_cells_added_or_moved,389
 zaurak_ics-clamp,eco_cells_removed,36
-zaurak_ics-clamp,eco_cells_resized,119
+zaurak_ics-clamp,eco_cells_resized,123
 zaurak_ics-clamp,excepted_endpoints,2114
 zaurak_ics-clamp,exceptions,17
-zaurak_ics-clamp,hold_slack_ns,0.057142
+zaurak_ics-clamp,hold_slack_ns,0.056165
 zaurak_ics-clamp,max_delays_ns,79.999
 zaurak_ics-clamp,period_ns,13.333
-zaurak_ics-clamp,power_mw,127.84
-zaurak_ics-clamp,setup_slack_ns,0.214579
+zaurak_ics-clamp,power_mw,127.843
+zaurak_ics-clamp,setup_slack_ns,0.215616
 zaurak_ics-clamp,synth_cells,65030
 zaurak_ics-clamp,timed_endpoints,27913
-zaurak_ics-clamp,wire_length_um,4.46513e+06
+zaurak_ics-clamp,wire_length_um,4.46417e+06
