@@ -419,32 +419,35 @@ the 854 nets that the repair changed the same way (7,406 nets with the
 region, 0 markers, 406 diodes, 0 antenna nets); setup at ss came to
 -0.419 ns at sign-off (runs/eco_clamp_trial.rst, sections 12 and 13).
 
-The clamped revision is not ready to hand off. In run r17 (commit
-d18910e) the ECO's route is repaired in three rounds: the first on the
-first route's extraction, routed with the base's nets near its changed
-cells released; the second and third on the previous round's extraction,
-routing only their own changed nets with incremental guides. Its sign-off
-passes every group but electrical: setup +0.215 ns at ss, hold +0.057
-ns, the frozen clock tree, the size goal (381 cells added or moved
-against 400), routing, antennas, LVS, equivalence and gate simulation;
-8 pins stay over the 0.75 ns slew limit at ss (worst 0.792 ns, seven on
-the net of the scan flop ``u_error_unit/error_i[2]``), none at tt or ff
-(runs/eco_clamp_trial.rst, section 16). Its hand-off views are
-written, with the same coverage as the base's (the timing model row of
-section 9). Its sign-off runs are in doc/release.rst.
+The clamped revision is signed off. In run r18 (layout of commit af35e7f,
+``make signoff`` at b2e276e) the ECO's route is repaired in three rounds:
+the first on the first route's extraction, routed with the base's nets
+near its changed cells released; the second and third on the previous
+round's extraction, routing only their own changed nets with incremental
+guides, and giving a base scan flop's far loads to a buf_8 beside it.
+Its sign-off gives ``SIGNOFF PASS zaurak_ics-clamp: 30 passed``: setup
++0.216 ns at ss, hold +0.056 ns at ff, no pin over a slew, capacitance or
+fanout limit, the frozen items, the size goal (389 cells added or moved
+against 400), routing, antennas, DRC, LVS, equivalence and gate
+simulation (runs/eco_clamp_trial.rst, section 17). Its hand-off views
+are written, with the same coverage as the base's (the timing model row
+of section 9). Its sign-off and release runs are in doc/release.rst.
 
 9 Known limitations
 ===================
 
 The limitations known at hand-off are listed below. Each sign-off miss
-stands with its figure in the pending list of the sign-off configuration.
+stands with its figure in the pending list of the sign-off configuration;
+at run r18 that list is empty.
 
 =============================== ===============================================
 Limitation                      State
 =============================== ===============================================
 sign-off                        r10 (commit 3e11de7, and rebuilt at
                                 61e1919): SIGNOFF PASS for the base
-                                revision, 29 groups passed
+                                revision, 29 groups passed; again in r18
+                                (``make signoff`` at b2e276e), with the
+                                clamped revision's SIGNOFF PASS (30 groups)
 setup and hold                  setup +0.070 ns at ss, the worst in ``func``
                                 and ``shift``; hold +0.053 ns at ff (r10)
 port-register skew              0.467 ns at ss against 0.5 ns (r10), so the
@@ -473,11 +476,13 @@ power                           127.6 mW on the workload at ss_100C_1v60
 ``tx_i``, ``tx_q``              no reset. Unknown after power-up until the
                                 clear pass that follows the first core reset
                                 zeroes them.
-clamped revision                routed on the r10 base (0 markers, 0
-                                antenna nets) and repaired in three rounds
-                                on its extraction, but not signed off: in
-                                run r17 8 pins over the slew limit at ss
-                                (worst 0.792 ns against 0.75); setup, hold,
-                                frozen items and the size goal (381 of 400)
-                                met (section 8.2, doc/release.rst)
+clamped revision                signed off in run r18 (SIGNOFF PASS, 30
+                                groups): setup +0.216 ns at ss, hold +0.056
+                                ns at ff, 389 of 400 cells added or moved
+                                (section 8.2, doc/release.rst). Its figures
+                                rest on the same typical-only SRAM model.
+                                Its layout was made by a checkout whose
+                                build folder held the ECO's route of r17a;
+                                the chain was last run from an empty folder
+                                in r15 (runs/eco_clamp_trial.rst, section 14)
 =============================== ===============================================

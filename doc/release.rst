@@ -10,67 +10,67 @@ zaurak-ics release 1.0
 1 State
 =======
 
-Release 1.0 is **not made**. The base revision is signed off and
-passes the release bars (``signoff run --release``). The clamped revision,
-which the statement of work's second revision asks for, is routed as an
-ECO on the base with three repair rounds on its extracted route and has
-its hand-off views; it
-passes every sign-off group but electrical, where 8 pins at the slow
-corner stay over the slew limit by at most 0.042 ns. A release needs both
-revisions signed off.
+Release 1.0 is **made**. The release commit is **623a627**: both
+revisions' release runs (``signoff run --release``) were made at it and
+both gave ``SIGNOFF PASS``. Its sources made both layouts: the base as
+rebuilt in r16 from fa48583, whose flow is unchanged since, and the
+clamped revision by ``make eco-repair-report eco-finish eco-views
+eco-image`` at af35e7f, whose ECO scripts are unchanged since (run r18,
+runs/eco_clamp_trial.rst, section 17). Later commits change only
+documents and records.
 
-The release candidate is commit d18910e: its sources made both layouts of
-run r17 (the base as rebuilt in r16 from fa48583, whose flow is unchanged
-since; the clamped revision by ``make eco-finish eco-views eco-image
-eco-repair-report`` at d18910e, whose ECO scripts are unchanged since).
-Later commits change only documents, the pending list, the recorded
-figures and the picture. ``make signoff`` as one command in a clean
-checkout was last run at 15b03ae (run r15); in r17 its parts were run one
-by one on the build folder, as listed in the run record, section 16.
+``make signoff`` at b2e276e (the same sources, with the pending list
+emptied) built nothing new, since every stage's inputs were unchanged,
+and ran both revisions' sign-offs with ``--record`` and the own checks
+of each. It ran in a checkout whose build folder held those stages. A
+``make signoff`` from an empty build folder (an estimated four to five
+hours) was last
+run at 15b03ae (run r15), before the ECO's repair rounds; it was not run
+on the release commit.
 
 2 Verdicts
 ==========
 
 Base revision
-   run r16 (``build/signoff_full``, ``--record``): ``SIGNOFF PASS
-   zaurak_ics-base: 29 passed``. Release run of r17
-   (``build/signoff_base_release``, ``--release``): ``SIGNOFF PASS
+   run r18 (``make signoff`` at b2e276e, ``build/signoff_full``,
+   ``--record``): ``SIGNOFF PASS zaurak_ics-base: 29 passed``. Release
+   run at 623a627 (``signoff run signoff/zaurak_ics.toml --out
+   build/signoff_base_release --release -j 6``): ``SIGNOFF PASS
    zaurak_ics-base: 30 passed; not applicable: frozen, rebuilt, levels,
    faults``, every recorded figure equal (setup +0.070 ns at ss, hold
-   +0.053 ns, 127.56 mW). Its own checks passed in r16.
+   +0.053 ns at ff, 127.56 mW at ss; DRC 3,245 s, LVS 1,838 s). Its own
+   checks passed in r18.
 
 Clamped revision
-   run r17 (``build/signoff_clamp``, ``--record``): ``SIGNOFF OPEN
-   zaurak_ics-clamp (not signed off): 29 passed; open: electrical; not
-   applicable: rebuilt, levels, faults, record``. Setup +0.215 ns at ss,
-   hold +0.057 ns at ff, size goal 381 of 400 (346 added, 35 moved; 119
-   resized, 36 removed), frozen items, DRC, LVS, routing, antennas,
-   equivalence, gate simulation, clocks, power (127.84 mW at ss) and IR
-   pass; its figures are the recorded ones in runs/signoff.csv.
-   Release run of r17 (``build/signoff_clamp_release``, ``--release``):
-   ``SIGNOFF FAIL
-   zaurak_ics-clamp (not signed off): 29 passed; failed: electrical,
-   record``: the open electrical group fails under the release bars, and
-   the record group compared this run's figures with r16's, since it ran
-   beside the recording run and read the record before that run wrote it. Its own checks passed (run record, section 16.5).
+   run r18 (``make signoff`` at b2e276e, ``build/signoff_clamp``,
+   ``--record``): ``SIGNOFF PASS zaurak_ics-clamp: 30 passed``. Release
+   run at 623a627 (``signoff run signoff/zaurak_ics.toml -D
+   revision=clamp -D eco_flow=build/eco/flow -D eco_base=build/flow --out
+   build/signoff_clamp_release --release -j 6``, started after the
+   recording run had ended): ``SIGNOFF PASS zaurak_ics-clamp: 31 passed;
+   not applicable: rebuilt, levels, faults``, every recorded figure
+   equal: setup +0.216 ns at ss, hold +0.056 ns at ff, no pin over a slew,
+   capacitance or fanout limit, size goal 389 of 400 (352 added, 37
+   moved; 123 resized, 36 removed), 127.84 mW at ss; frozen items, DRC
+   (3,358 s), LVS (1,858 s), routing, antennas, equivalence, gate
+   simulation, clocks and IR pass. Its own checks passed in r18.
+
+The figures at ss rest on the stores' typical-only timing and power
+views and are estimates where they touch the stores (doc/integration.rst,
+section 9).
 
 3 Pending rows
 ==============
 
-Every row of ``signoff/pending`` with its figure. All are the clamped
-revision's; the base revision has none. r16's frozen row (a clock leaf
-buffered by the repair) and r17a's slack row were removed, since r17
-passes both.
+None. ``signoff/pending`` is empty: the clamped revision's electrical
+row of r17 (8 slew pins at ss, worst 0.792 ns) was removed for r18,
+which passes it, and the base revision has had no row since r10.
 
-- ``zaurak_ics-clamp:electrical``: 8 pins over the 0.75 ns slew limit at ss, in func and shift (run r17, commit d18910e): seven on the net of the scan flop u_error_unit/error_i[2] (sdfxtp_4, the largest drive; worst 0.792 ns at eco_single_1_/A), which drives four loads near it and a third-round buffer among its far load, and u_beamformer/g_unit[3].u_unit/_4164_/B2 at 0.750012 ns; none at tt or ff, none over the capacitance or fanout limits. Cause: the ECO's first repair route released the base's nets near its changed cells and routed them again longer; three repair rounds took the slew misses from 190 to 15 to 7 on the repair report (r16 176 pins at sign-off with one round, r17a 38 with two). A buffer beside the flop that takes every load fits the size goal's room (19 cells) but was not run (runs/eco_clamp_trial.rst sections 15 and 16)
+4 What is released
+==================
 
-4 What closes the release
-=========================
-
-The electrical row: give the scan flop ``u_error_unit/error_i[2]`` a
-buffer beside it that takes every load, within the size goal's room (19
-cells), as a further repair round, and route its nets alone; then
-``make signoff`` in a clean checkout builds both revisions and signs both
-off, the row is removed, and ``signoff run --release`` is run on each, in
-a run of its own after the recording run, at the commit that this
-document then names.
+For each revision, ``make views`` (base) and ``make eco-views``
+(clamped) write the GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF and
+SDC by mode under ``build/flow/handoff`` and
+``build/eco/flow/handoff``; doc/integration.rst is the datasheet. The
+views are built from the committed sources and are not committed.

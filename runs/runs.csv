@@ -82,3 +82,6 @@ r17_round2_trial_r17a,2026-12-23,eco_repair,0.216,0.000,0.054,,0,,second round o
 r17_eco,2026-12-23,eco_repair,0.219,0.000,0.052,,0,,make eco-finish eco-views eco-image eco-repair-report at d18910e: first round byte-identical to r17a's; second round +0.216 ns 15 misses (4 delay cells shortened 13 buffers 36 sized 123 nets); third round 2 buffers 3 sized 15 nets; repair report +0.219 ns 7 slew pins on one net; 346 added 35 moved = 381 of 400; 0 markers every route
 r17_signoff,2026-12-23,signoff,0.215,0.000,0.057,,0,685010,sign-off of r17 with --record: SIGNOFF OPEN zaurak_ics-clamp 29 passed; open electrical (8 slew pins at ss worst 0.792 ns; seven on u_error_unit/error_i[2]'s net); slack frozen goals DRC LVS routing antenna equiv gatesim pass; 381 of 400 119 resized 36 removed; power 127.84 mW; own checks pass
 r17_release,2026-12-23,signoff,0.215,0.000,0.057,,0,685010,release runs (--release; a release run may not also record): base SIGNOFF PASS zaurak_ics-base 30 passed; clamped SIGNOFF FAIL 29 passed failed electrical and record (it ran beside the recording run and compared with r16's figures)
+r18_eco,2026-12-23,eco_repair,0.220,0.000,0.050,,0,,make eco-repair-report eco-finish eco-views eco-image at af35e7f (later rounds: a buf_8 beside a base flop takes its far loads; slews mended to 0.73 ns): first round byte-identical to r17; second round 18 buffers (7 beside scan flops) 45 sized 163 nets 385 of 400; third round 1 hold delay cell 2 buffers 13 nets; repair report +0.220 ns 0 slew or capacitance pins; 352 added 37 moved = 389 of 400; 0 markers every route
+r18_signoff,2026-12-23,signoff,0.216,0.000,0.056,,0,685186,make signoff at b2e276e (flow and ECO stages taken as made; both sign-offs with --record): SIGNOFF PASS zaurak_ics-base 29 passed (figures unchanged); SIGNOFF PASS zaurak_ics-clamp 30 passed; 389 of 400 123 resized 36 removed; power 127.84 mW; own checks of both revisions pass
+r18_release,2026-12-23,signoff,0.216,0.000,0.056,,0,685186,release runs at 623a627 (--release; each a run of its own after the recording runs): SIGNOFF PASS zaurak_ics-base 30 passed; SIGNOFF PASS zaurak_ics-clamp 31 passed; every figure equal to the record

@@ -58,17 +58,21 @@ built the base again from its committed sources into an empty folder
 sign-off at commit 61e1919 (`signoff run signoff/zaurak_ics.toml
 --record`, the locked limits checked) gave **`SIGNOFF PASS
 zaurak_ics-base: 29 passed`** with the figures above, unchanged in
-`runs/signoff.csv`. The base revision is **signed off**; the release state is
-in the release section below. The clamped revision is routed but **not
-signed off**. Run r17 (runs/eco_clamp_trial.rst, section 16, commit
-d18910e) made it with the clock-leaf limit of 7a223eb and three repair
-rounds on the extracted route, the later two routing only their own nets.
-Its sign-off passes every group but one: setup at ss is met (+0.215 ns),
-hold (+0.057 ns), the frozen clock tree, the size goal (381 of 400),
-routing, DRC, LVS, antennas, equivalence and gate simulation all pass,
-and 8 pins stay over the 0.75 ns slew limit at ss (worst 0.792 ns), seven
-of them on one scan flop's net. Verdict: `SIGNOFF OPEN zaurak_ics-clamp
-(not signed off): 29 passed; open: electrical`.
+`runs/signoff.csv`. The base revision is **signed off**, and so is the
+clamped revision. Run r18 (runs/eco_clamp_trial.rst, section 17, layouts
+of commit af35e7f) made the clamped layout as an ECO on the routed base
+with three repair rounds on its extracted route, the later two routing
+only their own nets and giving a base scan flop's far loads to a buffer
+beside it. `make signoff` at b2e276e gave **`SIGNOFF PASS zaurak_ics-base:
+29 passed`** and **`SIGNOFF PASS zaurak_ics-clamp: 30 passed`**, with the
+own checks of both revisions passing: for the clamped revision setup
++0.216 ns at ss, hold +0.056 ns at ff, no pin over a slew, capacitance or
+fanout limit, the frozen items and the size goal (389 of 400 cells added
+or moved) met, routing, DRC, LVS, antennas, equivalence and gate
+simulation clean. That `make signoff` ran in a checkout whose build folder
+held the stages already made from the same sources (taken as made, their
+inputs' checksums unchanged), not from an empty folder. The release state
+is in the release section below.
 
 `LANES` is set to 4. Synthesis gives 64,730 cells and eight SRAMs with four
 lanes (runs/r05), against the planned 37,000. Three lanes would remove about
@@ -189,8 +193,9 @@ The base revision's figures were measured again at 61e1919 on the layout
 rebuilt from its sources, and again by `make signoff` in a clean checkout
 of 15b03ae (run r15, SIGNOFF PASS, 29 groups), and again on a new machine
 by `make flow views` from fa48583 and `signoff run --record` (run r16,
-SIGNOFF PASS, 29 groups, own checks passed), and by its release run in
-r17 (`signoff run --release`, SIGNOFF PASS, 30 groups), with the same
+SIGNOFF PASS, 29 groups, own checks passed), by `make signoff` at b2e276e
+(run r18, SIGNOFF PASS, 29 groups) and by its release run at 623a627
+(`signoff run --release`, SIGNOFF PASS, 30 groups), with the same
 values.
 
 ### Base revision
@@ -225,43 +230,43 @@ of the rebuilt layout at 61e1919 (`build/signoff_base_r12`) gave the same.
 
 ### Clamped revision
 
-Figures from run r17 (commit d18910e on the base rebuilt in r16 from
-fa48583: `make eco-finish eco-views eco-image eco-repair-report`, then
-`signoff run signoff/zaurak_ics.toml -D revision=clamp -D
-eco_flow=build/eco/flow -D eco_base=build/flow --record`,
-`build/signoff_clamp`), unless named otherwise. Earlier runs: r15 (`make
-signoff` at 15b03ae) 412 cells added or moved, setup -0.322 ns, 431 slew
-pins at ss; r16 (median placement, one repair round) 368, -0.144 ns, 176
-pins and a buffered clock leaf; r17a (two rounds) 379, -0.053 ns, 38 pins
-(runs/eco_clamp_trial.rst, sections 14 to 16).
+Figures from run r18: the layout of commit af35e7f (`make eco-repair-report
+eco-finish eco-views eco-image` on the base rebuilt in r16 from fa48583),
+signed off by `make signoff` at b2e276e (`build/signoff_clamp`, figures
+recorded in `runs/signoff.csv`; the release run at 623a627 gave every
+recorded figure again), unless named otherwise. Earlier runs: r15
+(`make signoff` at 15b03ae) 412 cells added or moved, setup -0.322 ns, 431
+slew pins at ss; r16 (median placement, one repair round) 368, -0.144 ns,
+176 pins; r17a (two rounds) 379, -0.053 ns, 38 pins; r17 (three rounds)
+381, +0.215 ns, 8 pins (runs/eco_clamp_trial.rst, sections 14 to 17).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| bench against the clamped model | every transmit and register sample, at most twelve runs | 12 of 12 runs pass on the patched RTL; gate simulation of the final netlist passes | r17 |
-| mutants, coverage | as the base | pass on the patched RTL | r17 |
-| ECO size | `cells_added + cells_moved` at most 400 | met: 381 (346 added, 35 moved); the ECO's antenna diodes not counted | r17 |
-| equivalence | layout equal to the patched RTL and its netlist | pass (equiv, rtl, structure) | r17 |
-| frozen items | ports, pins, outline, clock tree, met5, stores, grid | pass (the 18 new flops on existing leaves and chains, as listed) | r17 |
-| setup at ss | slack >= 0 | met: +0.215 ns in `func` (+10.3 ns in `shift`) | r17 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | **missed: 8 slew pins at ss** (worst 0.792 ns against 0.75; seven on the net of u_error_unit/error_i[2]); none at tt or ff; capacitance and fanout met | r17 |
-| routing, DRC, LVS, antennas | clean | 0 router markers, DRC clean, LVS clean, 0 antenna nets | r17 |
-| hold | slack >= 0 | met, worst +0.057 ns at ff | r17 |
-| clocks, power, IR | as the base | clocks, power and IR groups pass; 127.84 mW at ss (estimate, typical-only SRAM model) | r17 |
-| hand-off views | as the base | written by `make eco-views`; views check 34 of 34 | r17 |
+| bench against the clamped model | every transmit and register sample, at most twelve runs | 12 of 12 runs pass on the patched RTL; gate simulation of the final netlist passes | r18 |
+| mutants, coverage | as the base | mutants 29 of 30 and 17 of 20, 100% of lines and branches, on the patched RTL | r18 |
+| ECO size | `cells_added + cells_moved` at most 400 | met: 389 (352 added, 37 moved; 123 resized, 36 removed); the ECO's antenna diodes not counted | r18 |
+| equivalence | layout equal to the patched RTL and its netlist | pass (equiv, rtl, structure) | r18 |
+| frozen items | ports, pins, outline, clock tree, met5, stores, grid | pass (the 18 new flops on existing leaves and chains, as listed); own frozen check passes | r18 |
+| setup at ss | slack >= 0 | met: +0.216 ns in `func` (+10.31 ns in `shift`); +3.56 ns at tt, +4.70 ns at ff | r18 |
+| hold | slack >= 0 | met, worst +0.056 ns at ff | r18 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner (8 slew pins at ss in r17) | r18 |
+| skew at port registers, clock-pin slew | as the base | 0.489 ns at ss; 105 ps at tt | r18 |
+| routing, DRC, LVS, antennas | clean | 0 router markers, 0 DRC violations, LVS clean, 0 antenna nets | r18 |
+| power, IR | as the base | 127.84 mW at ss (estimate, typical-only SRAM model); IR 0.52% at ss | r18 |
+| scan | the new flops on existing chains | shift simulation passes through all 8 chains (5,395 flops) of the final netlist | `make eco-checks` in `make signoff`, r18 |
+| hand-off views | as the base | written by `make eco-views`; views check 34 of 34 | r18 |
 
 ## Release
 
-Release 1.0 is not made: the release bars need both revisions signed
-off, and the clamped revision has one open group. Release runs of r17
-(`signoff run --release`, each a run of its own, since a release run may
-not also record): base `SIGNOFF PASS zaurak_ics-base: 30 passed` (release
-bars applied, figures equal to the record); clamped revision
-`SIGNOFF FAIL zaurak_ics-clamp: 29 passed; failed: electrical, record`
-(the open slew pins fail under the release bars; its record group
-compared with r16's figures, since it ran beside the recording run).
-The release candidate is commit d18910e, whose sources made both
-layouts; the verdicts and every pending row with its
-figure are in doc/release.rst.
+**Release 1.0 is made at commit 623a627.** Both revisions' release runs
+(`signoff run --release`, each a run of its own after the recording runs
+of `make signoff`) were made at that commit: base **`SIGNOFF PASS
+zaurak_ics-base: 30 passed`**, clamped revision **`SIGNOFF PASS
+zaurak_ics-clamp: 31 passed`**, every figure equal to the record in
+`runs/signoff.csv`. The pending list is empty. What is closed, what rests
+on estimates and what was not run (a `make signoff` from an empty build
+folder on the release commit) is in doc/release.rst and in the known
+limitations of doc/integration.rst, section 9.
 
 ## Layout of the repository
 
