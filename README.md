@@ -338,6 +338,6 @@ was timing-driven global placement (runs/ci_global_place.rst). CI now places
 without timing, which takes about two minutes; its slack is not judged, and
 the plain placement is stamped apart so that `make place` never starts from
 it. A rehearsal of `.ci/run` from a fresh clone with an empty HOME at
-085db70 passed in 8 min 3 s on a machine busy with other runs (the lock
+363e271 passed in 9 min 11 s (the lock
 group reads as not applicable there, because the clone had no locked
 limits beside it).
