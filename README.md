@@ -230,6 +230,8 @@ of the rebuilt layout at 61e1919 (`build/signoff_base_r12`) gave the same.
 
 ### Clamped revision
 
+![clamped revision: the ECO's new and changed cells on the base, run r18](runs/eco_changes.png)
+
 Figures from run r18: the layout of commit af35e7f (`make eco-repair-report
 eco-finish eco-views eco-image` on the base rebuilt in r16 from fa48583),
 signed off by `make signoff` at b2e276e (`build/signoff_clamp`, figures
