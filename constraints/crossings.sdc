@@ -3,8 +3,7 @@
 # ============================================================================
 
 # Every crossing is bounded by one core clock period, measured from the
-# launching register's pin, and has no hold check. The held request fields
-# are the exception below.
+# launching register's pin, and has no hold check.
 set crossing_bound 13.333
 
 # ----------------------------------------------------------------------------
@@ -21,11 +20,11 @@ set_false_path -hold -from $request_held -to $request_first
 # The fields are loaded at the reg_clk edge that raises req_held. The first
 # synchronizer stage takes the request at a clk edge no earlier than that
 # one, the second stage one period later, and the core reads the fields in
-# the cycle after that, so they have at least two core periods to settle
-# before they are read. They then stay unchanged until the core has seen the
-# request fall, which the testbench asserts in every run.
-set field_bound [expr {2 * $crossing_bound}]
-set_max_delay $field_bound -ignore_clock_latency -from $held_fields -to [get_clocks clk]
+# the cycle after that, so they settle at least two core periods before they
+# are read. The bound of one period leaves the second period as margin. The
+# fields then stay unchanged until the core has seen the request fall, which
+# the testbench asserts in every run.
+set_max_delay $crossing_bound -ignore_clock_latency -from $held_fields -to [get_clocks clk]
 set_false_path -hold -from $held_fields -to [get_clocks clk]
 
 # ----------------------------------------------------------------------------

@@ -155,6 +155,7 @@ module beamformer (
     logic [1:0] matrix_write_index;
     logic       weight_enable;
     logic       weight_load;
+    logic       transmit_load;
 
     beamformer_control #(
       .STEP1_LOAD   (STEP1_LOAD),
@@ -197,8 +198,11 @@ module beamformer (
       .weight_enable      (weight_enable)
     );
 
-    // The units have no reset, so a core reset that meets the load in
-    // f = 299 must block it here to abandon the update
+    // The units have no reset, so a core reset that meets a load must block
+    // it here: the transmit set's load in f = 263, which would otherwise put
+    // the abandoned frame's set on tx_i and tx_q, and the weights' load in
+    // f = 299, which would otherwise complete the abandoned update
+    assign transmit_load = update_start && core_rst_n;
     assign weight_load = weight_enable && core_rst_n;
 
     clock_gate u_clock_gate (
@@ -249,7 +253,7 @@ module beamformer (
       .candidate_enable   (candidate_enable),
       .matrix_enable      (matrix_enable),
       .matrix_write_index (matrix_write_index),
-      .transmit_enable    (update_start),
+      .transmit_enable    (transmit_load),
       .weight_enable      (weight_load),
       .result_i           (result_i[unit]),
       .result_q           (result_q[unit]),
