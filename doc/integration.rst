@@ -187,10 +187,9 @@ one from each sign-off run.
 4.1 Clocks
 ----------
 
-The two clocks have no phase or frequency relation. Every crossing between
-them is made inside the block by two-stage synchronizers and held data, so
-the chip needs no constraint between them. Their periods in the two modes
-are below.
+The two clocks have no phase relation. Every crossing between them is made
+inside the block by two-stage synchronizers and held data, so the chip needs
+no constraint between them. Their periods in the two modes are below.
 
 =========== ========= ============ ============ ====================================
 Clock       Pin edge  ``func``     ``shift``    Serves
@@ -198,7 +197,10 @@ Clock       Pin edge  ``func``     ``shift``    Serves
 ``clk``     west      13.333 ns    50 ns        the datapath, the SRAMs, the control
                                                 registers, scan chains 0 to 6
 ``reg_clk`` west      40 ns        50 ns        the register-port side of the
-                                                handshake, scan chain 7
+                                                handshake, scan chain 7. Runs at
+                                                10 to 25 MHz and may stop between
+                                                transfers, once ``reg_ack`` has
+                                                fallen
 =========== ========= ============ ============ ====================================
 
 Port budgets count from the mean clock arrival at the block's registers, so

@@ -15,9 +15,9 @@ receive strobe and returns one set of four complex transmit samples, with
 one transmit strobe, 267 core cycles later. Frames can follow each other
 every 256 cycles of the 75 MHz core clock. A host configures and watches
 the core through a register port with a four-phase handshake on its own
-25 MHz clock, which is asynchronous to the core clock. Each clock domain
-has its own reset. Every fact below is taken from the specification, which
-is cited by section.
+10 to 25 MHz clock, which is asynchronous to the core clock. Each clock
+domain has its own reset. Every fact below is taken from the specification,
+which is cited by section.
 
 2 Ports
 =======
@@ -584,10 +584,11 @@ the clock while ``scan_en`` is high (the specification, sections 7, 9.3 and
 9.1 Clocking
 ------------
 
-The chip provides ``clk`` at 75 MHz and ``reg_clk`` at 25 MHz, with no
-phase relation between them, and both at 20 MHz for scan shift. Both enter
-on the west edge. Port budgets count from the mean clock arrival at the
-core's port registers, so the chip balances the front-end block's clock
+The chip provides ``clk`` at 75 MHz and ``reg_clk`` at 10 to 25 MHz, with
+no phase relation between them, and both at 20 MHz for scan shift.
+``reg_clk`` may stop between transfers, once ``reg_ack`` has fallen. Both
+enter on the west edge. Port budgets count from the mean clock arrival at
+the core's port registers, so the chip balances the front-end block's clock
 and the host's clock to those means, which the core's timing views give.
 
 9.2 Resets

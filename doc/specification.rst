@@ -30,7 +30,7 @@ The main figures are listed below.
 Item                            Value
 =============================== ============================================
 Core clock ``clk``              75 MHz (13.333 ns)
-Register clock ``reg_clk``      25 MHz (40 ns), asynchronous to ``clk``
+Register clock ``reg_clk``      10 to 25 MHz, asynchronous to ``clk``
 Scan shift                      20 MHz on both clocks
 Frame                           256 core cycles, one sample per element
 Sample rate                     292.97 kS/s complex per element
@@ -126,11 +126,11 @@ The accumulator of element ``r`` and the cancelled signal are
 
 .. code-block:: text
 
-   A_r[n] = rx_r[n] * 2**19 + 2**14 - sum over t and k of P(r, t, k)
+   A_r[n] = rx_r[n] * 2**19 + 2**14 (1 + j) - sum over t and k of P(r, t, k)
    e_r[n] = sat16(A_r[n] >> 15)
    u_r[n] = e_r[n] >> step_c
 
-where ``2**14`` is the rounding constant, so that ``e_r[n]`` equals
+where ``2**14 (1 + j)`` is the rounding constant, so that ``e_r[n]`` equals
 ``sat16(rnd(rx_r[n] * 2**19 - sum P, 15))``, and ``step_c`` is the
 coefficient step shift (STEP bits 3:0) that frame ``n`` uses.
 
@@ -456,7 +456,8 @@ exactly one acknowledge in each.
 * A request that the core served, and whose acknowledge the first stage of
   the acknowledge synchronizer sampled before the reset cleared ``ack_core``,
   completes with that acknowledge. It is not served again, because
-  ``req_held`` falls and ``req_seen`` follows it well within the 15 cycles.
+  ``req_held`` falls and ``req_seen`` follows it within the 15 cycles at
+  any ``reg_clk`` frequency of section 9.1.
   A read so completed returns the value read before the reset. A write so
   completed is undone by the reset with the rest of the configuration, so
   run reads 0 after a run write, and the host must write it again.
@@ -557,7 +558,10 @@ Clock       ``func``       ``shift``   Serves
                                        pins, scan chains 0 to 6
 ``reg_clk`` 40 ns          50 ns       register-port side of the handshake,
                                        acknowledge synchronizer, port reset
-                                       synchronizer, scan chain 7
+                                       synchronizer, scan chain 7. Runs at
+                                       10 to 25 MHz and is timed at 25 MHz.
+                                       May stop between transfers, once
+                                       ``reg_ack`` has fallen
 =========== ============== =========== ============================================
 
 Setup is signed off at ss (1.60 V, 100 C) and hold at ss and ff (1.95 V,
@@ -764,8 +768,8 @@ cell area at synthesis              522,593 um2      64,730 cells of the frozen
                                                      netlist
 cells and SRAMs                     2,048,413 um2    sum of the above
 core area at 45%                    4,552,029 um2    2,048,413 / 0.45
-core at 1.6:1                       2,698.8 x 1,686.7 square root of 1.6 times the
-                                    um               area, then area over width
+core at 1.6:1                       2,698.8 x        square root of 1.6 times the
+                                    1,686.7 um       area, then area over width
 core as drawn                       2,698.36 x       snapped to sites (0.46 um)
                                     1,683.68 um      and rows (2.72 um), lower
                                                      left at (10.12, 10.88) um
