@@ -222,6 +222,18 @@ are those of the specification, section 4.4.
        crosses (run is set after the reset's pass).
      - DR-2, DR-5, DR-17
      - 11,937
+   * - reset_transmit_hold
+     - Core resets alone, 2 to 4 cycles long, asserted in ``f = 261`` to
+       265 of a frame, three at each: in the first frame after a clear pass
+       (zero set held), in a frame from idle after a completed one, and in
+       the second of three back-to-back frames. One more in ``f = 263``
+       with the run bit alone and reset values. The frame's own set
+       differs from the set before it in every part, so ``tx_i`` and
+       ``tx_q`` show any load during the reset. The configuration is
+       written again after each reset and applied after the clear pass,
+       and the last frames run to the end.
+     - none
+     - 22,531
    * - port_reset
      - Register-port resets alone under back-to-back frames: with no
        transfer, withdrawing a waiting CONTROL write (strobes go on),
@@ -255,7 +267,7 @@ are those of the specification, section 4.4.
      - none
      - 6,512
 
-The eleven runs take about 111,400 core cycles together. On the RTL they
+The twelve runs take about 133,900 core cycles together. On the RTL they
 finish in about 3 s of Verilator, well inside the 40 s that the sign-off
 command allows for all runs.
 

@@ -19,7 +19,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
-from model import CoreIn, HostIn, Transfer, pack_rx, signed, unpack_tx  # noqa: E402
+from model import CoreIn, HostIn, Transfer, pack_rx, rnd, sat16, signed, unpack_tx  # noqa: E402
 from model.cases import CASES, write_case  # noqa: E402
 
 # -----------------------------------------------------------------------------
@@ -986,6 +986,112 @@ def core_reset(notes, clamp=False):
     expect_value(run_read, setup)
     expect_strobes(records, resumed)
     expect_strobes(records, [fourth], ignored)
+
+
+def transmit_set(matrix, error) -> list[tuple[int, int]]:
+    """Transmit set of a frame, formed from its errors and the matrix."""
+    result = []
+    for row in matrix:
+        sum_i = sum(m_i * e_i - m_q * e_q for (m_i, m_q), (e_i, e_q) in zip(row, error))
+        sum_q = sum(m_i * e_q + m_q * e_i for (m_i, m_q), (e_i, e_q) in zip(row, error))
+        result.append((sat16(rnd(sum_i, 15)), sat16(rnd(sum_q, 15))))
+    return result
+
+
+@scenario
+def reset_transmit_hold(notes):
+    """Core resets asserted in f = 261 to 265, around the transmit set's
+    load, with a zero set and with a completed frame's set on tx_i and
+    tx_q, and frames run again after every clear pass."""
+    host = Host()
+    traffic = Traffic(seed=16, amplitude=1800)
+    rng = random.Random(17)
+    sections = []
+
+    # Power-up, the run bit alone, one frame from idle reset in f = 263
+    control = host.write(CONTROL, RUN)
+    strobe = 400
+    traffic.strobe(strobe, [(1000, -700), (-900, 500), (300, 1200), (-1500, -200)])
+    at = frame_cycle(strobe, 263)
+    traffic.reset(at, 3)
+    sections.append(("plain", 263, 3, control, [strobe], strobe, at))
+    out = at + 3 + 2
+
+    # Every f with a zero set held, with the set of a frame that completed
+    # before an idle gap, and with the set of the frame before under
+    # back-to-back traffic, where a third frame is in flight. The last
+    # section runs its frames to the end.
+    plan = [(f, kind) for f in (261, 262, 263, 264, 265) for kind in ("cleared", "idle", "back_to_back")]
+    for number, (f, kind) in enumerate(plan + [(None, "resumed")]):
+        donor = [q15(cmath.exp(1j * rng.uniform(-math.pi, math.pi))) for _ in range(4)]
+        steer = [q15(rng.uniform(0.5, 0.9) * cmath.exp(1j * rng.uniform(-math.pi, math.pi))) for _ in range(4)]
+        control = configure(host, RUN | ADAPT | STEER_ADAPT, step=rng.choice((0x23, 0x34, 0x45)),
+                            donor=donor, steer=steer, at=at)
+        start = out + 256 + 600
+        if kind == "cleared":
+            strobes = traffic.frames(start, 1)
+        elif kind == "idle":
+            strobes = traffic.frames(start, 2, spacing=400)
+        else:
+            strobes = traffic.frames(start, 3)
+        if f is None:
+            break
+        target = strobes[0] if kind == "cleared" else strobes[1]
+        length = (2, 3, 4)[(number + number // 3) % 3]
+        at = frame_cycle(target, f)
+        traffic.reset(at, length)
+        sections.append((kind, f, length, control, strobes, target, at))
+        out = at + length + 2
+    resumed = strobes
+
+    # the set that each reset's frame would load, at the reset
+    loads = {}
+    targets = {at: target for _, _, _, _, _, target, at in sections}
+
+    def core(model):
+        target = targets.get(model.cycle)
+        if target is not None:
+            frame = next(frame for frame in model.frames if frame.start == target)
+            loads[model.cycle] = transmit_set(model.matrix, frame.error)
+        return traffic(model)
+
+    cycles = resumed[-1] + LATENCY + 40
+    model, records = yield cycles, core, host
+
+    def parts(bus_i, bus_q):
+        return [part for pair in unpack_tx(bus_i, bus_q) for part in pair]
+
+    expect_done(host, cycles)
+    sent = []
+    for kind, f, length, control, strobes, target, at in sections:
+        expect(3 * control.released < strobes[0], f"configuration not done before the strobe of f = {f}, {kind}")
+        expect(all(3 * transfer.released < at for transfer in host.transfers if transfer.raised is not None
+                   and 3 * transfer.raised < at), f"a transfer was in flight at the reset in f = {f}")
+        expect_strobes(records, strobes)
+        sent += [strobe + LATENCY for strobe in strobes if strobe < target or (strobe == target and f >= 264)]
+
+        # The abandoned frame's set differs from the one before it in every
+        # part, so a load at the reset shows whatever the values, and so
+        # does a set zeroed or turned back.
+        out = at + length + 2
+        before = parts(records[frame_cycle(target, 263)].tx_i, records[frame_cycle(target, 263)].tx_q)
+        load = [part for pair in loads[at] for part in pair]
+        held = parts(records[at].tx_i, records[at].tx_q)
+        expect(all(load), f"the set of the frame reset in f = {f}, {kind}, has a zero part")
+        expect(all(a != b for a, b in zip(load, before)), f"the set of the frame reset in f = {f}, {kind}, "
+               "equals the set before it in a part")
+        if kind not in ("plain", "cleared"):
+            expect(all(before), f"the set held before the reset in f = {f}, {kind}, has a zero part")
+        expect(held == (load if f >= 264 else before), f"the model's set at the reset in f = {f}, {kind}")
+        expect(all(parts(record.tx_i, record.tx_q) == held for record in records[at:out + 1]),
+               f"the model did not hold the set through the reset in f = {f}, {kind}")
+        expect(parts(records[out + 1].tx_i, records[out + 1].tx_q) == [0] * 8,
+               f"the clear pass after the reset in f = {f}, {kind}, did not zero the set")
+        notes.append(f"f = {f} {kind:12} {length} cycles  held " + " ".join(f"{p & 0xFFFF:04x}" for p in held)
+                     + "  load " + " ".join(f"{p & 0xFFFF:04x}" for p in load))
+    expect_strobes(records, resumed)
+    sent += [strobe + LATENCY for strobe in resumed]
+    expect(transmitted(records) == sorted(sent), "transmit strobes other than those of the frames completed")
 
 
 @scenario
