@@ -65,7 +65,6 @@
       "+test=clear_after_adapt",
       "+test=zero_reference",
       "+test=core_reset",
-      "+test=reset_transmit_hold",
       "+test=port_reset",
       "+test=saturation",
       "+test=registers"

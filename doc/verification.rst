@@ -214,26 +214,27 @@ are those of the specification, section 4.4.
        waiting write was applied but before its acknowledge crossed
        (applied after the pass); while a read's acknowledge crosses, one,
        two and three cycles after the read was served (the count from
-       before the reset is returned); after a clear write was applied (a
-       second clear pass follows). Seven resets 1 to 9 cycles after a run
-       write was applied, across the acknowledge's round trip (run reads 0
-       and a strobe is ignored after each pass), and one a cycle after a
-       run write that waited through a clear pass, whose acknowledge never
-       crosses (run is set after the reset's pass).
+       before the reset is returned); in the first cycle of a clear pass
+       that a clear write started (a second clear pass follows). Seven
+       resets 1 to 9 cycles after a run write was applied, across the
+       acknowledge's round trip (run reads 0 and a strobe is ignored after
+       each pass), and one a cycle after a run write that waited through a
+       clear pass, whose acknowledge never crosses (run is set after the
+       reset's pass). Then 16 resets, 2 to 4 cycles long, in ``f = 261`` to
+       265, three at each: in the first frame after a clear pass (zero set
+       held), in a frame from idle after a completed one, and in the second
+       of three back-to-back frames, and one more in ``f = 263`` with the
+       run bit alone and reset values. Each frame's own set differs from
+       the set before it in every part, so ``tx_i`` and ``tx_q`` show any
+       load during the reset. Last, resets in the cycle before a clear
+       pass, in its first cycle and in its second, while ``tx_i`` and
+       ``tx_q`` hold a set that is nonzero in every part: the pass after a
+       reset in a frame's tail and the pass of a host clear. The set must
+       hold until the pass after the new reset zeroes it. The configuration
+       is written again after each of these resets, and the last frames run
+       to the end.
      - DR-2, DR-5, DR-17
-     - 11,937
-   * - reset_transmit_hold
-     - Core resets alone, 2 to 4 cycles long, asserted in ``f = 261`` to
-       265 of a frame, three at each: in the first frame after a clear pass
-       (zero set held), in a frame from idle after a completed one, and in
-       the second of three back-to-back frames. One more in ``f = 263``
-       with the run bit alone and reset values. The frame's own set
-       differs from the set before it in every part, so ``tx_i`` and
-       ``tx_q`` show any load during the reset. The configuration is
-       written again after each reset and applied after the clear pass,
-       and the last frames run to the end.
-     - none
-     - 22,531
+     - 41,700
    * - port_reset
      - Register-port resets alone under back-to-back frames: with no
        transfer, withdrawing a waiting CONTROL write (strobes go on),
@@ -267,8 +268,8 @@ are those of the specification, section 4.4.
      - none
      - 6,512
 
-The twelve runs take about 133,900 core cycles together. On the RTL they
-finish in about 3 s of Verilator, well inside the 40 s that the sign-off
+The eleven runs take about 141,200 core cycles together. On the RTL they
+finish in about 1.5 s of Verilator, well inside the 40 s that the sign-off
 command allows for all runs.
 
 5 Checks of the bench
@@ -668,7 +669,9 @@ listed below.
      - clamped
      - A limit of 448 before reset 1, which returns CLAMP to 0 (read back
        0 after the reset, and the frames that follow run unclamped), and a
-       limit of 17 before reset 3, with CLAMP read 0 after reset 4.
+       limit of 17 before reset 3, with CLAMP read 0 after reset 4. The
+       resets around the transmit set's load and around the first cycle of
+       a clear pass run as in the base.
      - DR-5
    * - port_reset
      - clamped

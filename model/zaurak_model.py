@@ -382,13 +382,13 @@ class ZaurakModel:
         self.weights = None
 
     def _reset_core(self, asserted: bool):
-        # A reset asserted in a cycle that would load the weights or the
-        # clear pass's transmit set leaves those registers undefined, since
-        # their load enables need not be qualified by the reset.
+        # A reset asserted in a cycle that would load the weights leaves them
+        # undefined, since that load need not be qualified by the reset. The
+        # transmit set is held in every reset cycle, the clear pass's first
+        # included, because the ports show it.
         if self.known and asserted:
             if self.clear_index == 0:
                 self.weights = None
-                self.tx_set = None
             for frame in self.frames:
                 if self._frame_cycle(frame) == F_WEIGHTS and frame.steer_adapt:
                     self.weights = None

@@ -821,8 +821,10 @@ def zero_reference(notes):
 @scenario
 def core_reset(notes, clamp=False):
     """Core resets alone in mid-traffic and in mid-transfer, with accesses
-    in the first cycle after each, and resets across the round trip of an
-    acknowledge. In the clamped revision, resets 1 and 3 meet a limit."""
+    in the first cycle after each, resets across the round trip of an
+    acknowledge, resets around the transmit set's load and around the first
+    cycle of a clear pass. In the clamped revision, resets 1 and 3 meet a
+    limit."""
     host = Host()
     donor = [q15(cmath.exp(-0.7j * r)) for r in range(4)]
     steer = [q15(0.8 * cmath.exp(1.1j * t)) for t in range(4)]
@@ -940,15 +942,104 @@ def core_reset(notes, clamp=False):
     run_read = host.read(CONTROL, at=out_run + 256 + 30)
     resumed = traffic.frames(out_run + 256 + 60, 2)
 
-    # the run bit in every cycle, to place each write's application
+    # Resets 15 to 30 in f = 261 to 265, around the transmit set's load.
+    # Reset 15 meets a frame with the run bit alone and reset values, the
+    # others the first frame after a clear pass (a zero set held), a frame
+    # from idle after a completed one, and the second of three back-to-back
+    # frames, where a third is in flight. The configuration is written again
+    # after each reset and applied after its clear pass.
+    loud = Traffic(seed=16, amplitude=1800)
+    rng = random.Random(17)
+
+    def reconfigure(at):
+        donor = [q15(cmath.exp(1j * rng.uniform(-math.pi, math.pi))) for _ in range(4)]
+        steer = [q15(rng.uniform(0.5, 0.9) * cmath.exp(1j * rng.uniform(-math.pi, math.pi))) for _ in range(4)]
+        return configure(host, setup, step=rng.choice((0x23, 0x34, 0x45)), donor=donor, steer=steer, at=at)
+
+    holds = []
+    late_start = frame_cycle(resumed[-1], 320)
+    plain = host.write(CONTROL, RUN, at=late_start)
+    strobe = late_start + 300
+    traffic.strobe(strobe, [(1000, -700), (-900, 500), (300, 1200), (-1500, -200)])
+    at = frame_cycle(strobe, 263)
+    traffic.reset(at, 3)
+    holds.append(("plain", 263, 3, plain, [strobe], strobe, at))
+    out = at + 3 + 2
+
+    plan = [(f, kind) for f in (261, 262, 263, 264, 265) for kind in ("cleared", "idle", "back_to_back")]
+    for number, (f, kind) in enumerate(plan):
+        configured = reconfigure(at)
+        start = out + 256 + 600
+        if kind == "cleared":
+            strobes = traffic.frames(start, 1, samples=loud.random_samples)
+        elif kind == "idle":
+            strobes = traffic.frames(start, 2, spacing=400, samples=loud.random_samples)
+        else:
+            strobes = traffic.frames(start, 3, samples=loud.random_samples)
+        target = strobes[0] if kind == "cleared" else strobes[1]
+        length = (2, 3, 4)[(number + number // 3) % 3]
+        at = frame_cycle(target, f)
+        traffic.reset(at, length)
+        holds.append((kind, f, length, configured, strobes, target, at))
+        out = at + length + 2
+
+    # Resets 31 to 39 meet a clear pass in the cycle before it, in its first
+    # cycle or in its second, while tx_i and tx_q hold a completed frame's
+    # set. The pass follows a reset in the frame's tail (f = 280) or a host
+    # clear written while idle. Its load of zeros must wait for the pass
+    # after the new reset.
+    passes = []
+    for source in ("reset", "host clear"):
+        for offset in (-1, 0, 1):
+            configured = reconfigure(at)
+            strobe = traffic.frames(out + 256 + 600, 1, samples=loud.random_samples)[0]
+            host_clear = None
+            if source == "reset":
+                tail_reset = frame_cycle(strobe, 280)
+                traffic.reset(tail_reset, 2)
+                clear_start = tail_reset + 4
+            else:
+                seen = next_seen(frame_cycle(strobe, 340))
+                host_clear = host.write(CONTROL, CLEAR, at=raise_for(seen))
+                clear_start = seen + 1
+            at = clear_start + offset
+            length = 3 if offset == 0 else 2
+            traffic.reset(at, length)
+            passes.append((source, offset, configured, strobe, clear_start, at, length, host_clear))
+            out = at + length + 2
+            if host_clear is not None and offset < 0:
+                out += 256
+
+    # the last frames run to the end
+    reconfigure(at)
+    final = traffic.frames(out + 256 + 600, 3, samples=loud.random_samples)
+
+    # the run bit in every cycle, to place each write's application; the
+    # set that each reset's frame would load, at the reset; the clear pass's
+    # cycle and the reset synchronizer's output at each late reset
     run_bits = {}
+    loads = {}
+    targets = {at: target for _, _, _, _, _, target, at in holds}
+    probes = {}
+    probed = {reset_four} | {at for _, _, _, _, _, at, _, _ in passes}
 
     def core(model):
         run_bits[model.cycle] = model.run
+        target = targets.get(model.cycle)
+        if target is not None:
+            frame = next(frame for frame in model.frames if frame.start == target)
+            loads[model.cycle] = transmit_set(model.matrix, frame.error)
+        if model.cycle in probed:
+            probes[model.cycle] = (model.clear_index, model.reset_sync[1])
         return traffic(model)
 
-    cycles = resumed[-1] + LATENCY + 40
+    cycles = final[-1] + LATENCY + 40
     model, records = yield cycles, core, host
+
+    def parts(record):
+        if record.tx_i is None or record.tx_q is None:
+            return [None] * 8
+        return [part for pair in unpack_tx(record.tx_i, record.tx_q) for part in pair]
 
     expect(3 * control.released < first[0], "configuration not done before the first strobe")
     expect_strobes(records, first + second + third + last)
@@ -971,6 +1062,10 @@ def core_reset(notes, clamp=False):
     expect(3 * frames_read.acknowledged < out_three + 30, "the FRAMES read was not completed")
     expect_value(frames_read, len(third))
     expect(3 * clear_write.acknowledged > out_four + 256, "the clear write was not applied after the reset")
+    expect(probes[reset_four] == (0, 1) and all(parts(records[reset_four])),
+           "reset 4 did not meet the first cycle of a clear pass with a nonzero set held")
+    expect(all(parts(record) == parts(records[reset_four]) for record in records[reset_four:out_four + 1]),
+           "the model did not hold the set through reset 4")
     expect_value(control_four, setup | CLEAR)
     expect_value(crossing_reads[0], len(last) + 2)
     expect_value(crossing_reads[1], 2)
@@ -987,6 +1082,69 @@ def core_reset(notes, clamp=False):
     expect_strobes(records, resumed)
     expect_strobes(records, [fourth], ignored)
 
+    # The abandoned frame's set differs from the one before it in every
+    # part, so a load at the reset shows whatever the values, and so does a
+    # set zeroed or turned back.
+    sent = []
+    for kind, f, length, configured, strobes, target, at in holds:
+        expect(3 * configured.released < strobes[0], f"configuration not done before the strobe of f = {f}, {kind}")
+        expect(all(3 * transfer.released < at for transfer in host.transfers if transfer.raised is not None
+                   and 3 * transfer.raised < at), f"a transfer was in flight at the reset in f = {f}")
+        expect_strobes(records, strobes)
+        sent += [strobe + LATENCY for strobe in strobes if strobe < target or (strobe == target and f >= 264)]
+        out = at + length + 2
+        before = parts(records[frame_cycle(target, 263)])
+        load = [part for pair in loads[at] for part in pair]
+        held = parts(records[at])
+        expect(all(load), f"the set of the frame reset in f = {f}, {kind}, has a zero part")
+        expect(all(a != b for a, b in zip(load, before)), f"the set of the frame reset in f = {f}, {kind}, "
+               "equals the set before it in a part")
+        if kind not in ("plain", "cleared"):
+            expect(all(before), f"the set held before the reset in f = {f}, {kind}, has a zero part")
+        expect(held == (load if f >= 264 else before), f"the model's set at the reset in f = {f}, {kind}")
+        expect(all(parts(record) == held for record in records[at:out + 1]),
+               f"the model did not hold the set through the reset in f = {f}, {kind}")
+        expect(parts(records[out + 1]) == [0] * 8,
+               f"the clear pass after the reset in f = {f}, {kind}, did not zero the set")
+        notes.append(f"f = {f} {kind:12} {length} cycles  held " + " ".join(f"{p & 0xFFFF:04x}" for p in held)
+                     + "  load " + " ".join(f"{p & 0xFFFF:04x}" for p in load))
+
+    # The set on tx_i and tx_q is nonzero in every part, so the clear pass's
+    # load of zeros shows in each, and it must not happen before the pass
+    # that follows the new reset.
+    for source, offset, configured, strobe, clear_start, at, length, host_clear in passes:
+        name = f"the reset {offset:+d} from the {source}'s clear pass"
+        expect(3 * configured.released < strobe, f"configuration not done before the strobe of {name}")
+        expect_strobes(records, [strobe])
+        sent.append(strobe + LATENCY)
+        if host_clear is not None:
+            expect(3 * host_clear.raised == raise_for(clear_start - 1),
+                   f"the clear write before {name} was raised late")
+            if offset < 0:
+                expect(3 * host_clear.acknowledged > at + length + 2 + 256,
+                       f"the clear write met by {name} was not applied after its pass")
+            else:
+                expect(run_bits[clear_start - 1] == 1 and run_bits[clear_start] == 0,
+                       f"the clear write before {name} was not applied in the cycle before the pass")
+        wanted = {-1: (0, 0), 0: (0, 1), 1: (1, 1)}[offset]
+        if source == "host clear" and offset < 0:
+            wanted = (None, 1)
+        expect(probes[at] == wanted, f"{name} met the core in state {probes[at]}")
+        held = parts(records[frame_cycle(strobe, 264)])
+        expect(all(held), f"the set held at {name} has a zero part")
+        zeroed = clear_start + 1 if offset > 0 else at + length + 3
+        expect(all(parts(record) == held for record in records[frame_cycle(strobe, 264):zeroed]),
+               f"the model did not hold the set through {name}")
+        expect(all(parts(record) == [0] * 8 for record in records[zeroed:at + length + 2 + 256]),
+               f"the clear pass after {name} did not zero the set")
+        notes.append(f"{source:10} {offset:+d}  held " + " ".join(f"{p & 0xFFFF:04x}" for p in held)
+                     + f"  zero from cycle {zeroed}")
+
+    expect_strobes(records, final)
+    sent += [strobe + LATENCY for strobe in final]
+    expect([cycle for cycle in transmitted(records) if cycle > late_start] == sorted(sent),
+           "transmit strobes other than those of the frames completed after reset 14")
+
 
 def transmit_set(matrix, error) -> list[tuple[int, int]]:
     """Transmit set of a frame, formed from its errors and the matrix."""
@@ -996,102 +1154,6 @@ def transmit_set(matrix, error) -> list[tuple[int, int]]:
         sum_q = sum(m_i * e_q + m_q * e_i for (m_i, m_q), (e_i, e_q) in zip(row, error))
         result.append((sat16(rnd(sum_i, 15)), sat16(rnd(sum_q, 15))))
     return result
-
-
-@scenario
-def reset_transmit_hold(notes):
-    """Core resets asserted in f = 261 to 265, around the transmit set's
-    load, with a zero set and with a completed frame's set on tx_i and
-    tx_q, and frames run again after every clear pass."""
-    host = Host()
-    traffic = Traffic(seed=16, amplitude=1800)
-    rng = random.Random(17)
-    sections = []
-
-    # Power-up, the run bit alone, one frame from idle reset in f = 263
-    control = host.write(CONTROL, RUN)
-    strobe = 400
-    traffic.strobe(strobe, [(1000, -700), (-900, 500), (300, 1200), (-1500, -200)])
-    at = frame_cycle(strobe, 263)
-    traffic.reset(at, 3)
-    sections.append(("plain", 263, 3, control, [strobe], strobe, at))
-    out = at + 3 + 2
-
-    # Every f with a zero set held, with the set of a frame that completed
-    # before an idle gap, and with the set of the frame before under
-    # back-to-back traffic, where a third frame is in flight. The last
-    # section runs its frames to the end.
-    plan = [(f, kind) for f in (261, 262, 263, 264, 265) for kind in ("cleared", "idle", "back_to_back")]
-    for number, (f, kind) in enumerate(plan + [(None, "resumed")]):
-        donor = [q15(cmath.exp(1j * rng.uniform(-math.pi, math.pi))) for _ in range(4)]
-        steer = [q15(rng.uniform(0.5, 0.9) * cmath.exp(1j * rng.uniform(-math.pi, math.pi))) for _ in range(4)]
-        control = configure(host, RUN | ADAPT | STEER_ADAPT, step=rng.choice((0x23, 0x34, 0x45)),
-                            donor=donor, steer=steer, at=at)
-        start = out + 256 + 600
-        if kind == "cleared":
-            strobes = traffic.frames(start, 1)
-        elif kind == "idle":
-            strobes = traffic.frames(start, 2, spacing=400)
-        else:
-            strobes = traffic.frames(start, 3)
-        if f is None:
-            break
-        target = strobes[0] if kind == "cleared" else strobes[1]
-        length = (2, 3, 4)[(number + number // 3) % 3]
-        at = frame_cycle(target, f)
-        traffic.reset(at, length)
-        sections.append((kind, f, length, control, strobes, target, at))
-        out = at + length + 2
-    resumed = strobes
-
-    # the set that each reset's frame would load, at the reset
-    loads = {}
-    targets = {at: target for _, _, _, _, _, target, at in sections}
-
-    def core(model):
-        target = targets.get(model.cycle)
-        if target is not None:
-            frame = next(frame for frame in model.frames if frame.start == target)
-            loads[model.cycle] = transmit_set(model.matrix, frame.error)
-        return traffic(model)
-
-    cycles = resumed[-1] + LATENCY + 40
-    model, records = yield cycles, core, host
-
-    def parts(bus_i, bus_q):
-        return [part for pair in unpack_tx(bus_i, bus_q) for part in pair]
-
-    expect_done(host, cycles)
-    sent = []
-    for kind, f, length, control, strobes, target, at in sections:
-        expect(3 * control.released < strobes[0], f"configuration not done before the strobe of f = {f}, {kind}")
-        expect(all(3 * transfer.released < at for transfer in host.transfers if transfer.raised is not None
-                   and 3 * transfer.raised < at), f"a transfer was in flight at the reset in f = {f}")
-        expect_strobes(records, strobes)
-        sent += [strobe + LATENCY for strobe in strobes if strobe < target or (strobe == target and f >= 264)]
-
-        # The abandoned frame's set differs from the one before it in every
-        # part, so a load at the reset shows whatever the values, and so
-        # does a set zeroed or turned back.
-        out = at + length + 2
-        before = parts(records[frame_cycle(target, 263)].tx_i, records[frame_cycle(target, 263)].tx_q)
-        load = [part for pair in loads[at] for part in pair]
-        held = parts(records[at].tx_i, records[at].tx_q)
-        expect(all(load), f"the set of the frame reset in f = {f}, {kind}, has a zero part")
-        expect(all(a != b for a, b in zip(load, before)), f"the set of the frame reset in f = {f}, {kind}, "
-               "equals the set before it in a part")
-        if kind not in ("plain", "cleared"):
-            expect(all(before), f"the set held before the reset in f = {f}, {kind}, has a zero part")
-        expect(held == (load if f >= 264 else before), f"the model's set at the reset in f = {f}, {kind}")
-        expect(all(parts(record.tx_i, record.tx_q) == held for record in records[at:out + 1]),
-               f"the model did not hold the set through the reset in f = {f}, {kind}")
-        expect(parts(records[out + 1].tx_i, records[out + 1].tx_q) == [0] * 8,
-               f"the clear pass after the reset in f = {f}, {kind}, did not zero the set")
-        notes.append(f"f = {f} {kind:12} {length} cycles  held " + " ".join(f"{p & 0xFFFF:04x}" for p in held)
-                     + "  load " + " ".join(f"{p & 0xFFFF:04x}" for p in load))
-    expect_strobes(records, resumed)
-    sent += [strobe + LATENCY for strobe in resumed]
-    expect(transmitted(records) == sorted(sent), "transmit strobes other than those of the frames completed")
 
 
 @scenario

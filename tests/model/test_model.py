@@ -784,6 +784,37 @@ def test_reset_in_transmit_cycle_keeps_the_set():
     assert bench.records[clear_start + 1].tx_i == 0
 
 
+@pytest.mark.parametrize("pass_start", ["core reset", "host clear"])
+@pytest.mark.parametrize("offset", [-1, 0, 1])
+def test_reset_around_the_first_cycle_of_a_clear_pass(pass_start, offset):
+    bench = Harness()
+    bench.boot(control=0b001)
+    first = bench.model.cycle + 5
+    bench.strobe(first, [(900, -600), (-800, 400), (300, 1100), (-1400, -200)])
+    bench.run_to(first + 300)
+    held = (bench.model.tx_i, bench.model.tx_q)
+    assert all(unpack_tx(*held)[t][part] for t in range(4) for part in (0, 1))
+
+    if pass_start == "core reset":
+        bench.core_reset.update(range(first + 300, first + 302))
+        clear_start = first + 304
+    else:
+        seen = first + 340
+        seen += (2 - seen) % 3
+        bench.transfer_seen_at(seen, CONTROL, 0b1001)
+        clear_start = seen + 1
+    reset_at = clear_start + offset
+    bench.core_reset.update(range(reset_at, reset_at + 2))
+    bench.run_to(reset_at + 300)
+
+    # The set is held through both resets, or until the clear pass zeroes it
+    # in its first cycle, and zeroed again by the pass after the second reset
+    zeroed = clear_start + 1 if offset == 1 else max(clear_start, reset_at + 4) + 1
+    assert all((record.tx_i, record.tx_q) == held for record in bench.records[first + 267:zeroed])
+    assert all((record.tx_i, record.tx_q) == (0, 0) for record in bench.records[zeroed:])
+    assert bench.tx_valid_cycles() == [first + 267]
+
+
 def test_reset_in_weight_load_cycle_leaves_weights_unknown():
     bench = Harness()
     bench.boot(control=0b111, step=0x10)
