@@ -101,6 +101,31 @@ proc size_up {inst_name} {
   return 0
 }
 
+# A full adder, or a gate into a light load, can be faster a step smaller
+proc size_down {inst_name} {
+  set cell [get_cells [string map {[ \\[ ] \\]} $inst_name]]
+  set master [get_property $cell ref_name]
+  if {![regexp {^(.*)_(\d+)$} $master -> base drive] || [clock_cell [[sta::sta_to_db_inst $cell] getName]]
+      || [string match *dfrtp* $base]} {
+    return 0
+  }
+  foreach size {16 12 8 6 4 2 1} {
+    set smaller [get_lib_cells -quiet */${base}_$size]
+    if {$size < $drive && [llength $smaller]} {
+      replace_cell $cell [lindex $smaller 0]
+      dict set ::resized [[sta::sta_to_db_inst $cell] getName] 1
+      return 1
+    }
+  }
+  return 0
+}
+
+proc size_back {inst_name master} {
+  set cell [get_cells [string map {[ \\[ ] \\]} $inst_name]]
+  replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  dict unset ::resized [[sta::sta_to_db_inst $cell] getName]
+}
+
 set resized {}
 
 # Slew on nets that sizing cannot mend
@@ -133,11 +158,25 @@ foreach pin [slew_violators] {
   dict lappend loads [get_full_name $driver] $pin
 }
 set split 0
+set clock_split 0
+set clock_split_buffer sky130_fd_sc_hd__clkbuf_16
 dict for {driver pins} $loads {
   set cell [get_cells -of_objects [find_pin $driver]]
   set name [get_full_name $cell]
   set master [get_property $cell ref_name]
-  if {[clock_cell [[sta::sta_to_db_inst $cell] getName]]} continue
+  if {[clock_cell [[sta::sta_to_db_inst $cell] getName]]} {
+    # A clock buffer that is already the largest gives its slow loads to a
+    # clock buffer beside it. In r19 a tree builder's delay buffer drove
+    # three leaves up to 970 um apart at 0.75 ns on the farthest.
+    if {![string match *clkbuf_16 $master]} continue
+    set box [[sta::sta_to_db_pin [find_pin $driver]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    insert_buffer -buffer_cell $clock_split_buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name clock_split -net_name clock_split
+    incr clock_split
+    continue
+  }
   set largest [expr {![regexp {^(.*)_(\d+)$} $master -> base drive]
                      || ![llength [get_lib_cells -quiet */${base}_16]] || $drive >= 16}]
   if {!$largest && [llength $pins] < $split_min_pins} continue
@@ -148,7 +187,7 @@ dict for {driver pins} $loads {
     -buffer_name slew_split -net_name slew_split
   incr split
 }
-puts "route_eco: $split nets split beside their drivers"
+puts "route_eco: $split nets split beside their drivers, $clock_split clock nets"
 
 set eco_setup_margin 0.05
 
@@ -173,15 +212,19 @@ foreach pass {1 2 3 4} {
   if {$sized == 0} break
 }
 
-# Setup: on the worst path to each failing endpoint, the stage with the
-# largest delay that can grow is sized up, for a few passes. A cell whose
-# output has less than eco_hold_margin of hold slack at the fast corner is
-# left alone, because sizing it up would break hold on its short paths.
+# Setup: on the worst path to each failing endpoint, the stages are tried
+# largest delay first, a step up and then a step down each, and a step is
+# kept only when the endpoint's slack improves. A larger full adder is slower into a light
+# load, and sizing them unchecked took lane 2's stage M from -0.232 to
+# -1.791 ns in r19. A cell whose output has less than eco_hold_margin of
+# hold slack at the fast corner is left alone, because sizing it up would
+# break hold on its short paths.
 set eco_hold_margin  0.05
+set eco_setup_tries  4
 foreach pass {1 2 3 4 5 6} {
   set paths [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
     -slack_max $eco_setup_margin -sort_by_slack]
-  set path_stages {}
+  set path_list {}
   foreach path $paths {
     set stages {}
     set previous_arrival ""
@@ -193,22 +236,40 @@ foreach pass {1 2 3 4 5 6} {
       }
       set previous_arrival $arrival
     }
-    lappend path_stages $stages
+    lappend path_list [list [get_full_name [get_property $path endpoint]] $stages]
   }
 
   # The paths are read in full first: a hold query or a resize rebuilds
   # the search and leaves the path objects dangling
   set sized 0
   set seen {}
-  foreach stages $path_stages {
+  foreach entry $path_list {
+    lassign $entry endpoint_name stages
+    set endpoint [find_pin $endpoint_name]
+    if {![llength $endpoint]} continue
+    set slack [get_property $endpoint slack_max]
+    if {$slack >= $eco_setup_margin} continue
+    set tries 0
     foreach stage [lsort -real -decreasing -index 0 $stages] {
+      if {$tries >= $eco_setup_tries} break
       set pin [find_pin [lindex $stage 1]]
       if {![llength $pin]} continue
       set cell [get_full_name [get_cells -of_objects $pin]]
       if {[dict exists $seen $cell]} continue
       dict set seen $cell 1
       if {[get_property $pin slack_min] < $eco_hold_margin} continue
-      if {[size_up $cell]} {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      set kept 0
+      foreach step {size_up size_down} {
+        if {![$step $cell]} continue
+        incr tries
+        if {[get_property $endpoint slack_max] > $slack + 0.005 && [get_property $pin slack_min] >= $eco_hold_margin} {
+          set kept 1
+          break
+        }
+        size_back $cell $master
+      }
+      if {$kept} {
         incr sized
         break
       }
@@ -218,6 +279,51 @@ foreach pass {1 2 3 4 5 6} {
   if {$sized == 0} break
 }
 puts "route_eco: [dict size $resized] cells sized up"
+
+# Hold: an endpoint under the margin at the fast corner gets a delay cell
+# ahead of its data pin where its setup slack leaves room for it. A clock
+# net's split moves its leaves' latency, and in r19 that took ten scan
+# paths of the error unit to -0.06 ns of hold. The cell is made in the
+# database, since the resizer's commands stop after replace_cell.
+set hold_margin    0.03
+set hold_master    [[ord::get_db] findMaster sky130_fd_sc_hd__dlygate4sd3_1]
+set hold_setup_min 1.5
+set delayed 0
+foreach pass {1 2 3} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] ne "input"} continue
+    dict set endpoints [get_full_name $pin] $pin
+  }
+  set added 0
+  dict for {name pin} $endpoints {
+    if {[get_property $pin slack_max] < $hold_setup_min} {
+      puts "route_eco: hold endpoint $name has only [format %.3f [get_property $pin slack_max]] ns of setup, left as it is"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set cell_name route_hold_$delayed
+    while {[$block findInst $cell_name] ne "NULL"} {
+      set cell_name ${cell_name}_
+    }
+    set delay [odb::dbInst_create $block $hold_master $cell_name]
+    set output [odb::dbNet_create $block ${cell_name}_net]
+    $iterm disconnect
+    $iterm connect $output
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $output
+    set box [[$iterm getInst] getBBox]
+    $delay setLocation [$box xMin] [$box yMin]
+    $delay setPlacementStatus PLACED
+    incr delayed
+    incr added
+  }
+  puts "route_eco: hold pass $pass, [dict size $endpoints] endpoints under $hold_margin ns, $added delay cells added"
+  if {$added == 0} break
+}
 
 # ----------------------------------------------------------------------------
 # Legalization and route
