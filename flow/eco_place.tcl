@@ -667,21 +667,19 @@ proc worse {after before} {
   return [expr {$after < 0 && $after < $before - 0.001}]
 }
 set repair_setup [worse [dict get $timing_after slow setup] [dict get $timing_before slow setup]]
-set repair_hold [expr {[worse [dict get $timing_after fast hold] [dict get $timing_before fast hold]]
-                       || [worse [dict get $timing_after slow hold] [dict get $timing_before slow hold]]}]
+
+# Hold is left to the repair stage, which mends it on the extracted route
+# with a delay cell an endpoint. Hold repair here fixed every endpoint under
+# zero on placement parasitics: in r19 it added 29 buffers, most on base
+# paths that hold +0.017 ns on the base's extraction, and left the size
+# goal nine cells of room after the first repair round.
 set masters_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-if {$repair_setup || $repair_hold} {
-  if {$repair_setup} {
-    repair_timing -setup -setup_margin 0 -max_utilization $repair_max_util \
-      -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
-  }
-  if {$repair_hold} {
-    repair_timing -hold -hold_margin 0 -max_buffer_percent $hold_max_buffer_percent \
-      -max_utilization $repair_max_util -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-  }
+if {$repair_setup} {
+  repair_timing -setup -setup_margin 0 -max_utilization $repair_max_util \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
 
   # A base cell that repair sized is held where it stands when its row
   # has room for the new size there (the gap to the next cell on its
@@ -822,7 +820,7 @@ report_line [format "%-28s %8d" "cells removed" $removed]
 report_line [format "%-28s %8d" "nets removed" $nets_removed]
 report_line [format "%-28s %8d" "nets to route" [dict size $changed_nets]]
 report_line [format "%-28s %8s" "setup repair" [expr {$repair_setup ? "run" : "not needed"}]]
-report_line [format "%-28s %8s" "hold repair" [expr {$repair_hold ? "run" : "not needed"}]]
+report_line [format "%-28s %8s" "hold repair" "left to the repair stage"]
 report_line ""
 report_line "Worst slack and total negative slack on placement parasitics, ns"
 report_line [format "%-8s %-6s %10s %10s %10s %10s" corner check before after "tns before" "tns after"]

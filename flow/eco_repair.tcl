@@ -246,6 +246,22 @@ proc bigger_master {cell} {
   return ""
 }
 
+# One size down, for a stage that is slower a size up into a light load
+# (lane 2's full adders in r19: fa_4 1.75 ns where fa_2 gave 1.18 ns)
+proc smaller_master {cell} {
+  set master [get_property $cell ref_name]
+  set inst [sta::sta_to_db_inst $cell]
+  if {![regexp {^(.*)_(\d+)$} $master -> base drive] || [clock_cell [$inst getName]]} {
+    return ""
+  }
+  foreach size {16 12 8 6 4 2 1} {
+    if {$size < $drive && [llength [get_lib_cells -quiet */${base}_$size]]} {
+      return [[ord::get_db] findMaster ${base}_$size]
+    }
+  }
+  return ""
+}
+
 proc size_up_cell {cell} {
   set bigger [bigger_master $cell]
   if {$bigger eq ""} {
@@ -453,8 +469,9 @@ foreach driver_name [dict keys $split_candidates] {
 puts "eco_repair: $slew_split drivers that cannot grow given a buffer"
 
 # Setup: on the worst path to each endpoint under the margin, the stages
-# are tried largest delay first, a step up each; a step is kept only when
-# the endpoint's slack improves, and a cell is tried once a pass. The
+# are tried largest delay first, a step up and then a step down each; a
+# step is kept only when the endpoint's slack improves, and a cell is tried
+# once a pass. The
 # margin leaves room for the route of the changed nets, whose wires the
 # sizing cannot see. A cell whose output has less than hold_guard of hold
 # slack at the fast corner is left alone.
@@ -533,17 +550,26 @@ foreach pass {1 2 3 4 5 6} {
         $inst swapMaster $old
         continue
       }
-      if {$bigger eq "" || [get_property $pin slack_min] < $hold_guard} continue
-      incr tries
+      set smaller [smaller_master $cell]
+      if {[get_property $pin slack_min] < $hold_guard} continue
       set inst [sta::sta_to_db_inst $cell]
       set old [$inst getMaster]
-      $inst swapMaster $bigger
-      if {[get_property $endpoint slack_max] > $slack + 0.005} {
-        note_grown $inst
+      set kept 0
+      foreach other [list $bigger $smaller] {
+        if {$other eq ""} continue
+        incr tries
+        $inst swapMaster $other
+        if {[get_property $endpoint slack_max] > $slack + 0.005} {
+          note_grown $inst
+          set kept 1
+          break
+        }
+        $inst swapMaster $old
+      }
+      if {$kept} {
         incr sized
         break
       }
-      $inst swapMaster $old
     }
   }
   puts "eco_repair: setup pass $pass, [llength $path_list] endpoints under $setup_margin_eco ns, $sized cells sized up ($delays_shortened delay cells shortened so far), worst [format %.3f [path_slack max]] ns"
