@@ -47,15 +47,19 @@ detail_route: $(FLOW_DIR)/5_2_route.odb
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/stamps/detail_route.md5
 	$(call flow_openroad,detail_route,5_2_detail_route)
 
-# Timing and slew ECO on the route's extracted parasitics. Extraction runs
-# in a session of its own, since the router cannot read back the wires that
-# extraction has reordered (runs/r10).
+# Timing and slew ECO on the route's extracted parasitics, in two rounds,
+# the second on the first's extraction. Extraction runs in a session of its
+# own, since the router cannot read back the wires that extraction has
+# reordered (runs/r10).
 route_eco: $(FLOW_DIR)/5_3_route_eco.odb
 $(FLOW_DIR)/5_3_route_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/route_eco.md5
 	@mkdir -p $(FLOW_DIR)/logs
 	ROUTE_EXTRACT_DB=5_2_route $(FLOW_OPENROAD) flow/route_extract.tcl > $(FLOW_DIR)/logs/5_3_route_extract.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/5_3_route_extract.log; exit 1; }
-	$(call flow_openroad,route_eco,5_3_route_eco)
+	ROUTE_ECO_TO=5_3_route_eco_1 $(FLOW_OPENROAD) flow/route_eco.tcl > $(FLOW_DIR)/logs/5_3_route_eco_1.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/5_3_route_eco_1.log; exit 1; }
+	ROUTE_ECO_FROM=5_3_route_eco_1 $(FLOW_OPENROAD) flow/route_eco.tcl > $(FLOW_DIR)/logs/5_3_route_eco.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/5_3_route_eco.log; exit 1; }
 
 # The final database, its DEF, netlist and constraints come from one stage
 finish: $(FLOW_DIR)/6_final.odb

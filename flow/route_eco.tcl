@@ -4,7 +4,13 @@
 
 source flow/open.tcl
 source flow/backend_settings.tcl
-read_db $flow_dir/5_2_route.odb
+# A second round runs on the first round's extraction, since the first
+# cannot time what a moved clock buffer does to the tree until its nets
+# are routed and extracted (scan_en to lane 3's gate, -0.067 ns after one
+# round in r19)
+set eco_from [expr {[info exists ::env(ROUTE_ECO_FROM)] ? $::env(ROUTE_ECO_FROM) : "5_2_route"}]
+set eco_to   [expr {[info exists ::env(ROUTE_ECO_TO)] ? $::env(ROUTE_ECO_TO) : "5_3_route_eco"}]
+read_db $flow_dir/$eco_from.odb
 set_thread_count $route_threads
 set ::clock_tree_built 1
 read_constraints
@@ -41,7 +47,12 @@ proc report_eco {label} {
   puts $text
 }
 
-read_corners 5_2_route
+# The port budgets count from the mean clock arrival, which the SDC takes
+# when it is read, so it is read again on the extracted parasitics. Read
+# only on the placement estimates, they put scan_en to lane 3's clock gate
+# at +0.09 ns in r19, where the sign-off found -0.139 ns.
+read_corners $eco_from
+read_sdc $flow_sdc
 report_eco "before the ECO"
 
 # Each cell's place and master before any edit
@@ -158,23 +169,33 @@ foreach pin [slew_violators] {
   dict lappend loads [get_full_name $driver] $pin
 }
 set split 0
-set clock_split 0
-set clock_split_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_moved 0
 dict for {driver pins} $loads {
   set cell [get_cells -of_objects [find_pin $driver]]
   set name [get_full_name $cell]
   set master [get_property $cell ref_name]
   if {[clock_cell [[sta::sta_to_db_inst $cell] getName]]} {
-    # A clock buffer that is already the largest gives its slow loads to a
-    # clock buffer beside it. In r19 a tree builder's delay buffer drove
-    # three leaves up to 970 um apart at 0.75 ns on the farthest.
+    # A clock buffer that is already the largest moves to the median of its
+    # loads. In r19 a tree builder's delay buffer drove three leaves up to
+    # 970 um apart at 0.75 ns on the farthest. A buffer beside it for the
+    # far leaf mended the slew but made that leaf's port registers 0.24 ns
+    # later, which moved every port budget with them.
     if {![string match *clkbuf_16 $master]} continue
-    set box [[sta::sta_to_db_pin [find_pin $driver]] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
-    insert_buffer -buffer_cell $clock_split_buffer -load_pins $pins -location [list $x $y] \
-      -buffer_name clock_split -net_name clock_split
-    incr clock_split
+    set xs {}
+    set ys {}
+    foreach iterm [[[sta::sta_to_db_pin [find_pin $driver]] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set middle [expr {[llength $xs] / 2}]
+    set inst [sta::sta_to_db_inst $cell]
+    $inst setLocation [lindex $xs $middle] [lindex $ys $middle]
+    $inst setPlacementStatus PLACED
+    incr clock_moved
     continue
   }
   set largest [expr {![regexp {^(.*)_(\d+)$} $master -> base drive]
@@ -187,7 +208,7 @@ dict for {driver pins} $loads {
     -buffer_name slew_split -net_name slew_split
   incr split
 }
-puts "route_eco: $split nets split beside their drivers, $clock_split clock nets"
+puts "route_eco: $split nets split beside their drivers, $clock_moved clock buffers moved to their loads"
 
 set eco_setup_margin 0.05
 
@@ -211,6 +232,11 @@ foreach pass {1 2 3 4} {
   puts "route_eco: slew pass $pass, [expr {[llength $violators] / 2}] pins over, $sized drivers sized up"
   if {$sized == 0} break
 }
+
+# The port budgets count from the mean clock arrival, which a moved clock
+# buffer changes, so the constraints are read again before the setup passes.
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
 
 # Setup: on the worst path to each failing endpoint, the stages are tried
 # largest delay first, a step up and then a step down each, and a step is
@@ -280,11 +306,71 @@ foreach pass {1 2 3 4 5 6} {
 }
 puts "route_eco: [dict size $resized] cells sized up"
 
+# Buffer cascades: an endpoint still failing behind a run of buffers takes
+# its signal from the earliest of them that stands within cascade_reach of
+# it and drives fewer than cascade_loads pins. Only buffers lie between the
+# old and the new net, so the logic is kept. In r19 repair's fanout tree on
+# scan_en ran 570 um past lane 3's clock gate to a cluster of seven buffers
+# and back, 3.0 ns of a path that missed by 0.067 ns. A branch of 600 um
+# adds about 0.1 pF to a strong buffer and a few picoseconds of wire.
+set cascade_reach  600.0
+set cascade_loads  16
+set moved_loads {}
+set released_nets {}
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+set cascade_paths {}
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+                -slack_max 0 -sort_by_slack] {
+  set pins {}
+  foreach point [get_property $path points] {
+    lappend pins [get_full_name [get_property $point pin]]
+  }
+  lappend cascade_paths $pins
+}
+foreach pins $cascade_paths {
+  set load [find_pin [lindex $pins end]]
+  if {![llength $load] || [get_property $load direction] ne "input"} continue
+  set load_iterm [sta::sta_to_db_pin $load]
+  set load_inst [$load_iterm getInst]
+  if {[dict exists $moved_loads [$load_inst getName]]} continue
+  lassign [inst_centre $load_inst] load_x load_y
+  set target ""
+  for {set k [expr {[llength $pins] - 2}]} {$k >= 1} {incr k -2} {
+    set driver [find_pin [lindex $pins $k]]
+    if {![llength $driver] || [get_property $driver direction] ne "output"} break
+    set driver_inst [[sta::sta_to_db_pin $driver] getInst]
+    if {![regexp {__(buf|clkbuf)_\d+$} [[$driver_inst getMaster] getName]]} break
+    lassign [inst_centre $driver_inst] x y
+    set net [[sta::sta_to_db_pin $driver] getNet]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+        incr sinks
+      }
+    }
+    if {abs($x - $load_x) + abs($y - $load_y) <= $cascade_reach && $sinks < $cascade_loads} {
+      set target $net
+    }
+  }
+  set old_net [$load_iterm getNet]
+  if {$target eq "" || $target eq $old_net} continue
+  dict set released_nets [$old_net getName] $old_net
+  dict set released_nets [$target getName] $target
+  $load_iterm disconnect
+  $load_iterm connect $target
+  dict set moved_loads [$load_inst getName] [$target getName]
+  puts "route_eco: [lindex $pins end] moved from [$old_net getName] to [$target getName]"
+}
+
 # Hold: an endpoint under the margin at the fast corner gets a delay cell
-# ahead of its data pin where its setup slack leaves room for it. A clock
-# net's split moves its leaves' latency, and in r19 that took ten scan
-# paths of the error unit to -0.06 ns of hold. The cell is made in the
-# database, since the resizer's commands stop after replace_cell.
+# ahead of its data pin where its setup slack leaves room for it. A change
+# to a clock net moves its leaves' latency, and in r19 a buffer added on one
+# took ten scan paths of the error unit to -0.06 ns of hold. The cell is
+# made in the database, since the resizer's commands stop after
+# replace_cell.
 set hold_margin    0.03
 set hold_master    [[ord::get_db] findMaster sky130_fd_sc_hd__dlygate4sd3_1]
 set hold_setup_min 1.5
@@ -364,6 +450,9 @@ foreach name [dict keys $touched] {
     }
   }
 }
+dict for {name net} $released_nets {
+  dict set nets $name $net
+}
 foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -398,11 +487,12 @@ puts "route_eco: $markers markers, $antennas antenna nets after the route and $r
 # ----------------------------------------------------------------------------
 connect_supplies
 check_supplies route_eco
-write_db $flow_dir/5_3_route_eco.odb
+write_db $flow_dir/$eco_to.odb
 
 # Extraction drops the router's patch shapes (1,684 met3 minimum-area
 # misses at sign-off, runs/r10), so the database is written before it
 source flow/route_extract.tcl
-extract_corners 5_3_route_eco
-read_corners 5_3_route_eco
+extract_corners $eco_to
+read_corners $eco_to
+read_sdc $flow_sdc
 report_eco "after the ECO"
