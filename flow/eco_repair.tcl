@@ -59,6 +59,10 @@ foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/reports/${repair_from}_$corner.spef
 }
 
+# The port budgets count from the mean clock arrival, which the SDC takes
+# when it is read, so it is read again on the extraction
+read_sdc $flow_sdc
+
 # ECO_REPAIR_SLEW_LIMIT (ns) sets a tighter slew limit for the size step
 # of a later round, so that it also mends pins that meet the sign-off's
 # limit by less than the route of its own nets may take: in r17 a flop's
