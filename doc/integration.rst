@@ -17,27 +17,29 @@ sees a rectangle with pins on its west and south edges, two supply nets fed
 at the ends of its met5 straps, two asynchronous clocks with a reset each,
 and eight scan chains.
 
-The base revision is **signed off**. Run r10 took the frozen RTL (commit
-2829112) through the flow again with the clock gates at their tree roots
-and a timing ECO on the extracted route, and ``make signoff`` at commit
-3e11de7 gave ``SIGNOFF PASS zaurak_ics-base`` with 29 groups passed and
-every check of the project's own passed too (runs/r10_route_eco_flow.rst).
-The layout was built again from its committed sources on a new machine
-(``make flow views``) with the same figures, and its sign-off at commit
-61e1919 (``build/signoff_base_r12``, ``--record``, the locked limits
-checked) gave ``SIGNOFF PASS zaurak_ics-base`` with 29 groups passed.
-Figures in this document that name r08 come from the closure run before
-it, whose placement r10 rebuilt byte for byte; r10 changed only the clock
-gates' places, 12 cells of the ECO and the wires around them.
+This document describes the layouts of run r19
+(runs/r19_transmit_reset_relayout.rst). In r19 each beamformer unit's
+transmit load is blocked during a core reset (commit 5d48a27), and both
+revisions were laid out anew. The base revision is **not signed off**. Its
+sign-off of r19 (``signoff run --record`` into ``build/signoff_full``)
+gives the verdict below.
 
-Runs are named by their records in ``runs/``. r07 is the first full
-sign-off of the frozen RTL, recorded in commit e8a445c, and r08 is recorded
-in commit 36dc948. Every layout figure below names the run it comes from.
-Figures that rest on the SRAM's typical-only model (its timing at ss and
-ff, its power and the drop that follows from it) are estimates.
+.. code-block:: text
+
+   SIGNOFF FAIL zaurak_ics-base (not signed off): 28 passed; failed: clocks
+
+The clocks group fails on one item, the spread of the port registers of
+``clk`` at ss (0.566 ns against 0.5 ns, section 4.1). Setup, hold, the
+electrical limits, routing, antennas, DRC, LVS, equivalence and gate
+simulation pass. The clamped revision's sign-off of r19
+(``build/signoff_clamp``) gives TBD-CLAMP.
+
+Every layout figure below names the run it comes from. Figures that rest
+on the SRAM's typical-only model (its timing at ss and ff, its power and
+the drop that follows from it) are estimates.
 
 The hand-off views are built by ``make views`` into ``build/flow/handoff``.
-Those delivered are the views of r10, listed below.
+Those delivered are the views of r19, listed below.
 
 ====================================== ==========================================
 File                                   Contents
@@ -59,9 +61,10 @@ File                                   Contents
 -----------
 
 The outline was fixed at RTL freeze and is set in the flow's settings. The
-floorplan check holds every database to it within 5 nm, and it passes all
-88 of its items on the final database of r08. The outline's figures are
-below.
+floorplan check holds every database to it within 5 nm. On the final
+database of r19 the check passes 87 of its 88 items, the outline's among
+them, and fails the scan-enable trace of section 5. The outline's figures
+are below.
 
 =========================== ===========================================
 Item                        Value
@@ -72,8 +75,8 @@ core                        2,698.36 x 1,683.68 um at (10.12, 10.88) um
 signal and clock routing    met1 to met4
 power grid                  met4 straps north to south, met5 straps
                             east to west over the whole core
-utilization                 49.6% of the core, cells and SRAMs (r10)
-placed cells                82,083, of which 5,645 antenna diodes (r10)
+utilization                 49.6% of the core, cells and SRAMs (r19)
+placed cells                82,552, of which 6,063 antenna diodes (r19)
 =========================== ===========================================
 
 Met1 to met5 are all in use over the outline, so chip-level signals are
@@ -83,10 +86,9 @@ routed around the block and not across it.
 --------
 
 The signal pins lie on two edges, as listed below. The north and east edges
-carry no signal pins. Positions are pin centres, measured on the final
-database of r07 (RTL 2829112). They follow from the flow's settings alone,
-so r08, built by the same floorplan script on the same outline, has the
-same pins. The views check of r08 finds all 292 LEF pins on its layout.
+carry no signal pins. Positions are pin centres in the LEF of r19. They
+follow from the flow's settings alone, and the views check of r19 finds all
+292 LEF pins on its layout.
 
 ======== ===== ======= ============= ======== ==========================================
 Edge     Pins  Layer   Size (um)     Pitch    Span of centres
@@ -142,44 +144,42 @@ VPWR   61             38.08 to 1,670.08              27.2 um
 
 The block's supply current and static drop are judged at ss_100C_1v60 with
 the activity of the sustained workload, and the supplies are fed at the
-met5 strap ends. The first column below is the full sign-off run of the
-signed-off layout (r10, rebuilt from its sources and signed off again at
-commit 61e1919, ``build/signoff_base_r12``). The second is the full sign-off
-run of r08 (commit 2bc6f79), kept for comparison. The SRAMs have a
-typical-only model, and each counts at the specification's 8 mW plus its
-Liberty power, so every figure here is an estimate.
+met5 strap ends. The figures below come from the base revision's full
+sign-off run of r19 (``build/signoff_full``). The SRAMs have a typical-only
+model, and each counts at the specification's 8 mW plus its Liberty power,
+so every figure here is an estimate.
 
-================================ ================== ==================
-Item                             r10                r08
-                                 (61e1919)          (2bc6f79)
-================================ ================== ==================
-corner                           ss_100C_1v60       ss_100C_1v60
-supply                           1.60 V             1.60 V
-power, whole block               127.6 mW           127.6 mW
-of which SRAMs                   87.2 mW            87.2 mW
-of which clock network           12.9 mW            12.8 mW
-internal power                   42.8 mW            42.8 mW
-switching power                  20.2 mW            20.2 mW
-leakage power                    0.49 mW            0.49 mW
-current per net                  80 mA              80 mA
-worst static drop, VPWR          8.09 mV, 0.506%    8.10 mV, 0.506%
-worst static drop, VGND          8.36 mV, 0.522%    8.36 mV, 0.523%
-largest current in one segment   3.8 mA             3.8 mA
-================================ ================== ==================
+================================ ==================
+Item                             r19
+================================ ==================
+corner                           ss_100C_1v60
+supply                           1.60 V
+power, whole block               127.2 mW
+of which SRAMs                   87.2 mW
+of which clock network           12.5 mW
+internal power                   42.6 mW
+switching power                  20.1 mW
+leakage power                    0.49 mW
+current per net                  80 mA
+worst static drop, VPWR          8.08 mV, 0.505%
+worst static drop, VGND          8.35 mV, 0.522%
+largest current in one segment   3.8 mA
+================================ ==================
 
 The current per net is the block's power over the supply. The largest
 segment current is the greater of the two nets' figures in the drop
 analysis's segment currents (``ir/VPWR.current.csv`` and
-``ir/VGND.current.csv`` of the run; 3.1 and 3.8 mA in r10). The internal, switching and leakage rows are the Liberty
-power of the cells and SRAMs together, and the specification's 8 mW for
-each of the eight stores (64 mW) adds to their sum to give the total.
+``ir/VGND.current.csv`` of the run, 3.1 and 3.8 mA in r19). The
+internal, switching and leakage rows are the Liberty power of the cells and
+SRAMs together, and the specification's 8 mW for each of the eight stores
+(64 mW) adds to their sum to give the total.
 
 The block's drop counts from the strap ends, and the chip's drop up to those
 ends adds to it. Of a 3% budget from the chip's supply to the cells, the
-block takes 0.52% at ss on its worse net (VGND, r10), so 2.48% (39.6 mV at
-1.60 V) remains for the chip's grid up to the strap ends. The block's own limit is
-3%, so the chip must budget against the measured figure and take the new
-one from each sign-off run.
+block takes 0.52% at ss on its worse net (VGND, r19), so 2.48%
+(39.7 mV at 1.60 V) remains for the chip's grid up to the strap ends. The
+block's own limit is 3%, so the chip must budget against the measured
+figure and take the new one from each sign-off run.
 
 4 Clocks and resets
 ===================
@@ -203,38 +203,43 @@ Clock       Pin edge  ``func``     ``shift``    Serves
                                                 fallen
 =========== ========= ============ ============ ====================================
 
-Port budgets count from the mean clock arrival at the block's registers, so
-the chip balances the front-end block's clock and the host's clock to the
-arrivals below. They are the means over the port registers in the sign-off
-run of r10 (commit 3e11de7), whose tree has local clock-pin buffers and
-its clock gates at the roots of their trees. The worst clock-pin slew at
-tt_025C_1v80 is 107 ps against the limit of 150 ps.
+Port budgets count from the mean clock arrival at the block's port
+registers, so the chip balances the front-end block's clock and the host's
+clock to the arrivals below. They are the means over the port registers in
+the clock report of r19 (``make clock-report``), and the sign-off's clocks
+group of r19 gives means within 0.004 ns of them. The worst clock-pin slew at
+tt_025C_1v80 in the same report is 110 ps at a register and 86 ps at a
+store, against the limit of 150 ps.
 
 =========== ============= ============= =============
 Clock       ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =========== ============= ============= =============
-``clk``     5.590 ns      3.129 ns      2.060 ns
-``reg_clk`` 1.035 ns      0.582 ns      0.400 ns
+``clk``     5.781 ns      3.220 ns      2.108 ns
+``reg_clk`` 1.037 ns      0.584 ns      0.401 ns
 =========== ============= ============= =============
 
 The groups of ``clk`` do not arrive together. Their mean insertion delays
-at ss_100C_1v60, from ``make clock-report`` on r10, are listed below.
+at ss_100C_1v60 in the clock report of r19 are listed below.
 
 =============== ====== ==============
 Group           Pins   Mean insertion
 =============== ====== ==============
-lane 0          327    5.497 ns
-lane 1          327    5.410 ns
-lane 2          327    5.877 ns
-lane 3          327    5.831 ns
-band            4,022  5.564 ns
-stores          16     6.156 ns
+lane 0          327    5.692 ns
+lane 1          327    5.830 ns
+lane 2          327    6.087 ns
+lane 3          327    6.100 ns
+band            4,022  5.734 ns
+stores          16     6.314 ns
 =============== ====== ==============
 
-The port registers of ``clk`` spread up to 0.466 ns from their mean at ss,
-against a bound of 0.5 ns (the earliest is ``tx_valid`` in the band). In
-r08 lane 3's registers came 0.621 ns late behind a clock gate that stood
-190 um from its tree's root, which the tree stage now moves to the root.
+The port registers of ``clk`` do not meet their bound in r19. At ss they
+spread up to 0.562 ns from their mean against a bound of 0.5 ns, and 29 of
+the 5,330 lie outside it. The earliest are registers of the frame sequencer
+in the band (``multiply_first`` and ``multiply_element[1]``, 5.219 ns). The
+sign-off's clocks group of r19 measures the same spread as 0.566 ns from a
+mean of 5.784 ns, with 26 registers outside. At tt and ff the spread is
+0.314 and 0.187 ns. The port registers of ``reg_clk`` spread 0.012 ns at ss
+against their bound of 1.2 ns.
 
 4.2 Resets
 ----------
@@ -254,9 +259,8 @@ interfaces, section 6.
 The chains use the kit's mux-D scan flops and are stitched by placement
 after global placement, so their lengths can change by a flop or two with
 each layout. ``scan_en`` high selects shift and opens every clock gate,
-and both clocks then run at 50 ns (20 MHz). The chains of r08 are listed
-below. Their lengths are those of r07, and ``make scan-shift`` passes
-through all eight of them on the final netlist of r08.
+and both clocks then run at 50 ns (20 MHz). The chains of r19 are listed
+below, from the flow's scan report.
 
 ======= =========== ======= =================================================
 Chain   Clock       Flops   Ports
@@ -274,6 +278,14 @@ Chain   Clock       Flops   Ports
 The 5,377 flops load in 762 shift cycles, 38.1 us at 20 MHz. No chain mixes
 clocks, so the tester drives both clocks while shifting. No chain ends on
 the first stage of a synchronizer, and the SRAMs are in no chain.
+
+The floorplan check traces every chain of r19's final database from
+``scan_in`` to ``scan_out``, each on one clock. It also follows ``scan_en``
+back from each scan flop through at most 16 buffers, and finds it at 5,315
+of the 5,377. In the final DEF of r19 the other 62 lie behind 17 buffers,
+one more than the check follows, so the check fails this item although
+``scan_en`` reaches every scan flop through buffers alone. The scan shift
+simulation (``make scan-shift``) was not run on the netlist of r19.
 
 6 Timing at the boundary
 ========================
@@ -326,13 +338,15 @@ apart.
 8.1 Base
 --------
 
-The base revision is the frozen RTL (commit 2829112) built by the flow from
-a clean checkout. Its make targets are below.
+The base revision is the RTL frozen at commit 2829112, changed since by
+commit 5d48a27, which blocks the transmit load during a core reset. It is
+built by the flow from a clean checkout. Its make targets are below.
 
 ================= ==============================================================
 Target            Result
 ================= ==============================================================
-``make flow``     the layout through clock tree, routing and fill to
+``make flow``     the layout through clock tree, routing, the route ECO in two
+                  rounds on the route's extraction and fill to
                   ``build/flow/6_final.gds``
 ``make views``    the hand-off views of section 1 in ``build/flow/handoff``
 ``make signoff``  the flow, the views, the full sign-off run and the project's
@@ -400,66 +414,83 @@ Target                        Result
 side by side (``build/signoff_full`` for the base, ``build/signoff_clamp``
 for the clamped revision), then the own checks of each.
 
-These targets were developed on the routes of r07 and r08. On the
-signed-off base, rebuilt at commit 61e1919, the ECO places 308 cells (290
-logic cells and 18 flops) and removes 37; its cells under 1 ns of setup
-slack stay beside stage E and the others go where the fill stays under
-0.45. Base cells that the placement's local repair sizes keep their place
-where their row has room and their old size where not, so the placement
-moves no base cell (r14: 13 sized in place, 12 sizes undone).
+The ECO places its new cells with every base cell locked. Its cells under
+1 ns of setup slack stay beside stage E and the others go where the fill
+stays under 0.45. A base cell that the placement's local repair sizes keeps
+its place where its row has room and its old size where not, so the
+placement moves no base cell.
 
 ``make eco-route`` releases the base's signal nets within 15 um of an ECO
 cell (``ECO_ROUTE_RELEASE``: ``none``, ``region`` or ``all``), gives every
 net new guides by one global route (``ECO_ROUTE_GUIDES``: ``fresh`` or
-``incremental``) and routes the released and the ECO's nets in detail;
-clock nets and all other signal nets keep the base's wires. Every standing
-cell is locked while the antenna repair places its diodes. In r14 it
-routed 3,290 nets to 0 markers in seven iterations, and three antenna
-rounds added 362 diodes and left 0 antenna nets. ``make eco-finish`` then
-repairs on that route's extraction (setup -5.564 ns before it) and routes
-the 854 nets that the repair changed the same way (7,406 nets with the
-region, 0 markers, 406 diodes, 0 antenna nets); setup at ss came to
--0.419 ns at sign-off (runs/eco_clamp_trial.rst, sections 12 and 13).
+``incremental``) and routes the released and the ECO's nets in detail.
+Clock nets and all other signal nets keep the base's wires. Every standing
+cell is locked while the antenna repair places its diodes.
 
-The clamped revision is signed off. In run r18 (layout of commit af35e7f,
-``make signoff`` at b2e276e) the ECO's route is repaired in three rounds:
-the first on the first route's extraction, routed with the base's nets
-near its changed cells released; the second and third on the previous
-round's extraction, routing only their own changed nets with incremental
-guides, and giving a base scan flop's far loads to a buf_8 beside it.
-Its sign-off gives ``SIGNOFF PASS zaurak_ics-clamp: 30 passed``: setup
-+0.216 ns at ss, hold +0.056 ns at ff, no pin over a slew, capacitance or
-fanout limit, the frozen items, the size goal (389 cells added or moved
-against 400), routing, antennas, DRC, LVS, equivalence and gate
-simulation (runs/eco_clamp_trial.rst, section 17). Its hand-off views
-are written, with the same coverage as the base's (the timing model row
-of section 9). Its sign-off and release runs are in doc/release.rst.
+``make eco-finish`` repairs the route in three rounds, each on the previous
+route's extraction with the constraints read again on it, so that the port
+budgets count from the extracted clock arrivals. Setup sizing tries each
+stage of a failing path a step up and a step down and keeps a step only
+where the endpoint gains, and hold is mended in these rounds alone, with
+one delay cell per endpoint. The first round routes its changed nets with
+the base's nets near them released. The second and third route only their
+own changed nets with incremental guides, give a base flop's far loads to
+a buf_8 beside it and mend slews over 0.73 ns.
+
+The clamped layout of r19 is built on the base of r19. Its ECO figures
+(cells added or moved against the goal of 400, setup and hold after the
+repair) are TBD-CLAMP, and its sign-off of r19 gives TBD-CLAMP. ``make
+eco-views`` writes its hand-off views with the same coverage as the base's
+(the timing model row of section 9).
 
 9 Known limitations
 ===================
 
-The limitations known at hand-off are listed below. Each sign-off miss
-stands with its figure in the pending list of the sign-off configuration;
-at run r18 that list is empty.
+The limitations known at hand-off are listed below. The pending list of
+the sign-off configuration was empty when the sign-offs of r19 ran, so each
+miss below fails its sign-off.
 
 =============================== ===============================================
 Limitation                      State
 =============================== ===============================================
-sign-off                        r10 (commit 3e11de7, and rebuilt at
-                                61e1919): SIGNOFF PASS for the base
-                                revision, 29 groups passed; again in r18
-                                (``make signoff`` at b2e276e), with the
-                                clamped revision's SIGNOFF PASS (30 groups)
-setup and hold                  setup +0.070 ns at ss, the worst in ``func``
-                                and ``shift``; hold +0.053 ns at ff (r10)
-port-register skew              0.467 ns at ss against 0.5 ns (r10), so the
-                                mean arrival of section 4.1 holds within
-                                0.033 ns of margin
+sign-off                        in r19 the base revision's sign-off gives
+                                ``SIGNOFF FAIL`` with 28 groups passed, its
+                                clocks group failing on the port-register
+                                skew of ``clk``. The clamped revision's
+                                gives TBD-CLAMP.
+setup and hold                  setup +0.060 ns at ss, the worst in ``func``
+                                and ``shift``, and hold +0.030 ns at ff (r19)
+port-register skew              0.566 ns at ss against 0.5 ns in the
+                                sign-off of r19 (0.562 ns in the clock
+                                report of r19), not met. 26 port registers of
+                                ``clk`` lie outside the bound, the worst by
+                                0.066 ns.
+own checks                      on the base of r19 the clock report fails at
+                                ss on the same skew and passes at tt and ff.
+                                The floorplan check fails its scan-enable
+                                trace (section 5) and passes its other 87
+                                items. The views check passes. The four-state
+                                simulation, the scan shift simulation and the
+                                bench figures were not run on r19.
+build                           ``make signoff`` as one command was not run
+                                on the final commit. The base was built by
+                                ``make flow views`` from an empty build
+                                folder, the clamped ECO by ``make eco-finish
+                                eco-views eco-image``, and both sign-offs by
+                                ``signoff run --record``, each by hand in
+                                sequence. The base's first route ECO round
+                                was made by the script as it stood before
+                                commit df8ba40, with a buffer-cascade reach
+                                of 150 um where df8ba40 has 600 um. This
+                                does not change that round, which moved no
+                                endpoint. The second round was run by hand
+                                with ``ROUTE_ECO_FROM=5_3_route_eco_1``,
+                                exactly as the flow now runs it.
 SRAM model                      typical timing view only, used at every
                                 corner with a 10% derate. Read data follow the
                                 falling edge. SRAM timing, power and the drop
                                 are estimates.
-timing model                    checked on the views of r10 by ``make
+timing model                    checked on the views of r19 by ``make
                                 check-views``, which passes 34 of 34 items.
                                 The LEF's size and all 292 pins agree with
                                 the layout, and the setup of 8 inputs and the
@@ -468,23 +499,21 @@ timing model                    checked on the views of r10 by ``make
                                 model's delays carry no derate, where the
                                 level's sign-off takes 5%. Hold arcs and the
                                 other corners were not compared.
-cell count                      64,730 cells at synthesis against an estimate
-                                of 37,000, and 82,083 placed in r10's final
-                                database (5,645 antenna diodes, buffers and
-                                clock cells counted in it)
-power                           127.6 mW on the workload at ss_100C_1v60
-                                (r10) against the specification's estimate
+cell count                      64,730 cells and the 8 SRAMs at synthesis
+                                (64,738 instances in the synthesis report of
+                                r19) against an estimate of 37,000, and
+                                82,552 placed in r19's final database (6,063
+                                antenna diodes, buffers and clock cells
+                                counted in it)
+power                           127.2 mW on the workload at ss_100C_1v60
+                                (r19) against the specification's estimate
                                 of about 112 mW
 ``tx_i``, ``tx_q``              no reset. Unknown after power-up until the
                                 clear pass that follows the first core reset
                                 zeroes them.
-clamped revision                signed off in run r18 (SIGNOFF PASS, 30
-                                groups): setup +0.216 ns at ss, hold +0.056
-                                ns at ff, 389 of 400 cells added or moved
-                                (section 8.2, doc/release.rst). Its figures
-                                rest on the same typical-only SRAM model.
-                                Its layout was made by a checkout whose
-                                build folder held the ECO's route of r17a;
-                                the chain was last run from an empty folder
-                                in r15 (runs/eco_clamp_trial.rst, section 14)
+clamped revision                in r19 its sign-off gives TBD-CLAMP, with
+                                setup TBD-CLAMP at ss, hold TBD-CLAMP at ff
+                                and TBD-CLAMP of 400 cells added or moved
+                                (section 8.2). Its figures rest on the same
+                                typical-only SRAM model.
 =============================== ===============================================

@@ -755,17 +755,19 @@ port. The SRAMs are in no chain.
 
 The outline follows from a starting utilization of 45%, counted as
 standard cells plus macros over the core, at an aspect ratio of 1.6:1. It
-was fixed at RTL freeze from the area of the frozen netlist, as the table
-below derives it. The floorplan step takes the die and core from the flow's
-settings from then on.
+was fixed at RTL freeze from the area of the netlist at freeze, as the
+table below derives it. The floorplan step takes the die and core from the
+flow's settings from then on. The current netlist (run r19) has 64,738
+instances at synthesis, which are 64,730 cells, as at freeze, and the 8
+SRAMs.
 
 =================================== ================ =============================
 Item                                Value            Derivation
 =================================== ================ =============================
 SRAM area                           1,525,820 um2    8 x 190,727.6 um2 (the
                                                      macro's Liberty area)
-cell area at synthesis              522,593 um2      64,730 cells of the frozen
-                                                     netlist
+cell area at synthesis              522,593 um2      64,730 cells of the
+                                                     netlist at freeze
 cells and SRAMs                     2,048,413 um2    sum of the above
 core area at 45%                    4,552,029 um2    2,048,413 / 0.45
 core at 1.6:1                       2,698.8 x        square root of 1.6 times the
