@@ -210,6 +210,49 @@ dict for {driver pins} $loads {
 }
 puts "route_eco: $split nets split beside their drivers, $clock_moved clock buffers moved to their loads"
 
+# Early registers: in a later round, on the extraction of the earlier one,
+# a core-clock register more than skew_early ahead of the registers' mean
+# latency at the slow corner gets delay cells ahead of its clock pin until
+# it comes within skew_target. The sign-off holds port registers within
+# 0.5 ns of their mean; after r19's first round the frame sequencer's
+# registers stood 0.566 ns early. The tree stage does the same on placement
+# estimates, which the route moves.
+set skew_early  0.45
+set skew_target 0.35
+set skew_cells  0
+if {$eco_from ne "5_2_route"} {
+  proc register_latency {pin} {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    return [expr {[dict get [lindex [dict values $times] 0] slow] * 1e9}]
+  }
+  sta::worst_slack_cmd max
+  set latencies {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {![regexp {__s?df} [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} continue
+    dict set latencies [get_full_name $pin] [register_latency $pin]
+  }
+  set sum 0.0
+  foreach latency [dict values $latencies] {
+    set sum [expr {$sum + $latency}]
+  }
+  set mean [expr {$sum / [dict size $latencies]}]
+  dict for {name latency} $latencies {
+    if {$mean - $latency <= $skew_early} continue
+    set pin [find_pin $name]
+    for {set step 0} {$step < 3 && $mean - [register_latency $pin] > $skew_target} {incr step} {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+      insert_buffer -buffer_cell $balance_cell -load_pins $pin -location [list $x $y] \
+        -buffer_name clock_delay -net_name clock_delay
+      incr skew_cells
+      sta::worst_slack_cmd max
+    }
+    puts [format "route_eco: %-60s %6.3f -> %6.3f ns, mean %6.3f ns" $name $latency [register_latency $pin] $mean]
+  }
+}
+puts "route_eco: $skew_cells delay cells ahead of early registers' clock pins"
+
 set eco_setup_margin 0.05
 
 # Drivers of pins over the slew or capacitance limit

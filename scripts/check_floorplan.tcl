@@ -277,8 +277,10 @@ proc scan_next {net output} {
 }
 
 # Net before any buffers that drive it
+# The depth bound only stops a loop: repair's scan enable tree reaches 17
+# buffers deep in r19
 proc before_buffers {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
