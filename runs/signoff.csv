@@ -3,19 +3,19 @@ zaurak_ics-base,bench_frame_cycles,256
 zaurak_ics-base,bench_latency_cycles,267
 zaurak_ics-base,bench_traffic_end_ns,454593
 zaurak_ics-base,bench_traffic_start_ns,10677
-zaurak_ics-base,cell_area_um2,680225
+zaurak_ics-base,cell_area_um2,682034
 zaurak_ics-base,core_area_um2,4.54317e+06
 zaurak_ics-base,die_area_um2,4.64014e+06
 zaurak_ics-base,excepted_endpoints,2078
 zaurak_ics-base,exceptions,17
-zaurak_ics-base,hold_slack_ns,0.052668
-zaurak_ics-base,max_delays_ns,79.999
+zaurak_ics-base,hold_slack_ns,0.030724
+zaurak_ics-base,max_delays_ns,53.333
 zaurak_ics-base,period_ns,13.333
-zaurak_ics-base,power_mw,127.559
-zaurak_ics-base,setup_slack_ns,0.070486
+zaurak_ics-base,power_mw,127.4
+zaurak_ics-base,setup_slack_ns,0.06046
 zaurak_ics-base,synth_cells,64730
 zaurak_ics-base,timed_endpoints,27823
-zaurak_ics-base,wire_length_um,4.39811e+06
+zaurak_ics-base,wire_length_um,4.39497e+06
 zaurak_ics-clamp,bench_frame_cycles,256
 zaurak_ics-clamp,bench_latency_cycles,267
 zaurak_ics-clamp,bench_traffic_end_ns,454593
