@@ -20,19 +20,16 @@ and eight scan chains.
 This document describes the layouts of run r19
 (runs/r19_transmit_reset_relayout.rst). In r19 each beamformer unit's
 transmit load is blocked during a core reset (commit 5d48a27), and both
-revisions were laid out anew. The base revision is **not signed off**. Its
+revisions were laid out anew. The base revision is signed off in r19. Its
 sign-off of r19 (``signoff run --record`` into ``build/signoff_full``)
 gives the verdict below.
 
 .. code-block:: text
 
-   SIGNOFF FAIL zaurak_ics-base (not signed off): 28 passed; failed: clocks
+   SIGNOFF PASS zaurak_ics-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The clocks group fails on one item, the spread of the port registers of
-``clk`` at ss (0.566 ns against 0.5 ns, section 4.1). Setup, hold, the
-electrical limits, routing, antennas, DRC, LVS, equivalence and gate
-simulation pass. The clamped revision's sign-off of r19
-(``build/signoff_clamp``) gives TBD-CLAMP.
+The clamped revision's sign-off of r19 (``build/signoff_clamp``) gives
+TBD-CLAMP.
 
 Every layout figure below names the run it comes from. Figures that rest
 on the SRAM's typical-only model (its timing at ss and ff, its power and
@@ -62,9 +59,8 @@ File                                   Contents
 
 The outline was fixed at RTL freeze and is set in the flow's settings. The
 floorplan check holds every database to it within 5 nm. On the final
-database of r19 the check passes 87 of its 88 items, the outline's among
-them, and fails the scan-enable trace of section 5. The outline's figures
-are below.
+database of r19 the check passes all 88 of its items, the outline's among
+them. The outline's figures are below.
 
 =========================== ===========================================
 Item                        Value
@@ -75,8 +71,8 @@ core                        2,698.36 x 1,683.68 um at (10.12, 10.88) um
 signal and clock routing    met1 to met4
 power grid                  met4 straps north to south, met5 straps
                             east to west over the whole core
-utilization                 49.6% of the core, cells and SRAMs (r19)
-placed cells                82,552, of which 6,063 antenna diodes (r19)
+utilization                 49.7% of the core, cells and SRAMs (r19)
+placed cells                82,627, of which 6,063 antenna diodes (r19)
 =========================== ===========================================
 
 Met1 to met5 are all in use over the outline, so chip-level signals are
@@ -154,14 +150,14 @@ Item                             r19
 ================================ ==================
 corner                           ss_100C_1v60
 supply                           1.60 V
-power, whole block               127.2 mW
+power, whole block               127.4 mW
 of which SRAMs                   87.2 mW
-of which clock network           12.5 mW
-internal power                   42.6 mW
-switching power                  20.1 mW
+of which clock network           12.7 mW
+internal power                   42.7 mW
+switching power                  20.2 mW
 leakage power                    0.49 mW
 current per net                  80 mA
-worst static drop, VPWR          8.08 mV, 0.505%
+worst static drop, VPWR          8.09 mV, 0.505%
 worst static drop, VGND          8.35 mV, 0.522%
 largest current in one segment   3.8 mA
 ================================ ==================
@@ -207,14 +203,14 @@ Port budgets count from the mean clock arrival at the block's port
 registers, so the chip balances the front-end block's clock and the host's
 clock to the arrivals below. They are the means over the port registers in
 the clock report of r19 (``make clock-report``), and the sign-off's clocks
-group of r19 gives means within 0.004 ns of them. The worst clock-pin slew at
+group of r19 gives means within 0.005 ns of them. The worst clock-pin slew at
 tt_025C_1v80 in the same report is 110 ps at a register and 86 ps at a
 store, against the limit of 150 ps.
 
 =========== ============= ============= =============
 Clock       ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =========== ============= ============= =============
-``clk``     5.781 ns      3.220 ns      2.108 ns
+``clk``     5.784 ns      3.221 ns      2.109 ns
 ``reg_clk`` 1.037 ns      0.584 ns      0.401 ns
 =========== ============= ============= =============
 
@@ -224,22 +220,22 @@ at ss_100C_1v60 in the clock report of r19 are listed below.
 =============== ====== ==============
 Group           Pins   Mean insertion
 =============== ====== ==============
-lane 0          327    5.692 ns
-lane 1          327    5.830 ns
+lane 0          327    5.693 ns
+lane 1          327    5.831 ns
 lane 2          327    6.087 ns
 lane 3          327    6.100 ns
-band            4,022  5.734 ns
-stores          16     6.314 ns
+band            4,022  5.738 ns
+stores          16     6.315 ns
 =============== ====== ==============
 
-The port registers of ``clk`` do not meet their bound in r19. At ss they
-spread up to 0.562 ns from their mean against a bound of 0.5 ns, and 29 of
-the 5,330 lie outside it. The earliest are registers of the frame sequencer
-in the band (``multiply_first`` and ``multiply_element[1]``, 5.219 ns). The
-sign-off's clocks group of r19 measures the same spread as 0.566 ns from a
-mean of 5.784 ns, with 26 registers outside. At tt and ff the spread is
-0.314 and 0.187 ns. The port registers of ``reg_clk`` spread 0.012 ns at ss
-against their bound of 1.2 ns.
+The port registers of ``clk`` spread up to 0.427 ns from their mean at ss
+in the clock report of r19, against a bound of 0.5 ns, and none lies
+outside it. The earliest are registers of the frame sequencer in the band
+(``tail_count[5]``, ``tail_count[4]`` and ``write_index[5]``, 5.357 ns).
+The sign-off's clocks group of r19 measures 0.428 ns from a mean of
+5.787 ns. At tt and ff the spread is 0.244 and 0.141 ns. The port
+registers of ``reg_clk`` spread 0.012 ns at ss against their bound of
+1.2 ns.
 
 4.2 Resets
 ----------
@@ -281,11 +277,10 @@ the first stage of a synchronizer, and the SRAMs are in no chain.
 
 The floorplan check traces every chain of r19's final database from
 ``scan_in`` to ``scan_out``, each on one clock. It also follows ``scan_en``
-back from each scan flop through at most 16 buffers, and finds it at 5,315
-of the 5,377. In the final DEF of r19 the other 62 lie behind 17 buffers,
-one more than the check follows, so the check fails this item although
-``scan_en`` reaches every scan flop through buffers alone. The scan shift
-simulation (``make scan-shift``) was not run on the netlist of r19.
+back from each scan flop through buffers and finds it at all 5,377. The
+scan shift simulation (``make scan-shift``) shifts 826 pseudo-random bits
+through every chain of r19's final netlist and sees each come out after
+exactly as many cycles as the chain has flops.
 
 6 Timing at the boundary
 ========================
@@ -346,7 +341,8 @@ built by the flow from a clean checkout. Its make targets are below.
 Target            Result
 ================= ==============================================================
 ``make flow``     the layout through clock tree, routing, the route ECO in two
-                  rounds on the route's extraction and fill to
+                  rounds on the route's extraction (the second also puts delay
+                  cells ahead of early clock pins of ``clk``) and fill to
                   ``build/flow/6_final.gds``
 ``make views``    the hand-off views of section 1 in ``build/flow/handoff``
 ``make signoff``  the flow, the views, the full sign-off run and the project's
@@ -454,38 +450,32 @@ miss below fails its sign-off.
 Limitation                      State
 =============================== ===============================================
 sign-off                        in r19 the base revision's sign-off gives
-                                ``SIGNOFF FAIL`` with 28 groups passed, its
-                                clocks group failing on the port-register
-                                skew of ``clk``. The clamped revision's
-                                gives TBD-CLAMP.
+                                ``SIGNOFF PASS`` with 29 groups passed. The
+                                clamped revision's gives TBD-CLAMP.
 setup and hold                  setup +0.060 ns at ss, the worst in ``func``
-                                and ``shift``, and hold +0.030 ns at ff (r19)
-port-register skew              0.566 ns at ss against 0.5 ns in the
-                                sign-off of r19 (0.562 ns in the clock
-                                report of r19), not met. 26 port registers of
-                                ``clk`` lie outside the bound, the worst by
-                                0.066 ns.
-own checks                      on the base of r19 the clock report fails at
-                                ss on the same skew and passes at tt and ff.
-                                The floorplan check fails its scan-enable
-                                trace (section 5) and passes its other 87
-                                items. The views check passes. The four-state
+                                and ``shift``, and hold +0.031 ns at ff (r19)
+own checks                      on the base of r19 the clock report passes at
+                                ss, tt and ff, the floorplan check passes all
+                                88 items, and the views check, the four-state
                                 simulation, the scan shift simulation and the
-                                bench figures were not run on r19.
+                                bench figures pass.
 build                           ``make signoff`` as one command was not run
                                 on the final commit. The base was built by
                                 ``make flow views`` from an empty build
-                                folder, the clamped ECO by ``make eco-finish
-                                eco-views eco-image``, and both sign-offs by
-                                ``signoff run --record``, each by hand in
-                                sequence. The base's first route ECO round
-                                was made by the script as it stood before
-                                commit df8ba40, with a buffer-cascade reach
-                                of 150 um where df8ba40 has 600 um. This
-                                does not change that round, which moved no
-                                endpoint. The second round was run by hand
-                                with ``ROUTE_ECO_FROM=5_3_route_eco_1``,
-                                exactly as the flow now runs it.
+                                folder and signed off by ``signoff run
+                                --record``, each by hand in sequence. The
+                                base's first route ECO round was made by the
+                                script as it stood before commit df8ba40,
+                                with a buffer-cascade reach of 150 um where
+                                df8ba40 has 600 um. This does not change
+                                that round, which moved no endpoint. The
+                                second round was run again by hand with
+                                ``ROUTE_ECO_FROM=5_3_route_eco_1`` and the
+                                script of commit ad1603f, exactly as the
+                                flow now runs it, and make then wrote the
+                                final database, GDS and views. The clamped
+                                revision's build on this base gives
+                                TBD-CLAMP.
 SRAM model                      typical timing view only, used at every
                                 corner with a 10% derate. Read data follow the
                                 falling edge. SRAM timing, power and the drop
@@ -502,10 +492,10 @@ timing model                    checked on the views of r19 by ``make
 cell count                      64,730 cells and the 8 SRAMs at synthesis
                                 (64,738 instances in the synthesis report of
                                 r19) against an estimate of 37,000, and
-                                82,552 placed in r19's final database (6,063
+                                82,627 placed in r19's final database (6,063
                                 antenna diodes, buffers and clock cells
                                 counted in it)
-power                           127.2 mW on the workload at ss_100C_1v60
+power                           127.4 mW on the workload at ss_100C_1v60
                                 (r19) against the specification's estimate
                                 of about 112 mW
 ``tx_i``, ``tx_q``              no reset. Unknown after power-up until the

@@ -22,11 +22,10 @@ made of its layouts.
 The sign-offs of r19 were run with ``--record`` and gave the verdicts below.
 
 Base revision
-   ``build/signoff_full``: ``SIGNOFF FAIL zaurak_ics-base (not signed
-   off)``, with 28 groups passed. The clocks group fails on the spread of
-   the port registers of ``clk`` at ss, 0.566 ns against 0.5 ns. The
-   recorded figures include setup +0.060 ns at ss, hold +0.030 ns at ff
-   and 127.2 mW at ss.
+   ``build/signoff_full``: ``SIGNOFF PASS zaurak_ics-base``, with 29 groups
+   passed. The recorded figures include setup +0.060 ns at ss, hold
+   +0.031 ns at ff and 127.4 mW at ss. The base revision is signed off in
+   r19.
 
 Clamped revision
    ``build/signoff_clamp``: TBD-CLAMP.
@@ -40,15 +39,10 @@ notes, section 9).
 
 The items below stand between the layouts of r19 and a release.
 
-* The base revision's port registers of ``clk`` spread 0.566 ns from their
-  mean at ss against the bound of 0.5 ns.
 * The clamped revision's sign-off of r19 gives TBD-CLAMP.
-* The project's own checks of the base of r19 do not all pass. The clock
-  report fails at ss on the same spread, and the floorplan check fails its
-  scan-enable trace, which follows 16 buffers where 62 scan flops lie
-  behind 17. The four-state and scan shift simulations and the bench
-  figures were not run on r19. The own checks of the clamped revision of
-  r19 give TBD-CLAMP.
+* The own checks of the clamped revision of r19 give TBD-CLAMP. Those of
+  the base of r19 (clock report, floorplan, views, four-state simulation,
+  scan shift simulation and bench figures) pass.
 * ``make signoff`` has not been run as one command on the final commit
   (zaurak-ics integration notes, section 9).
 * The release runs of both revisions follow once the above pass.

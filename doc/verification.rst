@@ -420,7 +420,8 @@ The items below are outside the bench, for the reasons given.
 
 The sign-off command's mutant check draws 30 mutants over all modules and
 20 more in control logic, and counts a mutant as caught when a run fails or
-hangs. Its result on this revision, with the default draw, is listed below.
+hangs. Its result on this revision in the base's full sign-off of r19
+(``build/signoff_full``), with the default draw, is listed below.
 
 =============== ========== ====== =============
 Draw            Caught     Bar    Survivors
@@ -743,6 +744,11 @@ was caught: bit 7 of ``clamp_low`` stuck at 0 and bit 12 of the resolved
 error stuck at 1 in the Q resolver's clamp test, both by port_reset, and
 ``write_clamp`` stuck at 1, by strobe_timing. The four-state simulation
 was not repeated on this patch.
+
+The results above are from r18. They were taken on the patched RTL and
+bench of r18, before commit 5d48a27 blocked the transmit load during a
+core reset and commit aa560a4 added resets to core_reset. The function
+groups on the patched RTL of r19 give TBD-CLAMP.
 
 10.3 Mutants of the clamp logic
 -------------------------------
