@@ -85,3 +85,9 @@ r17_release,2026-12-23,signoff,0.215,0.000,0.057,,0,685010,release runs (--relea
 r18_eco,2026-12-23,eco_repair,0.220,0.000,0.050,,0,,make eco-repair-report eco-finish eco-views eco-image at af35e7f (later rounds: a buf_8 beside a base flop takes its far loads; slews mended to 0.73 ns): first round byte-identical to r17; second round 18 buffers (7 beside scan flops) 45 sized 163 nets 385 of 400; third round 1 hold delay cell 2 buffers 13 nets; repair report +0.220 ns 0 slew or capacitance pins; 352 added 37 moved = 389 of 400; 0 markers every route
 r18_signoff,2026-12-23,signoff,0.216,0.000,0.056,,0,685186,make signoff at b2e276e (flow and ECO stages taken as made; both sign-offs with --record): SIGNOFF PASS zaurak_ics-base 29 passed (figures unchanged); SIGNOFF PASS zaurak_ics-clamp 30 passed; 389 of 400 123 resized 36 removed; power 127.84 mW; own checks of both revisions pass
 r18_release,2026-12-23,signoff,0.216,0.000,0.056,,0,685186,release runs at 623a627 (--release; each a run of its own after the recording runs): SIGNOFF PASS zaurak_ics-base 30 passed; SIGNOFF PASS zaurak_ics-clamp 31 passed; every figure equal to the record
+r19_flow,2026-12-23,route_eco,-1.791,,0.040,0,0,,make flow views from an empty build folder on the sources of 5d48a27 (transmit load gated in core reset; held fields bounded by one period): held fields +4.40 ns at cts; route ECO sized full adders up unchecked and took setup at ss from -0.232 to -1.791 ns (runs/r19_transmit_reset_relayout.rst)
+r19_route_eco_tries,2026-12-23,route_eco,0.066,0.000,-0.058,0,0,,route ECO reruns from 5_2_route: checked sizing up and down -0.227 then a clkbuf_16 beside delaybuf_68_clk for its far leaf +0.066 with hold -0.058 at ff; hold delay cells then +0.066/+0.017 (156ef91)
+r19a_signoff,2026-12-23,signoff,-0.139,-0.139,,,,,sign-off of that base (not recorded; stopped after the slack group): scan_en to lane 3's clock gate SCE -0.139 ns at ss; the route ECO had read the port budgets on placement estimates
+r19_route_eco_rounds,2026-12-23,route_eco,0.067,0.000,0.032,0,0,,route ECO with the SDC read again on the extraction and a slow clock buffer moved to its loads: one round -0.067 ns; second round on its extraction moved the gate's SCE to wire26381's net and added 15 hold cells: +0.067 ns hold +0.032 ns (df8ba40)
+r19b_signoff,2026-12-23,signoff,0.060,0.000,0.030,,0,681659,signoff run --record of that base: SIGNOFF FAIL zaurak_ics-base 28 passed; clocks failed on the clk port-register spread 0.566 ns at ss against 0.5 ns (26 of 5330 over)
+r19_base_signoff,2026-12-23,signoff,0.060,0.000,0.031,,0,,second route ECO round also gives 75 early flops clock delay cells (ad1603f): spread 0.428 ns; signoff run --record: SIGNOFF PASS zaurak_ics-base 29 passed; own checks of the base pass (clock report three corners; floorplan 88 of 88; views 34 of 34; four-state; scan shift 8 chains; bench figures)
