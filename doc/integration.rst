@@ -28,8 +28,8 @@ gives the verdict below.
 
    SIGNOFF PASS zaurak_ics-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The clamped revision's sign-off of r19 (``build/signoff_clamp``) gives
-TBD-CLAMP.
+The clamped revision's sign-off of r19 (``build/signoff_clamp``) was run
+without the DRC and LVS groups and gives ``SIGNOFF FAIL zaurak_ics-clamp (not signed off): 26 passed; failed: routing, electrical; not run: drc, lvs``.
 
 Every layout figure below names the run it comes from. Figures that rest
 on the SRAM's typical-only model (its timing at ss and ff, its power and
@@ -433,9 +433,9 @@ the base's nets near them released. The second and third route only their
 own changed nets with incremental guides, give a base flop's far loads to
 a buf_8 beside it and mend slews over 0.73 ns.
 
-The clamped layout of r19 is built on the base of r19. Its ECO figures
-(cells added or moved against the goal of 400, setup and hold after the
-repair) are TBD-CLAMP, and its sign-off of r19 gives TBD-CLAMP. ``make
+The clamped layout of r19 is built on the base of r19. Its ECO adds or moves 384 of the 400 cells that the goal allows, with setup
++0.062 ns at ss and hold +0.025 ns at sign-off, and its sign-off of r19, run
+without DRC and LVS, gives ``SIGNOFF FAIL zaurak_ics-clamp (not signed off): 26 passed; failed: routing, electrical; not run: drc, lvs``. ``make
 eco-views`` writes its hand-off views with the same coverage as the base's
 (the timing model row of section 9).
 
@@ -451,7 +451,8 @@ Limitation                      State
 =============================== ===============================================
 sign-off                        in r19 the base revision's sign-off gives
                                 ``SIGNOFF PASS`` with 29 groups passed. The
-                                clamped revision's gives TBD-CLAMP.
+                                clamped revision's, run without DRC and LVS,
+                                is not a full sign-off (section 8.2).
 setup and hold                  setup +0.060 ns at ss, the worst in ``func``
                                 and ``shift``, and hold +0.031 ns at ff (r19)
 own checks                      on the base of r19 the clock report passes at
@@ -474,8 +475,8 @@ build                           ``make signoff`` as one command was not run
                                 script of commit ad1603f, exactly as the
                                 flow now runs it, and make then wrote the
                                 final database, GDS and views. The clamped
-                                revision's build on this base gives
-                                TBD-CLAMP.
+                                revision was built on this base by ``make
+                                eco-finish eco-views eco-image``.
 SRAM model                      typical timing view only, used at every
                                 corner with a 10% derate. Read data follow the
                                 falling edge. SRAM timing, power and the drop
@@ -501,9 +502,9 @@ power                           127.4 mW on the workload at ss_100C_1v60
 ``tx_i``, ``tx_q``              no reset. Unknown after power-up until the
                                 clear pass that follows the first core reset
                                 zeroes them.
-clamped revision                in r19 its sign-off gives TBD-CLAMP, with
-                                setup TBD-CLAMP at ss, hold TBD-CLAMP at ff
-                                and TBD-CLAMP of 400 cells added or moved
+clamped revision                in r19 its sign-off, run without DRC and
+                                LVS, gives setup +0.062 ns at ss, hold +0.025 ns
+                                and 384 of 400 cells added or moved
                                 (section 8.2). Its figures rest on the same
                                 typical-only SRAM model.
 =============================== ===============================================

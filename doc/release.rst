@@ -28,7 +28,8 @@ Base revision
    r19.
 
 Clamped revision
-   ``build/signoff_clamp``: TBD-CLAMP.
+   ``build/signoff_clamp``, run without the DRC and LVS groups:
+   ``SIGNOFF FAIL zaurak_ics-clamp (not signed off): 26 passed; failed: routing, electrical; not run: drc, lvs``.
 
 The figures at ss rest on the stores' typical-only timing and power views
 and are estimates where they touch the stores (zaurak-ics integration
@@ -39,8 +40,9 @@ notes, section 9).
 
 The items below stand between the layouts of r19 and a release.
 
-* The clamped revision's sign-off of r19 gives TBD-CLAMP.
-* The own checks of the clamped revision of r19 give TBD-CLAMP. Those of
+* The clamped revision has no full sign-off of r19: its run left out DRC
+  and LVS (about 45 minutes together).
+* The own checks of the clamped revision of r19 were not completed. Those of
   the base of r19 (clock report, floorplan, views, four-state simulation,
   scan shift simulation and bench figures) pass.
 * ``make signoff`` has not been run as one command on the final commit

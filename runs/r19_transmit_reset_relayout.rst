@@ -150,12 +150,22 @@ a loop, is now 64.
 4 Clamped revision
 ==================
 
-@@ECO@@
+``make eco-finish eco-views eco-image`` at 8663680 on the final base: the
+patch adds 314 cells (296 logic, 18 flops), the ECO's placement leaves hold
+to the repair rounds, and the three rounds end at 353 added and 31 moved
+(384 of 400), setup +0.046 ns before the last route.
 
 5 Sign-off
 ==========
 
-@@SIGNOFF@@
+Base: ``SIGNOFF PASS zaurak_ics-base: 29 passed`` (``--record``), own
+checks passing. Clamped revision, run without DRC and LVS: ``SIGNOFF FAIL
+zaurak_ics-clamp (not signed off): 26 passed; failed: routing,
+electrical``, with 34 met1 shorts between ``g_lane[2].u_lane/u_multiplier``
+net22285 and lane 2's coefficient store at (1494.5, 922.6) um, and 21 slew
+pins at ss, worst ``ANTENNA_416/DIODE`` at 1.216 ns. Setup +0.062 ns, hold
++0.025 ns. Its own checks were not completed (bench figures need the
+recorded run).
 
 6 Not run or not met
 ====================
