@@ -500,6 +500,39 @@ proc faster_delay_master {cell} {
   }
   return $faster
 }
+# A step is kept only where it also leaves the slew and capacitance limits
+# as they were: no more pins over either limit in the design, and no
+# worse slew over the limit on the cell's own nets. In r19 the first
+# round's setup pass took lane 2's fa_4 whose COUT drives a 530 um wire
+# to its product register down to fa_2, since the endpoint through it
+# gained; its slew went from 0.97 to 1.19 ns, every later round grew it
+# back for the slew and took it down again for setup, and the sign-off
+# found 21 pins of that net over the limit at 1.216 ns (runs/
+# r20_clamp_guides.rst, section 3).
+set step_slew_limit [sta::max_slew_check_limit]
+puts "eco_repair: setup steps held to the slew limit of [format %.3f $step_slew_limit] ns"
+proc cell_worst_slew {cell} {
+  set worst 0.0
+  foreach net [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell]] {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+proc limits_state {cell} {
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [cell_worst_slew $cell]]
+}
+proc limits_kept {before cell} {
+  lassign $before slews caps worst
+  lassign [limits_state $cell] slews_now caps_now worst_now
+  return [expr {$slews_now <= $slews && $caps_now <= $caps
+                && ($worst_now <= $::step_slew_limit || $worst_now <= $worst)}]
+}
+set steps_refused 0
 foreach pass {1 2 3 4 5 6} {
   set paths [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 \
     -slack_max $setup_margin_eco -sort_by_slack]
@@ -544,8 +577,10 @@ foreach pass {1 2 3 4 5 6} {
         incr tries
         set inst [sta::sta_to_db_inst $cell]
         set old [$inst getMaster]
+        set limits [limits_state $cell]
         $inst swapMaster $faster
-        if {[get_property $endpoint slack_max] > $slack + 0.005 && [get_property $pin slack_min] >= $hold_guard} {
+        if {[get_property $endpoint slack_max] > $slack + 0.005 && [get_property $pin slack_min] >= $hold_guard
+            && [limits_kept $limits $cell]} {
           note_grown $inst
           incr sized
           incr delays_shortened
@@ -559,14 +594,18 @@ foreach pass {1 2 3 4 5 6} {
       set inst [sta::sta_to_db_inst $cell]
       set old [$inst getMaster]
       set kept 0
+      set limits [limits_state $cell]
       foreach other [list $bigger $smaller] {
         if {$other eq ""} continue
         incr tries
         $inst swapMaster $other
         if {[get_property $endpoint slack_max] > $slack + 0.005} {
-          note_grown $inst
-          set kept 1
-          break
+          if {[limits_kept $limits $cell]} {
+            note_grown $inst
+            set kept 1
+            break
+          }
+          incr steps_refused
         }
         $inst swapMaster $old
       }
@@ -576,7 +615,7 @@ foreach pass {1 2 3 4 5 6} {
       }
     }
   }
-  puts "eco_repair: setup pass $pass, [llength $path_list] endpoints under $setup_margin_eco ns, $sized cells sized up ($delays_shortened delay cells shortened so far), worst [format %.3f [path_slack max]] ns"
+  puts "eco_repair: setup pass $pass, [llength $path_list] endpoints under $setup_margin_eco ns, $sized cells sized up ($delays_shortened delay cells shortened so far, $steps_refused steps refused for the limits so far), worst [format %.3f [path_slack max]] ns"
   if {$sized == 0} break
 }
 

@@ -219,51 +219,109 @@ if {$guide_mode eq "fresh"} {
   # overflow is reported and the detailed route's markers judge it.
   puts "eco_route: global route from the start, overflow $overflow (see $flow_dir/reports/${route_to}_congestion.rpt)"
 } else {
-  # The global router takes up only nets that have guides or that it has
-  # seen made (eco_place.tcl): a net that the repair made, such as a new
-  # buffer's output, is therefore made again here, once the incremental
-  # route has started, with the same name and pins
-  set unguided_nets {}
+  # The global router keeps a net's guides unless it sees the net change
+  # in its own session: the pins that the repair's session moved to a new
+  # buffer did not show, so marking the net (one pin taken off and on
+  # again) kept the guides of its old loads. In r19 the third round's
+  # buffer below lane 2's coefficient store was 200 um from every guide of
+  # the net that drives it, the router went over the store on met1 and
+  # left 34 shorts with it, and the second round's route of such nets made
+  # their wires long enough to need that buffer (runs/
+  # r20_clamp_guides.rst, section 2). So every net of the list is made
+  # again once the incremental route has started, with the same name and
+  # pins, signal type (a clock leaf of a flop that the repair sized keeps
+  # its CLOCK type) and routing rule, and the global router routes it from
+  # its pins as they stand. A net with ports cannot be made again and
+  # stops the stage.
+  set remade {}
   foreach name $eco_nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "eco_route: no net $name"
     }
-    if {[llength [$net getGuides]] == 0} {
-      set pins {}
-      foreach iterm [$net getITerms] {
-        lappend pins $iterm
-      }
-      if {[llength [$net getBTerms]]} {
-        error "eco_route: net $name without guides has ports"
-      }
-      foreach iterm $pins {
-        $iterm disconnect
-      }
-      odb::dbNet_destroy $net
-      dict set unguided_nets $name $pins
+    if {[llength [$net getBTerms]]} {
+      error "eco_route: net $name of the route's list has ports"
     }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins $iterm
+    }
+    set kind [list [$net getSigType] [$net getNonDefaultRule]]
+    foreach iterm $pins {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+    dict set remade $name [list $kind $pins]
   }
   global_route -start_incremental
-  dict for {name pins} $unguided_nets {
+  dict for {name entry} $remade {
+    lassign $entry kind pins
+    lassign $kind sig_type rule
     set net [odb::dbNet_create $block $name]
-    $net setSigType SIGNAL
+    $net setSigType $sig_type
+    if {$rule ne "NULL"} {
+      $net setNonDefaultRule $rule
+    }
     foreach iterm $pins {
       $iterm connect $net
     }
   }
-  set marked 0
-  foreach name $eco_nets {
-    set net [$block findNet $name]
-    if {[dict exists $unguided_nets $name]} continue
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} continue
-    $iterm disconnect
-    $iterm connect $net
-    incr marked
-  }
   global_route -end_incremental -congestion_report_file $flow_dir/reports/${route_to}_congestion.rpt
-  puts "eco_route: [llength $eco_nets] ECO nets, $marked marked for new guides, [dict size $unguided_nets] made again"
+  puts "eco_route: [llength $eco_nets] ECO nets made again for new guides"
+}
+
+# Every pin of a net to route lies in one of the net's guides, give or
+# take a gcell (the router gives a pin on a gcell's edge to either side):
+# a guide that misses a pin sends the router out of the guides, and in
+# r19 over a macro (above)
+set gcell_grid [$block getGCellGrid]
+set grid_x [$gcell_grid getGridX]
+set grid_y [$gcell_grid getGridY]
+set slack_dbu [expr {max([lindex $grid_x 1] - [lindex $grid_x 0], [lindex $grid_y 1] - [lindex $grid_y 0])}]
+proc pins_off_guides {names slack_dbu} {
+  set off {}
+  set checked 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_route: no net $name"
+    }
+    # A net of one pin (an output that nothing reads) has nothing to route
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    incr checked
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes [list [expr {[$box xMin] - $slack_dbu}] [expr {[$box yMin] - $slack_dbu}] \
+                          [expr {[$box xMax] + $slack_dbu}] [expr {[$box yMax] + $slack_dbu}]]
+    }
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set inside 0
+      foreach area $boxes {
+        lassign $area x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        lappend off "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] of $name"
+      }
+    }
+  }
+  return [list $checked $off]
+}
+set guided_nets [concat $eco_nets [expr {$guide_mode eq "fresh" ? [dict keys $released] : {}}]]
+lassign [pins_off_guides [lsort -unique $guided_nets] $slack_dbu] checked_nets off_guides
+puts "eco_route: $checked_nets nets of two pins or more checked, [llength $off_guides] pins off their guides"
+if {[llength $off_guides]} {
+  error "eco_route: [llength $off_guides] pins lie off their net's guides, first [lrange $off_guides 0 4]"
 }
 
 # Nets without wires before the route: the ECO's own
@@ -350,7 +408,11 @@ diodes_back $base_diodes
 connect_supplies
 check_supplies eco_route
 puts "eco_route: $markers markers, $antennas antenna nets, $round antenna rounds"
-write_db $flow_dir/$route_to.odb
+# A route with markers left is no route: it is kept aside for reading, and
+# the stage stops (in r19 the third round's 34 shorts were only warned of,
+# and the sign-off found them)
 if {$markers > 0} {
-  puts "eco_route: WARNING $markers markers left, see $drc_report"
+  write_db $flow_dir/${route_to}_markers.odb
+  error "eco_route: $markers markers left, see $drc_report and ${route_to}_markers.odb"
 }
+write_db $flow_dir/$route_to.odb
