@@ -1,0 +1,159 @@
+..
+   =====================================================================
+   r20_clamp_guides.rst  Guides of the ECO's later rounds, setup steps
+                         held to the limits
+   =====================================================================
+
+##########################################################################
+Run 20: the clamped revision on the relaid base, routed without shorts
+##########################################################################
+
+1 Failure
+=========
+
+The clamped revision's ECO of run r19 (scripts of commit 8663680, on the
+base of run r19) failed two sign-off groups:
+
+* routing: 34 met1 shorts between lane 2's coefficient store
+  (``g_lane[2].u_lane/u_coef_store/u_macro``, x 1456.8 to 1936.6 um,
+  y 790.1 to 1187.6 um) and two nets of lane 2's multiplier,
+  ``net22285`` and ``slew_split27477``, from (1494.5, 922.6) um to
+  (1588.2, 828.5) um;
+* electrical: 21 pins over the 0.75 ns slew limit at ss in ``func`` and
+  ``shift``, all on ``g_lane[2].u_lane/multiply_i_carry[22]``, worst the
+  base's diodes ``ANTENNA_416`` and ``ANTENNA_414`` at 1.216 ns.
+
+The third repair round's route had reported the 34 markers, and the stage
+had only warned of them.
+
+2 Cause of the shorts: stale guides in the later rounds
+=======================================================
+
+Each net of the two carries one load only: a buffer that the third
+round's size step had placed below the store (``eco_single_1_`` at
+(1598.0, 756.2) um and ``eco_single_0_`` at (1600.8, 769.8) um), driven by
+base buffers at (1425.5, 922.1) um and (1437.0, 943.8) um on the store's
+left. The guides that the third round's route used for ``net22285`` were
+the ones of its loads before the round (82 boxes over the top of the store
+to x = 2,104 um); none came within 150 um of the new buffer. The router
+left the guides to reach its pin and crossed the store's met1 obstruction.
+
+The later rounds give their changed nets new guides by an incremental
+global route (``ECO_ROUTE_GUIDES=incremental``). The size step, in a
+session of its own, had moved the loads to the new buffer and written the
+database; the guide step then marked each net by taking one of its pins
+off and on again. The global router reads the nets as they stand when the
+incremental route starts, so it saw no change in these nets and kept
+their old guides. Only the nets made in that session (the new buffers'
+outputs) got new guides.
+
+A check that every pin of a net to route lies within one gcell of the
+net's guides, run on the guides of that round (the r19 scripts with the
+check added, in a scratch folder), fails:
+
+.. code-block:: text
+
+   eco_route: 37 ECO nets, 33 marked for new guides, 4 made again
+   eco_route: 37 nets checked, 2 pins off their guides
+   Error: eco_route: 2 pins lie off their net's guides, first
+     {eco_single_1_/A of g_lane\[2\].u_lane/u_multiplier/net22285}
+     {eco_single_0_/A of g_lane\[2\].u_lane/u_multiplier/slew_split27477}
+
+The second round had the same fault: six of its nets had a pin off their
+guides (among them the same two drivers' nets, to its buffers
+``eco_single_9`` and ``eco_single_2``), and its route left 18 shorts of
+those two nets with the same store, of which the stage only warned. The
+third round found the two drivers over the slew limit on those detours,
+gave each a buffer half way to its loads, which the legalizer put below
+the store, and routed them on stale guides again.
+
+Fix (commit 63fac90, ``flow/eco_route.tcl``): the incremental guide step
+makes every net of its list again once the incremental route has
+started, with the same name, pins, signal type and routing rule, so that
+the global router routes it from its pins as they stand; the check above
+stops the stage on any pin off its guides (nets of one pin, outputs that
+nothing reads, are left out); and a route that leaves markers is written
+aside as ``TO_markers.odb`` and stops the stage in place of a warning.
+
+3 Cause of the slews: a setup step that broke the slew limit
+============================================================
+
+``g_lane[2].u_lane/multiply_i_carry[22]`` runs 530 um from the full adder
+``u_real_tree/_599_`` (x 2,060.8 um) to its product register (x 1,768.2
+um), with eleven of the base's antenna diodes. In the base the adder is
+an fa_4 and the net's slew is under the sign-off's worst of 0.716 ns. The
+first repair round's setup pass tried the adder a step down, as it tries
+each stage of a failing path up and then down, and kept fa_2 because the
+endpoint through it gained; the net's slew went to 0.97 ns. Each later
+round grew it back for the slew and took it down again for setup: 1.19 ns
+after the second round, 1.22 ns after the third.
+
+Fix (commit 63fac90, ``flow/eco_repair.tcl``): a setup step, up or down,
+and a hold delay cell's shortening are kept only where the endpoint gains
+and, as well, no more pins are over the slew or the capacitance limit in
+the design (the timer's violation counts) and no pin of the cell's own
+nets is over the round's slew limit with a worse slew than before.
+
+4 ECO run
+=========
+
+``make eco-finish eco-views eco-image`` at 63fac90 on the base of run r19
+(``build/flow/6_final.odb``): the patch and the ECO's placement were
+unchanged from r19 and kept; the ECO's route and the three repair rounds
+ran again. Every route left 0 markers and 0 antenna nets.
+
+============================ ========= ========= ========= ==========
+Stage                        setup at  hold at   pins over  added and
+                             ss (ns)   ff (ns)   the slew   moved
+                                                 limit      (of 400)
+============================ ========= ========= ========= ==========
+first round, before          -4.031    +0.009    882        314 + 0
+first round, after sizing    +0.238    +0.022    30         336 + 22
+second round, before         +0.196    +0.026    223        336 + 22
+second round, after sizing   +0.103    +0.026    53         347 + 32
+third round, before          -0.104    +0.027    23         347 + 32
+third round, after sizing    +0.095    +0.027    0          347 + 32
+============================ ========= ========= ========= ==========
+
+The rounds routed 477, 153 and 17 nets again (the first with 5,416 base
+nets near its cells released), each with 0 pins off their guides, and
+left 0 markers and 0 antenna nets.
+
+The counts of pins over the limit are the repair's own, at 0.75 ns in the
+first round and 0.73 ns in the later ones, on the extraction of the
+round's input, with each antenna diode counted as a pin; "after sizing"
+is before the round's route, with the changed nets' old wires. The setup
+passes refused one step for the limits in the first round, two in the
+second and one in the third. The third round's 23 pins came from the
+second round's route of its own nets and were mended by sizing alone.
+
+Against r19: the second round started at +0.196 ns in place of +0.010 ns,
+and the rounds end at 347 added and 32 moved (379 of 400) in place of 353
+and 31 (384).
+
+5 Sign-off on the base of r19
+=============================
+
+``signoff run`` of the clamped revision on that layout, every group, in
+``build/signoff_clamp_r20`` (not recorded; the pending list still held
+the two rows of r19 when it started):
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed
+           fail pending/*: nothing fails under the pending row zaurak_ics-clamp:electrical: remove the row
+   FAIL  routing      6 of 7 items passed
+           fail pending/*: nothing fails under the pending row zaurak_ics-clamp:routing: remove the row
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  record       18 of 22 items passed
+   SIGNOFF FAIL zaurak_ics-clamp (not signed off): 28 passed; failed: routing, electrical, record; not applicable: rebuilt, levels, faults
+
+Routing reads 0 shorts and 0 rule violations, and no pin is over the slew,
+capacitance or fanout limits at any corner in either mode (worst slew at
+ss 0.716 ns, a store's address pin). The record group compared the run
+with the clamped revision's recorded figures, which were still those of
+r18 (389 added or moved, 123 resized, 36 removed). Setup +0.096 ns at ss
+(lane 2, ``coefficient_new[28]`` to ``product_q_sum[19]``), hold +0.026
+ns at ff, 379 of 400 cells added or moved, DRC 0, LVS clean, 127.79 mW,
+IR drop 0.52%. The pending rows were then removed (commit ee9228e).
