@@ -162,6 +162,8 @@ proc slew_violators {} {
 }
 set split_buffer   sky130_fd_sc_hd__buf_16
 set split_min_pins 4
+set split_far_um   200.0
+set split_half     0
 set loads {}
 foreach pin [slew_violators] {
   set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -204,11 +206,41 @@ dict for {driver pins} $loads {
   set box [[sta::sta_to_db_pin [find_pin $driver]] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  # Slow loads that all lie far from the driver, with the antenna diodes
+  # beside them, take a buffer half way to them: a buffer beside the driver
+  # drives the same wire. In r20's rebuild of the base a buf_16 of the
+  # frame sequencer drove one gate 1,100 um away with 30 diodes at 0.91 ns,
+  # and the second round's buffer beside it left 0.78 ns
+  # (runs/r20_clamp_guides.rst, section 6).
+  set far_x {}
+  set far_y {}
+  set near_loads 0
+  foreach pin $pins {
+    if {[string match *diode* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set load_box [[sta::sta_to_db_pin $pin] getBBox]
+    set load_x [expr {([$load_box xMin] + [$load_box xMax]) / 2000.0}]
+    set load_y [expr {([$load_box yMin] + [$load_box yMax]) / 2000.0}]
+    if {abs($load_x - $x) + abs($load_y - $y) > $split_far_um} {
+      lappend far_x $load_x
+      lappend far_y $load_y
+    } else {
+      incr near_loads
+    }
+  }
+  set place beside
+  if {[llength $far_x] && !$near_loads} {
+    set middle [expr {[llength $far_x] / 2}]
+    set x [expr {($x + [lindex [lsort -real $far_x] $middle]) / 2.0}]
+    set y [expr {($y + [lindex [lsort -real $far_y] $middle]) / 2.0}]
+    set place "half way"
+    incr split_half
+  }
+  puts "route_eco: [llength $pins] slow pins of $driver ($master) to a buffer $place"
   insert_buffer -buffer_cell $split_buffer -load_pins $pins -location [list $x $y] \
     -buffer_name slew_split -net_name slew_split
   incr split
 }
-puts "route_eco: $split nets split beside their drivers, $clock_moved clock buffers moved to their loads"
+puts "route_eco: $split nets split ($split_half with loads far from the driver, half way to them; the others beside their drivers), $clock_moved clock buffers moved to their loads"
 
 # Early registers: in a later round, on the extraction of the earlier one,
 # a core-clock register more than skew_early ahead of the registers' mean
