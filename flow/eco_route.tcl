@@ -270,7 +270,7 @@ if {$guide_mode eq "fresh"} {
   puts "eco_route: [llength $eco_nets] ECO nets made again for new guides"
 }
 
-# Every pin of a net to route lies in one of the net's guides, give or
+# Every pin of a net to route meets one of the net's guides, give or
 # take a gcell (the router gives a pin on a gcell's edge to either side):
 # a guide that misses a pin sends the router out of the guides, and in
 # r19 over a macro (above)
@@ -296,16 +296,14 @@ proc pins_off_guides {names slack_dbu} {
                           [expr {[$box xMax] + $slack_dbu}] [expr {[$box yMax] + $slack_dbu}]]
     }
     foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
+      # The pin's shapes, which may span gcells on a wide cell (the pin of
+      # an a2bb2o whose shapes' centre lay 6.94 um from the guide that
+      # held its left end, in r20)
+      set pin_box [$iterm getBBox]
       set inside 0
       foreach area $boxes {
         lassign $area x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        if {[$pin_box xMax] >= $x0 && [$pin_box xMin] <= $x1 && [$pin_box yMax] >= $y0 && [$pin_box yMin] <= $y1} {
           set inside 1
           break
         }
