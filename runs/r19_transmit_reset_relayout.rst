@@ -179,7 +179,11 @@ recorded run).
 * The base's first route ECO round (``5_3_route_eco_1.odb``) was made as
   the single round of the stage by the script as it stood just before
   df8ba40 (one round, cascade reach 150 um), and renamed. It moved no
-  endpoint, so the reach of 600 um gives the same round. The second round
+  endpoint, so the reach of 600 um was taken to give the same round. That
+  was wrong: with 600 um the first round moves lane 3's gate ``SCE``
+  already and routes two more nets, so its route differs, and in the
+  rebuild of run r20 the two rounds left 31 pins over the slew limit
+  (runs/r20_clamp_guides.rst, section 6). The second round
   was run by hand with ``ROUTE_ECO_FROM=5_3_route_eco_1``, as
   ``flow/backend.mk`` now runs it, and the stage's stamp was then written
   by make from the committed inputs. A rebuild from an empty folder gives

@@ -157,3 +157,76 @@ r18 (389 added or moved, 123 resized, 36 removed). Setup +0.096 ns at ss
 (lane 2, ``coefficient_new[28]`` to ``product_q_sum[19]``), hold +0.026
 ns at ff, 379 of 400 cells added or moved, DRC 0, LVS clean, 127.79 mW,
 IR drop 0.52%. The pending rows were then removed (commit ee9228e).
+
+6 make signoff from a clean checkout of ee9228e
+===============================================
+
+``make signoff`` ran in a fresh clone of ee9228e with an empty build
+folder. Every database of the base up to the detailed route
+(``2_1_floorplan.odb`` to ``5_2_route.odb``) came out with the same bytes
+as run r19's. The route ECO's first round did not: run r19's first round
+had been made by the script before df8ba40 (buffer-cascade reach 150 um)
+and renamed, on the ground that the committed reach of 600 um would give
+the same round. With 600 um the first round also moves lane 3's gate
+``SCE`` from ``net26284`` to ``net26297`` and routes 41 nets in place of
+39, and its route differs:
+
+================================= ============= =============
+Route ECO                         r19 (renamed) r20 (committed)
+================================= ============= =============
+first round, after: slew misses   0             53
+second round, before              0             53
+second round, after               0             31
+second round, setup / hold (ns)   +0.067/+0.032 +0.055/+0.030
+================================= ============= =============
+
+The misses are frame-sequencer nets that run from buffers near x = 1,800
+um to single gates near (1,600, 1,680) um, about 1,100 um, with 22 to 30
+antenna diodes each: ``_1477_/A2`` at 0.91 ns after the first round,
+``_1594_/A2`` at 0.78 ns after the second. Both rounds split such nets
+with a buf_16 beside the driver, which drives the same wire. The counts
+are the stage's own (``report_check_types`` on its extraction, each
+diode a pin), which gave 0 on r19's base, whose sign-off passed.
+
+The run was stopped during the clamped revision's first repair route: a
+base with 31 pins over the slew limit cannot pass its sign-off's
+electrical group, and its clamped revision would be laid out on a base
+that has to change. Neither sign-off of ee9228e was run.
+
+Fix (commit d8c49d5, ``flow/route_eco.tcl``): when every slow load of a
+driver, diodes aside, lies more than 200 um from it, the buffer goes half
+way between the driver and the loads' median and takes those loads and
+the slow diodes beside them. In the first round 8 of the 9 splits go half
+way; the second round splits ``place16424`` half way, and leaves 0 slew
+and capacitance misses (below).
+
+7 Layouts of r20 and their sign-off
+===================================
+
+The layouts of r20 were made in a fresh clone of the sources, in these
+steps. No step was a single ``make signoff``.
+
+1. The clean run of ee9228e (section 6) built the base to the detailed
+   route (``5_2_route.odb``) with make, and its route extraction.
+2. The route ECO's two rounds were run by the script of d8c49d5 on that
+   route in a folder of their own, with the commands that
+   ``flow/backend.mk`` gives them (``ROUTE_ECO_TO=5_3_route_eco_1``, then
+   ``ROUTE_ECO_FROM=5_3_route_eco_1``).
+3. A clone of d8c49d5 took the clean run's build folder; make wrote the
+   route ECO stage's stamp from the committed inputs, the two rounds'
+   databases, extractions and logs were copied in, and ``make flow views``
+   then ran fill, final database, GDS and views.
+4. ``signoff run --record`` of the base (the clone moved beside the
+   locked limits first, so that the lock group compares them).
+5. ``make eco-finish eco-views eco-image`` in that clone, pulled to
+   aae7c33 (the guide check on pin shapes), from the ECO's netlist dump
+   on: the patched RTL's synthesis was that of the clean run.
+6. ``signoff run --record`` of the clamped revision, and the own checks of
+   both revisions by the targets that ``make signoff`` runs.
+
+Base: ``SIGNOFF PASS zaurak_ics-base: 29 passed; not applicable: frozen,
+rebuilt, levels, faults, record``. Setup +0.051 ns at ss (+3.521 ns in
+``shift``), hold +0.029 ns at ff and +0.187 ns at ss, port-register
+spread 0.422 ns at ss, clock-pin slew 110 ps at tt, 127.39 mW, IR drop
+0.52%, 82,613 placed cells, DRC 0, LVS clean, no pin over the slew,
+capacitance or fanout limits.

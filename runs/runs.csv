@@ -91,3 +91,6 @@ r19a_signoff,2026-12-23,signoff,-0.139,-0.139,,,,,sign-off of that base (not rec
 r19_route_eco_rounds,2026-12-23,route_eco,0.067,0.000,0.032,0,0,,route ECO with the SDC read again on the extraction and a slow clock buffer moved to its loads: one round -0.067 ns; second round on its extraction moved the gate's SCE to wire26381's net and added 15 hold cells: +0.067 ns hold +0.032 ns (df8ba40)
 r19b_signoff,2026-12-23,signoff,0.060,0.000,0.030,,0,681659,signoff run --record of that base: SIGNOFF FAIL zaurak_ics-base 28 passed; clocks failed on the clk port-register spread 0.566 ns at ss against 0.5 ns (26 of 5330 over)
 r19_base_signoff,2026-12-23,signoff,0.060,0.000,0.031,,0,,second route ECO round also gives 75 early flops clock delay cells (ad1603f): spread 0.428 ns; signoff run --record: SIGNOFF PASS zaurak_ics-base 29 passed; own checks of the base pass (clock report three corners; floorplan 88 of 88; views 34 of 34; four-state; scan shift 8 chains; bench figures)
+r20a_clamp_on_r19,2026-12-24,signoff,0.096,0.000,0.026,0,0,,clamped ECO (63fac90: later rounds' nets made again for new guides; setup steps held to the slew and capacitance limits) on r19's base: 0 markers in every route; 379 of 400; full signoff run not recorded: every group passed but the two pending rows (nothing failed under them) and the record of r18
+r20b_clean_ee9228e,2026-12-24,route_eco,0.055,0.000,0.030,0,0,,make signoff from a clean checkout of ee9228e: same bytes as r19 to 5_2_route; route ECO round 1 with the committed 600 um reach moved lane 3's SCE and routed 41 nets; 31 pins over the slew limit after round 2 (frame-sequencer nets of 1100 um with 30 diodes at 0.78 ns); stopped in the ECO's first repair route
+r20_base_signoff,2026-12-24,signoff,0.051,0.000,0.029,,0,682090,route ECO with far slow loads buffered half way (d8c49d5) on the clean run's route: 0 slew misses; signoff run --record: SIGNOFF PASS zaurak_ics-base 29 passed; port spread 0.422 ns; 82613 placed cells
