@@ -230,3 +230,60 @@ rebuilt, levels, faults, record``. Setup +0.051 ns at ss (+3.521 ns in
 spread 0.422 ns at ss, clock-pin slew 110 ps at tt, 127.39 mW, IR drop
 0.52%, 82,613 placed cells, DRC 0, LVS clean, no pin over the slew,
 capacitance or fanout limits.
+
+Clamped revision on that base, by the rounds of aae7c33 (the patch and
+placement as on r19's base: 314 cells added, 30 removed, 135 resized):
+
+============================ ========= ========= ========= ==========
+Stage                        setup at  hold at   pins over  added and
+                             ss (ns)   ff (ns)   the slew   moved
+                                                 limit      (of 400)
+============================ ========= ========= ========= ==========
+first round, before          -3.024    +0.012    935        314 + 0
+first round, after sizing    +0.137    +0.026    29         334 + 24
+second round, before         +0.028    +0.019    255        334 + 24
+second round, after sizing   +0.028    +0.025    82         349 + 32
+third round, before          +0.038    -0.009    14         349 + 32
+third round, after sizing    +0.038    +0.027    9          351 + 32
+============================ ========= ========= ========= ==========
+
+The rounds routed 484, 162 and 19 nets again, with 0 pins off their guides
+and 0 markers in each. The setup passes refused 9, 6 and 4 steps for the
+limits. The third round left 9 pins over its 0.73 ns limit before its
+route; the sign-off reads them at the 0.75 ns limit.
+
+Clamped revision: ``SIGNOFF PASS zaurak_ics-clamp: 30 passed; not
+applicable: rebuilt, levels, faults, record``. Setup +0.037 ns at ss
+(lane 2, ``coefficient_new[28]`` to ``product_q_sum[19]``), +2.961 ns in
+``shift``, hold +0.025 ns at ff and +0.169 ns at ss, port-register spread
+0.426 ns, 383 of 400 cells added or moved (351 added, 32 moved; 219
+resized, 30 removed), 127.80 mW, IR drop 0.52%, 0 shorts, DRC 0, LVS
+clean, no pin over the slew, capacitance or fanout limits.
+
+Own checks, by the targets that ``make signoff`` runs: base, four-state,
+scan shift (8 chains, 5,377 flops), bench figures (11 runs), floorplan (88
+of 88), clock report at ss, tt and ff (spread 0.421 ns at ss), views (34 of
+34); clamped revision, four-state of the patched RTL, scan shift (8
+chains, 5,395 flops), bench figures (12 runs), floorplan (88 of 88), clock
+report at three corners (spread 0.424 ns at ss), views (34 of 34) and
+``make eco-check-frozen``. All pass. The held register-port fields meet
+their one-period bound by +3.52 ns at ss on the base's hand-off SPEF
+(``core_addr[2]`` to ``core_rdata[11]``). A CI rehearsal of ``.ci/run``
+from a fresh clone with an empty HOME passed at 95f0f73 in 6 min 27 s.
+
+8 Not run or not met
+====================
+
+* No single ``make signoff`` from a clean checkout made the layouts of
+  r20 (section 7); the one run of that kind, of ee9228e, was stopped
+  (section 6). One run of the final commit remains to be made; it takes
+  about four hours on this machine (two for the base, one for the ECO,
+  half an hour for the sign-offs and a quarter for the own checks).
+* The route ECO's two rounds of the base were run by hand and taken into
+  the build folder with make's stamp written from the committed inputs
+  (section 7, steps 2 and 3). The script and the commands are those of
+  the commit; the rounds were not run again by make.
+* No release run (``signoff run --release``) was made of the r20 layouts.
+* The guide check's failure on a bad input was seen on r19's third-round
+  guides (a database kept from the start of this run), since the r19
+  inputs of the later rounds were overwritten by the run of section 4.

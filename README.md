@@ -8,45 +8,33 @@ with constrained minimum-variance weights that keep unit gain toward the donor,
 and steers the result onto four transmit elements. It is built in sky130hd with
 four MAC lanes and eight sky130_sram_1kbyte_1rw1r_32x256_8 macros.
 
-![routed layout of the base revision, run r19](runs/routed.png)
+![routed layout of the base revision, run r20](runs/routed.png)
 
 ## Status
 
-The base revision gives **`SIGNOFF PASS zaurak_ics-base: 29 passed`** in
-run r19 (`signoff run --record`, figures in `runs/signoff.csv`), and every
-own check of the base passes: four-state simulation, scan shift through
-all eight chains, bench figures, the floorplan check (88 of 88), the clock
-report at ss, tt and ff, and the views check (34 of 34). The clamped revision of r19 (ECO on this base, scripts of 8663680) gives **`SIGNOFF FAIL zaurak_ics-clamp (not signed off): 26 passed; failed: routing, electrical`**, run without the DRC and LVS groups: 34 met1 shorts between a lane 2 multiplier net and the lane 2 coefficient store, and 21 pins at ss over the 0.75 ns slew limit, worst at antenna diodes (1.216 ns); setup +0.062 ns at ss, hold +0.025 ns, 384 of 400 cells added or moved. It is not signed off and its own checks were not completed.
+In run r20 (runs/r20_clamp_guides.rst) both revisions, built from the
+sources of commit aae7c33, give **`SIGNOFF PASS zaurak_ics-base: 29
+passed`** and **`SIGNOFF PASS zaurak_ics-clamp: 30 passed`** by `signoff
+run --record` (figures in `runs/signoff.csv`), and the project's own checks
+of both pass: four-state simulation, scan shift through all eight chains,
+bench figures, the floorplan check (88 of 88), the clock report at ss, tt
+and ff, the views check (34 of 34) and, for the clamped revision, the
+frozen items. The clamped revision is an ECO on the base that adds or moves
+383 of the 400 cells allowed.
 
-Neither revision is **signed off** as the statement of work defines it,
-one `make signoff` from a clean checkout giving SIGNOFF PASS at every
-level with the own checks passing: that command, about three hours from a clean checkout, was not run on
-the final commit, so the results above come from its stages run one by
-one.
-
-Run r19 (runs/r19_transmit_reset_relayout.rst) laid out both revisions
-anew after two changes. The RTL now blocks each beamformer unit's transmit
-load while a core reset is asserted (commit 5d48a27), so a reset asserted
-in `f = 263` no longer puts the abandoned frame's transmit set on `tx_i`
-and `tx_q`; the bench's `core_reset` run asserts resets in `f = 261` to
-265 and around a clear pass's first cycle and fails on the RTL before that
-commit. The held register-port fields (`core_we`, `core_addr`,
-`core_wdata`) are bounded into `clk` by one core period, as the
-specification's crossing section states, and meet it with 3.52 ns of
-margin at ss in the base (worst path `core_addr[2]` to `core_rdata[11]`).
-
-The base was built by `make flow views` from its sources into an empty
-build folder on a new machine. The route ECO stage was reworked on the way
-(commits 156ef91, df8ba40 and ad1603f), because on this route it first made
-setup worse, then left a clock-net slew, a scan enable path and a
-port-register spread over their limits; the run record gives the figures
-of each try. The clamped revision's ECO was made on the final base by `make eco-finish eco-views
-eco-image` with the scripts of commit 8663680. Both sign-offs were run by
-`signoff run --record`. `make signoff` as one command was not run on the
-final commit; the stages it would run were each run by hand, in its order,
-from the same sources, and the second round of the base's route ECO was run
-by hand as `flow/backend.mk` now runs it (details in the run record,
-section 6).
+They are not **signed off** as the statement of work defines it, one `make
+signoff` from a clean checkout giving SIGNOFF PASS at every level with the
+own checks passing, because r20's layouts were not made by that one
+command. `make signoff` from a clean checkout of ee9228e built the base with
+the same bytes as run r19's up to the detailed route, but its route ECO
+left 31 pins over the slew limit, and the run was stopped. The route ECO
+was mended (d8c49d5), its two rounds were run by the committed script on
+that run's route in a folder of their own and taken into a checkout of
+d8c49d5 that held that run's build folder, and make built the rest from
+there: fill, GDS and views of the base, then the clamped revision's ECO at
+aae7c33. The run record, section 7, lists the steps. One `make signoff`
+from a clean checkout of the final commit takes about four hours and is
+the step that remains.
 
 The RTL is complete at full size (four lanes, eight SRAMs) and passes the
 testbench against the reference model in every cycle of its eleven runs,
@@ -107,36 +95,39 @@ work on the extracted route: the first sizes the patch's cells and every
 driver over a limit, gives fanout and drivers that cannot grow a buffer and
 sizes the stages of failing paths, the later two route only their own nets,
 give a base flop's far loads to a buffer beside it and mend every pin over
-0.73 ns; hold is mended in the rounds with one delay cell an endpoint.
+0.73 ns; hold is mended in the rounds with one delay cell an endpoint. A
+sizing step for setup is kept only where the endpoint gains and no slew or
+capacitance limit is broken further. Each net that a later round routes is
+made again before its incremental global route, so that its guides follow
+its pins as they stand; a pin off its net's guides or a router marker left
+stops the stage.
 
 ## Targets and results
 
-The tables below hold the specification's targets against what run r19
-measured (runs/r19_transmit_reset_relayout.rst): the base built by `make
-flow views` from its sources in an empty build folder at the scripts of
-commit ad1603f, the clamped revision by `make eco-finish eco-views eco-image`
-on it at commit 8663680, each signed off by `signoff run --record` (figures
-in `runs/signoff.csv`). The layouts of earlier runs, and their figures, are
-in the run records.
+The tables below hold the specification's targets against what run r20
+measured (runs/r20_clamp_guides.rst): both revisions built from the sources
+of commit aae7c33 by make's stages as the run record, section 7, lists,
+each signed off by `signoff run --record` (figures in `runs/signoff.csv`).
+The layouts of earlier runs, and their figures, are in the run records.
 
 ### Base revision
 
-| target | specification | measured, run r19 |
+| target | specification | measured, run r20 |
 |---|---|---|
-| core clock, setup at ss_100C_1v60 | 13.333 ns, slack >= 0 at sign-off | met: +0.060 ns worst in `func` (+3.522 ns in `shift`); +3.442 ns at tt, +4.901 ns at ff |
-| hold at ff and ss | slack >= 0 | met: worst +0.031 ns at ff, +0.187 ns at ss |
-| held register-port fields into `clk` | one core period (13.333 ns), specification section 9.4 | met: +3.52 ns at ss, `core_addr[2]` to `core_rdata[11]` (hand-off SPEF) |
+| core clock, setup at ss_100C_1v60 | 13.333 ns, slack >= 0 at sign-off | met: +0.051 ns worst in `func` (+3.521 ns in `shift`); +3.448 ns at tt, +4.897 ns at ff |
+| hold at ff and ss | slack >= 0 | met: worst +0.029 ns at ff, +0.187 ns at ss |
+| held register-port fields into `clk` | one core period (13.333 ns), specification section 9.4 | met: +3.52 ns at ss, `core_addr[2]` to `core_rdata[11]` (hand-off SPEF of r20, `report_checks -from` the fields) |
 | throughput | one transmit set per 256 cycles | 256 (bench `frame_cycles`, workload) |
 | receive to transmit latency | at most 270 cycles | 267 in every run (bench `latency_cycles`) |
 | bench against the model | every transmit and register sample | 11 of 11 runs pass on the RTL; gate simulation of both netlists passes |
-| mutants | 85% of all, 70% of control | 96.7% and 85% (doc/verification.rst, section 8) |
+| mutants | 85% of all, 70% of control | 96.7% and 90% (r20; doc/verification.rst, section 8) |
 | coverage | 90% lines and branches | 100% of lines and 100% of branches |
-| cells | about 37,000 | 64,730 and 8 SRAMs at synthesis; 82,627 placed with antenna diodes, buffers and clock cells |
+| cells | about 37,000 | 64,730 and 8 SRAMs at synthesis; 82,613 placed with antenna diodes, buffers and clock cells |
 | outline | about 1.6:1, 45% starting utilization, fixed at freeze | die 4,640,145 um2 as frozen, core 1.603:1, 49.7% in the final database |
 | scan | full scan, 8 chains, chain 7 on reg_clk | 5,377 scan flops; shift simulation passes through all eight chains of the final netlist (`make scan-shift`) |
 | four-state | no control output unknown after reset | none unknown (3 scenarios, 4,546 core cycles; `make four-state`) |
 | clock-pin slew | 150 ps at tt | 110 ps worst |
-| skew at port registers | within 0.5 ns of their mean at every corner | met: 0.428 ns at ss |
+| skew at port registers | within 0.5 ns of their mean at every corner | met: 0.422 ns at ss |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner (electrical, 19 of 19 items) |
 | static IR drop | 3% per rail at ss | 0.52% (8.35 mV) worst rail at ss, fed at the met5 strap ends |
 | DRC, LVS, antennas | clean | 0 router markers, 0 DRC violations of the kit's deck, LVS clean (10 of 10 items), antennas 0 antenna nets |
@@ -146,17 +137,30 @@ in the run records.
 
 ### Clamped revision
 
-![clamped revision: the ECO's new and changed cells on the base, run r19](runs/eco_changes.png)
+![clamped revision: the ECO's new and changed cells on the base, run r20](runs/eco_changes.png)
 
-The clamped revision's figures of run r19 are in the status above and in runs/r19_transmit_reset_relayout.rst; the figures of its signed-off r18 layout, on the base before the transmit-load change, are in runs/eco_clamp_trial.rst, section 17.
+| target | specification | measured, run r20 |
+|---|---|---|
+| sign-off | SIGNOFF PASS at the base's limits | `SIGNOFF PASS zaurak_ics-clamp: 30 passed` |
+| ECO size | at most 400 cells added or moved, SRAMs, pins, grid and clock tree as the base has them | 383 (351 added, 32 moved; 219 resized, 30 removed); frozen items 7 of 7 and `make eco-check-frozen` pass |
+| core clock, setup at ss_100C_1v60 | slack >= 0 | met: +0.037 ns in `func` (+2.961 ns in `shift`); +3.506 ns at tt, +4.892 ns at ff |
+| hold | slack >= 0 | met: +0.025 ns at ff, +0.169 ns at ss |
+| bench against the model | every transmit and register sample | 12 of 12 runs pass on the patched RTL; gate simulation passes |
+| skew at port registers | within 0.5 ns of their mean | met: 0.426 ns at ss |
+| clock-pin slew | 150 ps at tt | 110 ps worst |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner |
+| static IR drop | 3% per rail at ss | 0.52% (8.36 mV) |
+| DRC, LVS, routing | clean | 0 router markers, 0 shorts, 0 DRC violations, LVS clean |
+| power | about 112 mW estimated | 127.8 mW at ss on the workload (estimate, typical-only SRAM model) |
+| own checks | pass | four-state, scan shift (8 chains, 5,395 flops), bench figures, floorplan, clock report at three corners, views 34 of 34, frozen items |
 
 ## Release
 
 Release 1.0 was made at commit 623a627 on the layouts of run r18, before
 the transmit-load change, and is superseded. No release run (`signoff run
---release`) has been made of the r19 layouts, so there is no current
-release. doc/release.rst lists what stands between r19 and a release, and
-the known limitations are in doc/integration.rst, section 9.
+--release`) has been made of the r20 layouts, so there is no current
+release. doc/release.rst gives the state, and the known limitations are in
+doc/integration.rst, section 9.
 
 ## Layout of the repository
 
@@ -228,6 +232,6 @@ was timing-driven global placement (runs/ci_global_place.rst). CI now places
 without timing, which takes about two minutes; its slack is not judged, and
 the plain placement is stamped apart so that `make place` never starts from
 it. A rehearsal of `.ci/run` from a fresh clone with an empty HOME at
-ad1603f passed in 5 min 49 s (the lock group reads as not applicable
+95f0f73 passed in 6 min 27 s (the lock group reads as not applicable
 there, because the clone had no locked limits beside it); later commits
 change only documents and records.
