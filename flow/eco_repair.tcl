@@ -251,7 +251,6 @@ proc bigger_master {cell} {
 }
 
 # One size down, for a stage that is slower a size up into a light load
-# (lane 2's full adders in r19: fa_4 1.75 ns where fa_2 gave 1.18 ns)
 proc smaller_master {cell} {
   set master [get_property $cell ref_name]
   set inst [sta::sta_to_db_inst $cell]
@@ -501,14 +500,9 @@ proc faster_delay_master {cell} {
   return $faster
 }
 # A step is kept only where it also leaves the slew and capacitance limits
-# as they were: no more pins over either limit in the design, and no
-# worse slew over the limit on the cell's own nets. In r19 the first
-# round's setup pass took lane 2's fa_4 whose COUT drives a 530 um wire
-# to its product register down to fa_2, since the endpoint through it
-# gained; its slew went from 0.97 to 1.19 ns, every later round grew it
-# back for the slew and took it down again for setup, and the sign-off
-# found 21 pins of that net over the limit at 1.216 ns (runs/
-# r20_clamp_guides.rst, section 3).
+# as they were (no more pins over either limit in the design, no worse
+# slew over the limit on the cell's own nets), since a step down that
+# gains setup on a long net can push its loads over the slew limit.
 set step_slew_limit [sta::max_slew_check_limit]
 puts "eco_repair: setup steps held to the slew limit of [format %.3f $step_slew_limit] ns"
 proc cell_worst_slew {cell} {

@@ -219,20 +219,11 @@ if {$guide_mode eq "fresh"} {
   # overflow is reported and the detailed route's markers judge it.
   puts "eco_route: global route from the start, overflow $overflow (see $flow_dir/reports/${route_to}_congestion.rpt)"
 } else {
-  # The global router keeps a net's guides unless it sees the net change
-  # in its own session: the pins that the repair's session moved to a new
-  # buffer did not show, so marking the net (one pin taken off and on
-  # again) kept the guides of its old loads. In r19 the third round's
-  # buffer below lane 2's coefficient store was 200 um from every guide of
-  # the net that drives it, the router went over the store on met1 and
-  # left 34 shorts with it, and the second round's route of such nets made
-  # their wires long enough to need that buffer (runs/
-  # r20_clamp_guides.rst, section 2). So every net of the list is made
-  # again once the incremental route has started, with the same name and
-  # pins, signal type (a clock leaf of a flop that the repair sized keeps
-  # its CLOCK type) and routing rule, and the global router routes it from
-  # its pins as they stand. A net with ports cannot be made again and
-  # stops the stage.
+  # Every net of the list is made again once the incremental route has
+  # started (same name, pins, signal type and routing rule), because the
+  # global router keeps the old guides of a net whose pins another session
+  # moved, and a route outside its guides shorts. A net with ports cannot
+  # be made again and stops the stage.
   set remade {}
   foreach name $eco_nets {
     set net [$block findNet $name]
@@ -270,10 +261,9 @@ if {$guide_mode eq "fresh"} {
   puts "eco_route: [llength $eco_nets] ECO nets made again for new guides"
 }
 
-# Every pin of a net to route meets one of the net's guides, give or
-# take a gcell (the router gives a pin on a gcell's edge to either side):
-# a guide that misses a pin sends the router out of the guides, and in
-# r19 over a macro (above)
+# Every pin of a net to route must meet one of the net's guides, give or
+# take a gcell (the router gives a pin on a gcell's edge to either side),
+# since a guide that misses a pin sends the router out of the guides.
 set gcell_grid [$block getGCellGrid]
 set grid_x [$gcell_grid getGridX]
 set grid_y [$gcell_grid getGridY]
@@ -296,9 +286,8 @@ proc pins_off_guides {names slack_dbu} {
                           [expr {[$box xMax] + $slack_dbu}] [expr {[$box yMax] + $slack_dbu}]]
     }
     foreach iterm [$net getITerms] {
-      # The pin's shapes, which may span gcells on a wide cell (the pin of
-      # an a2bb2o whose shapes' centre lay 6.94 um from the guide that
-      # held its left end, in r20)
+      # The pin's shapes, not their centre: on a wide cell they may span
+      # gcells
       set pin_box [$iterm getBBox]
       set inside 0
       foreach area $boxes {
@@ -407,8 +396,7 @@ connect_supplies
 check_supplies eco_route
 puts "eco_route: $markers markers, $antennas antenna nets, $round antenna rounds"
 # A route with markers left is no route: it is kept aside for reading, and
-# the stage stops (in r19 the third round's 34 shorts were only warned of,
-# and the sign-off found them)
+# the stage stops
 if {$markers > 0} {
   write_db $flow_dir/${route_to}_markers.odb
   error "eco_route: $markers markers left, see $drc_report and ${route_to}_markers.odb"

@@ -6,8 +6,7 @@ source flow/open.tcl
 source flow/backend_settings.tcl
 # A second round runs on the first round's extraction, since the first
 # cannot time what a moved clock buffer does to the tree until its nets
-# are routed and extracted (scan_en to lane 3's gate, -0.067 ns after one
-# round in r19)
+# are routed and extracted
 set eco_from [expr {[info exists ::env(ROUTE_ECO_FROM)] ? $::env(ROUTE_ECO_FROM) : "5_2_route"}]
 set eco_to   [expr {[info exists ::env(ROUTE_ECO_TO)] ? $::env(ROUTE_ECO_TO) : "5_3_route_eco"}]
 read_db $flow_dir/$eco_from.odb
@@ -48,9 +47,8 @@ proc report_eco {label} {
 }
 
 # The port budgets count from the mean clock arrival, which the SDC takes
-# when it is read, so it is read again on the extracted parasitics. Read
-# only on the placement estimates, they put scan_en to lane 3's clock gate
-# at +0.09 ns in r19, where the sign-off found -0.139 ns.
+# when it is read, so it is read again on the extracted parasitics (read
+# on the placement estimates alone, they are off by tenths of a ns).
 read_corners $eco_from
 read_sdc $flow_sdc
 report_eco "before the ECO"
@@ -178,10 +176,8 @@ dict for {driver pins} $loads {
   set master [get_property $cell ref_name]
   if {[clock_cell [[sta::sta_to_db_inst $cell] getName]]} {
     # A clock buffer that is already the largest moves to the median of its
-    # loads. In r19 a tree builder's delay buffer drove three leaves up to
-    # 970 um apart at 0.75 ns on the farthest. A buffer beside it for the
-    # far leaf mended the slew but made that leaf's port registers 0.24 ns
-    # later, which moved every port budget with them.
+    # loads: a buffer added for a far leaf would make that leaf's port
+    # registers later and move every port budget with them.
     if {![string match *clkbuf_16 $master]} continue
     set xs {}
     set ys {}
@@ -206,12 +202,9 @@ dict for {driver pins} $loads {
   set box [[sta::sta_to_db_pin [find_pin $driver]] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
-  # Slow loads that all lie far from the driver, with the antenna diodes
-  # beside them, take a buffer half way to them: a buffer beside the driver
-  # drives the same wire. In r20's rebuild of the base a buf_16 of the
-  # frame sequencer drove one gate 1,100 um away with 30 diodes at 0.91 ns,
-  # and the second round's buffer beside it left 0.78 ns
-  # (runs/r20_clamp_guides.rst, section 6).
+  # Slow loads that all lie far from the driver (with the antenna diodes
+  # beside them) take a buffer half way to them, since a buffer beside the
+  # driver would still drive the whole long wire.
   set far_x {}
   set far_y {}
   set near_loads 0
@@ -246,8 +239,7 @@ puts "route_eco: $split nets split ($split_half with loads far from the driver, 
 # a core-clock register more than skew_early ahead of the registers' mean
 # latency at the slow corner gets delay cells ahead of its clock pin until
 # it comes within skew_target. The sign-off holds port registers within
-# 0.5 ns of their mean; after r19's first round the frame sequencer's
-# registers stood 0.566 ns early. The tree stage does the same on placement
+# 0.5 ns of their mean. The tree stage does the same on placement
 # estimates, which the route moves.
 set skew_early  0.45
 set skew_target 0.35
@@ -315,9 +307,8 @@ set_propagated_clock [all_clocks]
 
 # Setup: on the worst path to each failing endpoint, the stages are tried
 # largest delay first, a step up and then a step down each, and a step is
-# kept only when the endpoint's slack improves. A larger full adder is slower into a light
-# load, and sizing them unchecked took lane 2's stage M from -0.232 to
-# -1.791 ns in r19. A cell whose output has less than eco_hold_margin of
+# kept only when the endpoint's slack improves, since a larger full adder
+# is slower into a light load. A cell whose output has less than eco_hold_margin of
 # hold slack at the fast corner is left alone, because sizing it up would
 # break hold on its short paths.
 set eco_hold_margin  0.05
@@ -384,10 +375,9 @@ puts "route_eco: [dict size $resized] cells sized up"
 # Buffer cascades: an endpoint still failing behind a run of buffers takes
 # its signal from the earliest of them that stands within cascade_reach of
 # it and drives fewer than cascade_loads pins. Only buffers lie between the
-# old and the new net, so the logic is kept. In r19 repair's fanout tree on
-# scan_en ran 570 um past lane 3's clock gate to a cluster of seven buffers
-# and back, 3.0 ns of a path that missed by 0.067 ns. A branch of 600 um
-# adds about 0.1 pF to a strong buffer and a few picoseconds of wire.
+# old and the new net, so the logic is kept: a repair's fanout tree can
+# run far past an endpoint and back. A branch of 600 um adds about 0.1 pF
+# to a strong buffer and a few picoseconds of wire.
 set cascade_reach  600.0
 set cascade_loads  16
 set moved_loads {}
@@ -442,8 +432,7 @@ foreach pins $cascade_paths {
 
 # Hold: an endpoint under the margin at the fast corner gets a delay cell
 # ahead of its data pin where its setup slack leaves room for it. A change
-# to a clock net moves its leaves' latency, and in r19 a buffer added on one
-# took ten scan paths of the error unit to -0.06 ns of hold. The cell is
+# to a clock net moves its leaves' latency and can break hold. The cell is
 # made in the database, since the resizer's commands stop after
 # replace_cell.
 set hold_margin    0.03
