@@ -17,15 +17,11 @@ sees a rectangle with pins on its west and south edges, two supply nets fed
 at the ends of its met5 straps, two asynchronous clocks with a reset each,
 and eight scan chains.
 
-This document describes the layouts of run r20
-(runs/r20_clamp_guides.rst), built from the sources of commit aae7c33 and
-signed off each with ``signoff run --record``. Its base is the layout of
-run r19 (runs/r19_transmit_reset_relayout.rst) up to the detailed route,
-with the same bytes, and differs from it in the route ECO. Figures marked
-r19 are the same in r20's base where the route ECO does not touch them (the
-outline, pins, power and drop). The verdicts of r20 are below, and the
-project's own checks of both revisions pass. The layouts were not made by
-one ``make signoff`` (section 9).
+This document describes the layouts of run r21
+(runs/r21_make_signoff.rst), built by one ``make signoff`` from a clean
+checkout of commit d820912, which signed off each revision with ``signoff
+run --record`` and ran the project's own checks of both; they pass. The
+verdicts of r21 are below.
 
 .. code-block:: text
 
@@ -37,7 +33,7 @@ on the SRAM's typical-only model (its timing at ss and ff, its power and
 the drop that follows from it) are estimates.
 
 The hand-off views are built by ``make views`` into ``build/flow/handoff``.
-Those delivered are the views of r20, listed below.
+Those delivered are the views of r21, listed below.
 
 ====================================== ==========================================
 File                                   Contents
@@ -60,7 +56,7 @@ File                                   Contents
 
 The outline was fixed at RTL freeze and is set in the flow's settings. The
 floorplan check holds every database to it within 5 nm. On the final
-database of r20 the check passes all 88 of its items, the outline's among
+database of r21 the check passes all 88 of its items, the outline's among
 them. The outline's figures are below.
 
 =========================== ===========================================
@@ -72,8 +68,8 @@ core                        2,698.36 x 1,683.68 um at (10.12, 10.88) um
 signal and clock routing    met1 to met4
 power grid                  met4 straps north to south, met5 straps
                             east to west over the whole core
-utilization                 49.7% of the core, cells and SRAMs (r20)
-placed cells                82,613, of which 6,040 antenna diodes (r20)
+utilization                 49.7% of the core, cells and SRAMs (r21)
+placed cells                82,613, of which 6,040 antenna diodes (r21)
 =========================== ===========================================
 
 Met1 to met5 are all in use over the outline, so chip-level signals are
@@ -83,8 +79,8 @@ routed around the block and not across it.
 --------
 
 The signal pins lie on two edges, as listed below. The north and east edges
-carry no signal pins. Positions are pin centres in the LEF of r20. They
-follow from the flow's settings alone, and the views check of r20 finds all
+carry no signal pins. Positions are pin centres in the LEF of r21. They
+follow from the flow's settings alone, and the views check of r21 finds all
 292 LEF pins on its layout.
 
 ======== ===== ======= ============= ======== ==========================================
@@ -142,12 +138,12 @@ VPWR   61             38.08 to 1,670.08              27.2 um
 The block's supply current and static drop are judged at ss_100C_1v60 with
 the activity of the sustained workload, and the supplies are fed at the
 met5 strap ends. The figures below come from the base revision's full
-sign-off run of r20 (``build/signoff_full``). The SRAMs have a typical-only
+sign-off run of r21 (``build/signoff_full``). The SRAMs have a typical-only
 model, and each counts at the specification's 8 mW plus its Liberty power,
 so every figure here is an estimate.
 
 ================================ ==================
-Item                             r20
+Item                             r21
 ================================ ==================
 corner                           ss_100C_1v60
 supply                           1.60 V
@@ -166,14 +162,14 @@ largest current in one segment   3.8 mA
 The current per net is the block's power over the supply. The largest
 segment current is the greater of the two nets' figures in the drop
 analysis's segment currents (``ir/VPWR.current.csv`` and
-``ir/VGND.current.csv`` of the run, 3.1 and 3.8 mA in r20). The
+``ir/VGND.current.csv`` of the run, 3.1 and 3.8 mA in r21). The
 internal, switching and leakage rows are the Liberty power of the cells and
 SRAMs together, and the specification's 8 mW for each of the eight stores
 (64 mW) adds to their sum to give the total.
 
 The block's drop counts from the strap ends, and the chip's drop up to those
 ends adds to it. Of a 3% budget from the chip's supply to the cells, the
-block takes 0.52% at ss on its worse net (VGND, r20), so 2.48%
+block takes 0.52% at ss on its worse net (VGND, r21), so 2.48%
 (39.7 mV at 1.60 V) remains for the chip's grid up to the strap ends. The
 block's own limit is 3%, so the chip must budget against the measured
 figure and take the new one from each sign-off run.
@@ -203,8 +199,8 @@ Clock       Pin edge  ``func``     ``shift``    Serves
 Port budgets count from the mean clock arrival at the block's port
 registers, so the chip balances the front-end block's clock and the host's
 clock to the arrivals below. They are the means over the port registers in
-the clock report of r20 (``make clock-report``), and the sign-off's clocks
-group of r20 gives means within 0.005 ns of them. The worst clock-pin slew at
+the clock report of r21 (``make clock-report``), and the sign-off's clocks
+group of r21 gives means within 0.005 ns of them. The worst clock-pin slew at
 tt_025C_1v80 in the same report is 110 ps at a register and 86 ps at a
 store, against the limit of 150 ps.
 
@@ -216,7 +212,7 @@ Clock       ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =========== ============= ============= =============
 
 The groups of ``clk`` do not arrive together. Their mean insertion delays
-at ss_100C_1v60 in the clock report of r20 are listed below.
+at ss_100C_1v60 in the clock report of r21 are listed below.
 
 =============== ====== ==============
 Group           Pins   Mean insertion
@@ -230,10 +226,10 @@ stores          16     6.302 ns
 =============== ====== ==============
 
 The port registers of ``clk`` spread up to 0.421 ns from their mean at ss
-in the clock report of r20, against a bound of 0.5 ns, and none lies
+in the clock report of r21, against a bound of 0.5 ns, and none lies
 outside it. The earliest are registers of the frame sequencer in the band
 (``tail_count[5]``, ``tail_count[4]`` and ``write_index[5]``, 5.354 ns).
-The sign-off's clocks group of r20 measures 0.422 ns from a mean of
+The sign-off's clocks group of r21 measures 0.422 ns from a mean of
 5.777 ns. At tt and ff the spread is 0.238 and 0.138 ns. The port
 registers of ``reg_clk`` spread 0.012 ns at ss against their bound of
 1.2 ns.
@@ -256,7 +252,7 @@ interfaces, section 6.
 The chains use the kit's mux-D scan flops and are stitched by placement
 after global placement, so their lengths can change by a flop or two with
 each layout. ``scan_en`` high selects shift and opens every clock gate,
-and both clocks then run at 50 ns (20 MHz). The chains of r20 (as of r19) are listed
+and both clocks then run at 50 ns (20 MHz). The chains of r21 are listed
 below, from the flow's scan report.
 
 ======= =========== ======= =================================================
@@ -276,11 +272,11 @@ The 5,377 flops load in 762 shift cycles, 38.1 us at 20 MHz. No chain mixes
 clocks, so the tester drives both clocks while shifting. No chain ends on
 the first stage of a synchronizer, and the SRAMs are in no chain.
 
-The floorplan check traces every chain of r20's final database from
+The floorplan check traces every chain of r21's final database from
 ``scan_in`` to ``scan_out``, each on one clock. It also follows ``scan_en``
 back from each scan flop through buffers and finds it at all 5,377. The
 scan shift simulation (``make scan-shift``) shifts 826 pseudo-random bits
-through every chain of r20's final netlist and sees each come out after
+through every chain of r21's final netlist and sees each come out after
 exactly as many cycles as the chain has flops.
 
 6 Timing at the boundary
@@ -440,7 +436,7 @@ global route, so that its guides follow its pins as they stand; a pin
 that lies more than a gcell off its net's guides, or a router marker left
 after the route, stops the stage.
 
-The clamped layout of r20 is built on the base of r20. Its ECO adds 351
+The clamped layout of r21 is built on the base of r21. Its ECO adds 351
 cells and moves 32, 383 of the 400 that the goal allows, resizes 219 and
 removes 30. At sign-off it has setup +0.037 ns at ss and hold +0.025 ns at
 ff, no pin over the slew, capacitance or fanout limits, 0 shorts, DRC 0
@@ -452,34 +448,23 @@ base's (the timing model row of section 9).
 ===================
 
 The limitations known at hand-off are listed below. The pending list of
-the sign-off configuration was empty when the sign-offs of r20 ran, so a
+the sign-off configuration was empty when the sign-offs of r21 ran, so a
 miss of any limit would have failed its sign-off.
 
 =============================== ===============================================
 Limitation                      State
 =============================== ===============================================
-sign-off                        in r20 ``signoff run --record`` gives
-                                ``SIGNOFF PASS`` for both revisions, 29 and
-                                30 groups passed. No release run of r20
-                                was made (release notes).
-build                           r20's layouts were not made by one ``make
-                                signoff`` from a clean checkout. That run,
-                                of ee9228e, built the base to the detailed
-                                route and was stopped when its route ECO
-                                left 31 pins over the slew limit. The route
-                                ECO's two rounds of the mended script
-                                (d8c49d5) were run by hand on that route,
-                                with the commands of ``flow/backend.mk``,
-                                and make built the rest in a checkout that
-                                held that build folder (run record, section
-                                7). One ``make signoff`` from a clean
-                                checkout of the final commit remains to be
-                                run.
+sign-off                        one ``make signoff`` from a clean checkout
+                                of d820912 (r21) gives ``SIGNOFF PASS`` for
+                                both revisions, 29 and 30 groups passed,
+                                and the own checks of both pass. No
+                                release run of r21 was made (release
+                                notes).
 setup and hold                  base: setup +0.051 ns at ss, the worst in
                                 ``func`` and ``shift``, and hold +0.029 ns at
                                 ff. Clamped: +0.037 ns and +0.025 ns
-                                (r20).
-own checks                      both revisions, r20: the clock report passes
+                                (r21).
+own checks                      both revisions, r21: the clock report passes
                                 at ss, tt and ff, the floorplan check passes
                                 all 88 items, and the views check (34 of
                                 34), the four-state simulation, the scan
@@ -489,7 +474,7 @@ SRAM model                      typical timing view only, used at every
                                 corner with a 10% derate. Read data follow the
                                 falling edge. SRAM timing, power and the drop
                                 are estimates.
-timing model                    checked on the views of r20 by ``make
+timing model                    checked on the views of r21 by ``make
                                 check-views``, which passes 34 of 34 items.
                                 The LEF's size and all 292 pins agree with
                                 the layout, and the setup of 8 inputs and the
@@ -500,17 +485,17 @@ timing model                    checked on the views of r20 by ``make
                                 other corners were not compared.
 cell count                      64,730 cells and the 8 SRAMs at synthesis
                                 (64,738 instances in the synthesis report of
-                                r19 and r20) against an estimate of 37,000,
-                                and 82,613 placed in r20's final database
+                                r21) against an estimate of 37,000,
+                                and 82,613 placed in r21's final database
                                 (6,040 antenna diodes, buffers and clock
                                 cells counted in it)
 power                           127.4 mW on the workload at ss_100C_1v60
-                                (r20) against the specification's estimate
+                                (r21) against the specification's estimate
                                 of about 112 mW
 ``tx_i``, ``tx_q``              no reset. Unknown after power-up until the
                                 clear pass that follows the first core reset
                                 zeroes them.
-clamped revision                in r20 its sign-off gives setup +0.037 ns at
+clamped revision                in r21 its sign-off gives setup +0.037 ns at
                                 ss, hold +0.025 ns and 383 of 400 cells
                                 added or moved (section 8.2). Its figures
                                 rest on the same typical-only SRAM model.

@@ -420,19 +420,22 @@ The items below are outside the bench, for the reasons given.
 
 The sign-off command's mutant check draws 30 mutants over all modules and
 20 more in control logic, and counts a mutant as caught when a run fails or
-hangs. Its result on this revision in the base's full sign-off of r20
+hangs. Its result on this revision in the base's full sign-off of r21
 (``build/signoff_full``), with the default draw, is listed below.
 
 =============== ========== ====== =============
 Draw            Caught     Bar    Survivors
 =============== ========== ====== =============
 all modules     29 of 30   85%    20
-control logic   18 of 20   70%    96, 102
+control logic   17 of 20   70%    96, 100, 102
 =============== ========== ====== =============
 
-In r20 the command proved mutant 100 equivalent to the RTL and counted it
-as caught; in the sign-off of r19 it had survived (17 of 20), and section
-8.2 argues why no run can catch it.
+The same draw gives the same mutants in every run, but the command's
+equivalence proof of mutant 100 does not always end within its CPU limit
+(its log of r21 stops unfinished, where r20's ended in 4.6 s): it proved the mutant
+equivalent to the RTL and counted it as caught in the sign-off of r20
+(18 of 20, 90%), and did not in those of r19 and r21, where it survived.
+Section 8.2 argues why no run can catch it.
 
 In each draw the command set one mutant aside by its own rule (13 and 107,
 which change only a RAM's idle pins or reads that no output uses) and drew

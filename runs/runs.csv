@@ -95,3 +95,5 @@ r20a_clamp_on_r19,2026-12-24,signoff,0.096,0.000,0.026,0,0,,clamped ECO (63fac90
 r20b_clean_ee9228e,2026-12-24,route_eco,0.055,0.000,0.030,0,0,,make signoff from a clean checkout of ee9228e: same bytes as r19 to 5_2_route; route ECO round 1 with the committed 600 um reach moved lane 3's SCE and routed 41 nets; 31 pins over the slew limit after round 2 (frame-sequencer nets of 1100 um with 30 diodes at 0.78 ns); stopped in the ECO's first repair route
 r20_base_signoff,2026-12-24,signoff,0.051,0.000,0.029,,0,682090,route ECO with far slow loads buffered half way (d8c49d5) on the clean run's route: 0 slew misses; signoff run --record: SIGNOFF PASS zaurak_ics-base 29 passed; port spread 0.422 ns; 82613 placed cells
 r20_clamp_signoff,2026-12-24,signoff,0.037,0.000,0.025,0,0,687760,clamped ECO at aae7c33 (guide check on pin shapes) on r20's base: 0 markers in every route; 383 of 400 (351 added 32 moved); signoff run --record: SIGNOFF PASS zaurak_ics-clamp 30 passed; own checks of both revisions pass
+r21_make_signoff,2026-12-24,signoff,0.051,0.000,0.029,0,0,682094,one make signoff from a clean checkout of d820912 (3 h 15 min): every database of both revisions the same bytes as r20's; SIGNOFF PASS zaurak_ics-base 29 passed; port spread 0.422 ns; mutants 96.7% and 85% (proof of mutant 100 unfinished); own checks pass
+r21_make_signoff,2026-12-24,signoff,0.037,0.000,0.025,0,0,687763,same run: SIGNOFF PASS zaurak_ics-clamp 30 passed; 383 of 400 (351 added 32 moved); 0 shorts; own checks and frozen items pass

@@ -8,33 +8,20 @@ with constrained minimum-variance weights that keep unit gain toward the donor,
 and steers the result onto four transmit elements. It is built in sky130hd with
 four MAC lanes and eight sky130_sram_1kbyte_1rw1r_32x256_8 macros.
 
-![routed layout of the base revision, run r20](runs/routed.png)
+![routed layout of the base revision, run r21](runs/routed.png)
 
 ## Status
 
-In run r20 (runs/r20_clamp_guides.rst) both revisions, built from the
-sources of commit aae7c33, give **`SIGNOFF PASS zaurak_ics-base: 29
-passed`** and **`SIGNOFF PASS zaurak_ics-clamp: 30 passed`** by `signoff
-run --record` (figures in `runs/signoff.csv`), and the project's own checks
-of both pass: four-state simulation, scan shift through all eight chains,
+**Signed off.** One `make signoff` from a clean checkout of commit d820912
+(run r21, runs/r21_make_signoff.rst) built both revisions from their
+sources to GDS, the clamped revision's ECO included, and gave **`SIGNOFF
+PASS zaurak_ics-base: 29 passed`** and **`SIGNOFF PASS zaurak_ics-clamp: 30
+passed`** (figures in `runs/signoff.csv`), and the project's own checks of
+both passed: four-state simulation, scan shift through all eight chains,
 bench figures, the floorplan check (88 of 88), the clock report at ss, tt
 and ff, the views check (34 of 34) and, for the clamped revision, the
 frozen items. The clamped revision is an ECO on the base that adds or moves
 383 of the 400 cells allowed.
-
-They are not **signed off** as the statement of work defines it, one `make
-signoff` from a clean checkout giving SIGNOFF PASS at every level with the
-own checks passing, because r20's layouts were not made by that one
-command. `make signoff` from a clean checkout of ee9228e built the base with
-the same bytes as run r19's up to the detailed route, but its route ECO
-left 31 pins over the slew limit, and the run was stopped. The route ECO
-was mended (d8c49d5), its two rounds were run by the committed script on
-that run's route in a folder of their own and taken into a checkout of
-d8c49d5 that held that run's build folder, and make built the rest from
-there: fill, GDS and views of the base, then the clamped revision's ECO at
-aae7c33. The run record, section 7, lists the steps. One `make signoff`
-from a clean checkout of the final commit takes about four hours and is
-the step that remains.
 
 The RTL is complete at full size (four lanes, eight SRAMs) and passes the
 testbench against the reference model in every cycle of its eleven runs,
@@ -104,23 +91,23 @@ stops the stage.
 
 ## Targets and results
 
-The tables below hold the specification's targets against what run r20
-measured (runs/r20_clamp_guides.rst): both revisions built from the sources
-of commit aae7c33 by make's stages as the run record, section 7, lists,
-each signed off by `signoff run --record` (figures in `runs/signoff.csv`).
-The layouts of earlier runs, and their figures, are in the run records.
+The tables below hold the specification's targets against what run r21
+measured (runs/r21_make_signoff.rst): both revisions built by one `make
+signoff` from a clean checkout of commit d820912 and signed off by its
+`signoff run --record` of each (figures in `runs/signoff.csv`). The layouts
+of earlier runs, and their figures, are in the run records.
 
 ### Base revision
 
-| target | specification | measured, run r20 |
+| target | specification | measured, run r21 |
 |---|---|---|
 | core clock, setup at ss_100C_1v60 | 13.333 ns, slack >= 0 at sign-off | met: +0.051 ns worst in `func` (+3.521 ns in `shift`); +3.448 ns at tt, +4.897 ns at ff |
 | hold at ff and ss | slack >= 0 | met: worst +0.029 ns at ff, +0.187 ns at ss |
-| held register-port fields into `clk` | one core period (13.333 ns), specification section 9.4 | met: +3.52 ns at ss, `core_addr[2]` to `core_rdata[11]` (hand-off SPEF of r20, `report_checks -from` the fields) |
+| held register-port fields into `clk` | one core period (13.333 ns), specification section 9.4 | met: +3.52 ns at ss, `core_addr[2]` to `core_rdata[11]` (hand-off SPEF of r21, `report_checks -from` the fields) |
 | throughput | one transmit set per 256 cycles | 256 (bench `frame_cycles`, workload) |
 | receive to transmit latency | at most 270 cycles | 267 in every run (bench `latency_cycles`) |
 | bench against the model | every transmit and register sample | 11 of 11 runs pass on the RTL; gate simulation of both netlists passes |
-| mutants | 85% of all, 70% of control | 96.7% and 90% (r20; doc/verification.rst, section 8) |
+| mutants | 85% of all, 70% of control | 96.7% and 85% (r21; doc/verification.rst, section 8) |
 | coverage | 90% lines and branches | 100% of lines and 100% of branches |
 | cells | about 37,000 | 64,730 and 8 SRAMs at synthesis; 82,613 placed with antenna diodes, buffers and clock cells |
 | outline | about 1.6:1, 45% starting utilization, fixed at freeze | die 4,640,145 um2 as frozen, core 1.603:1, 49.7% in the final database |
@@ -137,9 +124,9 @@ The layouts of earlier runs, and their figures, are in the run records.
 
 ### Clamped revision
 
-![clamped revision: the ECO's new and changed cells on the base, run r20](runs/eco_changes.png)
+![clamped revision: the ECO's new and changed cells on the base, run r21](runs/eco_changes.png)
 
-| target | specification | measured, run r20 |
+| target | specification | measured, run r21 |
 |---|---|---|
 | sign-off | SIGNOFF PASS at the base's limits | `SIGNOFF PASS zaurak_ics-clamp: 30 passed` |
 | ECO size | at most 400 cells added or moved, SRAMs, pins, grid and clock tree as the base has them | 383 (351 added, 32 moved; 219 resized, 30 removed); frozen items 7 of 7 and `make eco-check-frozen` pass |
@@ -158,7 +145,7 @@ The layouts of earlier runs, and their figures, are in the run records.
 
 Release 1.0 was made at commit 623a627 on the layouts of run r18, before
 the transmit-load change, and is superseded. No release run (`signoff run
---release`) has been made of the r20 layouts, so there is no current
+--release`) has been made of the r21 layouts yet, so there is no current
 release. doc/release.rst gives the state, and the known limitations are in
 doc/integration.rst, section 9.
 
@@ -231,7 +218,8 @@ A CI run took 58 min 31 s in its rehearsal at 91f2cef, of which 51 min 48 s
 was timing-driven global placement (runs/ci_global_place.rst). CI now places
 without timing, which takes about two minutes; its slack is not judged, and
 the plain placement is stamped apart so that `make place` never starts from
-it. A rehearsal of `.ci/run` from a fresh clone with an empty HOME at
-95f0f73 passed in 6 min 27 s (the lock group reads as not applicable
-there, because the clone had no locked limits beside it); later commits
-change only documents and records.
+it. A rehearsal of `.ci/run`
+from a fresh clone with an empty HOME at d820912 passed in 5 min 17 s (the
+lock group reads as not applicable there, because the clone had no locked
+limits beside it); later commits change only documents, records and
+pictures.
