@@ -457,9 +457,10 @@ Limitation                      State
 sign-off                        one ``make signoff`` from a clean checkout
                                 of d820912 (r21) gives ``SIGNOFF PASS`` for
                                 both revisions, 29 and 30 groups passed,
-                                and the own checks of both pass. No
-                                release run of r21 was made (release
-                                notes).
+                                and the own checks of both pass. The
+                                release runs at adc4259 on those layouts
+                                give ``SIGNOFF PASS``, 30 and 31 groups
+                                (release 2.0, release notes).
 setup and hold                  base: setup +0.051 ns at ss, the worst in
                                 ``func`` and ``shift``, and hold +0.029 ns at
                                 ff. Clamped: +0.037 ns and +0.025 ns

@@ -29,9 +29,10 @@ and picture, ran ``signoff run --record`` of each revision side by side
 Every database of the base, from ``2_1_floorplan.odb`` to
 ``6_final.odb``, the route ECO's two rounds included, and every database
 of the clamped revision's ECO, from ``5_1_eco.odb`` to ``6_final.odb``,
-has the same bytes as the one of run r20 of that name (MD5 compared file
-by file). Only the GDS files differ, in the date that the writer puts in
-their header. So r20's layouts are reproduced by the committed sources and
+has the same bytes as the one of run r20 of that name (30 databases,
+compared file by file). The GDS files differ only in the dates that the
+writer puts in their library and structure headers (records compared
+with those dates set aside). So r20's layouts are reproduced by the committed sources and
 flow, and the figures below are this run's.
 
 3 Verdicts
@@ -74,8 +75,17 @@ The held register-port fields meet their one-period bound by +3.52 ns at
 ss on this run's hand-off SPEF (``core_addr[2]`` to ``core_rdata[11]``,
 ``report_checks -from`` the fields).
 
-5 Not run
-=========
+5 Release runs
+==============
 
-* Release runs (``signoff run --release``) are not part of ``make
-  signoff``; the release notes give their state.
+``signoff run --release`` of both revisions ran side by side at adc4259
+(this record's commit; only documents changed since d820912) in the same
+clone and on the same layouts, with ``-j 6`` each, from 09:23 to 10:01:
+
+* ``SIGNOFF PASS zaurak_ics-base: 30 passed; not applicable: frozen,
+  rebuilt, levels, faults``, record 19 of 19;
+* ``SIGNOFF PASS zaurak_ics-clamp: 31 passed; not applicable: rebuilt,
+  levels, faults``, record 22 of 22.
+
+The release runs' mutant shares are those of the ``make signoff`` run
+(96.7% and 85% for each revision).

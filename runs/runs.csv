@@ -97,3 +97,5 @@ r20_base_signoff,2026-12-24,signoff,0.051,0.000,0.029,,0,682090,route ECO with f
 r20_clamp_signoff,2026-12-24,signoff,0.037,0.000,0.025,0,0,687760,clamped ECO at aae7c33 (guide check on pin shapes) on r20's base: 0 markers in every route; 383 of 400 (351 added 32 moved); signoff run --record: SIGNOFF PASS zaurak_ics-clamp 30 passed; own checks of both revisions pass
 r21_make_signoff,2026-12-24,signoff,0.051,0.000,0.029,0,0,682094,one make signoff from a clean checkout of d820912 (3 h 15 min): every database of both revisions the same bytes as r20's; SIGNOFF PASS zaurak_ics-base 29 passed; port spread 0.422 ns; mutants 96.7% and 85% (proof of mutant 100 unfinished); own checks pass
 r21_make_signoff,2026-12-24,signoff,0.037,0.000,0.025,0,0,687763,same run: SIGNOFF PASS zaurak_ics-clamp 30 passed; 383 of 400 (351 added 32 moved); 0 shorts; own checks and frozen items pass
+r21_release,2026-12-24,release,0.051,0.000,0.029,0,0,682094,signoff run --release at adc4259 on r21's layouts: SIGNOFF PASS zaurak_ics-base 30 passed; record 19 of 19
+r21_release,2026-12-24,release,0.037,0.000,0.025,0,0,687763,signoff run --release at adc4259 on r21's layouts: SIGNOFF PASS zaurak_ics-clamp 31 passed; record 22 of 22

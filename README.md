@@ -143,11 +143,12 @@ of earlier runs, and their figures, are in the run records.
 
 ## Release
 
-Release 1.0 was made at commit 623a627 on the layouts of run r18, before
-the transmit-load change, and is superseded. No release run (`signoff run
---release`) has been made of the r21 layouts yet, so there is no current
-release. doc/release.rst gives the state, and the known limitations are in
-doc/integration.rst, section 9.
+Release 2.0 is made at commit adc4259 on the layouts of run r21: the
+release runs (`signoff run --release`) of both revisions give `SIGNOFF PASS
+zaurak_ics-base: 30 passed` and `SIGNOFF PASS zaurak_ics-clamp: 31 passed`,
+every figure within the record. Release 1.0 (commit 623a627, run r18,
+before the transmit-load change) is superseded. doc/release.rst gives the
+verdicts, and the known limitations are in doc/integration.rst, section 9.
 
 ## Layout of the repository
 
