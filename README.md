@@ -21,7 +21,17 @@ both passed: four-state simulation, scan shift through all eight chains,
 bench figures, the floorplan check (88 of 88), the clock report at ss, tt
 and ff, the views check (34 of 34) and, for the clamped revision, the
 frozen items. The clamped revision is an ECO on the base that adds or moves
-383 of the 400 cells allowed.
+383 of the 400 cells allowed. Release 2.0 (commit adc4259) is made on these
+layouts.
+
+Closed: every sign-off group of both revisions, at the specification's
+locked limits, in r21 and in its release runs; the pending list
+(`signoff/pending`) is empty. Open, none of them a sign-off miss: the cell
+count and the power are over the specification's estimates (below and in
+the targets tables, r21), the SRAM figures rest on a typical-only model,
+and the sign-off's proof of control mutant 100 did not end in r21, so the
+control share is 85% (bar 70%). doc/integration.rst, section 9, lists
+every known limitation.
 
 The RTL is complete at full size (four lanes, eight SRAMs) and passes the
 testbench against the reference model in every cycle of its eleven runs,
